@@ -1,0 +1,463 @@
+Vestry-MRC interface
+====================
+
+Vestry-MRC takes four lanes of 12-bit I/Q samples from the front-end FPGA and sends combined soft
+symbols to the decoder FPGA. This guide gives what you see at the chip's pins, at the ports of the
+branch partition `mrc_branch`, and in the configuration registers. The numbers here are the ones that
+the testbench checks against.
+
+Chip pins
+---------
+
+All inputs are LVCMOS through `sg13g2_IOPadIn`, and all outputs through `sg13g2_IOPadOut30mA`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Edge
+     - Function
+   * - `lane_clk0` to `lane_clk3`
+     - in
+     - west (0, 1), east (2, 3)
+     - Forwarded lane clock, 50 MHz, sampled data on both edges
+   * - `lane_data0[11:0]` to `lane_data3[11:0]`
+     - in
+     - beside the lane's clock
+     - I on the rising edge, Q on the falling edge
+   * - `lane_frame0` to `lane_frame3`
+     - in
+     - beside the lane's clock
+     - Frame and control marking, sampled on both edges
+   * - `out_clk`
+     - out
+     - north
+     - `core_clk` divided by two, 58.75 MHz
+   * - `out_data[7:0]`
+     - out
+     - north
+     - Soft output byte, changes on the falling edge of `out_clk`
+   * - `out_valid`
+     - out
+     - north
+     - Byte valid, changes on the falling edge of `out_clk`
+   * - `core_clk`
+     - in
+     - south
+     - Core clock, 117.5 MHz
+   * - `rst_n`
+     - in
+     - south
+     - Chip reset, active low, asynchronous assertion
+   * - `test_mode`
+     - in
+     - south
+     - Test mode, low in functional operation
+   * - `scan_en`
+     - in
+     - south
+     - Scan shift enable, low in functional operation
+   * - `scan_in[7:0]`, `scan_out[7:0]`
+     - in, out
+     - south
+     - Scan chains 0 to 7
+
+Lane word
+---------
+
+A lane carries one word per lane clock cycle. The rising-edge half of the word is sampled on the rising
+edge and the falling-edge half on the following falling edge. The frame pin is sampled on both edges,
+giving the code (R, F).
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - F
+     - Word
+     - Data bits
+   * - 0
+     - 0
+     - Sample
+     - I = rising half, Q = falling half, both two's complement
+   * - 1
+     - 0
+     - Sample that starts a frame (frame tag)
+     - as a sample
+   * - 1
+     - 1
+     - Control word, continuing a packet
+     - `ctl_word[11:0]` = rising half, `ctl_word[23:12]` = falling half
+   * - 0
+     - 1
+     - Control word, first word of a packet
+     - as a control word
+
+The sample code -2048 is reserved. Lane capture changes an incoming -2048 into -2047 on both I and Q,
+so the reserved code marks only stand-in samples. A control word takes a sample's place on the lane, so
+lane capture writes a stand-in sample (I = -2048, Q = 0) into the buffer in its place. The sample index
+therefore always equals the count of lane cycles since the write side left reset.
+
+The front end must follow these rules:
+
+- The frame tag marks the on-time sample of a frame's first symbol, on every lane, for the same
+  transmitted frame position within `LAGS`/2 samples.
+- Frame tags are more than 2,048 samples apart.
+- A packet is sent as consecutive lane words. A stand-in never falls inside the Farrow window of a
+  frame tag.
+
+Configuration packets
+---------------------
+
+Packets arrive in-band on lane 0 only. Control words on lanes 1 to 3 are captured and stored in their
+own branch's FIFO, but nothing reads them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - header (first word)
+     - [23:20]
+     - Command, 4'hA for a register write. Any other value makes the packet malformed.
+   * -
+     - [19:16]
+     - Count N of data words that follow, 1 to 8. 0 or more than 8 is malformed.
+   * -
+     - [15:12]
+     - Target: 0 the top registers, 1 to 4 branch 0 to 3, 4'hF every branch. Others are malformed.
+   * -
+     - [11:8]
+     - Must be 0, else malformed
+   * -
+     - [7:0]
+     - Address of the first register
+   * - data (N words)
+     - [15:0]
+     - Value written to address + k for the k-th data word (k from 0)
+   * -
+     - [23:16]
+     - Ignored
+
+The parser writes each data word as it arrives. The outcome of each irregular case is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Malformed header
+     - The header and every word up to the next first word are discarded.
+   * - First word while a packet is incomplete
+     - The incomplete packet ends there. Its words already written stay written, and the new word is
+       parsed as a header.
+   * - Continuing word while no packet is open
+     - Discarded.
+   * - No next word within 64 core cycles of the last one
+     - The packet ends and the parser waits for a first word. Words already written stay written.
+   * - FIFO overflow
+     - The word that finds the FIFO full is dropped and `ctl_overflow` is set until `rst_n`. The
+       parser then discards words up to the next first word.
+   * - Address beyond the last register of the target
+     - Nothing is written for that word.
+   * - Packets back to back
+     - Each is parsed in order. The FIFO holds 16 words, more than the longest packet of 9.
+
+Registers
+---------
+
+Registers are 16 bits wide and write-only. A field not listed reads as 0 and is ignored on write.
+Branch registers are reset by `rst_n` alone, so a write to a branch that is held in reset (disabled, or in
+a soft reset) is accepted and takes effect when the branch restarts. A write in the same cycle as a slot
+takes effect from the next slot, and the order of a write and a slot is free.
+
+Top registers (target 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - `MODE`
+     - [1:0]
+     - 2
+     - Constellation: 0 QPSK, 1 16-QAM, 2 and 3 64-QAM
+   * - 0x01
+     - `DROP_TIME`
+     - [8:0]
+     - 256
+     - Core cycles that a running branch may stay unready before it is dropped. Values below 16 act as 16.
+
+Branch registers (targets 1 to 4 and 4'hF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - `BR_CTRL`
+     - [0]
+     - 0
+     - `ENABLE`. Low holds the branch in restart with its outputs cleared.
+   * -
+     -
+     - [1]
+     - 0
+     - `LANE_RESET`, write 1 for a one-cycle pulse. Restarts the branch. Ignored in test mode.
+   * -
+     -
+     - [2]
+     - 0
+     - `CORE_RESET`, write 1 for a one-cycle pulse. Restarts the branch. Ignored in test mode.
+   * - 0x01
+     - `TIMING_GAIN`
+     - [3:0], [7:4]
+     - 7, 13
+     - Timing loop proportional shift `TKP` and integral shift `TKI`
+   * - 0x02
+     - `PHASE_GAIN`
+     - [3:0], [7:4]
+     - 9, 3
+     - Phase loop proportional shift `PKP` and integral shift `PKI`
+   * - 0x03
+     - `WEIGHT_GAIN`
+     - [3:0]
+     - 10
+     - Weight update shift `WMU`
+   * - 0x04
+     - `WEIGHT_INIT`
+     - [15:0]
+     - 0x0400
+     - Initial real weight, unsigned, in derotated-sample units per decision level
+   * - 0x05
+     - `FREQ_INIT`
+     - [15:0]
+     - 0
+     - Initial NCO frequency, signed, in units of 2^-16 cycles a sample
+   * - 0x06
+     - `CORR_CTRL`
+     - [3:0], [4]
+     - 8, 1
+     - Correlator window `CWIN` (2^CWIN symbols) and steering enable `CSTEER`
+
+The loop equations that these fields enter are given in the specification, section Datapath.
+
+Output link
+-----------
+
+Each symbol leaves as two bytes, soft I and then soft Q, each a two's-complement value of 16 steps
+for each decision level, saturated to -127 and 127 (a level of 7 gives 112). `out_clk` runs at all
+times after reset, and a byte is valid in each `out_clk` cycle in which `out_valid` is high. Data and
+`out_valid` change within 2.5 ns of the falling edge of `out_clk`, so you sample them on the rising
+edge. A symbol is never split: the first byte after `out_valid` was low is always an I byte. At full
+lane rate (25 Mbaud against 29.4 of capacity) `out_valid` drops for one `out_clk` cycle pair every
+few symbols.
+
+The first symbol after the branches start is the on-time symbol of the frame-tagged samples. The link
+carries no frame mark, so the decoder finds frames from the data.
+
+Branch partition ports
+----------------------
+
+All ports are registered inside the partition. Lane ports are on the west edge in orientation R0 and
+all others at the south-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - `lane_clk`
+     - in
+     - 1
+     -
+     - Lane clock
+   * - `lane_data`
+     - in
+     - 12
+     - lane, both edges
+     - Lane data
+   * - `lane_frame`
+     - in
+     - 1
+     - lane, both edges
+     - Lane frame pin
+   * - `core_clk`
+     - in
+     - 1
+     -
+     - Core clock
+   * - `rst_n`
+     - in
+     - 1
+     - none
+     - Raw chip reset, synchronized inside for each domain
+   * - `cfg_wr`
+     - in
+     - 1
+     - core
+     - Register write strobe for this branch
+   * - `cfg_addr`
+     - in
+     - 8
+     - core
+     - Register address
+   * - `cfg_wdata`
+     - in
+     - 16
+     - core
+     - Register data
+   * - `ctl_valid`
+     - out
+     - 1
+     - core
+     - Control-word FIFO not empty
+   * - `ctl_ready`
+     - in
+     - 1
+     - core
+     - Pops the head word when `ctl_valid` is high
+   * - `ctl_word`
+     - out
+     - 24
+     - core
+     - Head word
+   * - `ctl_start`
+     - out
+     - 1
+     - core
+     - Head word is the first word of a packet
+   * - `ctl_overflow`
+     - out
+     - 1
+     - core
+     - Sticky, set when a control word found the FIFO full, cleared by `rst_n`
+   * - `slot_ready`
+     - out
+     - 1
+     - core
+     - Enough samples for two more slots, the Farrow window and the pointer lag
+   * - `slot_go`
+     - in
+     - 1
+     - core
+     - Consume one sample in this slot
+   * - `slot_drop`
+     - in
+     - 1
+     - core
+     - The top dropped this branch: restart
+   * - `br_valid`
+     - out
+     - 1
+     - core
+     - Branch output of an on-time sample
+   * - `br_i`, `br_q`
+     - out
+     - 16 each
+     - core
+     - Weighted branch sample, two's complement
+   * - `br_gain`
+     - out
+     - 16
+     - core
+     - Branch gain, unsigned
+   * - `dec_valid`
+     - in
+     - 1
+     - core
+     - Combined decision valid
+   * - `dec_i`, `dec_q`
+     - in
+     - 3 each
+     - core
+     - Decision code c, level 2c - 7
+   * - `sts_live`
+     - out
+     - 1
+     - core
+     - Enabled, out of reset, and a frame tag acquired
+   * - `sts_locked`
+     - out
+     - 1
+     - core
+     - Phase and timing loops locked
+   * - `test_mode`
+     - in
+     - 1
+     - static
+     - Test mode
+   * - `scan_en`
+     - in
+     - 1
+     - static in each mode
+     - Scan shift enable
+   * - `scan_in_lane`, `scan_out_lane`
+     - in, out
+     - 1 each
+     - lane, shift mode
+     - Lane chain
+   * - `scan_in_core`, `scan_out_core`
+     - in, out
+     - 1 each
+     - core, shift mode
+     - Core chain
+
+Slots and decisions
+-------------------
+
+A slot takes one sample from every running branch. The top raises `slot_go` for one cycle on the
+branches that take part, at most every second cycle. Slots alternate between on-time and mid samples,
+starting with an on-time one, and the branches count this phase themselves, so a branch starts or
+joins only in an on-time slot. For an on-time slot, `br_valid` is high exactly `BR_LATENCY` cycles after
+`slot_go` at the ports. The combined decision for that symbol is high on `dec_valid` exactly three
+cycles after `br_valid` at the ports. Mid slots give no `br_valid`.
+
+`br_i`, `br_q` and `br_gain` are 0 whenever `br_valid` is low, and also for a symbol whose Farrow window
+held a stand-in sample. Such a symbol adds nothing to the combined sum or to the gain sum, and the
+branch skips its loop, weight and correlator updates for it.
+
+`slot_ready` falls while the branch is in restart or has not acquired a frame tag. The top fires the
+first slot once every enabled branch with `sts_live` high is ready, and all of those start together on
+their frame-tagged samples. A branch that stays unready for `DROP_TIME` cycles while it runs is dropped
+with a one-cycle `slot_drop` and then restarts and acquires again.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+     - After it ends
+   * - `rst_n` low
+     - Resets every register of the chip. `out_clk` stops low and `out_valid` is low.
+     - Each domain leaves reset on its own clock through a two-stage synchronizer. Every branch is
+       disabled, so no slot fires until a packet enables branches. The first control word on lane 0
+       is accepted in the first lane cycle after its synchronizer releases, and `out_clk` starts.
+   * - `LANE_RESET`, `CORE_RESET`, `ENABLE` low or `slot_drop`
+     - Restarts one branch. The branch leaves the combiner at once, `slot_ready`, `sts_live` and
+       `br_valid` go low, the reader and the loops are held, and the write side clears its pointer
+       on the next lane clock edge.
+     - The write side accepts the next lane word, and the reader acquires the first frame tag that
+       it then holds. The branch rejoins at the next on-time slot after it is ready. Lane capture,
+       the control-word FIFO and the branch registers are never touched by a branch restart.
+
+The same restart follows both soft resets, because either one alone would leave the write and read
+pointers inconsistent. No port accepts a transfer while the logic behind it is in reset:
+`slot_go` and `dec_valid` are ignored by a branch in restart, `ctl_ready` is ignored while `ctl_valid`
+is low, and `cfg_wr` is always accepted because the branch registers are reset only by `rst_n`.
