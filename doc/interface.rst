@@ -394,7 +394,7 @@ all others at the south-east corner.
      - out
      - 1
      - core
-     - Phase and timing loops locked
+     - At least 2^CWIN decisions since the restart, and the correlator's last peak within one lag of 0
    * - `test_mode`
      - in
      - 1
@@ -458,6 +458,7 @@ Resets
        the control-word FIFO and the branch registers are never touched by a branch restart.
 
 The same restart follows both soft resets, because either one alone would leave the write and read
-pointers inconsistent. No port accepts a transfer while the logic behind it is in reset:
+pointers inconsistent. In test mode no source starts a restart, so that shifting data through
+`BR_CTRL` or the restart logic resets nothing. No port accepts a transfer while the logic behind it is in reset:
 `slot_go` and `dec_valid` are ignored by a branch in restart, `ctl_ready` is ignored while `ctl_valid`
 is low, and `cfg_wr` is always accepted because the branch registers are reset only by `rst_n`.

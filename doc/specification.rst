@@ -1,6 +1,183 @@
 Vestry-MRC specification
 ========================
 
+Vestry-MRC aligns and combines four fading troposcatter branches in one packaged part. The front-end
+FPGA sends each branch on its own lane of 12-bit I/Q samples at 50 Msps, as DDR on a forwarded clock.
+Each lane enters its own branch partition. There an elastic buffer in two SRAMs absorbs the lane rate
+and the differential delay, a timing loop and a phase loop align the branch to the combined decisions, a
+delay correlator steers the buffer's read offset, and an MRC weight scales the branch. The top adds the
+four weighted branches, slices the sum and sends soft symbols to the decoder FPGA on an 8-bit
+source-synchronous link. The process is IHP SG13G2 and the core clock is 117.5 MHz (8.51 ns).
+
+What you see at the pins, at the partition's ports and in the registers is given in the Vestry-MRC
+interface. This document gives the arithmetic, the structure and the physical plan behind it, and derives
+every size and margin that the implementation must meet.
+
+Levels and names
+----------------
+
+The design has two levels. You harden `mrc_branch` once and place it four times. `mrc_top` is the whole
+chip, with its pad ring, seal ring and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names
+   * - Levels
+     - `mrc_top` (chip), `mrc_branch` (partition, instances `u_branch0` to `u_branch3`)
+   * - Modes
+     - `func`, `shift`
+   * - Chip clocks (the SDC name equals the port)
+     - `core_clk`, `lane_clk0` to `lane_clk3`, `out_clk` (generated on its output port)
+   * - Partition clocks
+     - `core_clk`, `lane_clk`
+   * - Chip ports
+     - as listed in the Vestry-MRC interface, section Chip pins
+   * - Partition ports
+     - as listed in the Vestry-MRC interface, section Branch partition ports
+   * - Sign-off configurations
+     - `signoff/mrc_top.toml` and `signoff/mrc_branch.toml`, each with its own limits file
+
+Branch partition
+----------------
+
+The partition has two clock domains. The lane domain captures the lane and writes the buffer. Everything
+after the buffer runs on the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Domain
+   * - Lane capture
+     - DDR capture of 12 data bits and the frame bit on both edges, frame decode, stand-in samples,
+       write side of the control-word FIFO
+     - lane
+   * - Elastic buffer
+     - Word assembly, write pointer and arrival stamp, two `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAMs,
+       Gray pointer crossing, frame-tag acquisition, read at a steered offset
+     - lane write, core read
+   * - Timing loop
+     - Cubic Farrow interpolator, decision-directed timing error detector, PI filter, interpolation
+       control
+     - core
+   * - Phase loop
+     - NCO with sine and cosine table, derotator, decision-directed phase detector, second-order loop
+       filter
+     - core
+   * - Delay correlator
+     - `LAGS` complex correlators of branch samples against decisions (default 8, range 4 to 16), peak
+       search, read-offset steering
+     - core
+   * - MRC weight
+     - Channel estimate from the branch sample and the decision, conjugate weight, gain output for
+       normalization
+     - core
+   * - Branch registers
+     - Configuration registers of this branch, written over the configuration bus
+     - core
+
+Lane capture and the control-word FIFO are reset only by `rst_n` and are never clock-gated, so packets
+still arrive while every branch is disabled. The FIFO crosses into the core domain with Gray pointers.
+
+Each SRAM is written on the lane clock and read on the core clock. The reader reads only words that the
+synchronized write pointer shows as written, so a word is never read near the cycle in which it is
+written.
+
+The reader keeps the next samples of the Farrow window in registers, filled ahead of the slots by pair
+reads (one word from each SRAM in the same cycle). A slot therefore never waits for the SRAM's read, and
+the SRAM's output goes straight into registers beside its pins (section Budgets). The pipeline of an
+on-time sample, counted from `slot_go` at the port, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Running total
+   * - `slot_go` port register
+     - 1
+     - 1
+   * - Window select (advance by 0, 1 or 2 samples as mu wraps)
+     - 1
+     - 2
+   * - Farrow sub-filters v0 to v3
+     - 1
+     - 3
+   * - Horner evaluation, one multiply-add by mu a cycle
+     - 3
+     - 6
+   * - Scale, round and saturate into y (derotator input register)
+     - 1
+     - 7
+   * - Derotator complex multiply
+     - 2
+     - 9
+   * - MRC weight multiply, partition output register (`br_valid` at the port)
+     - 2
+     - 11
+
+The RTL holds the total as its parameter `BR_LATENCY`, and the testbench takes the value from there. The
+stages up to the derotator input register are planned depths and can change at synthesis. The stages from
+the derotator on belong to the phase loop and are fixed (section Phase loop budget). Mid samples take the
+same path up to the derotator and give no `br_valid`.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Pad ring
+     - sg13g2 I/O cells behind pad wrappers, with supply pads on every side
+   * - Slot control
+     - Fires a slot at most every second core cycle when every enabled, live branch is ready, and drops a
+       branch that stays unready for `DROP_TIME` cycles
+   * - Combiner
+     - Four-way complex sum of the weighted branches, each masked by its own enable and live flag, and the
+       sum of the branch gains
+   * - Normalization
+     - Reciprocal of the gain sum, computed in the background, and the multiply for the soft output
+   * - Slicer
+     - Square-QAM decision (QPSK, 16-QAM, 64-QAM) against thresholds scaled by the gain sum
+   * - Decision register
+     - One register at die center, broadcast to all four partitions
+   * - Parser and registers
+     - Parses packets from the control-word FIFO of `u_branch0`, writes the top registers and drives the
+       configuration bus
+   * - Output formatter
+     - Two bytes a symbol (soft I, then soft Q), `out_valid`, and the divide-by-two for `out_clk`
+   * - Reset and test
+     - A reset synchronizer for each domain, the test-mode reset bypass
+
+The slicer compares the unnormalized sum against thresholds scaled by the gain sum, so normalization stays
+off the phase loop. The top's pipeline for an on-time symbol continues from the partitions' output
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Combiner input register at die center
+     - 1
+   * - Four-way sum of `br_i`, `br_q` and `br_gain`
+     - 1
+   * - Slicer into the decision register (`dec_valid` at the partition ports)
+     - 1
+   * - Soft value, the sum times the reciprocal, rounded and saturated
+     - 2 (planned)
+   * - Formatter queue and output register, loaded in the cycle in which `out_clk` falls
+     - 1 or more, waiting for the link
+
+The output registers run on `core_clk` and load only in the cycle in which the divider takes `out_clk`
+low. The divider register is the clock's phase at the boundary, so the data and its clock leave the chip
+from the same edge of `core_clk`.
+
 Datapath
 --------
 
@@ -111,7 +288,7 @@ Delay correlator
 For each decision d(k) of on-time sample n(k), the correlator adds Re{ z[n(k) + l] * conj(d(k)) } into
 accumulator C(l), for l from -`LAGS`/2 to `LAGS`/2 - 1, over z of both on-time and mid samples. After
 2^CWIN decisions it finds the lag p of the largest C(l) and clears the accumulators. With CSTEER set
-and |p| of 2 or more, it steers the read offset by 2 x round(p/2) samples (whole symbols), one sample
+and \|p\| of 2 or more, it steers the read offset by 2 x round(p/2) samples (whole symbols), one sample
 a slot. Smaller offsets are left to the timing loop.
 
 Combiner and slicer
@@ -135,3 +312,647 @@ Soft value tolerance
 The testbench compares decisions exactly, after the loops have settled, and soft values within a
 tolerance T of the transmitted level times 16. T covers noise, residual loop error, and the reciprocal's
 lag. With the test cases' noise and fading it is derived in section Verification.
+
+Throughput
+----------
+
+Each branch accepts one complex sample every two core cycles, which is 58.75 Msps of capacity against
+lanes of 50 Msps. Slot control fires a slot at most every second cycle. At full lane rate a new sample
+arrives every 117.5 / 50 = 2.35 core cycles on average, and slot control follows that pace.
+
+With two samples a symbol, the block emits at most one symbol every four cycles (29.4 Mbaud, or 250
+symbols per 1,000 core cycles). At full lane rate it emits 25 Mbaud, which is 212.8 symbols per 1,000 core
+cycles. The workload run of the testbench measures this figure, and sign-off requires at least 212.
+
+The output link carries one byte in each `out_clk` cycle (58.75 MHz) and two bytes a symbol, which is
+exactly the peak symbol rate. The link therefore never throttles the combiner. At 25 Mbaud the link is
+busy in 85% of `out_clk` cycle pairs, and `out_valid` drops for one pair in about seven.
+
+Phase loop budget
+-----------------
+
+The phase loop must close within 14 core cycles. The loop is counted from an on-time sample in the
+derotator's input register to the derotator's first use of the phase that this sample's decision moved.
+Every stage adds to the loop's delay, so the loop cannot be pipelined further than the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Running total
+   * - Derotator complex multiply
+     - 2
+     - 2
+   * - MRC weight multiply, partition output register
+     - 2
+     - 4
+   * - Wire to the combiner input register at die center
+     - 1
+     - 5
+   * - Four-way sum
+     - 1
+     - 6
+   * - Slicer into the decision register
+     - 1
+     - 7
+   * - Broadcast into the partition's decision register
+     - 1
+     - 8
+   * - Phase error, a shift-and-add by the 3-bit decision
+     - 1
+     - 9
+   * - Loop filter
+     - 1
+     - 10
+   * - NCO phase register
+     - 1
+     - 11
+   * - Sine and cosine table into the derotator
+     - 1
+     - 12
+
+Two cycles remain as margin. The RTL asserts the 14-cycle bound on every on-time sample, and the workload
+run fails on the first violation.
+
+The phase correction is applied in the cycle in which it is ready, at a fixed cycle delay, and not at a
+fixed count of samples. A delay counted in samples has to be 7 samples to cover the 12 cycles at the peak
+slot rate of one slot every second cycle. At full lane rate slots come every 2.35 cycles on average, and
+the same 7 samples then take about 16.5 cycles, which breaks the bound. At a fixed cycle delay the
+correction always arrives 12 cycles after its sample. The sample that the correction first reaches then
+depends on the slot schedule, and so do the soft values. The testbench compares decisions exactly and
+soft values within the tolerance of section Datapath.
+
+Clocks and clocking
+-------------------
+
+Core clock
+~~~~~~~~~~
+
+`core_clk` enters at the middle of the south edge and runs up the channel between `u_branch1` and
+`u_branch3` to die center. From there short branches of about 150 um feed the clock port at each
+partition's corner and the roots of the top's own subtrees. A trunk continues up the channel between
+`u_branch0` and `u_branch2` to the output strip under the north pads.
+
+A partition register is clocked about 4.5 ns after the pad, and a top register at die center would be
+clocked at about 2.4 ns. Every top subtree therefore gets a delay at its root (up to about 2.1 ns at the
+slow corner) so that its registers land within 0.7 ns of the partitions' registers. Without this delay the
+chip-wide skew is about 2 ns, and hold from the decision register into a partition fails by about 1.5 ns.
+Build the root delay from the same buffers as the partitions' trees, so that it follows them across
+corners. The kit's Liberty gives a fast-to-slow delay ratio of 0.51 for `sg13g2_buf_4` and 0.45 for
+`sg13g2_dlygate4sd3_1`, so 2.1 ns of delay cells would come out about 0.12 ns short at the fast corner.
+
+Lane clocks
+~~~~~~~~~~~
+
+Each `lane_clkN` enters on its lane's edge, in the middle of its data pads, and feeds only its own
+partition. Inside the partition the clock splits at once into two capture clocks (section Lane input
+timing). The rising-edge capture clock passes one `sg13g2_dlygate4sd3_1` (the `delay_line` wrapper), and
+the falling-edge capture clock passes one `sg13g2_inv_2` (the `clock_invert` wrapper), because the kit has
+no falling-edge flip-flop. The write side, both SRAM write clocks and the FIFO write side hang from the
+rising-edge branch.
+
+Output clock
+~~~~~~~~~~~~
+
+`out_clk` is `core_clk` divided by two (58.75 MHz) in a divider register in the north strip. It leaves
+through the same pad type as the data and is defined as a generated clock on its output port. The divider
+is reset by `rst_n` and never gated, so `out_clk` stops low in reset and runs at all other times.
+
+Clock gates
+~~~~~~~~~~~
+
+Each clock gate is a `sg13g2_slgcp_1` behind the `clock_gate` wrapper, kept with dont_touch, at the root
+of the subtree that it gates. The cell is marked dont_use in the kit's Liberty, so synthesis never infers
+it. In test mode `scan_en` enables every gate through its SCE pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Gates
+     - Enable
+     - Left ungated beside it
+   * - Lane gate, one a partition
+     - Word assembly, write pointer, arrival stamp, Gray write pointer, both SRAM write clocks
+     - `ENABLE`, synchronized into the lane domain
+     - Capture registers, FIFO write side, lane reset synchronizers
+   * - Core gate, one a partition
+     - Reader, pointer synchronizer, Farrow, both loops, correlator, weight, output registers, both SRAM
+       read clocks
+     - `ENABLE`
+     - Branch registers, FIFO read side, core reset synchronizers
+   * - Top datapath gate
+     - Combiner, normalization, slicer, decision register, formatter datapath
+     - Some branch enabled, or the pipeline not yet drained to a symbol boundary with `out_valid` low
+     - Slot control, parser and top registers, `out_clk` divider, reset synchronizers
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Insertion delay is measured from the clock's pad. Core skew is taken over every core register of the chip,
+top and partitions together. Lane skew is taken over every register of one lane clock. The limits are
+shared out as follows (figures in ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Pad
+     - Top
+     - Partition
+     - Margin
+   * - `core_clk` insertion
+     - 5.9
+     - 0.7
+     - 1.5
+     - 2.5
+     - 1.2
+   * - `core_clk` skew
+     - 0.7
+     - none
+     - 0.3
+     - 0.3
+     - 0.1
+   * - `lane_clkN` insertion
+     - 3.5
+     - 0.9
+     - 0.3
+     - 1.8
+     - 0.5
+   * - `lane_clkN` skew
+     - 0.5
+     - none
+     - none (one net)
+     - 0.4
+     - 0.1
+
+The pad figures come from the kit's Liberty, slow corner. The `core_clk` pad rises in 0.13 ns at a light
+load and in 0.37 ns at 0.24 pF, and the budget of 0.7 ns also covers its falling edge (0.68 ns). A lane
+clock's slow path is its falling edge, 0.73 ns in the pad at the board driver's 0.29 ns slew plus 0.04 ns
+in the inverter, against 0.9 ns. The top and partition figures are estimates until clock tree synthesis.
+The top's figure for `core_clk` covers the trunk of about 1.6 mm from the south pads to die center. The
+partition's covers its clock gate (0.19 ns at the slow corner) and the tree from the port corner to the
+far corner of a 920 x 1,380 um core.
+
+Lane input timing
+-----------------
+
+Data and frame are valid at the pins from 2.5 ns before to 2.5 ns after each lane clock edge. Each of the
+13 inputs has two capture registers, one on each edge, which makes 26 capture points a lane.
+
+The input pad is much faster on a rising edge than on a falling one. The kit's Liberty gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input pad `sg13g2_IOPadIn`, 0.024 pF load
+     - Slow corner
+     - Fast corner
+   * - Rise, at 0.12 ns input slew
+     - 0.13 ns
+     - 0.05 ns
+   * - Fall, at 0.12 ns input slew
+     - 0.68 ns
+     - 0.30 ns
+   * - Fall minus rise
+     - 0.55 ns
+     - 0.25 ns
+   * - Fall minus rise, at the board driver's slew (`sg13g2_buf_4` into the pad's 0.22 pF)
+     - 0.60 ns
+     - 0.25 ns
+
+The falling-edge capture clock passes the pad's falling edge and an inverter, and the rising-edge capture
+clock passes its rising edge. Uncorrected, the falling-edge registers would be clocked about 0.65 ns
+later than the rising-edge ones. The data-minus-clock values of a bit's I and Q registers would then differ
+by that much before any wire or tree skew, which alone exceeds the skew budget.
+
+The rising-edge capture clock therefore passes a matched delay equal to the pad's fall minus its rise plus
+the inverter. One `sg13g2_dlygate4sd3_1` matches it at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the pad's edge
+     - Slow corner
+     - Fast corner
+   * - Rising-edge clock, pad rise plus `sg13g2_dlygate4sd3_1`
+     - 0.13 + 0.58 = 0.71 ns
+     - 0.05 + 0.26 = 0.31 ns
+   * - Falling-edge clock, pad fall plus `sg13g2_inv_2`
+     - 0.73 + 0.04 = 0.77 ns
+     - 0.30 + 0.02 = 0.32 ns
+   * - Residual
+     - 0.06 ns
+     - 0.01 ns
+
+All 13 data inputs get equal delays placed beside their capture registers. Two `sg13g2_dlygate4sd3_1`
+(1.16 ns at the slow corner and 0.53 ns at the fast corner) centre the data in the capture window, as
+shown below. This count is an estimate and is set again from the routed lane tree. Each data, frame
+and clock pad drives one buffer placed beside it, so that every pad sees the same small load. The pad's
+delay grows by 1.2 ns/pF on a rising edge and 1.8 ns/pF on a falling edge at the slow corner, so pad
+loads that match within 0.01 pF keep that term under 0.02 ns.
+
+The per-lane skew figure takes 26 values, one for each capture register and its clock edge. Each value is
+the data's arrival at D minus that edge's clock arrival at CK, both measured from the pads. The figure is
+computed once for the latest arrivals and once for the earliest, and each spread must be at most 0.6 ns at
+both corners. The data's own rise and fall difference is common to all 26 values of one computation and
+does not enter the spread. The budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the spread
+     - Budget
+   * - Clock arrival over the 26 capture registers, with the matched-delay residual
+     - 0.25 ns
+   * - Data path mismatch over the 13 inputs (pad load, wire, delay cells)
+     - 0.20 ns
+   * - Margin
+     - 0.15 ns
+
+A capture register is a scan flip-flop (`sg13g2_sdfrbp_1`, setup 0.38 ns and hold -0.25 ns at the slow
+corner, 0.15 ns and -0.11 ns at the fast corner). With the setup uncertainty of 0.6 ns and the hold
+uncertainty of 0.05 ns, data-minus-clock must stay between -2.70 ns and +1.52 ns at the slow corner and
+between -2.56 ns and +1.75 ns at the fast corner, before OCV. The estimate below takes 2.1 ns of lane tree
+after the matched delay at the slow corner (the budget of section Clocks and clocking), half of that at the
+fast corner, and 0.1 ns of wire on each data input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data minus clock (estimate)
+     - Slow corner
+     - Fast corner
+   * - Earliest, without data delays
+     - -2.64 ns
+     - -1.27 ns
+   * - Earliest, with two delay cells
+     - -1.48 ns
+     - -0.74 ns
+   * - Latest, with two delay cells and the whole 0.6 ns spread
+     - -0.22 ns
+     - +0.12 ns
+   * - Hold margin, setup margin, before OCV
+     - 1.22 ns, 1.74 ns
+     - 1.82 ns, 1.63 ns
+
+Without data delays the hold margin at the slow corner is 0.06 ns, and the 5% OCV on a clock path of
+nearly 3 ns removes it.
+
+Output link timing
+------------------
+
+`out_data` and `out_valid` must change within 2.5 ns of the falling edge of `out_clk` at the pins, into
+10 pF. All ten outputs leave through `sg13g2_IOPadOut30mA` from registers in the north strip, clocked by
+one subtree, on the `core_clk` edge at which the divider takes `out_clk` low. The pad is then the only
+large term. The kit's Liberty gives, into 10 pF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output pad `sg13g2_IOPadOut30mA`
+     - Slow corner
+     - Fast corner
+   * - Rise
+     - 4.11 ns
+     - 1.83 ns
+   * - Fall
+     - 3.91 ns
+     - 1.46 ns
+   * - Data rise against clock fall
+     - 0.20 ns
+     - 0.37 ns
+
+With 5% OCV on both pads the difference at the slow corner grows to 0.60 ns. The registers, their clock
+and the short wires to the pads add at most 0.2 ns, so the outputs change within about 0.8 ns of the
+clock's falling edge against 2.5 ns. The decoder samples on the rising edge, 8.51 ns later.
+
+Resets
+------
+
+`rst_n` resets the whole chip. Each branch can also be restarted on its own, and every source of a
+restart gives the same sequence, because a reset of one clock domain alone would leave the write and read
+pointers inconsistent. The outcome at the ports is given in the Vestry-MRC interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Effect
+   * - `rst_n`
+     - Chip pin, asynchronous assertion
+     - Every register of the chip, each domain released by its own two-stage synchronizer
+   * - Lane reset of a branch
+     - `LANE_RESET` pulse, written over the configuration bus
+     - Branch restart
+   * - Core reset of a branch
+     - `CORE_RESET` pulse, written over the configuration bus
+     - Branch restart
+   * - Disable
+     - `ENABLE` low
+     - Branch restart, held while `ENABLE` is low, and both branch clock gates closed
+   * - Drop
+     - `slot_drop` from slot control after `DROP_TIME` cycles unready
+     - Branch restart
+   * - Overrun
+     - The reader finds a word older than one lap (section Datapath)
+     - Branch restart
+
+A lane reset or a core reset alone would break the buffer. After a lane reset alone the write pointer
+would jump to 0 while the reader went on, and the reader would read up to a lap of old samples again.
+After a core reset alone the reader would restart at an arbitrary fill. Both therefore restart the whole
+branch. After `rst_n` every branch is disabled. A lane domain whose clock is not running stays in reset
+until its clock runs, and the rest of the chip is not affected by it.
+
+A branch restart runs as follows:
+
+1. A restart register in the core domain is set. From the same cycle the branch's output registers are
+   cleared, `slot_ready`, `sts_live` and `br_valid` are low, and `slot_go` and `dec_valid` are ignored.
+   The combiner drops the branch because its live flag is low.
+2. The restart register asserts the reset of the core datapath (reader, pointer synchronizer, loops,
+   correlator and weight) at once. It also asserts the reset of the write side asynchronously through
+   the write side's reset synchronizer, so the write pointer is clear by the next lane clock edge, even
+   with the lane clock stopped.
+3. The write side's reset is synchronized back into the core domain. The restart register clears once
+   that synchronized reset has been seen and its source has ended.
+4. The write side leaves reset on the second lane edge after that and stores the next lane word as
+   sample 0. The reader and its pointer synchronizer leave reset on the second core edge and count from
+   pointer 0.
+5. The reader acquires the first frame tag that it holds, `sts_live` rises, and the branch joins at the
+   next on-time slot after `slot_ready` rises.
+
+Lane capture, the control-word FIFO and the branch registers are never touched by a restart. The SRAMs
+keep their contents, but the reader never reads a word that was written before the restart. The write
+enable and address of each SRAM are driven from registers without an asynchronous reset, which change
+only on lane clock edges, because an asynchronous change would break the SRAM's hold on those pins.
+
+A branch whose lane clock has stopped stays in step 4 with `sts_live` low, and slot control ignores it
+until its lane clock returns. A running branch whose lane clock stops becomes unready, and slot control
+drops it after `DROP_TIME` cycles.
+
+Test and scan
+-------------
+
+Shift mode runs every clock pad at 25 MHz with `test_mode` and `scan_en` high. There are 8 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Clock
+   * - 0 to 3
+     - Lane chain of `u_branch0` to `u_branch3`
+     - `lane_clk0` to `lane_clk3`
+   * - 4 to 7
+     - A segment of top core registers, a lockup latch, then the core chain of `u_branch0` to
+       `u_branch3`
+     - `core_clk`
+
+The lockup latch (`sg13g2_dllrq_1`) at each join is open while the top segment's clock is low. It passes
+the top's last bit on only after that clock falls, which gives the partition's first register half a
+cycle of hold margin against the skew between the delayed top subtrees and the partition trees.
+
+The falling-edge capture registers lead their lane chain. A falling-edge register placed after a
+rising-edge one would copy its predecessor within the same cycle and could never hold a bit of its own. No
+chain ends on the first stage of a synchronizer.
+
+In test mode every reset synchronizer is bypassed by `rst_n`, and every clock gate is enabled by
+`scan_en`. The branch restart is blocked in test mode whatever its source. Shifting through the registers
+of `BR_CTRL`, the restart register or slot control therefore resets nothing.
+
+Floorplan
+---------
+
+Array
+~~~~~
+
+The four partitions form a 2 by 2 array, each orientation chosen so that the port corner faces die
+center:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+     - Lanes
+   * - `u_branch0`
+     - north-west
+     - R0
+     - lane 0, west edge
+   * - `u_branch1`
+     - south-west
+     - MX
+     - lane 1, west edge
+   * - `u_branch2`
+     - north-east
+     - MY
+     - lane 2, east edge
+   * - `u_branch3`
+     - south-east
+     - R180
+     - lane 3, east edge
+
+The partitions in each row are at most 60 um apart, and the channels between them are plain routing.
+A horizontal band of 240 um between the rows holds the top's own logic. The combiner, the slicer and the
+decision register sit at die center, about 150 um (Manhattan) from each partition's port corner. A strip
+under the north pads holds the output registers and the `out_clk` divider, and a strip above the south
+pads holds the reset synchronizers.
+
+Partition
+~~~~~~~~~
+
+The partition's core is sized as (standard-cell area + 2 x 150,650 um2) / 0.52, close to 1 by 1.5 and
+taller than wide. The SRAM's area of 150,650 um2 (685.49 x 219.77 um) comes from the kit's Liberty and
+LEF. The first estimate of the standard-cell area is about 358,900 um2, which is 17,000 cells at about
+21 um2 each. That gives 1,269,600 um2, or 920 x 1,380 um. The first synthesis replaces the estimate, and
+the core is resized with the same formula and aspect.
+
+In the partition's own frame (R0), one SRAM lies along the north edge unrotated (R0), and the other lies
+along the south edge mirrored (MX). The SRAM's signal pins lie along one long edge (its south edge in
+R0), so both pin rows face the middle band of 1,380 - 2 x 219.77 = 940 um, where the logic sits. The
+SRAMs sit against the west edge. The 920 - 685.49 = 234 um beside the south SRAM's east end hold the port
+corner. The capture registers cluster at the west edge beside the lane ports. The datapath flows from the
+read side in the middle toward the port corner. In R0 the lane ports sit on the west edge, centred on the
+lane's pads, and every other port sits at the south-east corner.
+
+Die and pads
+~~~~~~~~~~~~
+
+The kit's ring takes 320 um on each side (a 70 um seal-ring offset, a 70 um bond pad and the 180 um I/O
+cell). The I/O cell is 80 um wide in the kit's LEF, which sets the pad pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Result
+   * - Die width
+     - 2 x 320 ring + 2 x 55 core ring and margin + 2 x 920 partitions + 60 channel
+     - 2,650 um
+   * - Die height
+     - 2 x 320 ring + 2 x 105 north and south strips + 2 x 1,380 partitions + 240 band
+     - 3,850 um
+   * - Pad sites, north and south
+     - (2,650 - 2 x 320) / 80
+     - 25
+   * - Pad sites, west and east
+     - (3,850 - 2 x 320) / 80
+     - 40
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Supplies
+     - Used of sites
+   * - South
+     - 20 (`core_clk`, `rst_n`, `test_mode`, `scan_en`, 8 scan inputs, 8 scan outputs)
+     - 4 (one each of core VDD, core VSS, I/O VDD, I/O VSS)
+     - 24 of 25
+   * - West
+     - 28 (lanes 0 and 1, 14 each)
+     - 8 (two each)
+     - 36 of 40
+   * - East
+     - 28 (lanes 2 and 3, 14 each)
+     - 8 (two each)
+     - 36 of 40
+   * - North
+     - 10 (`out_data[7:0]`, `out_valid`, `out_clk`)
+     - 8 (two each)
+     - 18 of 25
+
+Each lane's clock pad sits in the middle of its 13 data and frame pads, and the lane's four supply pads
+sit at the ends of its group. The north edge gets eight supply pads because its ten 30 mA drivers switch
+together into 10 pF.
+
+Power grid
+----------
+
+Each partition has Metal1 rails, Metal5 straps and TopMetal1 straps, and its TopMetal1 straps are its
+supply pins. Metal5 crosses each SRAM's supply pins, which are on Metal4. Partitions route signals on
+Metal1 to Metal5. The top has a core ring and TopMetal2 straps, with connections down to the partitions'
+TopMetal1 pins, and routes signals up to TopMetal1. Core and I/O supply pads sit on every side.
+
+Static IR drop is limited to 3% on each rail. The drop at a partition's cell is the top's drop from the
+pads to the partition's pins plus the partition's own drop from its pins to the cell. The limit is
+therefore shared out as 1.0% for the partition and 2.0% for the top (12 mV and 24 mV at the nominal
+1.2 V), and each level is signed off against its own share.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget and derivation
+   * - SRAM read
+     - Clock-to-output is 6.6 ns at the slow corner (the kit's Liberty, 0.06 to 0.11 ns clock slew,
+       5 to 10 fF load), and 6.93 ns, about 7.0 ns, with 5% OCV. The period of 8.51 ns less 0.26 ns of setup
+       uncertainty, 6.93 ns and the 0.38 ns setup of the capture register leaves 0.94 ns. The wire and
+       the OCV on the unshared clock paths take about 0.2 ns, which leaves about 0.7 ns for skew between
+       the SRAM's read clock and its capture registers. `B_DOUT` therefore goes straight into registers
+       beside the pins.
+   * - SRAM hold
+     - The kit's Liberty, slow corner, requires 1.03 ns of hold on write data, 0.85 ns on address and
+       about 0.45 ns on the enables (0.39 ns, 0.34 ns and 0.24 ns at the fast corner). A launching
+       register gives 0.33 ns at the slow corner with OCV. A data or address pin therefore needs up to
+       about 0.85 ns more, which is two `sg13g2_dlygate4sd3_1` (1.1 ns with OCV) placed at the pin, and
+       an enable pin needs one. This applies to 86 write-side pins (32 data, 9 address and 2 enables on
+       each SRAM) and 22 read-side pins (9 address and 2 enables on each), about 210 delay cells a
+       partition. The SRAM's setup on data and address is negative and the write side has a 20 ns
+       period, so the delay costs no setup margin.
+   * - Decision broadcast
+     - About 150 um from die center to each partition's port corner, in one cycle of 8.51 ns, so setup
+       has several ns of margin. Hold is met once the top's subtrees land within 0.7 ns of the partitions'
+       registers (section Clocks and clocking), with hold repair in the band for the rest.
+   * - Lane inputs
+     - Data valid 2.5 ns either side of each edge, both skew spreads at most 0.6 ns (section Lane input
+       timing).
+   * - Output
+     - Change within 2.5 ns of `out_clk`'s falling edge into 10 pF, about 0.8 ns used (section Output link
+       timing).
+   * - Core insertion
+     - 0.7 ns pad, 1.5 ns top, 2.5 ns partition, against 5.9 ns, with the top's leaves delayed to match
+       (section Clocks and clocking).
+   * - Lane insertion
+     - 0.9 ns pad on the falling edge, 0.3 ns top, 1.8 ns partition, against 3.5 ns.
+   * - Cells
+     - About 17,000 a partition and about 12,000 of the top's own, so 4 x 17,000 + 12,000 = 80,000 as
+       placed and 29,000 unique (estimates). `LAGS` stays at its default of 8 unless the first synthesis
+       shows that another value within 4 to 16 comes nearer the planned size.
+   * - Idle power
+     - Standard-cell power with the lane clocks running, every branch disabled and no samples, at most
+       15% of the power with four branches tracking, from testbench activity. In idle only the ungated
+       registers and the trunks up to the gates switch. A partition keeps about 540 registers ungated
+       (mostly the 384 bits of the FIFO on the 50 MHz lane clock) against about 3,600 at full load, which
+       is about 9% of its clock-pin load weighted by frequency. The datapath's switching, which stops in
+       idle, adds to full load only. Leakage is at most a few nW a cell in the kit's Liberty, well under
+       1 mW for the chip. The idle figure is therefore estimated at 5 to 10%. The register counts are
+       estimates until the first synthesis.
+
+Rules the front end must follow
+-------------------------------
+
+The design relies on the front end for the following. The exact form of each rule at the pins is in the
+Vestry-MRC interface, sections Lane word and Configuration packets.
+
+- Every lane runs at 50 MHz at most and meets the input window of section Lane input timing.
+- All four lanes carry the same average sample rate, from one sample clock in the front end. Slots take
+  one sample from every running branch, so a lane that runs faster fills its buffer until it overruns.
+- The frame tag marks the same transmitted frame position on every lane within `LAGS`/2 samples, because
+  acquisition aligns the branches on their tags and the correlator tracks only within that window.
+- Frame tags are more than 2,048 samples apart, twice the buffer's depth.
+- The differential delay between the earliest and the latest lane stays below about 880 samples
+  (17.6 us). The earliest branch holds that many samples more than the latest, and while slot control
+  waits `DROP_TIME` cycles for an unready branch (109 samples at the default of 256 cycles) it must not
+  overrun its 1,024 samples. A larger `DROP_TIME` shortens this range.
+- Packets are sent on lane 0 as consecutive lane words, and a stand-in never falls inside the Farrow
+  window of a frame tag.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the Vestry-MRC interface, and the
+Vestry-MRC verification plan lists its runs and checks. The tolerance T of section Datapath depends on the
+test cases' noise and fading, so its value and derivation for each case are given in the verification
+plan.
+
+The sign-off command checks timing, power grid, layout and the testbench. The project's own scripts check
+the figures that it does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - Floorplan check script
+     - Pad sites per edge, partitions inside the core, channel widths, utilization, macro orientation,
+       pin sides, routing layers
+     - section Floorplan
+   * - Per-lane skew script
+     - Latest and earliest spread of the 26 data-minus-clock values of each lane, both corners
+     - 0.6 ns
+   * - Flat timing and clock insertion and skew script
+     - Setup and hold across the hierarchy, insertion and skew of every clock, both corners, both modes
+     - section Clocks and clocking
+   * - Idle-power script
+     - Idle standard-cell power against four-branch load, both corners, from testbench activity
+     - 15%
+   * - Scan shift simulation
+     - A pattern shifted through every chain and out unchanged
+     - no bit lost
+   * - Cell count at first synthesis
+     - Cells of the partition and of the top, with the chosen `LAGS`
+     - section Budgets
+
+The design review's findings and the run that covers each are listed in the Vestry-MRC design review.
