@@ -1,0 +1,53 @@
+# Chip sign-off
+include = "signoff/mrc_top.limits.toml"
+design = "designs/mrc_top.json"
+
+[files]
+synth = "build/mrc_top/synth/mrc_top.v"
+def = "build/mrc_top/final.def"
+gds = "build/mrc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_top_shift.sdc"]
+
+# Pads are timed from the kit's I/O Liberty at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "mrc_branch"
+lef = "build/mrc_branch/abstract/mrc_branch.lef"
+gds = "build/mrc_branch/final.gds"
+lib = { slow = "build/mrc_branch/abstract/mrc_branch_slow.lib", typical = "build/mrc_branch/abstract/mrc_branch_typ.lib", fast = "build/mrc_branch/abstract/mrc_branch_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+# Output pads drive the board's 10 pF, beyond their Liberty limit of 2.6 pF
+# but within their delay tables, which reach 30 pF
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_out_clk.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
+reason = "the board's load lies beyond the pad's capacitance limit but inside its tables"
