@@ -1,0 +1,22 @@
+# Tools of the flow
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis
+SYNTH_EXE ?= /usr/local/bin/gatesyn
+SYNTH_THREADS ?= 4
+# Run the synthesis script; the caller exports its settings
+SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+
+# Place and route
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# Pictures and database conversion stay with OpenROAD, which can't read the
+# router's databases: stages are handed over as DEF.
+PICTURE_EXE ?= openroad
+
+endif
