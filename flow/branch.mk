@@ -1,0 +1,81 @@
+# Branch partition stages
+
+BRANCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(BRANCH_ROOT)/tools/tools.mk
+
+BRANCH_BUILD ?= $(BRANCH_ROOT)/build/mrc_branch
+BRANCH_CONFIG := $(BRANCH_ROOT)/flow/mrc_branch/config.mk
+BRANCH_RTL ?= $(sort $(wildcard $(BRANCH_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(BRANCH_ROOT)/rtl/branch/*.sv))
+BRANCH_LAGS ?= 8
+BRANCH_RESULTS = $(BRANCH_BUILD)/results/ihp-sg13g2/mrc_branch/base
+BRANCH_REPORTS = $(BRANCH_BUILD)/reports/ihp-sg13g2/mrc_branch/base
+BRANCH_LOGS = $(BRANCH_BUILD)/logs/ihp-sg13g2/mrc_branch/base
+BRANCH_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+BRANCH_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BRANCH_SRAM_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
+BRANCH_LEFS = $(BRANCH_PLATFORM)/lef/sg13g2_tech.lef $(BRANCH_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(BRANCH_SRAM)/lef/$(BRANCH_SRAM_MASTER).lef
+BRANCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BRANCH_CONFIG) \
+  WORK_HOME=$(BRANCH_BUILD) BRANCH_NETLIST=$(BRANCH_BUILD)/synth/mrc_branch.v $(PNR_VARS)
+BRANCH_TO_DEF = DB_IN=$(1) DEF_OUT=$(2) $(PNR_EXE) -exit $(BRANCH_ROOT)/flow/scripts/write_def.tcl \
+  > $(BRANCH_LOGS)/$(notdir $(2)).log 2>&1
+
+.PHONY: branch-synth branch-floorplan branch-place branch-picture branch-abstract branch-clean
+
+# Synthesis at the slow corner
+# The wrapped cells (clock gates, the clock inverter, delay cells) stay as
+# the RTL places them. Scan flops are left to scan replacement after the floorplan.
+branch-synth:
+	@mkdir -p $(BRANCH_BUILD)/synth
+	@echo "branch-synth: synthesizing mrc_branch with LAGS=$(BRANCH_LAGS)"
+	DESIGN_NAME=mrc_branch \
+	VERILOG_FILES="$(BRANCH_RTL)" \
+	PARAMETERS="LAGS=$(BRANCH_LAGS)" \
+	SDC_FILE=$(BRANCH_ROOT)/constraints/mrc_branch.sdc \
+	LIB_FILES="$(BRANCH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BRANCH_SRAM)/lib/$(BRANCH_SRAM_MASTER)_slow_1p08V_125C.lib" \
+	LEF_FILES="$(BRANCH_LEFS)" \
+	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
+	KEEP_CELLS="sg13g2_slgcp_1 sg13g2_inv_2 sg13g2_dlygate4sd3_1" \
+	NETLIST=$(BRANCH_BUILD)/synth/mrc_branch.v \
+	REPORTS_DIR=$(BRANCH_BUILD)/synth \
+	THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_RUN) > $(BRANCH_BUILD)/synth/synth.log 2>&1 || (tail -20 $(BRANCH_BUILD)/synth/synth.log; exit 1)
+	@cat $(BRANCH_BUILD)/synth/synth_counts.txt
+
+# Floorplan, SRAMs, ports, scan flops and power grid
+branch-floorplan:
+	@mkdir -p $(BRANCH_LOGS)
+	$(BRANCH_ORFS) do-yosys do-1_synth do-floorplan
+	$(call BRANCH_TO_DEF,$(BRANCH_RESULTS)/2_floorplan.odb,$(BRANCH_BUILD)/2_floorplan.def)
+
+# Placement through detailed placement, with the scan chains stitched
+branch-place:
+	$(BRANCH_ORFS) do-place
+	$(call BRANCH_TO_DEF,$(BRANCH_RESULTS)/3_place.odb,$(BRANCH_BUILD)/3_place.def)
+	DB_IN=$(BRANCH_RESULTS)/3_place.odb SDC_IN=$(BRANCH_RESULTS)/3_place.sdc \
+	REPORT_OUT=$(BRANCH_BUILD)/3_place_timing.txt \
+	$(PNR_EXE) -exit $(BRANCH_ROOT)/flow/mrc_branch/report.tcl > $(BRANCH_LOGS)/3_place_timing.log 2>&1
+	@grep -h "^report:" $(BRANCH_BUILD)/3_place_timing.txt
+
+# Picture of the placed partition
+branch-picture:
+	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_BUILD)/3_place.def PICTURE_IMAGE=$(BRANCH_BUILD)/3_place.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit $(BRANCH_ROOT)/flow/scripts/picture.tcl \
+	> $(BRANCH_LOGS)/3_place_picture.log 2>&1
+	@echo "branch-picture: $(BRANCH_BUILD)/3_place.png"
+
+# Abstract of the placed partition for the top
+# Each corner's timing view comes from a session of its own.
+branch-abstract:
+	@mkdir -p $(BRANCH_BUILD)/abstract
+	for corner in fast typ slow; do \
+	  DB_IN=$(BRANCH_RESULTS)/3_place.odb SDC_FILE=$(BRANCH_ROOT)/constraints/mrc_branch.sdc \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(BRANCH_BUILD)/abstract DESIGN_NAME=mrc_branch \
+	  SRAM_MASTER=$(BRANCH_SRAM_MASTER) \
+	  $(PNR_EXE) -exit $(BRANCH_ROOT)/flow/mrc_branch/abstract.tcl > $(BRANCH_LOGS)/abstract_$$corner.log 2>&1 \
+	  || { tail -5 $(BRANCH_LOGS)/abstract_$$corner.log; exit 1; }; \
+	done
+	@echo "branch-abstract: $(BRANCH_BUILD)/abstract"
+
+branch-clean:
+	rm -rf $(BRANCH_BUILD)/results $(BRANCH_BUILD)/logs $(BRANCH_BUILD)/reports $(BRANCH_BUILD)/objects

@@ -1,0 +1,99 @@
+# Branch partition flow settings
+
+BRANCH_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(BRANCH_FLOW_DIR)/../..)
+export BRANCH_FLOW_DIR
+export FLOW_SCRIPTS_DIR := $(PROJECT_ROOT)/flow/scripts
+
+# Design
+export DESIGN_NAME = mrc_branch
+export DESIGN_NICKNAME = mrc_branch
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PROJECT_ROOT)/build/mrc_branch
+export NUM_CORES = 4
+
+# Netlist and constraints
+BRANCH_NETLIST ?= $(WORK_HOME)/synth/mrc_branch.v
+export VERILOG_FILES = $(BRANCH_NETLIST)
+export SYNTH_NETLIST_FILES = $(BRANCH_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mrc_branch.sdc
+
+# SRAM views
+export SRAM_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+
+# Wrapped cells
+export KEEP_INSTANCE_PATTERN = *u_cell
+export KEEP_MASTERS = sg13g2_slgcp_1 sg13g2_inv_2 sg13g2_dlygate4sd3_1
+
+# Floorplan
+# The core holds the cells and both SRAMs at 52%, about 1 wide by 1.5 high.
+export PRE_FLOORPLAN_TCL = $(BRANCH_FLOW_DIR)/pre_floorplan.tcl
+export PARTITION_UTILIZATION = 0.52
+export PARTITION_ASPECT = 1.5
+export PORT_CORNER_WIDTH = 230
+export PARTITION_MARGIN = 4
+export MAKE_TRACKS = $(BRANCH_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(BRANCH_FLOW_DIR)/fastroute.tcl
+export MAX_ROUTING_LAYER = Metal5
+
+# Ports
+export POST_FLOORPLAN_TCL = $(BRANCH_FLOW_DIR)/post_floorplan.tcl
+export LANE_PIN_PATTERN = lane_*
+export LANE_CLOCK_PIN = lane_clk
+# Height of the lane's pads above the partition's south edge, in um; empty
+# centres the lane pins on the partition's height
+export LANE_PIN_CENTER ?=
+export LANE_PIN_LAYER = Metal3
+export LANE_PIN_PITCH = 5.04
+export CORE_CLOCK_PIN = core_clk
+export CORNER_PIN_LAYERS = Metal2 Metal4
+export CORNER_PIN_PITCH = 0.96
+export CORNER_PIN_INSET = 10
+
+# Scan
+export SCAN_CELL_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = lane_clk scan_in_lane scan_out_lane lane core_clk scan_in_core scan_out_core core
+export SCAN_BAND_UM = 40
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_LOCKUP_TIE = sg13g2_tiehi L_HI
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BRANCH_FLOW_DIR)/post_first_place.tcl
+
+# Macros
+# The SRAMs are placed by script with halos of their own, so the macro placer
+# adds none.
+export MACRO_PLACEMENT_TCL = $(BRANCH_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export SRAM_HALO = 10
+export SRAM_PIN_BAND = 20
+
+# Power grid
+export PDN_TCL = $(BRANCH_FLOW_DIR)/pdn.tcl
+export TOP_STRAP_WIDTH = 2.2
+export TOP_STRAP_PITCH = 75.6
+export TOP_STRAP_OFFSET = 13.6
+export SRAM_STRAP_WIDTH = 2.0
+export SRAM_STRAP_PITCH = 20.0
+export SRAM_STRAP_OFFSET = 5.0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# Repair
+# Hold into the SRAMs needs a margin of 0.1 ns on this kit, and the clock
+# tree's leaves stay within Liberty's fanout limit of 8.
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8
