@@ -324,12 +324,12 @@ all others at the south-east corner.
      - out
      - 1
      - core
-     - Control-word FIFO not empty
+     - Head word shown, for one cycle at a time, so at most one word every two cycles
    * - `ctl_ready`
      - in
      - 1
      - core
-     - Pops the head word when `ctl_valid` is high
+     - Pops the head word when high in a cycle in which `ctl_valid` is high
    * - `ctl_word`
      - out
      - 24
@@ -344,7 +344,8 @@ all others at the south-east corner.
      - out
      - 1
      - core
-     - Sticky, set when a control word found the FIFO full, cleared by `rst_n`
+     - Sticky, set when a control word found the FIFO full, cleared by `rst_n`. The write side sees room
+       through a synchronizer, so a word can be dropped up to two lane cycles after a pop made room.
    * - `slot_ready`
      - out
      - 1
@@ -430,9 +431,11 @@ cycles after `br_valid` at the ports. Mid slots give no `br_valid`.
 held a stand-in sample. Such a symbol adds nothing to the combined sum or to the gain sum, and the
 branch skips its loop, weight and correlator updates for it.
 
-`slot_ready` falls while the branch is in restart or has not acquired a frame tag. The top fires the
-first slot once every enabled branch with `sts_live` high is ready, and all of those start together on
-their frame-tagged samples. A branch that stays unready for `DROP_TIME` cycles while it runs is dropped
+`slot_ready` falls while the branch is in restart or has not acquired a frame tag. It covers a `slot_go`
+that reaches the port up to four cycles after `slot_ready` was high there. The top keeps a copy of every
+branch's `ENABLE`, fires the first slot once every enabled branch has `sts_live` and `slot_ready` high,
+and starts all of them together on their frame-tagged samples. A frame tag on the very first sample
+after the write side leaves reset has no sample before it, so that branch's first symbol is a stand-in. A branch that stays unready for `DROP_TIME` cycles while it runs is dropped
 with a one-cycle `slot_drop` and then restarts and acquires again.
 
 Resets
@@ -448,11 +451,12 @@ Resets
      - Resets every register of the chip. `out_clk` stops low and `out_valid` is low.
      - Each domain leaves reset on its own clock through a two-stage synchronizer. Every branch is
        disabled, so no slot fires until a packet enables branches. The first control word on lane 0
-       is accepted in the first lane cycle after its synchronizer releases, and `out_clk` starts.
+       that is accepted is the first whole lane word after the lane synchronizer releases (a word
+       whose rising half met the release is dropped), and `out_clk` starts.
    * - `LANE_RESET`, `CORE_RESET`, `ENABLE` low or `slot_drop`
      - Restarts one branch. The branch leaves the combiner at once, `slot_ready`, `sts_live` and
        `br_valid` go low, the reader and the loops are held, and the write side clears its pointer
-       on the next lane clock edge.
+       within two lane clock edges, through a synchronizer.
      - The write side accepts the next lane word, and the reader acquires the first frame tag that
        it then holds. The branch rejoins at the next on-time slot after it is ready. Lane capture,
        the control-word FIFO and the branch registers are never touched by a branch restart.

@@ -204,9 +204,9 @@ Elastic buffer word
 
 Sample n (the n-th lane word after the write side left reset) is stored in SRAM n mod 2 at address
 (n / 2) mod 512. The reader reads sample pairs, one word from each SRAM in the same cycle. When the
-reader reads a word whose stamp is older than 64 stamp units (1,024 lane cycles) behind the newest
-synchronized write stamp, the word was overwritten before it was read (overrun), and the branch
-restarts.
+reader restarts the branch (overrun) when the synchronized write count runs more than 1,024 samples
+ahead of the next sample that it fetches, and also when a word that it reads does not carry exactly the
+stamp of its own index.
 
 Interpolation and timing loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +303,8 @@ For each on-time slot the top adds the br values and the br_gain values of the r
 
 Each part of S is sliced against the thresholds 2kG, k from -3 to 3, to the nearest odd level, and
 limited to +-1 for QPSK, +-3 for 16-QAM and +-7 for 64-QAM. With G = 0 the decision is the smallest
-positive level. The soft value is round(16 S / G), saturated to 8 bits, computed with a reciprocal of G
+positive level and the soft value is 0. The soft value is round(16 S / G), half up, held inside its
+decision's interval (16L - 16 to 16L + 16 for level L) and to -127 to 127, computed with a reciprocal of G
 that is updated in the background and may lag G by up to 32 cycles.
 
 Soft value tolerance
@@ -658,7 +659,7 @@ pointers inconsistent. The outcome at the ports is given in the Vestry-MRC inter
      - `slot_drop` from slot control after `DROP_TIME` cycles unready
      - Branch restart
    * - Overrun
-     - The reader finds a word older than one lap (section Datapath)
+     - The writer runs more than one lap ahead of the reader (section Datapath)
      - Branch restart
 
 A lane reset or a core reset alone would break the buffer. After a lane reset alone the write pointer
