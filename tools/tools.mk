@@ -15,6 +15,11 @@ SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VARS = OPENROAD_EXE=$(PNR_EXE)
 
+# Simulation
+SIM_EXE ?= /usr/local/bin/poppy
+# Compile and run a testbench in four states; the caller adds files, top and plusargs
+SIM_RUN = $(SIM_EXE) sim -nospecify
+
 # Pictures and database conversion stay with OpenROAD, which can't read the
 # router's databases: stages are handed over as DEF.
 PICTURE_EXE ?= openroad
