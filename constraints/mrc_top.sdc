@@ -72,6 +72,6 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set_output_delay -clock $clock 0.0 [get_ports "scan_out[$chain]"]
 }
 
-# The tester drives and reads the chains only in shift mode, which has its own constraints.
-set_false_path -from [get_ports {scan_in[*]}]
+# The tester reads the chains only in shift mode, which has its own constraints. The scan
+# inputs need no exception here, because scan_en held low leaves them no timed path.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -2,6 +2,10 @@
 include = "signoff/mrc_top.limits.toml"
 design = "designs/mrc_top.json"
 
+# The partition's views; CI passes the abstract of its own placement
+[vars]
+branch_views = "build/mrc_branch/abstract"
+
 [files]
 synth = "build/mrc_top/synth/mrc_top.v"
 def = "build/mrc_top/final.def"
@@ -36,9 +40,36 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "mrc_branch"
-lef = "build/mrc_branch/abstract/mrc_branch.lef"
+lef = "$branch_views/mrc_branch.lef"
 gds = "build/mrc_branch/final.gds"
-lib = { slow = "build/mrc_branch/abstract/mrc_branch_slow.lib", typical = "build/mrc_branch/abstract/mrc_branch_typ.lib", fast = "build/mrc_branch/abstract/mrc_branch_fast.lib" }
+lib = { slow = "$branch_views/mrc_branch_slow.lib", typical = "$branch_views/mrc_branch_typ.lib", fast = "$branch_views/mrc_branch_fast.lib" }
+
+# In shift mode the lane and output pins keep their functional windows
+[[timing.port]]
+name = "lane_data*"
+modes = ["shift"]
+input_ns = [2.5, 7.5]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = "lane_frame*"
+modes = ["shift"]
+input_ns = [2.5, 7.5]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = "out_data*"
+modes = ["shift"]
+output_ns = [2.5, -2.5]
+against = "pin"
+
+[[timing.port]]
+name = "out_valid"
+modes = ["shift"]
+output_ns = [2.5, -2.5]
+against = "pin"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

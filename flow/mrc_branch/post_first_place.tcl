@@ -15,3 +15,8 @@ if {$unplaced} {
 
 # Stitch the scan chains
 source $::env(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+
+# Connect the supplies of the cells that stitching added
+# The lockup latch and its tie cell are new instances, and the flow connects
+# supplies again only at its final report.
+global_connect

@@ -1,0 +1,2 @@
+# Signal layers one too high
+export MAX_ROUTING_LAYER = Metal6
