@@ -83,7 +83,8 @@
       "+test=delay",
       "+test=pacing",
       "+test=lane_stop",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=single"
     ],
     "instance": "dut.u_core.u_branch0"
   },

@@ -98,7 +98,8 @@
       "+test=delay",
       "+test=pacing",
       "+test=lane_stop",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=single"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,7 @@ RUNS = [
     "+test=pacing",
     "+test=lane_stop",
     "+test=overrun",
+    "+test=single",
 ]
 
 

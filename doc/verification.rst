@@ -1,0 +1,308 @@
+Vestry-MRC verification
+=======================
+
+The chip is verified at its pins by one self-checking testbench, `mrc_tb`, written from the documents
+Vestry-MRC interface and Vestry-MRC specification. A Python model makes the stimulus of four fading
+branches and the expected symbols, and it runs the specified datapath on the same samples to find how
+long the loops take to settle and how far the soft values stray. The testbench drives the lanes from the
+model's files, configures the chip through packets on lane 0, and checks every byte on the output link.
+
+Running the testbench
+---------------------
+
+You regenerate the cases with one command from the project root. The cases come from fixed seeds, so the
+files are identical on every run, and the command stops with an error if the datapath model does not
+settle inside the budget of a case.
+
+.. code-block:: text
+
+   python3 model/make_cases.py
+
+The simulator reads `tb/files.f`, which lists the kit's cell, SRAM and pad models, the RTL and the
+testbench. Each run is chosen by a plusarg, and the core period by `+period_ns` (8.51 ns by default).
+The runs start from the project root, because the case files are read by relative path.
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal --top-module mrc_tb -f tb/files.f
+   obj_dir/Vmrc_tb +test=workload +period_ns=8.51
+
+Every run prints its progress every 500 symbols. The last line is `BENCH PASS`, or `BENCH FAIL` after
+the first twelve errors have been listed. A watchdog ends a run at 3 ms of simulated time, and every wait
+for symbols has its own time limit.
+
+Stimulus
+--------
+
+Each case holds a stream of square-QAM symbols (QPSK, 16-QAM or 64-QAM) at two samples a symbol with
+raised-cosine pulses (roll-off 0.5). Each branch has its own path:
+
+- a complex gain that fades slowly (10% in magnitude, 2 degrees of phase wander),
+- a Doppler offset of up to 1e-5 cycles a sample and a start phase within 30 degrees,
+- a fractional timing offset of up to 0.45 samples (0.15 in the 64-QAM case, where the interpolant's
+  own error would dominate) and an integer delay of up to 880 samples,
+- a drift of 2.5e-4 samples a sample on one branch of the delay case, and of 4e-4 on every branch of
+  the single case,
+- complex Gaussian noise at 22 dB (QPSK), 30 dB (16-QAM) or 32 dB (64-QAM) a branch.
+
+The level of a symbol is 128 lane steps at unit gain, and samples are clipped to +-2047. Every lane
+carries a frame tag every 2,400 samples (2,050 in the single case) on the on-time sample of the same
+transmitted symbol. The
+expected output starts at the symbol of the first frame tag after the branches are enabled.
+
+A case folder in `tests/cases` holds these files, each readable by `$readmemh`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - `lane0.hex` to `lane3.hex`
+     - One lane word a lane cycle: I in [11:0], Q in [23:12], R in [24], F in [25]
+   * - `expect.hex`
+     - One transmitted symbol a line, level codes c = (level + 7) / 2, I in [2:0] and Q in [6:4]
+   * - `params.hex`
+     - Symbol counts, mode, settling counts, tolerances, tag positions, safe enable windows, packet table
+   * - `packets.hex`
+     - Control words of every packet that the runs send, in the interface guide's format
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - Case
+     - Mode
+     - Lane cycles
+     - Paths
+     - Register settings
+   * - `workload`
+     - 64-QAM
+     - 6,309
+     - gains 1.0, 0.8, 0.65, 0.9
+     - reset values
+   * - `qpsk`
+     - QPSK
+     - 8,208
+     - gains 1.0, 0.6, 0.55, 0.5
+     - `TKP` 5, `TKI` 9, `WMU` 8
+   * - `packets`
+     - 16-QAM
+     - 7,708
+     - gains 0.7, 1.0, 0.85, 0.75
+     - `TKP` 5, `TKI` 9
+   * - `single`
+     - QPSK
+     - 8,629
+     - gains 1.0, drift +-4e-4, 34 dB
+     - `TKP` 3, `TKI` 7, `PKP` 8, `WMU` 8
+   * - `delay`
+     - QPSK
+     - 6,388
+     - delays 0, 310, 620, 880; branch 1 tagged 2 samples late, branch 2 drifting
+     - `TKP` 5, `TKI` 9, `WMU` 8, `CWIN` 7
+
+`WEIGHT_INIT` of each branch is set to its nominal gain (1,024 per unit). The QPSK and 16-QAM cases
+raise the timing loop's gains because `>>>` rounds toward minus infinity. With `TKI` at 13 the timing
+error of those constellations is mostly smaller than 2^13, so the integrator gains about -0.5 a symbol
+and walks the sampling point away. This happens in the datapath model as well, so the reset values of
+`TIMING_GAIN` suit 64-QAM at this signal level only.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Case
+     - What it does and checks
+   * - `+test=workload`
+     - workload
+     - Four branches tracking at full lane rate for 2,950 symbols. Prints
+       `FIGURE symbols_per_kcycle` over symbols 400 to 2,900 and fails below 212.0. Its activity is
+       the one used for power.
+   * - `+test=idle`
+     - qpsk
+     - Lane clocks run with static data and every branch disabled for 1,200 core cycles. `out_valid`
+       must stay low and `out_clk` must keep running. Prints `FIGURE idle_start_ns` and
+       `FIGURE idle_end_ns`. Samples then flow, the branches are enabled and 800 symbols are checked.
+   * - `+test=chip_reset`
+     - qpsk
+     - `rst_n` is asserted for 30 core cycles in mid-traffic. `out_clk` and `out_valid` must stay low.
+       The enable packet's header goes out in the first lane cycle after lane 0's synchronizer
+       releases (the third rising edge after release), and the stream must restart at frame 1.
+   * - `+test=branch_reset`
+     - qpsk
+     - `LANE_RESET` of branch 2, later `CORE_RESET` of branch 1, each in mid-traffic. The symbol
+       stream must go on without a lost, repeated or wrong symbol while the branch restarts and rejoins.
+   * - `+test=enable`
+     - qpsk
+     - Branch 3 is disabled and enabled again in mid-traffic with the stream unbroken. Every branch is
+       then disabled, the stream must stop within 120 core cycles with `out_clk` running, and after
+       the enable it must restart at frame 2.
+   * - `+test=packets`
+     - packets
+     - Malformed headers (command, count 0 and 9, target, reserved bits) and a lone continuing word,
+       a packet cut short by the timeout, an incomplete packet ended by a new header, addresses beyond
+       the registers, 24 control words that overflow lane 1's FIFO, and five packets back to back. All
+       are sent during full-rate traffic.
+   * - `+test=delay`
+     - delay
+     - Differential delays across the buffer's range, one branch tagged a symbol late so that the
+       correlator must steer, and one drifting branch that the timing loop follows. 2,400 symbols.
+   * - `+test=pacing`
+     - qpsk
+     - Lane 3 runs at 20.06 ns and its clock pauses for 1 us (an underrun shorter than
+       `DROP_TIME`). The output rate over symbols 1,200 to 2,400 must match lane 3's rate within
+       -0.5% and +0.2%, with every symbol present.
+   * - `+test=lane_stop`
+     - qpsk
+     - `DROP_TIME` is written to 100 and lane 1's clock stops. The longest gap between symbols must
+       lie between 16 cycles less and 64 cycles more than `DROP_TIME`, and the other branches go on.
+       The clock then restarts and branch 1 rejoins.
+   * - `+test=single`
+     - single
+     - Each branch alone carries the stream for one frame (branches 1, 2, 3 and 0 in turn), each
+       start on the next frame tag. With one branch, a fault in that branch's datapath, loops or
+       reader shows at once, and the tolerance is 6 steps. The drift makes the timing loop step the
+       reader both ways. While branch 0 is off, the branch registers are rewritten with their own
+       values and every malformed header is sent (targets 5 to 14, every command but 0xA, counts 0
+       and 9 to 15), each of which would stop the running branch if it were written.
+   * - `+test=overrun`
+     - qpsk
+     - Lane 3 runs at 16 ns, so its buffer overruns after about 4,000 samples and the branch restarts.
+       The other three branches carry the stream without a wrong symbol.
+
+The packets whose loss or wrongful acceptance would otherwise go unseen are built to show at the pins.
+Every malformed packet would disable all branches if it were written, so the stream would stop. The
+word after the timeout would clear `TIMING_GAIN`, and a header taken as data would write 0xF001 there,
+both of which throw the timing loop off within a few symbols. The incomplete packet is followed by
+packets that disable and enable every branch, and so is the back-to-back burst. The stream must stop
+and restart at the next frame, which shows that both were parsed.
+
+Checks at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Output clock
+     - `out_clk` has a period of two core periods and a high time of one, within 20 ps, and its edges
+       come with rising `core_clk` edges. It never pauses for 8 core cycles outside `rst_n`, and it
+       stays low during `rst_n`
+   * - Output timing
+     - `out_data` and `out_valid` change only within 2.5 ns after a falling edge of `out_clk`
+   * - Byte pairing
+     - Bytes are taken on the rising edge. `out_valid` never falls after an I byte, so the first byte
+       after a gap is I
+   * - Decisions
+     - The level of each part, 2 floor(soft / 32) + 1 limited to the mode, equals the transmitted
+       level for every symbol after the settling count (96 symbols after each start)
+   * - Soft values
+     - Each part lies within the tolerance T of 16 times the transmitted level, from 256 symbols after
+       each start (384 in the single case)
+   * - Order
+     - Symbols match the transmitted sequence one by one, so a lost or repeated symbol fails at once.
+       A restart is accepted only after at least 48 `out_clk` cycles without a byte
+   * - Stop
+     - After every branch is disabled, no symbol may appear later than 120 core cycles
+
+Soft values are not compared for the symbols from 4 before to 12 after one whose samples were replaced
+by a control word, and for a short time after a branch leaves. Such a symbol, or a change in the set of
+running branches, changes the gain sum G at once, while the reciprocal of G may lag it by up to 32
+cycles (about 8 symbols at full rate). Decisions are still compared there, since the slicer uses G
+itself.
+
+Soft-value tolerance
+--------------------
+
+A branch sample after derotation is z = 1,024 g d + n in derotated units, for a path gain g, a level d
+and noise n. With weights h equal to g, the soft value is 16 S / G = 16 (d + e), and the error e has
+these parts, each in level units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+   * - Noise
+     - sigma = sqrt(sum g_i^2 s_i^2) / sum g_i^2, with s_i the noise of branch i a part in level units,
+       at the faded minimum of every gain. T takes 6 sigma.
+   * - Residual phase
+     - sqrt(2) L phi for the largest level L and phi = 1.5 degrees
+   * - Residual gain
+     - 3% of L for weights that lag the fading
+   * - Residual timing
+     - 1% of L for jitter of the sampling point
+   * - Interpolant
+     - The cubic interpolant's own error at the branch's offset, weighted by g_i^2 / sum g_i^2. The
+       model computes it without noise from the case's symbols. At two samples a symbol and roll-off
+       0.5 it reaches about 12% of L at a half-sample offset and 5% at 0.15. A drifting branch takes
+       the half-sample value
+   * - Rounding
+     - 1.5 output steps
+   * - Reciprocal lag
+     - With fading alone G changes by less than 0.1% in 32 cycles, well under one step. Larger steps
+       of G are excluded by the windows above
+   * - Restarted branch
+     - In runs where a branch restarts, 2 x 16 L g_r^2 / sum g_i^2 for the largest restarting gain g_r,
+       which covers both the step of G and a branch that rejoins out of step with the others
+
+T = 16 (6 sigma + L (sqrt(2) phi + 0.04) + e) + 1.5 with the interpolant term e, rounded up. The model
+computes T for each case and checks that the datapath model stays inside it after the soft settling
+count, with the phase and loop updates applied 4, 6 and 10 slots after their symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - sigma (level)
+     - T
+     - T with a restart
+     - Worst error of the datapath model
+   * - workload
+     - 0.067
+     - 22
+     - 22
+     - 14
+   * - qpsk
+     - 0.052
+     - 10
+     - 19
+     - 7
+   * - packets
+     - 0.041
+     - 13
+     - 13
+     - 4
+   * - delay
+     - 0.047
+     - 9
+     - 9
+     - 6
+   * - single, one branch
+     - 0.022
+     - 7
+     - 7
+     - 5
+
+The 64-QAM tolerance is above the 16 steps to the nearest decision boundary, because the residual
+terms scale with the largest level. Decisions are compared exactly, so the soft check is a bound on gross
+scaling faults there, not a measure of accuracy.
+
+What is not checked
+-------------------
+
+- Scan shift and test mode. `test_mode`, `scan_en` and `scan_in` stay low in every run.
+- The 14-cycle bound of the phase loop, which the RTL asserts itself. The testbench sees only the pins.
+- `ctl_overflow` on lane 0. The parser reads lane 0's FIFO faster than a lane can fill it, so an
+  overflow is only provoked on lane 1, whose FIFO is never read. Only its absence of effect is seen.
+- Whether a branch that rejoins a running stream is aligned with the others. The specification starts
+  branches together on their frame tags only at the first slot, so a rejoining branch may contribute out
+  of step. The runs with a restart give that branch at most 0.6 of the strongest gain, so QPSK
+  decisions stay correct either way.
+- The internal effect of an overrun, of steering and of register writes with no visible outcome
+  (`FREQ_INIT`, `PHASE_GAIN`, `CORR_CTRL` values other than the cases' own). They show only through
+  the decisions and soft values.
+- `DROP_TIME` below 16, and writes in the same cycle as a slot.
