@@ -68,7 +68,7 @@ after the buffer runs on the core clock.
        filter
      - core
    * - Delay correlator
-     - `LAGS` complex correlators of branch samples against decisions (default 8, range 4 to 16), peak
+     - `LAGS` complex correlators of branch samples against decisions (default 4, range 4 to 16), peak
        search, read-offset steering
      - core
    * - MRC weight
@@ -888,8 +888,10 @@ Budgets
      - 0.9 ns pad on the falling edge, 0.3 ns top, 1.8 ns partition, against 3.5 ns.
    * - Cells
      - About 17,000 a partition and about 12,000 of the top's own, so 4 x 17,000 + 12,000 = 80,000 as
-       placed and 29,000 unique (estimates). `LAGS` stays at its default of 8 unless the first synthesis
-       shows that another value within 4 to 16 comes nearer the planned size.
+       placed and 29,000 unique (estimates). The first synthesis of the partition gave 23,684 cells with
+       `LAGS` = 4, 25,086 with 8 and 27,238 with 16 (buffers included), so `LAGS` is 4, the value
+       nearest the planned size. With 4 lags the correlator sees -2 to +1 samples, so it steers a
+       branch that is a whole symbol early but leaves one that is a symbol late to the timing loop.
    * - Idle power
      - Standard-cell power with the lane clocks running, every branch disabled and no samples, at most
        15% of the power with four branches tracking, from testbench activity. In idle only the ungated

@@ -6,7 +6,7 @@ include $(BRANCH_ROOT)/tools/tools.mk
 BRANCH_BUILD ?= $(BRANCH_ROOT)/build/mrc_branch
 BRANCH_CONFIG := $(BRANCH_ROOT)/flow/mrc_branch/config.mk
 BRANCH_RTL ?= $(sort $(wildcard $(BRANCH_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(BRANCH_ROOT)/rtl/branch/*.sv))
-BRANCH_LAGS ?= 8
+BRANCH_LAGS ?= 4
 BRANCH_RESULTS = $(BRANCH_BUILD)/results/ihp-sg13g2/mrc_branch/base
 BRANCH_REPORTS = $(BRANCH_BUILD)/reports/ihp-sg13g2/mrc_branch/base
 BRANCH_LOGS = $(BRANCH_BUILD)/logs/ihp-sg13g2/mrc_branch/base

@@ -1,7 +1,7 @@
 // Branch partition
 
 module mrc_branch #(
-  parameter int LAGS = 8
+  parameter int LAGS = 4
 ) (
   input  logic        lane_clk,
   input  logic [11:0] lane_data,
