@@ -19,6 +19,12 @@ create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 2 [
 set_clock_uncertainty -setup 0.511 [get_clocks out_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 
+# latency of the forwarded and lane clocks
+# Each is a pad and a wire, or a divider and a pad, with no tree of its own at this level. Propagate
+# them from the start, because the layout flow would otherwise take their latency as zero until the
+# core clock's tree is built.
+set_propagated_clock [get_clocks {out_clk lane_clk*}]
+
 # test pins held in functional mode
 # Scan shift and the reset bypass are off in functional operation, so both pins stay low. The
 # layout flow leaves them free, so that hold repair also sees the shift paths.
