@@ -60,7 +60,8 @@ set_output_delay -clock out_clk -clock_fall -min 2.5 $outputs
 
 # Data and out_clk leave on the same core_clk edge, so compare each byte against the out_clk
 # edge that it leaves with. The shift counts in core_clk periods because only every other
-# core_clk edge moves out_clk's falling edge.
+# core_clk edge moves out_clk's falling edge. The testbench checks at the pins that out_data and
+# out_valid change only on the core_clk edge where out_clk falls, which is what this assumes.
 set_multicycle_path -setup -start 0 -to $outputs
 set_multicycle_path -hold -start -1 -to $outputs
 
@@ -78,6 +79,5 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set_output_delay -clock $clock 0.0 [get_ports "scan_out[$chain]"]
 }
 
-# The tester reads the chains only in shift mode, which has its own constraints. The scan
-# inputs need no exception here, because scan_en held low leaves them no timed path.
-set_false_path -to [get_ports {scan_out[*]}]
+# The tester drives and reads the chains only in shift mode, which has its own constraints. Until
+# the chains are stitched the scan outputs are tied low, so no exception is needed here yet.

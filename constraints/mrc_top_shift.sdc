@@ -34,25 +34,19 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set_output_delay -clock $clock -min 0.0 [get_ports "scan_out[$chain]"]
 }
 
-# lane inputs, both edges at the pins
+# functional link pins
+# In shift mode the lane inputs only reach capture registers whose scan muxes hold them on their
+# chains, and out_data and out_valid only show the output registers shifting. They keep a tester's
+# window like the scan pins: inputs valid from 2.5 ns to 7.5 ns after the lane clock's rising edge,
+# outputs read within the 40 ns period.
 foreach lane {0 1 2 3} {
   set inputs [get_ports "lane_data${lane}[*] lane_frame${lane}"]
   set_input_delay -clock lane_clk$lane -max 7.5 $inputs
   set_input_delay -clock lane_clk$lane -min 2.5 $inputs
-  set_input_delay -clock lane_clk$lane -clock_fall -max 7.5 -add_delay $inputs
-  set_input_delay -clock lane_clk$lane -clock_fall -min 2.5 -add_delay $inputs
 }
-
-# output link against the falling edge of out_clk at the pins
 set outputs [get_ports {out_data[*] out_valid}]
-set_output_delay -clock out_clk -clock_fall -max -2.5 $outputs
-set_output_delay -clock out_clk -clock_fall -min 2.5 $outputs
-
-# Data and out_clk leave on the same core_clk edge, so compare each byte against the out_clk
-# edge that it leaves with. The shift counts in core_clk periods because only every other
-# core_clk edge moves out_clk's falling edge.
-set_multicycle_path -setup -start 0 -to $outputs
-set_multicycle_path -hold -start -1 -to $outputs
+set_output_delay -clock core_clk -max 20.0 $outputs
+set_output_delay -clock core_clk -min 0.0 $outputs
 
 # asynchronous reset
 # rst_n has no clock at the board. Bound its wire to one shift period and leave hold to the

@@ -44,32 +44,32 @@ lef = "$branch_views/mrc_branch.lef"
 gds = "build/mrc_branch/final.gds"
 lib = { slow = "$branch_views/mrc_branch_slow.lib", typical = "$branch_views/mrc_branch_typ.lib", fast = "$branch_views/mrc_branch_fast.lib" }
 
-# In shift mode the lane and output pins keep their functional windows
+# In shift mode the link pins keep a tester's window, as the scan pins do
 [[timing.port]]
 name = "lane_data*"
 modes = ["shift"]
 input_ns = [2.5, 7.5]
-both_edges = true
-against = "pin"
 
 [[timing.port]]
 name = "lane_frame*"
 modes = ["shift"]
 input_ns = [2.5, 7.5]
-both_edges = true
-against = "pin"
 
 [[timing.port]]
 name = "out_data*"
 modes = ["shift"]
-output_ns = [2.5, -2.5]
-against = "pin"
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "out_valid"
 modes = ["shift"]
-output_ns = [2.5, -2.5]
-against = "pin"
+output_ns = [0.0, 20.0]
+
+# In functional mode the scan inputs only feed the held scan muxes
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [5.0, 5.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
