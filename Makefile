@@ -7,7 +7,7 @@ include flow/branch.mk
 include flow/top.mk
 include flow/ci.mk
 
-.PHONY: all cases designs sim ci signoff place clean
+.PHONY: all cases designs sim ci signoff place pictures clean
 
 all: place
 
@@ -27,3 +27,10 @@ ci:
 
 clean:
 	rm -rf build/mrc_branch build/mrc_top build/signoff build/ci
+
+# Small pictures of the placed levels for the documents
+pictures:
+	$(MAKE) --no-print-directory branch-picture BRANCH_PICTURE_PIXELS=600
+	$(MAKE) --no-print-directory top-picture TOP_PICTURE_PIXELS=600
+	cp build/mrc_branch/3_place.png doc/images/mrc_branch_placed.png
+	cp build/mrc_top/3_place.png doc/images/mrc_top_placed.png

@@ -7,6 +7,7 @@ BRANCH_BUILD ?= $(BRANCH_ROOT)/build/mrc_branch
 BRANCH_CONFIG := $(BRANCH_ROOT)/flow/mrc_branch/config.mk
 BRANCH_RTL ?= $(sort $(wildcard $(BRANCH_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(BRANCH_ROOT)/rtl/branch/*.sv))
 BRANCH_LAGS ?= 4
+BRANCH_PICTURE_PIXELS ?= 1500
 BRANCH_RESULTS = $(BRANCH_BUILD)/results/ihp-sg13g2/mrc_branch/base
 BRANCH_REPORTS = $(BRANCH_BUILD)/reports/ihp-sg13g2/mrc_branch/base
 BRANCH_LOGS = $(BRANCH_BUILD)/logs/ihp-sg13g2/mrc_branch/base
@@ -59,7 +60,7 @@ branch-place:
 
 # Picture of the placed partition
 branch-picture:
-	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_BUILD)/3_place.def PICTURE_IMAGE=$(BRANCH_BUILD)/3_place.png \
+	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_BUILD)/3_place.def PICTURE_IMAGE=$(BRANCH_BUILD)/3_place.png PICTURE_PIXELS=$(BRANCH_PICTURE_PIXELS) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit $(BRANCH_ROOT)/flow/scripts/picture.tcl \
 	> $(BRANCH_LOGS)/3_place_picture.log 2>&1
 	@echo "branch-picture: $(BRANCH_BUILD)/3_place.png"

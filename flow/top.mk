@@ -4,6 +4,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(TOP_ROOT)/tools/tools.mk
 
 TOP_BUILD ?= $(TOP_ROOT)/build/mrc_top
+TOP_PICTURE_PIXELS ?= 1500
 TOP_CONFIG := $(TOP_ROOT)/flow/mrc_top/config.mk
 TOP_NETLIST = $(TOP_BUILD)/synth/mrc_top.v
 TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
@@ -71,7 +72,7 @@ top-place:
 
 # Picture of the placed chip
 top-picture:
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_IMAGE=$(TOP_BUILD)/3_place.png \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_IMAGE=$(TOP_BUILD)/3_place.png PICTURE_PIXELS=$(TOP_PICTURE_PIXELS) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit $(TOP_ROOT)/flow/scripts/picture.tcl \
 	> $(TOP_LOGS)/3_place_picture.log 2>&1
 	@echo "top-picture: $(TOP_BUILD)/3_place.png"

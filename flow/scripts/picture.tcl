@@ -22,10 +22,14 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set box [[ord::get_db_block] getBBox]
 set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
 set height [ord::dbu_to_microns [$box getDY]]
+set pixels 1500
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
 file delete -force $::env(PICTURE_IMAGE)
 for {set attempt 0} {$attempt < 3 && ![file exists $::env(PICTURE_IMAGE)]} {incr attempt} {
   gui::fit
-  save_image -area $area -resolution [expr {$height / 1500.0}] $::env(PICTURE_IMAGE)
+  save_image -area $area -resolution [expr {$height / double($pixels)}] $::env(PICTURE_IMAGE)
 }
 if {![file exists $::env(PICTURE_IMAGE)]} {
   error "picture: no image written"

@@ -1,0 +1,59 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow corner and hold at the fast
+corner, in ns, before clock trees unless the stage says otherwise. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - placement-0
+     - ``2cafdff``
+     - mrc_branch (`LAGS` 8)
+     - detailed placement
+     - +0.095
+     - 0
+     - -0.14
+     - none (trial global route)
+     - not run
+     - 380,201 (synthesis)
+   * - placement-0
+     - ``2cafdff``
+     - mrc_top
+     - detailed placement
+     - -2.85 (out_clk), -0.51 (lanes)
+     - -44.2
+     - +0.069
+     - not run
+     - not run
+     -
+   * - placement-1
+     - ``9139ec7``
+     - mrc_branch (`LAGS` 4)
+     - detailed placement
+     - +0.102
+     - 0
+     - -0.154
+     - not run
+     - not run
+     - 327,109 (synthesis), 382,468 placed
+   * - placement-1
+     - ``9139ec7``
+     - mrc_top
+     - detailed placement
+     - -2.87 (out_clk), +0.87 (core_clk), +1.34 (lanes)
+     - -25.3
+     - +0.069
+     - not run
+     - not run
+     -
