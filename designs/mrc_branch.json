@@ -18,7 +18,6 @@
     "rtl/branch/derotator.sv",
     "rtl/branch/farrow_interp.sv",
     "rtl/branch/lane_capture.sv",
-    "rtl/branch/level_scale.sv",
     "rtl/branch/mrc_branch.sv",
     "rtl/branch/mrc_weight.sv",
     "rtl/branch/nco.sv",

@@ -98,7 +98,9 @@ module branch_dsp #(
 
   assign load = !loaded;
 
-  // Interpolate; flags are {on-time, skip}
+  // Interpolate; flags are {on-time, skip}. Windows read while the
+  // correlator steers are skipped like stand-ins, because between the two
+  // steps of a whole symbol the on-time slots read mid samples.
   assign win_flags = {win_ontime, win_standin || steering};
 
   farrow_interp #(
