@@ -46,26 +46,9 @@
     "sync": false
   },
   "bench": {
-    "top": "mrc_tb",
+    "top": "mrc_branch_tb",
     "files": [
-      "rtl/top/combiner.sv",
-      "rtl/top/config_bus.sv",
-      "rtl/top/mrc_core.sv",
-      "rtl/top/mrc_top.sv",
-      "rtl/top/normalizer.sv",
-      "rtl/top/output_formatter.sv",
-      "rtl/top/packet_parser.sv",
-      "rtl/top/pad_input.sv",
-      "rtl/top/pad_iovdd.sv",
-      "rtl/top/pad_iovss.sv",
-      "rtl/top/pad_output.sv",
-      "rtl/top/pad_vdd.sv",
-      "rtl/top/pad_vss.sv",
-      "rtl/top/reciprocal.sv",
-      "rtl/top/slicer.sv",
-      "rtl/top/slot_control.sv",
-      "rtl/top/symbol_fifo.sv",
-      "tb/mrc_tb.sv"
+      "tb/mrc_branch_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -73,19 +56,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=chip_reset",
-      "+test=branch_reset",
-      "+test=enable",
-      "+test=packets",
-      "+test=delay",
-      "+test=pacing",
-      "+test=lane_stop",
+      "+test=basic",
+      "+test=restart",
       "+test=overrun",
-      "+test=single"
-    ],
-    "instance": "dut.u_core.u_branch0"
+      "+test=control",
+      "+test=test_mode",
+      "+test=steer",
+      "+test=fade",
+      "+test=late",
+      "+test=early",
+      "+test=pullin",
+      "+test=doppler",
+      "+test=qam64"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mrc_model.py",

@@ -98,7 +98,8 @@
       "+test=pacing",
       "+test=lane_stop",
       "+test=overrun",
-      "+test=single"
+      "+test=single",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/specification.rst",

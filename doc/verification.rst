@@ -1,7 +1,7 @@
 Vestry-MRC verification
 =======================
 
-The chip is verified at its pins by one self-checking testbench, `mrc_tb`, written from the documents
+The chip is verified at its pins by the self-checking testbench `mrc_tb`, written from the documents
 Vestry-MRC interface and Vestry-MRC specification. A Python model makes the stimulus of four fading
 branches and the expected symbols, and it runs the specified datapath on the same samples to find how
 long the loops take to settle and how far the soft values stray. The testbench drives the lanes from the
@@ -291,6 +291,243 @@ The 64-QAM tolerance is above the 16 steps to the nearest decision boundary, bec
 terms scale with the largest level. Decisions are compared exactly, so the soft check is a bound on gross
 scaling faults there, not a measure of accuracy.
 
+Partition testbench
+-------------------
+
+The partition `mrc_branch` has a testbench of its own, `mrc_branch_tb`, which plays the chip's part at the
+partition ports. It drives one lane in DDR with each half centred between the clock edges, writes the
+branch registers over the configuration bus, and acts as slot control and as the decision register. With
+one branch on its own, a fault in the datapath, the loops or the reader shows at once in `br_i`, `br_q` and
+`br_gain`, where four-way combining at the chip pins would hide it. The chip testbench runs around the
+partition as an extra bench of the partition's sign-off, so faults are caught at both levels.
+
+You build and run it the same way as the chip testbench, from `tb/mrc_branch_files.f`:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
+   obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
+
+All twelve runs take about one second of simulation together. A watchdog ends a run at 1.5 ms of simulated
+time.
+
+How the testbench drives the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots follow the rules of the interface guide. A slot fires at most every second cycle, the first one is
+on-time and only once `sts_live` and `slot_ready` are both high, and the slots then alternate between
+on-time and mid. By default a slot fires on `slot_ready` as it was four cycles earlier, which is the margin
+that the interface guide gives. The basic run also fires on the latest `slot_ready` with random gaps.
+
+The decisions are the transmitted symbols, not slices of the branch's own output. `dec_valid` is high
+exactly three cycles after each `br_valid`, with the code of the symbol that the k-th on-time slot after the
+start stands for, which is the frame-tagged symbol plus k. This is what the combined decision of aligned
+branches would be, and it lets the delay correlator see a branch that is a symbol off. While `dec_valid`
+is low, `dec_i` and `dec_q` carry random codes, and so do `cfg_addr` and `cfg_wdata` while `cfg_wr` is low.
+
+Each start is on the first frame tag that the lane carries after the bench enabled or restarted the branch,
+and the bench expects the frame-tagged symbol as the first output.
+
+Partition cases
+~~~~~~~~~~~~~~~
+
+The same command writes the partition cases into `tests/cases/branch_*`. Each holds one lane (`lane0.hex`),
+the transmitted symbols (`expect.hex`), the expected `br_gain` of every symbol (`gain.hex`, 128 |g|^2 for the
+path gain g at its on-time sample) and `params.hex` with the register values, settling counts, tolerance,
+frame tags and gain steps. Frames are 2,050 samples long. The generator runs the datapath model with the
+known decisions from every start, and stops with an error if it does not settle or leaves the tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mode
+     - Path
+     - Register settings
+   * - `branch_qpsk`
+     - QPSK
+     - gain 1.0, 0.3 sample offset, 24 dB, 8 frames
+     - `TKP` 5, `TKI` 9, `PKP` 12, `PKI` 4, `WMU` 8
+   * - `branch_late`
+     - QPSK
+     - drift +1e-3 sample a sample, odd tags, 30 dB
+     - `TKP` 3, `TKI` 7, `PKP` 8, `WMU` 8
+   * - `branch_early`
+     - QPSK
+     - drift -1e-3 sample a sample, 30 dB
+     - `TKP` 3, `TKI` 7, `PKP` 8, `WMU` 8
+   * - `branch_steer`
+     - QPSK
+     - every tag two samples late, 24 dB
+     - `TKP` 5, `TKI` 9, `WMU` 8, `CWIN` 5
+   * - `branch_pullin`
+     - QPSK
+     - Doppler 1e-3 cycle a sample, start phase 30 degrees, no fading
+     - `PKP` 13, `PKI` 6, `WMU` 15, `FREQ_INIT` 0
+   * - `branch_doppler`
+     - QPSK
+     - Doppler -3e-3 cycle a sample, start phase -30 degrees, no fading
+     - `WMU` 15, `FREQ_INIT` -197
+   * - `branch_fade`
+     - 16-QAM
+     - gain steps to 0.55, 1.27 and 0.89 of the nominal gain, 32 dB
+     - `TKP` 5, `TKI` 9, `WMU` 8
+   * - `branch_qam64`
+     - 64-QAM
+     - gain 1.0, 34 dB
+     - reset values
+
+`WMU` 15 holds the weight almost at `WEIGHT_INIT`, so that the weight cannot take over the phase and the
+phase loop alone must follow the Doppler. In `branch_pullin` the integrator has to find the frequency, and
+a loop without it would leave about 30 degrees of phase error (the proportional gain is 0.025 a symbol
+against 0.0126 radian a symbol of Doppler). In `branch_doppler` the NCO must advance by `FREQ_INIT` from
+the start.
+
+Runs of the partition testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Case
+     - What it does and checks
+   * - `+test=basic`
+     - branch_qpsk
+     - Full-rate slots with the four-cycle ready margin, then random gaps with the shortest margin. Control
+       words in mid-traffic, each of whose stand-ins must give a zero output. One sample of the reserved code
+       on I and Q, which must not give a zero output. Writes to addresses beyond the registers.
+   * - `+test=restart`
+     - branch_qpsk
+     - `LANE_RESET`, `CORE_RESET`, `ENABLE` low, `slot_drop` and both soft resets at once, each in mid-traffic.
+       A slot and a decision are sent into each restart. While disabled, control words must still pass and a
+       new `WEIGHT_INIT` is written, which the first `br_gain` after the restart must show.
+   * - `+test=overrun`
+     - branch_qpsk
+     - Slots stop twice, and `sts_live` must fall between 1,000 and 1,060 lane cycles later. Slots at half
+       the lane rate must also end in an overrun. Each restart rejoins on the next tag.
+   * - `+test=control`
+     - branch_qpsk
+     - Ten packets of 1 to 9 words, some without a first word, with `ctl_ready` random and also high while
+       nothing is shown. Sixteen words with `ctl_ready` low fill the FIFO, five more must be dropped and set
+       `ctl_overflow`, which must stay set after the FIFO is emptied. `rst_n` in mid-traffic must clear it
+       and leave the branch disabled.
+   * - `+test=test_mode`
+     - branch_qpsk
+     - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
+       stream must go on without a restart. After `test_mode` falls, `LANE_RESET` restarts the branch.
+   * - `+test=steer`
+     - branch_steer
+     - Every start is a symbol late and the correlator must steer it into place. After a restart with `CSTEER`
+       clear, at least 48 of the outputs 60 to 119 must match the following symbol instead.
+   * - `+test=fade`
+     - branch_fade
+     - The weight must follow three gain steps, with `br_gain` within 10% of the path outside 384 symbols
+       after each step.
+   * - `+test=late`, `+test=early`
+     - branch_late, branch_early
+     - Drift in each direction makes mu wrap, so the reader advances by two samples or by none.
+   * - `+test=pullin`, `+test=doppler`
+     - branch_pullin, branch_doppler
+     - The phase loop alone follows the Doppler, with `br_gain` within 5% of the initial weight's.
+   * - `+test=qam64`
+     - branch_qam64
+     - Every level code enters the weight, the phase detector and the timing detector.
+
+Checks at the partition ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Latency
+     - `BR_LATENCY` is measured at the first on-time slot (11 cycles) and every on-time slot must give
+       `br_valid` exactly that many cycles later. A mid slot gives none.
+   * - Zero outputs
+     - `br_i`, `br_q` and `br_gain` are 0 whenever `br_valid` is low. A zero output with `br_valid` high is
+       allowed only within three symbols of a stand-in and before the settling count, and every stand-in
+       must give one.
+   * - Initial weight
+     - The first `br_gain` after every start equals `WEIGHT_INIT`^2 >>> 13.
+   * - Decisions
+     - From the settling count (128 symbols, 288 in the steer case), `br` sliced against `br_gain` gives the
+       transmitted level.
+   * - Soft values
+     - From 256 symbols (640 in the steer case), |br - br_gain d| is within the tolerance T below, in units
+       of `br_gain`.
+   * - Gain
+     - From 512 symbols, `br_gain` is within 10% (plus 2) of 128 |g|^2, or within 5% of the initial weight's
+       gain where `WMU` is 15.
+   * - Status
+     - `sts_live` never falls without a cause, and falls with `slot_ready` and `br_valid` within five cycles
+       of one. `sts_locked` is low before 2^CWIN decisions and high from 2^(CWIN+1) + 64.
+   * - Restart
+     - After each restart every output stays cleared until the branch rejoins, and the first symbol after
+       it is the symbol of the next frame tag.
+   * - Control words
+     - `ctl_valid` is never high in two cycles running, words arrive in order with their first-word flag,
+       a pop takes place only when `ctl_ready` and `ctl_valid` are both high, and `ctl_overflow` is low
+       until a word finds the FIFO full.
+
+With the weight tracking the path, br / br_gain = z / h = d + e, so the soft-value tolerance follows the
+chip's derivation in level units, for one branch at the lowest gain of its path (the faded minimum times
+the smallest gain step):
+
+T = 256 (6 s + L (sqrt(2) phi + 0.04) + e) + 16, in 1/256 level,
+
+with s the noise of a part in level units, L the largest level, phi = 1.5 degrees (4 degrees in the
+pull-in and Doppler cases, where the phase loop alone tracks) and e the interpolant's error at the path's
+offset. The 16 covers the rounding of `br`. The generator checks the datapath model against T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - s (level)
+     - T (1/256 level)
+     - Worst error of the datapath model
+     - Worst error seen
+   * - branch_qpsk
+     - 0.070
+     - 169
+     - 96
+     - 125
+   * - branch_late, branch_early
+     - 0.035
+     - 121
+     - 64
+     - 64
+   * - branch_steer
+     - 0.070
+     - 162
+     - not run
+     - 120
+   * - branch_pullin
+     - 0.050
+     - 138
+     - 112
+     - 104
+   * - branch_doppler
+     - 0.050
+     - 142
+     - 128
+     - 120
+   * - branch_fade
+     - 0.113
+     - 262
+     - 128
+     - 116
+   * - branch_qam64
+     - 0.102
+     - 370
+     - 240
+     - 212
+
+The model slices its own decisions when the tag is late, so it cannot settle the steer case, and its
+counts come from the testbench alone.
+
 What is not checked
 -------------------
 
@@ -306,3 +543,50 @@ What is not checked
   (`FREQ_INIT`, `PHASE_GAIN`, `CORR_CTRL` values other than the cases' own). They show only through
   the decisions and soft values.
 - `DROP_TIME` below 16, and writes in the same cycle as a slot.
+- The exact arithmetic of the partition. Its outputs are compared against the transmitted symbols within
+  T, so a fault of a few LSB in the Farrow filter, the derotator or the sine table, or a fault that the loops
+  absorb (the NCO phase at a restart, its carry below the table address), stays unseen. A bit-exact check
+  would need the RTL's own loop update timing in the model.
+- The outputs while the correlator steers. The interface guide does not say what a branch gives for those
+  symbols, and the testbench checks only what comes after.
+- The exact moment of an overrun. The testbench allows 1,000 to 1,060 lane cycles, because the index of the
+  next sample that the reader fetches is not seen at the ports.
+- Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
+  synchronizer skipped, and registers whose every use is qualified by a valid bit from a reset register.
+
+Both testbenches together reach 97.4% of the partition's lines and 97.1% of its branches, and 97.5% and
+96.1% at the chip. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
+and both loop integrators), `CWIN` above 8, a `WEIGHT_INIT` of 0x8000 or more, and steering forward, which
+4 lags cannot ask for.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+With both testbenches, the partition's sign-off caught 18 of 30 and 12 of 20 control mutants on the default
+draw, and 24 of 30 and 18 of 20 with `--seed 2`. The bars are 26 and 14. The partition's own testbench
+catches every one of these alone, and the chip testbench adds none. The survivors fall into these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Survivors (default draw)
+     - Reason
+   * - No effect at the ports
+     - datapath clock enable while disabled, write clock enable (two), `dec_q` port register and
+       correlator decisions without reset, first weight update stage without reset, gain republishing
+       (the two `load` mutants), even SRAM written on the falling lane edge, datapath reset synchronizer
+       bypassed
+     - The logic is held in asynchronous reset, or every use is qualified by a valid bit, or the change
+       only moves a write or a release within the slack that the read side leaves
+   * - Absorbed by the loops
+     - sine table bit 7, NCO phase bit 12, `mu` taken again in the Q cycle
+     - The error stays below T, because the phase and timing loops correct it
+   * - Lag choice within one lag
+     - correlator unit 1 accumulating onto lag 0, steering for a peak of 1
+     - With 4 lags the peak of an aligned branch is always at lag 0
+   * - Not reached
+     - overrun one lane cycle late (`lag` bit 0), one line position of the even word (two), step kind
+       during a steer
+     - See the limits above
+

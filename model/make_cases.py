@@ -11,8 +11,9 @@ import numpy as np
 # Keep the source folder free of bytecode caches
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mrc_model import (LEVEL_AMPLITUDE, LEVEL_LIMIT, Gains, Path, control_word, header, interpolation_error,
-                       lane_index_of, lane_samples, packet, random_levels, receive)
+from mrc_model import (BUFFER_SAMPLES, LEVEL_AMPLITUDE, LEVEL_LIMIT, Gains, Path, channel_gain, control_word,
+                       header, interpolation_error, lane_index_of, lane_samples, packet, random_levels, receive,
+                       start_frame)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/make_cases.py"
@@ -79,6 +80,17 @@ CASES = {
             Path(gain=0.90, phase_deg=-20, doppler=-3e-6, fraction=-0.30, snr_db=22, fade_start=0.50,
                  delay=880),
         ]),
+    # Four equal branches, branch 2 on a path 300 samples longer. The enable falls after the other lanes'
+    # first tag, so the start is on frame 1. Packets put stand-ins on on-time samples of lane 0.
+    "rejoin": dict(
+        seed=106, mode=2, frame=2400, symbols=4100, gains=Gains(), restart_branches=(2,), lost_tag=True,
+        standin_packets=((120, 0), (160, 1), (200, 0), (240, 1)), cut_packet=True,
+        paths=[
+            Path(gain=1.00, phase_deg=15, doppler=6e-6, fraction=0.05, snr_db=34, fade_start=0.00),
+            Path(gain=1.00, phase_deg=-20, doppler=-5e-6, fraction=-0.04, snr_db=34, fade_start=0.25),
+            Path(gain=1.00, phase_deg=3, doppler=1e-6, fraction=0.05, snr_db=34, fade_start=0.50, delay=300),
+            Path(gain=1.00, phase_deg=-8, doppler=3e-6, fraction=-0.06, snr_db=34, fade_start=0.75),
+        ]),
 }
 
 
@@ -136,6 +148,12 @@ def packet_table(case, weights):
     table.append(sum((packet(target, 0x00, [0]) for target in range(5, 15)), []))
     table.append(sum((packet(BRANCH_ALL, 0x00, [0], command=command) for command in range(16) if command != 0xA), []))
     table.append(sum((packet(BRANCH_ALL, 0x00, [0] * 15, count=count) for count in (0, 9, 10, 11, 12, 13, 14, 15)), []))
+
+    # Packet cut by the end of rst_n. Its header addresses nothing, and each pair of its data words, parsed
+    # as a packet of its own, would write MODE = 0.
+    if case.get("cut_packet"):
+        table.append([control_word(header(6, 0, 0x02), True)]
+                     + [control_word(header(1, 0, 0x00), False), control_word(0, False)] * 3)
     return table
 
 
@@ -144,7 +162,7 @@ PACKET_NAMES = ["top", "common", "weight0", "weight1", "weight2", "weight3", "en
     "bad_command", "bad_count0", "bad_count9", "bad_target", "bad_reserved", "lone_continue",
     "timeout_head", "timeout_tail", "incomplete", "timing_gain", "phase_gain",
     "beyond_branch", "beyond_top", "overflow_burst", "drop_short",
-    "bad_targets", "bad_commands", "bad_counts"]
+    "bad_targets", "bad_commands", "bad_counts", "cut_at_reset"]
 
 
 def tolerance(case, sigmas, interpolation, active=(0, 1, 2, 3)):
@@ -164,19 +182,20 @@ def tolerance(case, sigmas, interpolation, active=(0, 1, 2, 3)):
     return int(math.ceil(base)), int(math.ceil(base + restart)), noise
 
 
-def check_settling(name, case, lanes, tags, weights, levels, tol_base):
+def check_settling(name, case, lanes, tags, weights, levels, tol_base, standins=None, first_frame=0):
     """Run the datapath model from each start and return the settling count and worst soft error."""
     settle, soft_settle, worst = 96, case.get("soft_settle", 256), 0
-    segments = case.get("segments", [(0, None)])
+    segments = case.get("segments", [(first_frame, None)])
+    standins = standins or [()] * 4
     for index, (frame, branch) in enumerate(segments):
         active = range(4) if branch is None else [branch]
         first = LEAD_SYMBOLS + frame * case["frame"] // 2
-        count = case["symbols"] if branch is None else case["frame"] // 2 - 64
+        count = case["symbols"] - frame * case["frame"] // 2 if branch is None else case["frame"] // 2 - 64
         expected = levels[first:first + count]
         for loop_delay in LOOP_DELAYS:
             decisions, softs, branches = receive([lanes[i] for i in active], [tags[frame][i] for i in active],
                                                  [weights[i] for i in active], case["gains"], case["mode"],
-                                                 count, loop_delay)
+                                                 count, loop_delay, standins=[standins[i] for i in active])
             errors = [k for k, (d, e) in enumerate(zip(decisions, expected)) if d != (e.real, e.imag)]
             if errors:
                 settle = max(settle, 2 * errors[-1] + 32)
@@ -197,6 +216,8 @@ def build(name, case, check):
     rng = np.random.default_rng(case["seed"])
     paths = case["paths"]
     frame = case["frame"]
+    if frame <= 2 * BUFFER_SAMPLES:
+        raise SystemExit("case %s: frame tags must be more than %d samples apart" % (name, 2 * BUFFER_SAMPLES))
     frames = 1 + (2 * case["symbols"]) // frame + 1
     total_symbols = LEAD_SYMBOLS + case["symbols"] + 64
     levels = random_levels(rng, total_symbols, case["mode"])
@@ -234,13 +255,35 @@ def build(name, case, check):
         noise = max(entry[2] for entry in alone)
     else:
         tol_base, tol_restart, noise = tolerance(case, sigmas, interpolation)
+    # Enable window after every lane's first tag but the latest one, and the frame that the branches
+    # then start on
+    first_frame, lost_window, standins, placed = 0, [0, 0], [()] * 4, []
+    if case.get("lost_tag"):
+        late = max(range(4), key=lambda lane: tags[0][lane])
+        lost_window = [max(tags[0][lane] for lane in range(4) if lane != late) + 40, tags[0][late] - 80]
+        starts = {start_frame(tags, enable) for enable in range(lost_window[0], lost_window[1] + 1)}
+        if len(starts) != 1 or None in starts:
+            raise SystemExit("case %s: branches enabled in the window start on frames %s" % (name, sorted(starts, key=str)))
+        first_frame = starts.pop()
+        print("  %s: enable in lane cycles %d to %d, only lane %d holds frame 0's tag, start on frame %d" % (
+            name, lost_window[0], lost_window[1], late, first_frame))
+
+    # Packets on lane 0 whose first word replaces an on-time sample
+    table = packet_table(case, weights)
+    assert len(table) == len(PACKET_NAMES) - (0 if case.get("cut_packet") else 1), "packet table and names differ"
+    marks = set()
+    for offset, index in case.get("standin_packets", ()):
+        position = tags[first_frame][0] + 2 * offset
+        placed.append((position, index))
+        marks.update(range(position, position + len(table[index])))
+    standins = [marks, (), (), ()]
+
     settle, soft_settle = 96, case.get("soft_settle", 256)
     if check:
-        settle, soft_settle = check_settling(name, case, lanes, tags, weights, levels, tol_base)
+        settle, soft_settle = check_settling(name, case, lanes, tags, weights, levels, tol_base, standins,
+                                             first_frame)
 
     # Parameters
-    table = packet_table(case, weights)
-    assert len(table) == len(PACKET_NAMES), "packet table and names differ"
     params = [0] * 256
     params[0:12] = [1, total_symbols, case["mode"], settle, soft_settle, tol_base, tol_restart, frame, frames,
                     cycles, LEAD_SYMBOLS, len(table)]
@@ -250,6 +293,10 @@ def build(name, case, check):
         params[32 + 4 * j:36 + 4 * j] = tags[j]
         low = 16 if j == 0 else max(tags[j - 1]) + 40
         params[96 + 2 * j:98 + 2 * j] = [low, min(tags[j]) - 80]
+    if case.get("lost_tag"):
+        params[24:28] = lost_window + [first_frame, len(placed)]
+        for number, (position, index) in enumerate(placed):
+            params[216 + 2 * number:218 + 2 * number] = [position, index]
     words, offset = [], 0
     for index, entry in enumerate(table):
         params[128 + 2 * index:130 + 2 * index] = [offset, len(entry)]
@@ -261,14 +308,135 @@ def build(name, case, check):
         name, cycles, frames, settle, tol_base, tol_restart, noise, " ".join("%.2f" % e for e in interpolation)))
 
 
+# Partition cases: one lane, decisions fed from the transmitted symbols
+BRANCH_FRAME = 2050
+
+BRANCH_CASES = {
+    "branch_qpsk": dict(
+        seed=201, mode=0, frames=8, gains=Gains(tkp=5, tki=9, pkp=12, pki=4, wmu=8), restarts=True,
+        path=Path(gain=1.00, phase_deg=20, doppler=8e-6, fraction=0.30, snr_db=24, fade_start=0.10)),
+    "branch_late": dict(
+        seed=202, mode=0, frames=3, gains=Gains(tkp=3, tki=7, pkp=8, wmu=8),
+        path=Path(gain=0.90, phase_deg=-15, doppler=6e-6, fraction=-0.25, drift=1e-3, snr_db=30, fade_start=0.20, delay=1)),
+    "branch_early": dict(
+        seed=203, mode=0, frames=3, gains=Gains(tkp=3, tki=7, pkp=8, wmu=8),
+        path=Path(gain=1.10, phase_deg=5, doppler=-1e-5, fraction=0.45, drift=-1e-3, snr_db=30, fade_start=0.60)),
+    "branch_steer": dict(
+        seed=204, mode=0, frames=4, gains=Gains(tkp=5, tki=9, wmu=8, cwin=5), settle=288, soft_settle=640,
+        path=Path(gain=0.80, phase_deg=-10, doppler=4e-6, fraction=0.20, snr_db=24, fade_start=0.30, tag_error=2)),
+    "branch_pullin": dict(
+        seed=205, mode=0, frames=3, gains=Gains(pkp=13, pki=6, wmu=15, tkp=5, tki=9), phase_residual_deg=4,
+        path=Path(gain=1.00, fade_depth=0.0, phase_wander_deg=0.0, phase_deg=30, doppler=1e-3, fraction=0.10,
+                  snr_db=26)),
+    "branch_doppler": dict(
+        seed=206, mode=0, frames=3, gains=Gains(wmu=15, tkp=5, tki=9, freq_init=-197), phase_residual_deg=4,
+        path=Path(gain=1.00, fade_depth=0.0, phase_wander_deg=0.0, phase_deg=-30, doppler=-3e-3, fraction=-0.15,
+                  snr_db=26)),
+    "branch_fade": dict(
+        seed=207, mode=1, frames=4, gains=Gains(tkp=5, tki=9, wmu=8), hold=384,
+        path=Path(gain=1.00, phase_deg=10, doppler=5e-6, fraction=0.05, snr_db=32, fade_start=0.50,
+                  gain_steps=((2600, 0.55), (5000, 2.3), (7000, 0.7)))),
+    "branch_qam64": dict(
+        seed=208, mode=2, frames=3, gains=Gains(),
+        path=Path(gain=1.00, phase_deg=25, doppler=7e-6, fraction=0.10, snr_db=34, fade_start=0.80)),
+}
+
+
+def branch_tolerance(case, sigma, interpolation, steps):
+    """Tolerance of br / br_gain against the decision level, in 1/256 level."""
+    limit = LEVEL_LIMIT[case["mode"]]
+    path = case["path"]
+    low = path.gain * (1.0 - path.fade_depth) * min([1.0] + [factor for _, factor in steps])
+    noise = sigma / (LEVEL_AMPLITUDE * low)
+    phase = math.radians(case.get("phase_residual_deg", 1.5))
+    residual = limit * (math.sqrt(2.0) * phase + GAIN_RESIDUAL + TIMING_RESIDUAL) + interpolation
+    return int(math.ceil(256.0 * (NOISE_SIGMAS * noise + residual) + 16)), noise
+
+
+def build_branch(name, case, check):
+    rng = np.random.default_rng(case["seed"])
+    path = case["path"]
+    frames = case["frames"]
+    symbols = frames * BRANCH_FRAME // 2
+    total_symbols = LEAD_SYMBOLS + symbols + 64
+    levels = random_levels(rng, total_symbols, case["mode"])
+    tags = [lane_index_of(path, LEAD_SYMBOLS + j * BRANCH_FRAME // 2) + path.tag_error for j in range(frames)]
+    cycles = tags[0] + 2 * symbols + 8
+    xi, xq, sigma = lane_samples(rng, levels, cycles + 16, path, ROLLOFF)
+    weight = int(round(8 * LEVEL_AMPLITUDE * path.gain))
+
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    os.makedirs(folder, exist_ok=True)
+    marks = set(tags)
+    words = [(int(xi[n]) & 0xFFF) | ((int(xq[n]) & 0xFFF) << 12) | ((1 << 24) if n in marks else 0)
+             for n in range(cycles)]
+    write_hex(os.path.join(folder, "lane0.hex"), words, 7)
+    codes = [((int(v.real) + 7) // 2) | (((int(v.imag) + 7) // 2) << 4) for v in levels]
+    write_hex(os.path.join(folder, "expect.hex"), codes, 2)
+
+    # Expected br_gain of every symbol, 128 |g|^2 at its on-time sample
+    gains = []
+    for k in range(total_symbols):
+        n = min(max(lane_index_of(path, k), 0), cycles)
+        gains.append(int(round(LEVEL_AMPLITUDE * abs(channel_gain(path, n)) ** 2)))
+    write_hex(os.path.join(folder, "gain.hex"), gains, 4)
+
+    interpolation = interpolation_error(levels, 0.5 if path.drift else path.fraction, ROLLOFF)
+    tol, noise = branch_tolerance(case, sigma, interpolation, path.gain_steps)
+    settle = case.get("settle", 128)
+    soft_settle = case.get("soft_settle", 256)
+    step_symbols = [sample // 2 for sample, _ in path.gain_steps]
+    hold = case.get("hold", 0)
+    if check and not path.tag_error:
+        worst = 0
+        starts = range(frames - 1) if case.get("restarts") else [0]
+        for frame in starts:
+            first = LEAD_SYMBOLS + frame * BRANCH_FRAME // 2
+            count = BRANCH_FRAME // 2 - 64 if case.get("restarts") else symbols - 64
+            for loop_delay in LOOP_DELAYS:
+                expected = levels[first:first + count]
+                decisions, softs, branch = receive([(xi, xq)], [tags[frame]], [weight], case["gains"], case["mode"],
+                                                   count, loop_delay, lags=4, known=expected)
+                errors = [k for k, (d, e) in enumerate(zip(decisions, expected)) if d != (e.real, e.imag)]
+                held = [k for k in range(count) if any(-4 <= first + k - step < hold for step in step_symbols)]
+                errors = [k for k in errors if k not in held]
+                if errors:
+                    settle = max(settle, errors[-1] + 32)
+                worst = max([worst] + [16 * max(abs(s[0] / 16.0 - e.real), abs(s[1] / 16.0 - e.imag))
+                                       for k, (s, e) in enumerate(zip(softs, expected))
+                                       if k >= soft_settle and k not in held])
+                print("  %s, frame %d, updates after %d slots: %d decision errors (last %s), wraps %s, worst %.0f" % (
+                    name, frame, loop_delay, len(errors), errors[-1] if errors else "none", branch[0].wraps,
+                    worst * 16))
+        print("  %s: worst error %.1f/256 level against %d" % (name, worst * 16, tol))
+        if settle > BRANCH_FRAME // 8:
+            raise SystemExit("case %s does not settle inside its budget" % name)
+        if worst * 16 > tol:
+            raise SystemExit("case %s leaves its tolerance" % name)
+
+    g = case["gains"]
+    params = [0] * 64
+    params[0:19] = [2, total_symbols, case["mode"], settle, tol, BRANCH_FRAME, frames, cycles, LEAD_SYMBOLS,
+                    g.tkp | (g.tki << 4), g.pkp | (g.pki << 4), g.wmu, weight, g.freq_init & 0xFFFF,
+                    g.cwin | (g.csteer << 4), path.tag_error, soft_settle, hold, len(step_symbols)]
+    params[32:32 + frames] = tags
+    params[48:48 + len(step_symbols)] = step_symbols
+    write_hex(os.path.join(folder, "params.hex"), params, 8)
+    print("  %s: %d lane cycles, %d frames, settle %d, tolerance %d/256 level (noise %.3f, interpolant %.2f)" % (
+        name, cycles, frames, settle, tol, noise, interpolation))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
     parser.add_argument("--no-check", action="store_true", help="skip the datapath model run")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(BRANCH_CASES))
     args = parser.parse_args()
     for name in args.cases:
         print("case %s" % name)
-        build(name, CASES[name], not args.no_check)
+        if name in BRANCH_CASES:
+            build_branch(name, BRANCH_CASES[name], not args.no_check)
+        else:
+            build(name, CASES[name], not args.no_check)
 
 
 if __name__ == "__main__":

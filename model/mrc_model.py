@@ -26,6 +26,7 @@ class Path:
     drift: float = 0.0
     snr_db: float = 30.0
     tag_error: int = 0
+    gain_steps: tuple = ()
 
 
 def random_levels(rng, count, mode):
@@ -61,6 +62,8 @@ def channel_gain(path, n):
     fade = path.gain * (1.0 + path.fade_depth * np.sin(2 * np.pi * (n / path.fade_period + path.fade_start)))
     wander = math.radians(path.phase_wander_deg) * np.sin(2 * np.pi * (n / (1.7 * path.fade_period) + 0.3))
     phase = math.radians(path.phase_deg) + 2 * np.pi * path.doppler * n + wander
+    for start, factor in path.gain_steps:
+        fade = fade * np.where(n >= start, factor, 1.0)
     return fade * np.exp(1j * phase)
 
 
@@ -203,6 +206,8 @@ class BranchState:
     corr_count: int = 0
     steps: list = field(default_factory=list)
     wraps: list = field(default_factory=lambda: [0, 0])
+    standins: frozenset = frozenset()
+    skip: dict = field(default_factory=dict)
 
     def __post_init__(self):
         self.freq = self.gains.freq_init << 8
@@ -214,6 +219,9 @@ class BranchState:
         yq = farrow(self.xq, self.base, self.mu)
         zi, zq = derotate(yi, yq, self.theta)
         self.z[slot] = (zi, zq)
+
+        # A stand-in anywhere in the Farrow window voids the sample
+        self.skip[slot] = any(n in self.standins for n in range(self.base - 1, self.base + 3))
         self.theta = (self.theta + self.freq) & 0xFFFFFF
 
         # Advance one sample, plus any mu wrap and steering step
@@ -232,6 +240,8 @@ class BranchState:
         return self.h_acc[0] >> 8, self.h_acc[1] >> 8
 
     def output(self, slot):
+        if self.skip.get(slot):
+            return 0, 0, 0
         zi, zq = self.z[slot]
         hi, hq = self.weight()
         bri = saturate((hi * zi + hq * zq) >> 13, 16)
@@ -241,6 +251,8 @@ class BranchState:
 
     def update(self, slot, di, dq, previous):
         g = self.gains
+        if self.skip.get(slot):
+            return False
         zi, zq = self.z[slot]
 
         # Phase loop
@@ -256,7 +268,7 @@ class BranchState:
         self.h_acc[1] = saturate(self.h_acc[1] + shift(eq * di - ei * dq, 8 - g.wmu), 24)
 
         # Timing loop from the mid sample before this symbol
-        if previous is not None and slot - 1 in self.z:
+        if previous is not None and slot - 1 in self.z and not self.skip.get(slot - 1):
             pi, pq = previous
             mi, mq = self.z[slot - 1]
             error_t = mi * (pi - di) + mq * (pq - dq)
@@ -270,6 +282,7 @@ class BranchState:
                 self.mu += 65536
                 self.extra -= 1
                 self.wraps[1] += 1
+        return True
 
 
 def slice_part(s, g, limit):
@@ -285,9 +298,13 @@ def soft_part(s, g):
     return max(-127, min(127, int(math.floor(16.0 * s / g + 0.5))))
 
 
-def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8):
-    """Run the specified datapath in lockstep slots from the frame tags."""
+def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8, known=None, standins=None):
+    """Run the specified datapath in lockstep slots from the frame tags, with sliced or known decisions.
+
+    standins holds, for each lane, the sample indices that carried a control word."""
     branches = [BranchState(xi, xq, tag, w, gains, lags) for (xi, xq), tag, w in zip(lanes, tags, weight_init)]
+    for branch, marks in zip(branches, standins or []):
+        branch.standins = frozenset(marks)
     limit = LEVEL_LIMIT[mode]
     decisions, softs = [], []
     pending = []
@@ -301,8 +318,8 @@ def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8):
         while pending and pending[0][0] <= slot:
             _, on_slot, di, dq = pending.pop(0)
             for index, branch in enumerate(branches):
-                branch.update(on_slot, di, dq, previous[index])
-                previous[index] = (di, dq)
+                used = branch.update(on_slot, di, dq, previous[index])
+                previous[index] = (di, dq) if used else None
         if slot % 2:
             continue
 
@@ -315,6 +332,8 @@ def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8):
             g += gain
         di, dq = slice_part(si, g, limit), slice_part(sq, g, limit)
         decisions.append((di, dq))
+        if known is not None:
+            di, dq = int(known[slot // 2].real), int(known[slot // 2].imag)
         softs.append((soft_part(si, g), soft_part(sq, g)))
         pending.append((slot + loop_delay, slot, di, dq))
 
@@ -323,8 +342,10 @@ def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8):
         if k >= 0 and k % 2 == 0:
             ci, cq = decisions[k // 2]
             for branch in branches:
+                if branch.skip.get(k):
+                    continue
                 for position, lag in enumerate(range(-lags // 2, lags // 2)):
-                    if k + lag in branch.z:
+                    if k + lag in branch.z and not branch.skip.get(k + lag):
                         zi, zq = branch.z[k + lag]
                         branch.corr[position] += zi * ci + zq * cq
                 branch.corr_count += 1
@@ -338,4 +359,31 @@ def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8):
                     branch.corr_count = 0
         for branch in branches:
             branch.z.pop(slot - 2 * lags - 4, None)
+            branch.skip.pop(slot - 2 * lags - 4, None)
     return decisions, softs, branches
+
+
+# Acquisition
+
+BUFFER_SAMPLES = 1024
+LINE_SAMPLES = 10
+
+
+def start_frame(tags, enable):
+    """Frame on which every branch starts when all are enabled at lane cycle enable.
+
+    tags[j][lane] is the lane cycle of frame j's tag. Each branch acquires the first tag that it holds
+    after the enable. A branch that holds its tag longer than the buffer while the others acquire
+    theirs overruns, restarts and acquires its next tag. Returns None when the branches would start
+    on different frames."""
+    lanes = range(len(tags[0]))
+    held = [next(j for j in range(len(tags)) if tags[j][lane] >= enable) for lane in lanes]
+    for _ in range(len(tags)):
+        live = max(tags[held[lane]][lane] for lane in lanes)
+        late = [lane for lane in lanes if live - tags[held[lane]][lane] > BUFFER_SAMPLES + LINE_SAMPLES]
+        if not late:
+            break
+        for lane in late:
+            restart = tags[held[lane]][lane] + BUFFER_SAMPLES + LINE_SAMPLES
+            held[lane] = next(j for j in range(len(tags)) if tags[j][lane] > restart)
+    return held[0] if len(set(held)) == 1 else None

@@ -18,6 +18,22 @@ RUNS = [
     "+test=lane_stop",
     "+test=overrun",
     "+test=single",
+    "+test=rejoin",
+]
+
+BRANCH_RUNS = [
+    "+test=basic",
+    "+test=restart",
+    "+test=overrun",
+    "+test=control",
+    "+test=test_mode",
+    "+test=steer",
+    "+test=fade",
+    "+test=late",
+    "+test=early",
+    "+test=pullin",
+    "+test=doppler",
+    "+test=qam64",
 ]
 
 
@@ -25,14 +41,14 @@ def sources(folder):
     return sorted(str(path.relative_to(ROOT)) for path in (ROOT / folder).glob("*.sv"))
 
 
-def design(top, files, clocks, bench_files, macros, instance=None, flow=None, sdc=None):
+def design(top, files, clocks, bench_top, bench_files, runs, macros, instance=None, flow=None, sdc=None):
     bench = {
-        "top": "mrc_tb",
+        "top": bench_top,
         "files": bench_files,
         "inc": [],
         "data": ["tests/cases"],
         "seconds": 40,
-        "plusargs": RUNS,
+        "plusargs": runs,
     }
     if instance:
         bench["instance"] = instance
@@ -62,11 +78,13 @@ def main():
     lanes = [{"port": f"lane_clk{n}", "period_ns": 20.0, "target_ns": 20.0} for n in range(4)]
 
     sram = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-    chip = design("mrc_top", common + branch + top, [core] + lanes, bench, [sram, "mrc_branch"],
+    chip = design("mrc_top", common + branch + top, [core] + lanes, "mrc_tb", bench, RUNS, [sram, "mrc_branch"],
                   flow="flow/mrc_top/config.mk", sdc=["constraints/mrc_top.sdc"])
+
+    # The partition has a bench of its own; the chip bench runs around it as an extra bench
     part = design("mrc_branch", common + branch,
                   [core, {"port": "lane_clk", "period_ns": 20.0, "target_ns": 20.0}],
-                  top + bench, [sram], instance="dut.u_core.u_branch0",
+                  "mrc_branch_tb", ["tb/mrc_branch_tb.sv"], BRANCH_RUNS, [sram],
                   flow="flow/mrc_branch/config.mk", sdc=["constraints/mrc_branch.sdc"])
 
     for name, data in (("mrc_top", chip), ("mrc_branch", part)):

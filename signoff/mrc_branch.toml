@@ -114,8 +114,71 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Clock-domain crossings between lane_clk and core_clk, and the chip reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_fifo.write_gray", "u_ctl_fifo.read_gray", "u_writer.write_count_gray"]
+reason = "Gray-coded FIFO and sample-count pointers, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_fifo.overflow_seen", "u_restart.request", "u_restart.write_active"]
+reason = "level flags of the FIFO overflow and the branch restart handshake, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_fifo.entry"]
+to = ["u_ctl_fifo.read_word", "u_ctl_fifo.read_start"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written, and stay still until the pointer passes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage", "u_lane_reset.stage"]
+modes = ["func"]
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lane_lockup"]
+reason = "lockup latch at the head of the lane scan chain, open while lane_clk is low, added by the layout flow"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in_lane", "scan_out_lane", "scan_in_core", "scan_out_core"]
 stage = "layout"
 reason = "scan flops, chains and the lane chain's lockup latch are added by the layout flow"
+
+# The chip testbench runs the partition where it stands, as four copies
+[[extra_bench]]
+top = "mrc_tb"
+files = ["rtl/top/combiner.sv",
+         "rtl/top/config_bus.sv",
+         "rtl/top/mrc_core.sv",
+         "rtl/top/mrc_top.sv",
+         "rtl/top/normalizer.sv",
+         "rtl/top/output_formatter.sv",
+         "rtl/top/packet_parser.sv",
+         "rtl/top/pad_input.sv",
+         "rtl/top/pad_iovdd.sv",
+         "rtl/top/pad_iovss.sv",
+         "rtl/top/pad_output.sv",
+         "rtl/top/pad_vdd.sv",
+         "rtl/top/pad_vss.sv",
+         "rtl/top/reciprocal.sv",
+         "rtl/top/slicer.sv",
+         "rtl/top/slot_control.sv",
+         "rtl/top/symbol_fifo.sv",
+         "tb/mrc_tb.sv"]
+plusargs = ["+test=workload",
+            "+test=idle",
+            "+test=chip_reset",
+            "+test=branch_reset",
+            "+test=enable",
+            "+test=packets",
+            "+test=delay",
+            "+test=pacing",
+            "+test=lane_stop",
+            "+test=overrun",
+            "+test=single"]

@@ -1,0 +1,896 @@
+// Branch partition testbench
+
+`timescale 1ns / 1ps
+
+module mrc_branch_tb;
+
+  localparam int LANE_WORDS = 20000;
+  localparam int SYMBOLS = 10000;
+  localparam int FIFO_DEPTH = 16;
+  localparam int RESTART_LIMIT = 4;
+
+  // Register addresses and control bits
+  localparam logic [7:0] BR_CTRL = 8'h00;
+  localparam logic [7:0] TIMING_GAIN = 8'h01;
+  localparam logic [7:0] PHASE_GAIN = 8'h02;
+  localparam logic [7:0] WEIGHT_GAIN = 8'h03;
+  localparam logic [7:0] WEIGHT_INIT = 8'h04;
+  localparam logic [7:0] FREQ_INIT = 8'h05;
+  localparam logic [7:0] CORR_CTRL = 8'h06;
+  localparam logic [15:0] ENABLE = 16'h0001;
+  localparam logic [15:0] LANE_RESET = 16'h0002;
+  localparam logic [15:0] CORE_RESET = 16'h0004;
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        lane_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [11:0] lane_data = '0;
+  logic        lane_frame = 1'b0;
+  logic        cfg_wr = 1'b0;
+  logic [7:0]  cfg_addr = '0;
+  logic [15:0] cfg_wdata = '0;
+  logic        ctl_ready = 1'b0;
+  logic        slot_go = 1'b0;
+  logic        slot_drop = 1'b0;
+  logic        dec_valid = 1'b0;
+  logic [2:0]  dec_i = '0;
+  logic [2:0]  dec_q = '0;
+  logic        test_mode = 1'b0;
+  wire         ctl_valid;
+  wire  [23:0] ctl_word;
+  wire         ctl_start;
+  wire         ctl_overflow;
+  wire         slot_ready;
+  wire         br_valid;
+  wire  [15:0] br_i;
+  wire  [15:0] br_q;
+  wire  [15:0] br_gain;
+  wire         sts_live;
+  wire         sts_locked;
+  wire         scan_out_lane;
+  wire         scan_out_core;
+
+  mrc_branch dut (
+    .lane_clk(lane_clk), .lane_data(lane_data), .lane_frame(lane_frame),
+    .core_clk(core_clk), .rst_n(rst_n),
+    .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
+    .ctl_valid(ctl_valid), .ctl_ready(ctl_ready), .ctl_word(ctl_word), .ctl_start(ctl_start),
+    .ctl_overflow(ctl_overflow),
+    .slot_ready(slot_ready), .slot_go(slot_go), .slot_drop(slot_drop),
+    .br_valid(br_valid), .br_i(br_i), .br_q(br_q), .br_gain(br_gain),
+    .dec_valid(dec_valid), .dec_i(dec_i), .dec_q(dec_q),
+    .sts_live(sts_live), .sts_locked(sts_locked),
+    .test_mode(test_mode), .scan_en(1'b0),
+    .scan_in_lane(1'b0), .scan_out_lane(scan_out_lane), .scan_in_core(1'b0), .scan_out_core(scan_out_core)
+  );
+
+  // Case data
+  string       test_name;
+  string       case_dir;
+  real         core_period = 8.51;
+  real         lane_period = 20.0;
+  logic [31:0] lane_mem [LANE_WORDS];
+  logic [7:0]  expect_mem [SYMBOLS];
+  logic [15:0] gain_mem [SYMBOLS];
+  logic [31:0] params [64];
+
+  int mode;
+  int level_limit;
+  int settle;
+  int soft_settle;
+  int tolerance;
+  int frame_samples;
+  int frames;
+  int lane_cycles;
+  int lead_symbols;
+  int weight_init;
+  int cwin;
+  int hold;
+  int step_count;
+
+  // Bench state
+  int      errors = 0;
+  longint  cycle = 0;
+  bit      lane_run = 1'b1;
+  int      lane_pos = 0;
+  logic [31:0] ctl_queue [$];
+  int      ctl_lane_pos [$];
+  int      standin_pos [$];
+  bit      standin_hit [$];
+  int      reserved_pos [$];
+  int      prng = 32'h1234_5678;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 12) $display("[%0t] ERROR %s: %s", $time, test_name, message);
+  endfunction
+
+  function automatic int random_below(int limit);
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >>> 17);
+    prng = prng ^ (prng << 5);
+    return int'({1'b0, prng[30:0]} % limit);
+  endfunction
+
+  function automatic int tag_position(int frame);
+    return int'(params[32 + frame]);
+  endfunction
+
+  function automatic int frame_symbol(int frame);
+    return lead_symbols + frame * frame_samples / 2;
+  endfunction
+
+  // Load the case
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    void'($value$plusargs("period_ns=%f", core_period));
+    case (test_name)
+      "late":    case_dir = "tests/cases/branch_late";
+      "early":   case_dir = "tests/cases/branch_early";
+      "steer":   case_dir = "tests/cases/branch_steer";
+      "pullin":  case_dir = "tests/cases/branch_pullin";
+      "doppler": case_dir = "tests/cases/branch_doppler";
+      "fade":    case_dir = "tests/cases/branch_fade";
+      "qam64":   case_dir = "tests/cases/branch_qam64";
+      default:   case_dir = "tests/cases/branch_qpsk";
+    endcase
+    foreach (lane_mem[n]) lane_mem[n] = '0;
+    $readmemh({case_dir, "/lane0.hex"}, lane_mem);
+    $readmemh({case_dir, "/expect.hex"}, expect_mem);
+    $readmemh({case_dir, "/gain.hex"}, gain_mem);
+    $readmemh({case_dir, "/params.hex"}, params);
+    if (params[0] !== 32'd2) begin
+      $display("BENCH FAIL: cannot read case %s", case_dir);
+      $finish;
+    end
+    mode = int'(params[2]);
+    level_limit = (mode == 0) ? 1 : (mode == 1) ? 3 : 7;
+    settle = int'(params[3]);
+    tolerance = int'(params[4]);
+    frame_samples = int'(params[5]);
+    frames = int'(params[6]);
+    lane_cycles = int'(params[7]);
+    lead_symbols = int'(params[8]);
+    weight_init = int'(params[12]);
+    cwin = int'(params[14][3:0]);
+    soft_settle = int'(params[16]);
+    hold = int'(params[17]);
+    step_count = int'(params[18]);
+    $display("[%0t] %s: case %s, mode %0d, %0d lane cycles, settle %0d, tolerance %0d/256 level, core period %.3f ns",
+             $time, test_name, case_dir, mode, lane_cycles, settle, tolerance, core_period);
+  end
+
+  // Clocks
+  initial begin
+    #1;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Lane driver: each half changes midway between the clock edges
+  function automatic bit near_tag(int position);
+    for (int n = position - 8; n <= position + 8; n++)
+      if (n >= 0 && n < LANE_WORDS && lane_mem[n][24]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] next_word();
+    logic [31:0] word;
+    word = (lane_pos < LANE_WORDS) ? lane_mem[lane_pos] : '0;
+    if (ctl_queue.size() > 0 && !near_tag(lane_pos)) begin
+      word = ctl_queue.pop_front();
+      standin_pos.push_back(lane_pos);
+      standin_hit.push_back(1'b0);
+    end
+    lane_pos++;
+    return word;
+  endfunction
+
+  initial begin
+    logic [31:0] word;
+    #3.7;
+    forever begin
+      if (!lane_run) begin
+        wait (lane_run);
+        continue;
+      end
+      word = next_word();
+      lane_data = word[11:0];
+      lane_frame = word[24];
+      #(lane_period / 4.0) lane_clk = 1'b1;
+      #(lane_period / 4.0);
+      lane_data = word[23:12];
+      lane_frame = word[25];
+      #(lane_period / 4.0) lane_clk = 1'b0;
+      #(lane_period / 4.0);
+    end
+  end
+
+  // Lane words of control words and of reserved samples
+  function automatic logic [31:0] control_lane_word(logic [23:0] value, bit first);
+    return {6'b0, 1'b1, !first, value};
+  endfunction
+
+  // Configuration writes
+  task automatic cfg_write(logic [7:0] address, logic [15:0] value);
+    @(posedge core_clk);
+    cfg_wr <= 1'b1;
+    cfg_addr <= address;
+    cfg_wdata <= value;
+    @(posedge core_clk);
+    cfg_wr <= 1'b0;
+    cfg_addr <= 8'(random_below(256));
+    cfg_wdata <= 16'(random_below(65536));
+  endtask
+
+  task automatic configure(int weight);
+    cfg_write(TIMING_GAIN, 16'(params[9]));
+    cfg_write(PHASE_GAIN, 16'(params[10]));
+    cfg_write(WEIGHT_GAIN, 16'(params[11]));
+    cfg_write(WEIGHT_INIT, 16'(weight));
+    cfg_write(FREQ_INIT, 16'(params[13]));
+    cfg_write(CORR_CTRL, 16'(params[14]));
+  endtask
+
+  // Slot control
+  bit      slots_on = 1'b0;
+  bit      running = 1'b0;
+  bit      ontime_next = 1'b1;
+  int      ready_delay = 3;
+  bit      force_slot = 1'b0;
+  bit      force_dec = 1'b0;
+  int      slot_gap = 0;
+  bit      random_gaps = 1'b0;
+  bit [7:0] ready_history = '0;
+  bit [7:0] live_history = '0;
+  longint  ontime_cycles [$];
+  int      latency = -1;
+  int      slots_fired = 0;
+  int      last_slot_lane = 0;
+  int      gap_left = 0;
+
+  always @(posedge core_clk) begin
+    bit ready_seen;
+    ready_history <= {ready_history[6:0], slot_ready};
+    live_history <= {live_history[6:0], sts_live};
+    ready_seen = (ready_delay == 0) ? slot_ready : ready_history[ready_delay - 1];
+    slot_go <= force_slot;
+    if (gap_left > 0) gap_left <= gap_left - 1;
+    if (slots_on && !slot_go && gap_left == 0 && ready_seen && (running || (slot_ready && sts_live))) begin
+      slot_go <= 1'b1;
+      running <= 1'b1;
+      slots_fired++;
+      last_slot_lane = lane_pos;
+      if (ontime_next) ontime_cycles.push_back(cycle);
+      ontime_next <= !ontime_next;
+      gap_left <= random_gaps ? random_below(4) : slot_gap;
+    end
+  end
+
+  // Decisions, three cycles after br_valid at the ports
+  bit       dec_stage [2] = '{1'b0, 1'b0};
+  logic [6:0] dec_code_stage [2];
+  int       out_index = 0;
+  int       start_symbol = 0;
+  bit       steer_off = 1'b0;
+
+  always @(posedge core_clk) begin
+    logic [7:0] code;
+    code = expect_mem[start_symbol + out_index];
+    dec_stage[0] <= br_valid && running;
+    dec_code_stage[0] <= {code[6:4], 1'b0, code[2:0]};
+    dec_stage[1] <= dec_stage[0];
+    dec_code_stage[1] <= dec_code_stage[0];
+    dec_valid <= dec_stage[1] || force_dec;
+    dec_i <= dec_stage[1] ? dec_code_stage[1][2:0] : 3'(random_below(8));
+    dec_q <= dec_stage[1] ? dec_code_stage[1][6:4] : 3'(random_below(8));
+  end
+
+  // Output checks
+  int  zeros = 0;
+  int  zero_limit = 0;
+  int  worst = 0;
+  int  checked = 0;
+  int  standin_seen = 0;
+  int  locked_from = 1 << 30;
+  bit  expect_restart = 1'b0;
+  bit  outputs_cleared = 1'b0;
+  int  first_gain_checks = 0;
+  int  gain_tolerance_percent = 10;
+  bit  gain_fixed = 1'b0;
+  int  gain_hold_until = 0;
+  int  late_matches = 0;
+
+  function automatic int level_of_code(logic [2:0] code);
+    return 2 * int'(code) - 7;
+  endfunction
+
+  function automatic int slice(longint value, longint gain);
+    int level;
+    if (gain <= 0) return 1;
+    level = 2 * int'($floor(real'(value) / (2.0 * real'(gain)))) + 1;
+    if (level > level_limit) level = level_limit;
+    if (level < -level_limit) level = -level_limit;
+    return level;
+  endfunction
+
+  function automatic bit held(int symbol);
+    for (int n = 0; n < step_count; n++)
+      if (symbol >= int'(params[48 + n]) - 4 && symbol < int'(params[48 + n]) + hold) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Symbol of the on-time sample nearest a lane position in the current run
+  int run_tag = 0;
+
+  function automatic int symbol_at(int position);
+    return (position - run_tag) / 2;
+  endfunction
+
+  function automatic bit near_standin(int offset, int span);
+    bit found = 1'b0;
+    foreach (standin_pos[n]) begin
+      int k = symbol_at(standin_pos[n]);
+      if (offset >= k - span && offset <= k + span) begin
+        standin_hit[n] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // Every stand-in that reached the window gave a zero output
+  function automatic void check_standins();
+    foreach (standin_pos[n])
+      if (!standin_hit[n] && symbol_at(standin_pos[n]) + 4 < out_index)
+        fail($sformatf("no zero output for the stand-in at lane cycle %0d", standin_pos[n]));
+    standin_pos.delete();
+    standin_hit.delete();
+  endfunction
+
+  function automatic bit near_reserved(int offset);
+    foreach (reserved_pos[n]) begin
+      int k = symbol_at(reserved_pos[n]);
+      if (offset >= k - 3 && offset <= k + 3) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    longint delay;
+    if (rst_n) begin
+      // Zero outside br_valid, and nothing while cleared
+      if (!br_valid && (br_i !== 16'd0 || br_q !== 16'd0 || br_gain !== 16'd0))
+        fail($sformatf("br (%0d, %0d) gain %0d without br_valid", $signed(br_i), $signed(br_q), br_gain));
+      if (outputs_cleared && (br_valid || slot_ready || sts_live || sts_locked))
+        fail("branch outputs not cleared in restart");
+      if (ctl_valid && ctl_valid_last) fail("ctl_valid high in two cycles running");
+
+      // Unexpected restart
+      if (running && !sts_live && !expect_restart) begin
+        fail("sts_live fell without a cause");
+        running <= 1'b0;
+      end
+
+      // br_valid exactly one latency after each on-time slot
+      if (br_valid) begin
+        if (ontime_cycles.size() == 0) fail("br_valid without an on-time slot");
+        else begin
+          delay = cycle - 1 - ontime_cycles.pop_front();
+          if (latency < 0) begin
+            latency = int'(delay);
+            $display("[%0t] %s: BR_LATENCY measured as %0d cycles", $time, test_name, latency);
+          end else if (delay != latency) fail($sformatf("br_valid %0d cycles after slot_go, not %0d", delay, latency));
+        end
+        check_symbol();
+        out_index <= out_index + 1;
+      end else if (ontime_cycles.size() > 0 && latency >= 0 && cycle - 1 - ontime_cycles[0] > latency) begin
+        if (!expect_restart) fail("on-time slot without br_valid");
+        void'(ontime_cycles.pop_front());
+      end
+
+      // Locked only after a window of decisions
+      if (sts_locked && out_index < (1 << cwin)) fail($sformatf("sts_locked after %0d decisions", out_index));
+      if (running && out_index >= locked_from && !sts_locked && !steer_off && !expect_restart)
+        fail($sformatf("sts_locked low %0d decisions after the start", out_index));
+    end
+  end
+
+  logic ctl_valid_last = 1'b0;
+  always @(posedge core_clk) ctl_valid_last <= ctl_valid;
+
+  function automatic void check_symbol();
+    int symbol = start_symbol + out_index;
+    logic [7:0] code = expect_mem[symbol];
+    int want_i = level_of_code(code[2:0]);
+    int want_q = level_of_code(code[6:4]);
+    longint gain = longint'(br_gain);
+    longint value_i = longint'($signed(br_i));
+    longint value_q = longint'($signed(br_q));
+    longint error_i = 256 * value_i - 256 * gain * want_i;
+    longint error_q = 256 * value_q - 256 * gain * want_q;
+    int distance;
+    longint path_gain;
+
+    // First output after a start carries the initial weight
+    if (out_index == 0 && gain != 0) begin
+      first_gain_checks++;
+      if (gain != (longint'(current_weight) * current_weight) >>> 13)
+        fail($sformatf("first br_gain %0d, not %0d from WEIGHT_INIT %0d", gain,
+                       (longint'(current_weight) * current_weight) >>> 13, current_weight));
+    end
+
+    // Stand-ins give zero outputs, nothing else does after settling
+    if (br_i == 16'd0 && br_q == 16'd0 && br_gain == 16'd0) begin
+      zeros++;
+      if (near_standin(out_index, 3)) standin_seen++;
+      else if (out_index >= settle && !steer_off) fail($sformatf("symbol %0d: zero output with no stand-in", symbol));
+      return;
+    end
+    if (steer_off) begin
+      logic [7:0] late_code = expect_mem[symbol + 1];
+      if (out_index >= 60 && out_index < 120 && slice(value_i, gain) == level_of_code(late_code[2:0])
+          && slice(value_q, gain) == level_of_code(late_code[6:4]))
+        late_matches++;
+      return;
+    end
+    if (out_index < settle || held(symbol)) return;
+
+    // Reserved code clamps to a sample, never a stand-in
+    if (near_reserved(out_index)) return;
+
+    // Level and tolerance
+    checked++;
+    if (slice(value_i, gain) != want_i || slice(value_q, gain) != want_q)
+      fail($sformatf("symbol %0d: br (%0d, %0d) gain %0d, expected level (%0d, %0d)", symbol, value_i, value_q,
+                     gain, want_i, want_q));
+    if (out_index >= soft_settle) begin
+      distance = int'((error_i < 0 ? -error_i : error_i) / (gain > 0 ? gain : 1));
+      if (int'((error_q < 0 ? -error_q : error_q) / (gain > 0 ? gain : 1)) > distance)
+        distance = int'((error_q < 0 ? -error_q : error_q) / (gain > 0 ? gain : 1));
+      if (distance > worst) worst = distance;
+      if (distance > tolerance)
+        fail($sformatf("symbol %0d: br (%0d, %0d) gain %0d is %0d/256 level from (%0d, %0d)", symbol, value_i,
+                       value_q, gain, distance, want_i, want_q));
+
+      // Gain against the path, except while the weight recovers from a reserved sample
+      if (out_index < gain_hold_until || (!gain_fixed && out_index < 2 * soft_settle)) return;
+      path_gain = gain_fixed ? (longint'(current_weight) * current_weight) >>> 13 : longint'(gain_mem[symbol]);
+      if (100 * (gain - path_gain) > gain_tolerance_percent * path_gain + 200
+          || 100 * (path_gain - gain) > gain_tolerance_percent * path_gain + 200)
+        fail($sformatf("symbol %0d: br_gain %0d against %0d", symbol, gain, path_gain));
+    end
+  endfunction
+
+  // Control-word FIFO
+  logic [24:0] ctl_expect [$];
+  int  ctl_popped = 0;
+  int  ctl_ready_percent = 50;
+  bit  overflow_expected = 1'b0;
+
+  always @(posedge core_clk) begin
+    ctl_ready <= (random_below(100) < ctl_ready_percent);
+    if (rst_n && ctl_valid) begin
+      if (ctl_expect.size() == 0) fail($sformatf("control word %06x shown with none sent", ctl_word));
+      else if ({ctl_start, ctl_word} !== ctl_expect[0])
+        fail($sformatf("control word %0d: %0d %06x, expected %0d %06x", ctl_popped, ctl_start, ctl_word,
+                       ctl_expect[0][24], ctl_expect[0][23:0]));
+      if (ctl_ready && ctl_expect.size() > 0) begin
+        void'(ctl_expect.pop_front());
+        ctl_popped++;
+      end
+    end
+    if (rst_n && ctl_overflow && !overflow_expected) fail("ctl_overflow without an overflow");
+  end
+
+  task automatic send_control(int count, bit first_start = 1'b1, int tag = 0);
+    for (int n = 0; n < count; n++) begin
+      logic [23:0] value = {8'(tag), 4'(n), 12'(random_below(4096))};
+      bit first = first_start && (n == 0);
+      ctl_queue.push_back(control_lane_word(value, first));
+      ctl_expect.push_back({first, value});
+    end
+  endtask
+
+  task automatic wait_lane(int position);
+    while (lane_pos < position) @(posedge lane_clk);
+  endtask
+
+  task automatic drain_lane();
+    while (ctl_queue.size() > 0) @(posedge lane_clk);
+    repeat (2) @(posedge lane_clk);
+  endtask
+
+  task automatic wait_fifo_empty();
+    int limit = 2000;
+    while (ctl_expect.size() > 0 && limit > 0) begin
+      @(posedge core_clk);
+      limit--;
+    end
+    if (ctl_expect.size() > 0) fail($sformatf("%0d control words never shown", ctl_expect.size()));
+  endtask
+
+  // Start and restart
+  int current_weight = 0;
+  int starts = 0;
+
+  task automatic release_reset();
+    repeat (6) @(posedge core_clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // Wait for acquisition, then run from the on-time slot of the first tag after position
+  task automatic start_run(int after);
+    int frame = 0;
+    int limit;
+    check_standins();
+    while (frame < frames && tag_position(frame) <= after + 4) frame++;
+    if (frame >= frames) begin
+      fail("no frame tag left in the case");
+      return;
+    end
+    run_tag = tag_position(frame);
+    limit = (run_tag - lane_pos + 200) * 3;
+    while (!(sts_live && slot_ready) && limit > 0) begin
+      @(posedge core_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      fail($sformatf("branch not live and ready for the tag at lane cycle %0d", run_tag));
+      return;
+    end
+    @(posedge core_clk);
+    start_symbol = frame_symbol(frame);
+    out_index <= 0;
+    ontime_next <= 1'b1;
+    ontime_cycles.delete();
+    reserved_pos.delete();
+    expect_restart = 1'b0;
+    outputs_cleared = 1'b0;
+    slots_on = 1'b1;
+    starts++;
+    locked_from = (2 << cwin) + 64;
+    $display("[%0t] %s: start %0d on the tag at lane cycle %0d, symbol %0d", $time, test_name, starts, run_tag,
+             start_symbol);
+  endtask
+
+  task automatic wait_outputs(int count);
+    int limit = count * 30 + 2000;
+    int target = out_index + count;
+    while (out_index < target && limit > 0) begin
+      @(posedge core_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      $display("[%0t] ERROR %s: stalled at output %0d, waiting for %0d", $time, test_name, out_index, target);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // Restart through a trigger task, check the cleared outputs and rejoin
+  task automatic restart_check(string cause);
+    int position = lane_pos;
+    expect_restart = 1'b1;
+    repeat (RESTART_LIMIT) @(posedge core_clk);
+    slots_on = 1'b0;
+    running <= 1'b0;
+    @(posedge core_clk);
+    outputs_cleared = 1'b1;
+    if (sts_live || slot_ready) fail($sformatf("%s: branch still live %0d cycles after the trigger", cause,
+                                               RESTART_LIMIT));
+
+    // Slots and decisions sent into the restart are ignored
+    force_slot = 1'b1;
+    @(posedge core_clk);
+    force_slot = 1'b0;
+    force_dec = 1'b1;
+    @(posedge core_clk);
+    force_dec = 1'b0;
+    repeat (3) @(posedge core_clk);
+    $display("[%0t] %s: %s restarted the branch at lane cycle %0d", $time, test_name, cause, position);
+  endtask
+
+  task automatic rejoin(int weight);
+    current_weight = weight;
+    gain_hold_until = (weight == weight_init) ? 0 : 700;
+    outputs_cleared = 1'b0;
+    ontime_cycles.delete();
+    start_run(lane_pos);
+  endtask
+
+  task automatic finish_run();
+    $display("[%0t] %s: %0d starts, %0d outputs checked, %0d zero outputs, %0d near stand-ins, worst %0d/256 level against %0d",
+             $time, test_name, starts, checked, zeros, standin_seen, worst, tolerance);
+    if (latency >= 0) $display("FIGURE br_latency %0d", latency);
+    if (checked == 0) fail("no output was checked");
+    check_standins();
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("[%0t] %s: %0d errors", $time, test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #1500000.0;
+    $display("[%0t] ERROR %s: watchdog", $time, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Runs
+  initial begin
+    #2.0;
+    case (test_name)
+      "basic": run_basic();
+      "restart": run_restart();
+      "overrun": run_overrun();
+      "control": run_control();
+      "test_mode": run_test_mode();
+      "steer": run_steer();
+      "fade": run_fade();
+      "late", "early", "pullin", "doppler", "qam64": run_track();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+  // Common first start
+  task automatic first_start(int weight);
+    release_reset();
+    configure(weight);
+    current_weight = weight;
+    cfg_write(BR_CTRL, ENABLE);
+    start_run(0);
+  endtask
+
+  // Tracking of one path over the whole case
+  task automatic run_track();
+    gain_fixed = (int'(params[11]) >= 15);
+    gain_tolerance_percent = gain_fixed ? 5 : 10;
+    slot_gap = 0;
+    first_start(weight_init);
+    wait_outputs(frames * frame_samples / 2 - 300);
+  endtask
+
+  // Full-rate slots, stand-ins, reserved samples and register writes in flight
+  task automatic run_basic();
+    ready_delay = 3;
+    first_start(weight_init);
+    wait_outputs(400);
+    $display("[%0t] basic: control words and reserved codes at output %0d", $time, out_index);
+    for (int n = 0; n < 6; n++) begin
+      send_control(1 + n % 3, 1'b1, n);
+      drain_lane();
+      wait_outputs(40);
+    end
+    wait_fifo_empty();
+    if (standin_seen == 0) fail("no zero output for a stand-in");
+
+    // A sample of the reserved code is clamped, so it never acts as a stand-in
+    lane_mem[lane_pos + 20][11:0] = 12'h800;
+    lane_mem[lane_pos + 20][23:12] = 12'h800;
+    reserved_pos.push_back(lane_pos + 20);
+    gain_hold_until = out_index + 500;
+    wait_outputs(60);
+
+    // Random slot gaps and the shortest ready margin
+    $display("[%0t] basic: random slot gaps at output %0d", $time, out_index);
+    random_gaps = 1'b1;
+    ready_delay = 0;
+    wait_outputs(500);
+    random_gaps = 1'b0;
+    ready_delay = 3;
+
+    // Writes of registers not in use do not disturb the stream
+    cfg_write(8'h07, 16'hffff);
+    cfg_write(8'h80, 16'h0000);
+    cfg_write(8'hff, 16'h0000);
+    wait_outputs(500);
+  endtask
+
+  // Every restart source in mid-traffic, each rejoining on the next tag
+  task automatic run_restart();
+    first_start(weight_init);
+    wait_outputs(300);
+
+    cfg_write(BR_CTRL, ENABLE | LANE_RESET);
+    restart_check("LANE_RESET");
+    rejoin(weight_init);
+    wait_outputs(300);
+
+    cfg_write(BR_CTRL, ENABLE | CORE_RESET);
+    restart_check("CORE_RESET");
+    rejoin(weight_init);
+    wait_outputs(300);
+
+    // Disable, write registers while disabled, control words still pass
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    repeat (400) @(posedge core_clk);
+    if (sts_live || slot_ready || br_valid) fail("disabled branch came back");
+    send_control(3, 1'b1, 8'h11);
+    cfg_write(WEIGHT_INIT, 16'(weight_init * 3 / 4));
+    drain_lane();
+    wait_fifo_empty();
+    cfg_write(BR_CTRL, ENABLE);
+    rejoin(weight_init * 3 / 4);
+    wait_outputs(300);
+
+    // Slot drop from the top
+    @(posedge core_clk);
+    slot_drop <= 1'b1;
+    @(posedge core_clk);
+    slot_drop <= 1'b0;
+    restart_check("slot_drop");
+    rejoin(weight_init * 3 / 4);
+    wait_outputs(300);
+    cfg_write(WEIGHT_INIT, 16'(weight_init));
+
+    // Both soft resets at once, with a decision-free first cycle after it
+    cfg_write(BR_CTRL, ENABLE | LANE_RESET | CORE_RESET);
+    restart_check("both soft resets");
+    rejoin(weight_init);
+    wait_outputs(400);
+  endtask
+
+  // Stop the slots until the writer laps the reader
+  task automatic run_overrun();
+    int stopped_at;
+    int fell_at;
+    first_start(weight_init);
+    wait_outputs(400);
+    for (int round = 0; round < 2; round++) begin
+      slots_on = 1'b0;
+      repeat (4) @(posedge core_clk);
+      stopped_at = lane_pos;
+      expect_restart = 1'b1;
+      while (sts_live && lane_pos < stopped_at + 1300) @(posedge core_clk);
+      fell_at = lane_pos;
+      running <= 1'b0;
+      $display("[%0t] overrun: sts_live fell %0d lane cycles after the last slot", $time, fell_at - stopped_at);
+      if (fell_at - stopped_at < 1000 || fell_at - stopped_at > 1060)
+        fail($sformatf("overrun %0d lane cycles after the last slot, not 1,000 to 1,060", fell_at - stopped_at));
+      repeat (4) @(posedge core_clk);
+      if (slot_ready || br_valid) fail("outputs not cleared after an overrun");
+      rejoin(weight_init);
+      wait_outputs(300);
+    end
+
+    // Slower slots than samples also overrun
+    slot_gap = 3;
+    expect_restart = 1'b1;
+    stopped_at = lane_pos;
+    while (sts_live && lane_pos < stopped_at + 12000) @(posedge core_clk);
+    if (sts_live) fail("slots at half the lane rate never overran");
+    running <= 1'b0;
+    slot_gap = 0;
+    rejoin(weight_init);
+    wait_outputs(300);
+  endtask
+
+  // Control-word FIFO order, overflow and reset
+  task automatic run_control();
+    ctl_ready_percent = 30;
+    first_start(weight_init);
+    wait_outputs(200);
+
+    // Packets while ready is random, including ready high with nothing shown
+    for (int n = 0; n < 10; n++) begin
+      send_control(1 + n % 9, n % 4 != 3, n);
+      drain_lane();
+      wait_outputs(20);
+    end
+    wait_fifo_empty();
+
+    // Fill with ready low: sixteen words stay, the rest are dropped
+    $display("[%0t] control: overflow at output %0d", $time, out_index);
+    ctl_ready_percent = 0;
+    send_control(FIFO_DEPTH, 1'b1, 8'h40);
+    drain_lane();
+    repeat (20) @(posedge core_clk);
+    if (ctl_overflow) fail("ctl_overflow with the FIFO just full");
+    overflow_expected = 1'b1;
+    send_control(5, 1'b0, 8'h41);
+    drain_lane();
+    repeat (10) @(posedge core_clk);
+    if (!ctl_overflow) fail("ctl_overflow not set by a word that found the FIFO full");
+    repeat (5) void'(ctl_expect.pop_back());
+    ctl_ready_percent = 100;
+    wait_fifo_empty();
+    repeat (200) @(posedge core_clk);
+    if (!ctl_overflow) fail("ctl_overflow not sticky");
+    ctl_ready_percent = 40;
+    send_control(4, 1'b1, 8'h42);
+    drain_lane();
+    wait_fifo_empty();
+    wait_outputs(100);
+
+    // Chip reset in mid-traffic clears the flag and restarts the branch disabled
+    $display("[%0t] control: rst_n at output %0d", $time, out_index);
+    expect_restart = 1'b1;
+    @(negedge lane_clk);
+    #3.0;
+    rst_n = 1'b0;
+    slots_on = 1'b0;
+    running <= 1'b0;
+    ctl_expect.delete();
+    repeat (3) @(posedge core_clk);
+    if (ctl_overflow || sts_live || slot_ready || br_valid || ctl_valid) fail("outputs not cleared by rst_n");
+    overflow_expected = 1'b0;
+    repeat (20) @(posedge core_clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge lane_clk);
+    send_control(6, 1'b1, 8'h50);
+    drain_lane();
+    wait_fifo_empty();
+    repeat (400) @(posedge core_clk);
+    if (sts_live || slot_ready) fail("branch live after rst_n without ENABLE");
+    configure(weight_init);
+    cfg_write(BR_CTRL, ENABLE);
+    rejoin(weight_init);
+    wait_outputs(400);
+  endtask
+
+  // Soft resets are ignored in test mode
+  task automatic run_test_mode();
+    first_start(weight_init);
+    wait_outputs(300);
+    @(posedge core_clk);
+    test_mode <= 1'b1;
+    repeat (4) @(posedge core_clk);
+    $display("[%0t] test_mode: soft resets in test mode at output %0d", $time, out_index);
+    cfg_write(BR_CTRL, ENABLE | LANE_RESET);
+    wait_outputs(100);
+    cfg_write(BR_CTRL, ENABLE | CORE_RESET);
+    wait_outputs(100);
+    cfg_write(BR_CTRL, ENABLE | LANE_RESET | CORE_RESET);
+    wait_outputs(100);
+    @(posedge core_clk);
+    test_mode <= 1'b0;
+    wait_outputs(300);
+
+    // Out of test mode the same write restarts the branch
+    cfg_write(BR_CTRL, ENABLE | LANE_RESET);
+    restart_check("LANE_RESET after test mode");
+    rejoin(weight_init);
+    wait_outputs(300);
+  endtask
+
+  // The tag sits one symbol late, so the correlator steers once a start
+  task automatic run_steer();
+    first_start(weight_init);
+    wait_outputs(900);
+    cfg_write(BR_CTRL, ENABLE | LANE_RESET);
+    restart_check("LANE_RESET");
+    rejoin(weight_init);
+    wait_outputs(900);
+
+    // Without CSTEER the branch stays a symbol off and never locks
+    cfg_write(CORR_CTRL, 16'(params[14]) & 16'h000f);
+    cfg_write(BR_CTRL, ENABLE | CORE_RESET);
+    restart_check("CORE_RESET");
+    steer_off = 1'b1;
+    rejoin(weight_init);
+    wait_outputs(300);
+    if (late_matches < 48)
+      fail($sformatf("only %0d of 60 outputs a symbol ahead with steering disabled", late_matches));
+  endtask
+
+  // Gain steps that the weight must follow
+  task automatic run_fade();
+    gain_tolerance_percent = 10;
+    first_start(weight_init);
+    wait_outputs(frames * frame_samples / 2 - 300);
+  endtask
+
+endmodule
