@@ -164,6 +164,9 @@ The parser writes each data word as it arrives. The outcome of each irregular ca
      - Nothing is written for that word.
    * - Packets back to back
      - Each is parsed in order. The FIFO holds 16 words, more than the longest packet of 9.
+   * - `rst_n` ends inside a packet
+     - The words after the release are continuing words while no packet is open, so they are
+       discarded up to the next first word.
 
 Registers
 ---------
@@ -351,6 +354,13 @@ all others at the south-east corner.
      - 1
      - core
      - Enough samples for two more slots, the Farrow window and the pointer lag
+   * - `slot_tag`
+     - out
+     - 2
+     - core
+     - Bit 0: the next slot is the on-time slot of a frame tag. Bit 1: the slot after the next one is.
+       Both are low while the branch is not live and while the write side is 960 or more samples ahead
+       of the reader.
    * - `slot_go`
      - in
      - 1
@@ -428,7 +438,7 @@ joins only in an on-time slot. For an on-time slot, `br_valid` is high exactly `
 cycles after `br_valid` at the ports. Mid slots give no `br_valid`.
 
 `br_i`, `br_q` and `br_gain` are 0 whenever `br_valid` is low, and also for a symbol whose Farrow window
-held a stand-in sample. Such a symbol adds nothing to the combined sum or to the gain sum, and the
+held a stand-in sample or was read while the correlator was steering the read offset. Such a symbol adds nothing to the combined sum or to the gain sum, and the
 branch skips its loop, weight and correlator updates for it.
 
 `slot_ready` falls while the branch is in restart or has not acquired a frame tag. It covers a `slot_go`
@@ -437,6 +447,20 @@ branch's `ENABLE`, fires the first slot once every enabled branch has `sts_live`
 and starts all of them together on their frame-tagged samples. A frame tag on the very first sample
 after the write side leaves reset has no sample before it, so that branch's first symbol is a stand-in. A branch that stays unready for `DROP_TIME` cycles while it runs is dropped
 with a one-cycle `slot_drop` and then restarts and acquires again.
+
+Every branch starts on the same frame even when the enable falls between the tags of one frame on
+different lanes. A branch that acquired a tag which an earlier lane had already passed waits more than
+1,024 samples for the others, overruns, restarts and acquires the next tag, and the start follows on
+that frame. This rests on the frame tags being more than 2,048 samples apart.
+
+A branch that is enabled while others run (after a restart or a new enable) joins only in the on-time
+slot of the running branches' next frame tag, which `slot_tag` of a running branch marks. While such a
+branch waits, the top holds the running branches before that slot until the waiting branch has
+`sts_live` and `slot_ready` high, and it then joins in that slot. A running branch stops marking the tag
+once its write side is 960 samples ahead. The hold then ends without the waiting branch, and the running
+branches go on to their next tag, where the hold starts again. A branch that the top dropped is not
+waited for until it has acquired a tag again, so a lane whose clock has stopped holds nothing. A hold
+shows at the output link as a gap, of up to the differential delay of the waiting lane.
 
 Resets
 ------
@@ -458,7 +482,8 @@ Resets
        `br_valid` go low, the reader and the loops are held, and the write side clears its pointer
        within two lane clock edges, through a synchronizer.
      - The write side accepts the next lane word, and the reader acquires the first frame tag that
-       it then holds. The branch rejoins at the next on-time slot after it is ready. Lane capture,
+       it then holds. The branch rejoins in the on-time slot of the running branches' next frame tag
+       (section Slots and decisions). Lane capture,
        the control-word FIFO and the branch registers are never touched by a branch restart.
 
 The same restart follows both soft resets, because either one alone would leave the write and read

@@ -203,7 +203,7 @@ Elastic buffer word
      - Arrival stamp, lane cycle count divided by 16, modulo 128
 
 Sample n (the n-th lane word after the write side left reset) is stored in SRAM n mod 2 at address
-(n / 2) mod 512. The reader reads sample pairs, one word from each SRAM in the same cycle. When the
+(n / 2) mod 512. The reader reads sample pairs, one word from each SRAM in the same cycle. The
 reader restarts the branch (overrun) when the synchronized write count runs more than 1,024 samples
 ahead of the next sample that it fetches, and also when a word that it reads does not carry exactly the
 stamp of its own index.
@@ -290,6 +290,32 @@ accumulator C(l), for l from -`LAGS`/2 to `LAGS`/2 - 1, over z of both on-time a
 2^CWIN decisions it finds the lag p of the largest C(l) and clears the accumulators. With CSTEER set
 and \|p\| of 2 or more, it steers the read offset by 2 x round(p/2) samples (whole symbols), one sample
 a slot. Smaller offsets are left to the timing loop.
+
+Loop details
+~~~~~~~~~~~~
+
+These rules fix what the equations above leave open.
+
+- A step pulse in cycle t is taken up by the first window that reaches the datapath in cycle t + 2 or
+  later, and the window after it is the first with the moved base. Until then the interpolator adds
+  the step back to mu, and only one step is in flight at a time.
+- mu is held in [-1, 2) and wraps only when no step is in flight. The interpolator uses mu limited to
+  [0, 1 - 2^-16].
+- acc_t is limited to +-4,096, and the mu update uses the acc_t of the same decision.
+- The phase correction is added modulo 2^24.
+- h and freq take WEIGHT_INIT and FREQ_INIT x 2^8 in the first cycle after the branch leaves reset.
+  WEIGHT_INIT of 0x8000 or more acts as 0x7FFF.
+- The weight and the timing loop update at a fixed cycle delay after their decision, like the phase
+  loop, so all three depend on the slot schedule. br and br_gain of one symbol always come from the
+  same h.
+- The correlator takes z shifted right by 8 (one bit more for each step of CWIN above 8) into 20-bit
+  sums. Decisions that arrive while a finished window is being searched are not counted. An odd peak
+  p is rounded away from zero. While a steer is in progress, windows are treated as stand-ins: their
+  outputs are zero and they change no loop, weight or correlator state.
+- The integrators shift with rounding toward minus infinity, so acc_t settles where the mean of e_t
+  is about 2^(TKI - 1). The timing point then sits up to 0.14 sample early. The reset gains suit
+  64-QAM near 100 to 160 lane units a level. For QPSK, TKP 3, TKI 9, PKP 13 and PKI 7 worked in
+  simulation, and for 64-QAM TKP 5, TKI 10, PKP 10 and PKI 3.
 
 Combiner and slicer
 ~~~~~~~~~~~~~~~~~~~
