@@ -87,7 +87,7 @@ set_input_delay -clock lane_clk -clock_fall -min 1.7 -add_delay $lane_inputs
 # buffers, and the partition keeps 2.75 ns after setup uncertainty.
 set core_share_top 5.5
 set core_inputs [get_ports {cfg_wr cfg_addr[*] cfg_wdata[*] ctl_ready slot_go slot_drop dec_valid dec_i[*] dec_q[*]}]
-set core_outputs [get_ports {ctl_valid ctl_word[*] ctl_start ctl_overflow slot_ready br_valid br_i[*] br_q[*] br_gain[*] sts_live sts_locked}]
+set core_outputs [get_ports {ctl_valid ctl_word[*] ctl_start ctl_overflow slot_ready slot_tag[*] br_valid br_i[*] br_q[*] br_gain[*] sts_live sts_locked}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max $core_share_top $core_inputs
 set_input_delay {*}$core_outside -min 0.2 $core_inputs

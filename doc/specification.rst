@@ -135,8 +135,9 @@ Top
    * - Pad ring
      - sg13g2 I/O cells behind pad wrappers, with supply pads on every side
    * - Slot control
-     - Fires a slot at most every second core cycle when every enabled, live branch is ready, and drops a
-       branch that stays unready for `DROP_TIME` cycles
+     - Fires a slot at most every second core cycle when every enabled, live branch is ready, drops a
+       branch that stays unready for `DROP_TIME` cycles, and holds the running branches at their next
+       frame tag while an enabled branch waits to join
    * - Combiner
      - Four-way complex sum of the weighted branches, each masked by its own enable and live flag, and the
        sum of the branch gains
@@ -708,8 +709,8 @@ A branch restart runs as follows:
 4. The write side leaves reset on the second lane edge after that and stores the next lane word as
    sample 0. The reader and its pointer synchronizer leave reset on the second core edge and count from
    pointer 0.
-5. The reader acquires the first frame tag that it holds, `sts_live` rises, and the branch joins at the
-   next on-time slot after `slot_ready` rises.
+5. The reader acquires the first frame tag that it holds, `sts_live` rises, and the branch joins in the
+   on-time slot of the running branches' next frame tag (section Joining running branches).
 
 Lane capture, the control-word FIFO and the branch registers are never touched by a restart. The SRAMs
 keep their contents, but the reader never reads a word that was written before the restart. The write
@@ -719,6 +720,40 @@ only on lane clock edges, because an asynchronous change would break the SRAM's 
 A branch whose lane clock has stopped stays in step 4 with `sts_live` low, and slot control ignores it
 until its lane clock returns. A running branch whose lane clock stops becomes unready, and slot control
 drops it after `DROP_TIME` cycles.
+
+Joining running branches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The running branches drain the backlog that a later lane gave them as soon as that lane's branch leaves.
+They read 58.75 Msps against 50 Msps arriving, so 300 samples drain in about 34 us. A branch that joined
+them at the next on-time slot after its own tag would be paired with the symbols that the others read at
+that moment, 150 symbols off for a path 300 samples later. Slot control therefore lets a branch join only
+in the on-time slot that reads the running branches' next frame tag, and it holds them before that slot
+until every enabled branch that is not running has `sts_live` and `slot_ready` high. The hold starts
+again at every tag until the branch has joined. It adds to the running branches' buffers at most the
+differential delay of the waiting lane, below 880 samples.
+
+The reader carries the tag bit of every sample through its line. An on-time slot takes the tag bits of the
+first three samples (x[b-1] to x[b+1]), so each tag is reported for exactly one slot, which is within one
+sample of the symbol that the tag marks. `slot_tag[0]` reports that the next slot is that slot and
+`slot_tag[1]` that the slot after the next one is, seen through the step that the next slot applies. Slot
+control reads `slot_tag` straight from the partition's output register, without a register of its own,
+so that a slot fired two cycles earlier is the only one not yet seen at the port. It then uses bit 1, and
+bit 0 otherwise. The path from the partition's output register through the hold logic into `slot_go` is
+one cycle and stays within the top's share of 5.5 ns (section Budgets). A tag whose samples reach the line
+only after the report is not reported at all. The hold is then missed and the branch joins at a later
+tag, because a branch that waits longer than the buffer holds overruns and acquires the next tag.
+
+The hold must end if the waiting branch never brings its tag. A running branch stops reporting tags once
+its write side is 960 samples ahead of its reader, which is above the largest differential delay and
+below an overrun, and the running branches then go on to their next tag. A branch that slot control
+dropped is not waited for until it acquires a tag again, because its lane clock may have stopped.
+
+Before the start there is no running branch to hold. When the enable falls between the tags of one frame
+on different lanes, the branches of the earlier lanes acquire the next frame's tag and the later ones this
+frame's. A later branch then waits the tag spacing less the differential delay, more than
+2,048 - 880 = 1,168 samples, overruns after 1,024 and acquires the next tag, so every branch starts on
+the same frame.
 
 Test and scan
 -------------
@@ -746,6 +781,45 @@ cycle of hold margin against the skew between the delayed top subtrees and the p
 The falling-edge capture registers lead their lane chain. A falling-edge register placed after a
 rising-edge one would copy its predecessor within the same cycle and could never hold a bit of its own. No
 chain ends on the first stage of a synchronizer.
+
+The tester may change `scan_in` up to 20 ns after a rising edge of the 25 MHz clock, which is the falling
+edge at which the first register of a lane chain captures. That register alone would have no setup time.
+The layout flow therefore places a lockup latch (`sg13g2_dllrq_1`, open while `lane_clk` is low) between
+the chain's input and its first register. The latch closes at the rising edge and holds the bit through
+the high phase, and the first register takes it at the next falling edge. A bit that the tester applies
+after rising edge k reaches the first register at the falling edge of cycle k + 1. The latch holds no bit
+of its own, so a lane chain still takes one shift cycle for each register, and the tester sees the same
+chain length and the same `scan_out` as without it. The figures below are the kit's Liberty at the
+smallest slew and load, before wires and tree skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - Latch setup at the rising edge: 20 ns less the latch's setup (0.15 and 0.06 ns)
+     - 19.8 ns
+     - 19.9 ns
+   * - Latch hold at the rising edge: the input budget's 0.2 ns less the latch's hold (-0.13 and -0.04 ns)
+     - 0.33 ns
+     - 0.24 ns
+   * - First register's setup at the next falling edge, 40 ns after `scan_in` settles: 40 ns less the
+       latch's D to Q (0.29 and 0.13 ns) and the register's setup (0.35 and 0.14 ns)
+     - 39.4 ns
+     - 39.7 ns
+   * - First register's hold at the falling edge, as the latch opens again: the latch's gate to Q (0.24 and
+       0.11 ns) less the register's hold (-0.22 and -0.09 ns) and the inverter that clocks the register
+       later (0.04 and 0.02 ns)
+     - 0.42 ns
+     - 0.18 ns
+
+Setup has at least half a period to spare at both places, so the latch meets the case. The hold at the first
+register is a race at the falling edge between the latch's opening and the register's capture, and 0.18 ns
+at the fast corner is what skew between the two clock pins may take. The latch must therefore sit beside
+the first register, on the same lane clock branch. The margin with the real wires, the pads and the
+tester's window needs the routed chip in shift mode, which is not built yet, so the check is left to the
+chip's shift-mode sign-off (setup and hold in mode `shift` at both corners).
 
 In test mode every reset synchronizer is bypassed by `rst_n`, and every clock gate is enabled by
 `scan_en`. The branch restart is blocked in test mode whatever its source. Shifting through the registers
@@ -939,7 +1013,9 @@ Vestry-MRC interface, sections Lane word and Configuration packets.
   one sample from every running branch, so a lane that runs faster fills its buffer until it overruns.
 - The frame tag marks the same transmitted frame position on every lane within `LAGS`/2 samples, because
   acquisition aligns the branches on their tags and the correlator tracks only within that window.
-- Frame tags are more than 2,048 samples apart, twice the buffer's depth.
+- Frame tags are more than 2,048 samples apart, twice the buffer's depth. A branch that acquired a tag
+  that another lane lost before the enable then overruns before the next tag arrives (section Joining
+  running branches).
 - The differential delay between the earliest and the latest lane stays below about 880 samples
   (17.6 us). The earliest branch holds that many samples more than the latest, and while slot control
   waits `DROP_TIME` cycles for an unready branch (109 samples at the default of 256 cycles) it must not

@@ -47,7 +47,8 @@ raised-cosine pulses (roll-off 0.5). Each branch has its own path:
 
 The level of a symbol is 128 lane steps at unit gain, and samples are clipped to +-2047. Every lane
 carries a frame tag every 2,400 samples (2,050 in the single case) on the on-time sample of the same
-transmitted symbol. The
+transmitted symbol. The generator refuses tags 2,048 samples apart or closer, and for the rejoin case it
+predicts, from the acquisition and overrun rules, the frame on which the branches start. The
 expected output starts at the symbol of the first frame tag after the branches are enabled.
 
 A case folder in `tests/cases` holds these files, each readable by `$readmemh`:
@@ -99,6 +100,11 @@ A case folder in `tests/cases` holds these files, each readable by `$readmemh`:
      - 6,388
      - delays 0, 310, 620, 880; branch 1 tagged 2 samples late, branch 2 drifting
      - `TKP` 5, `TKI` 9, `WMU` 8, `CWIN` 7
+   * - `rejoin`
+     - 64-QAM
+     - 8,808
+     - four gains of 1.0, branch 2 delayed 300 samples, 34 dB
+     - reset values
 
 `WEIGHT_INIT` of each branch is set to its nominal gain (1,024 per unit). The QPSK and 16-QAM cases
 raise the timing loop's gains because `>>>` rounds toward minus infinity. With `TKI` at 13 the timing
@@ -171,6 +177,14 @@ Runs
      - qpsk
      - Lane 3 runs at 16 ns, so its buffer overruns after about 4,000 samples and the branch restarts.
        The other three branches carry the stream without a wrong symbol.
+   * - `+test=rejoin`
+     - rejoin
+     - The enable falls after the first tag of lanes 0, 1 and 3 and before lane 2's, and the stream must
+       start on frame 1, the frame that the case generator predicts. Four packets put their first word on
+       an on-time sample of lane 0. `LANE_RESET` of branch 2 follows while the others still hold its
+       300 samples of backlog, and the stream must go on with every decision exact when branch 2 rejoins.
+       The longest gap is printed and must stay below 1,024 lane cycles. Last, `rst_n` ends while a packet
+       is on lane 0, only the enable follows, and the stream must restart at frame 3.
 
 The packets whose loss or wrongful acceptance would otherwise go unseen are built to show at the pins.
 Every malformed packet would disable all branches if it were written, so the stream would stop. The
@@ -178,6 +192,13 @@ word after the timeout would clear `TIMING_GAIN`, and a header taken as data wou
 both of which throw the timing loop off within a few symbols. The incomplete packet is followed by
 packets that disable and enable every branch, and so is the back-to-back burst. The stream must stop
 and restart at the next frame, which shows that both were parsed.
+
+In the rejoin case all four paths have the same gain, so a symbol that counted a stand-in in the gain sum
+would be sliced one level high at level 7, and a branch that rejoined out of step would put a quarter of
+the sum on the wrong symbols. Both break 64-QAM decisions at once. The case runs with the registers' reset
+values, so no configuration follows `rst_n`. The packet cut by the release has a header that addresses
+nothing, and each pair of its data words, taken as a packet of its own, would write `MODE` = 0 and slice
+every later symbol as QPSK.
 
 Checks at the pins
 ------------------
@@ -251,7 +272,9 @@ these parts, each in level units:
 
 T = 16 (6 sigma + L (sqrt(2) phi + 0.04) + e) + 1.5 with the interpolant term e, rounded up. The model
 computes T for each case and checks that the datapath model stays inside it after the soft settling
-count, with the phase and loop updates applied 4, 6 and 10 slots after their symbol.
+count, with the phase and loop updates applied 4, 6 and 10 slots after their symbol. The model gives a
+symbol whose Farrow window holds a stand-in no output and no loop, weight or correlator update, as the
+partition does, and the rejoin case runs it with the stand-ins of its four packets.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +309,11 @@ count, with the phase and loop updates applied 4, 6 and 10 slots after their sym
      - 7
      - 7
      - 5
+   * - rejoin
+     - 0.051
+     - 17
+     - 101
+     - 14
 
 The 64-QAM tolerance is above the 16 steps to the nearest decision boundary, because the residual
 terms scale with the largest level. Decisions are compared exactly, so the soft check is a bound on gross
@@ -534,11 +562,10 @@ What is not checked
 - Scan shift and test mode. `test_mode`, `scan_en` and `scan_in` stay low in every run.
 - The 14-cycle bound of the phase loop, which the RTL asserts itself. The testbench sees only the pins.
 - `ctl_overflow` on lane 0. The parser reads lane 0's FIFO faster than a lane can fill it, so an
-  overflow is only provoked on lane 1, whose FIFO is never read. Only its absence of effect is seen.
-- Whether a branch that rejoins a running stream is aligned with the others. The specification starts
-  branches together on their frame tags only at the first slot, so a rejoining branch may contribute out
-  of step. The runs with a restart give that branch at most 0.6 of the strongest gain, so QPSK
-  decisions stay correct either way.
+  overflow is only provoked on lane 1, whose FIFO is never read. Only its absence of effect is seen, and
+  the parser's discard after an overflow is never exercised.
+- A hold that ends at the 960-sample limit, and a tag that reaches the reader's line too late to be
+  reported. Neither happens in the cases.
 - The internal effect of an overrun, of steering and of register writes with no visible outcome
   (`FREQ_INIT`, `PHASE_GAIN`, `CORR_CTRL` values other than the cases' own). They show only through
   the decisions and soft values.

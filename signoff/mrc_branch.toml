@@ -81,6 +81,10 @@ name = "slot_ready"
 output_ns = [0.0, 5.5]
 
 [[timing.port]]
+name = "slot_tag*"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
 name = "br_*"
 output_ns = [0.0, 5.5]
 
@@ -181,4 +185,5 @@ plusargs = ["+test=workload",
             "+test=pacing",
             "+test=lane_stop",
             "+test=overrun",
-            "+test=single"]
+            "+test=single",
+            "+test=rejoin"]

@@ -31,6 +31,7 @@ module mrc_tb;
   localparam int P_DROP_SHORT = 38;
   localparam int P_BAD_TARGETS = 39;
   localparam int P_BAD_COUNTS = 41;
+  localparam int P_CUT_AT_RESET = 42;
   localparam int DROP_TIME_SHORT = 100;
 
   // Pins
@@ -132,6 +133,7 @@ module mrc_tb;
       "packets":  case_dir = "tests/cases/packets";
       "delay":    case_dir = "tests/cases/delay";
       "single":   case_dir = "tests/cases/single";
+      "rejoin":   case_dir = "tests/cases/rejoin";
       default:    case_dir = "tests/cases/qpsk";
     endcase
     foreach (lane_mem[n]) lane_mem[n] = '0;
@@ -429,6 +431,21 @@ module mrc_tb;
     stop_deadline = $realtime + 120.0 * core_period;
   endtask
 
+  // Assert rst_n in mid-traffic and release it between lane 0 edges
+  task automatic pulse_reset();
+    @(negedge lane_clk[0]);
+    #3.0;
+    rst_n = 1'b0;
+    change_first = -1.0;
+    tracking = 1'b0;
+    byte_phase = 1'b0;
+    out_rise_time = -1.0;
+    repeat (30) @(posedge core_clk);
+    @(negedge lane_clk[0]);
+    #2.0;
+    rst_n = 1'b1;
+  endtask
+
   task automatic release_reset();
     repeat (4) @(posedge core_clk);
     rst_n = 1'b1;
@@ -469,6 +486,7 @@ module mrc_tb;
       "lane_stop": run_lane_stop();
       "overrun": run_overrun();
       "single": run_single();
+      "rejoin": run_rejoin();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -724,6 +742,67 @@ module mrc_tb;
       pending_start = frame_symbol(segment);
     end
     wait_symbols(850);
+  endtask
+
+  // Start with a lost first tag, stand-ins on on-time samples, rejoin of a late branch, and a packet
+  // cut by the end of rst_n. The case runs with the registers' reset values, so no packet but the
+  // enable is needed after rst_n, and a wrongly parsed word would stay in force.
+  task automatic run_rejoin();
+    int low = int'(params[24]);
+    int high = int'(params[25]);
+    int position;
+    int index;
+
+    release_reset();
+    wait_lane(0, low);
+    send_packet(P_ENABLE_ALL);
+    drain();
+    if (lane_pos[0] > high) fail("enable missed the window between the lanes' first tags");
+    start_frame = int'(params[26]);
+    pending_start = frame_symbol(start_frame);
+    $display("[%0t] rejoin: branches enabled at lane cycle %0d, after the tag of frame 0 on every lane but lane 2, expecting frame %0d",
+             $time, lane_pos[0], start_frame);
+
+    // Packets whose first word replaces an on-time sample of lane 0
+    for (int number = 0; number < int'(params[27]); number++) begin
+      position = int'(params[216 + 2 * number]);
+      index = int'(params[217 + 2 * number]);
+      wait_lane(0, position);
+      if (lane_pos[0] != position) fail($sformatf("packet missed lane 0 sample %0d", position));
+      send_packet(index);
+      drain();
+      $display("[%0t] rejoin: packet %0d replaced lane 0 samples from %0d, an on-time sample, at symbol %0d", $time,
+               index, position, expect_index);
+    end
+
+    // Branch 2 restarts while the others drain their backlog, and must rejoin in step
+    wait_symbols(300);
+    $display("[%0t] rejoin: LANE_RESET of branch 2 at symbol %0d", $time, expect_index);
+    tolerance = int'(params[6]);
+    send_packet(P_LANE_RESET + 2);
+    drain();
+    soft_hold_until = $realtime + 400.0;
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_symbols(1700);
+    measure_gap = 1'b0;
+
+    // The others wait at their tag for lane 2's, about 300 samples, and never as long as the buffer holds
+    $display("[%0t] rejoin: longest gap %.0f ns while branch 2 rejoined", $time, longest_gap);
+    if (longest_gap > 1024 * lane_period[0]) fail("running branches held longer than their buffers last");
+
+    // rst_n ends with a packet in flight on lane 0, then only the enable follows
+    $display("[%0t] rejoin: rst_n asserted at symbol %0d", $time, expect_index);
+    pulse_reset();
+    send_packet(P_CUT_AT_RESET);
+    drain();
+    wait_lane(0, int'(params[96 + 2 * 3]));
+    send_packet(P_ENABLE_ALL);
+    drain();
+    if (lane_pos[0] > int'(params[97 + 2 * 3])) fail("enable after rst_n missed the window of frame 3");
+    start_frame = 3;
+    pending_start = frame_symbol(3);
+    wait_symbols(400);
   endtask
 
   task automatic run_overrun();

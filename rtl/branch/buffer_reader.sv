@@ -12,6 +12,7 @@ module buffer_reader (
   input  logic             step_more,
   input  logic             step_less,
   output logic             slot_ready,
+  output logic [1:0]       slot_tag,
   output logic             live,
   output logic             overrun,
   output logic             win_valid,
@@ -30,6 +31,10 @@ module buffer_reader (
   // already on its way and the one that the top fires from this slot_ready,
   // with one slot to spare for the top's registers.
   localparam int NEED = 8;
+
+  // Stop reporting frame tags once the write side is this far ahead, so
+  // that a hold at a tag ends before the buffer overruns
+  localparam logic [10:0] HOLD_LIMIT = 11'd960;
 
   localparam logic [11:0] STANDIN_CODE = 12'h800;
   localparam logic signed [4:0] PENDING_LIMIT = 5'sd7;
@@ -82,6 +87,13 @@ module buffer_reader (
   logic [LINE-1:0][11:0] line_i;
   logic [LINE-1:0][11:0] line_q;
   logic [LINE-1:0]       line_standin;
+  logic [LINE-1:0]       line_tag;
+  logic [LINE-1:0]       tag_kept;
+  logic [LINE-1:0]       tag_next;
+  logic                  ontime_next;
+  logic [LINE-1:0]       tag_ahead;
+  logic                  tag_first;
+  logic                  tag_second;
   logic [LINE+1:0]       filled;
   logic [LINE+1:0]       filled_next;
   logic [LINE+1:0]       filled_after;
@@ -217,6 +229,53 @@ module buffer_reader (
       take_second[position] = shift_two && filled[position+2];
       take_even[position] = pair_valid && !filled_after[position+2] && filled_after[position+1];
       take_odd[position] = pair_valid && !filled_after[position+1] && filled_after[position];
+    end
+  end
+
+  // Follow the frame tag through the line. An on-time slot takes the tag
+  // from the first three positions, so each tag is reported for one slot.
+  assign tag_kept = (slot && ontime) ? (line_tag & ~LINE'(3'b111)) : line_tag;
+
+  always_comb begin
+    for (int position = 0; position < LINE; position++) begin
+      if (position + 1 < LINE && take_next[position]) begin
+        tag_next[position] = tag_kept[position+1];
+      end else if (position + 2 < LINE && take_second[position]) begin
+        tag_next[position] = tag_kept[position+2];
+      end else if (take_even[position]) begin
+        tag_next[position] = even_word[24];
+      end else if (take_odd[position]) begin
+        tag_next[position] = odd_word[24];
+      end else begin
+        tag_next[position] = tag_kept[position];
+      end
+    end
+  end
+
+  // Report whether the next slot, or the slot after it, is the on-time slot
+  // of a tag held in the first three positions. The slot after next is seen
+  // through the step that the next one applies.
+  assign ontime_next = slot ? !ontime : ontime;
+  assign tag_ahead = tag_next & filled_next[LINE-1:0];
+  assign tag_first = ontime_next && (tag_ahead[2:0] != '0);
+
+  always_comb begin
+    if (pending_next > 5'sd0) begin
+      tag_second = !ontime_next && (tag_ahead[4:2] != '0);
+    end else if (pending_next < 5'sd0) begin
+      tag_second = !ontime_next && (tag_ahead[2:0] != '0);
+    end else begin
+      tag_second = !ontime_next && (tag_ahead[3:1] != '0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_tag <= '0;
+      slot_tag <= '0;
+    end else begin
+      line_tag <= tag_next;
+      slot_tag <= (acquired_next && (lag < HOLD_LIMIT)) ? {tag_second, tag_first} : 2'b00;
     end
   end
 

@@ -40,6 +40,7 @@ module mrc_core #(
   logic [15:0] cfg_wdata;
 
   logic [3:0]       slot_ready;
+  logic [3:0][1:0]  slot_tag;
   logic [3:0]       slot_go;
   logic [3:0]       slot_drop;
   logic [3:0]       sts_live;
@@ -143,6 +144,7 @@ module mrc_core #(
     .drop_time     (drop_time),
     .slot_ready    (slot_ready),
     .sts_live      (sts_live),
+    .slot_tag      (slot_tag),
     .slot_go       (slot_go),
     .slot_drop     (slot_drop),
     .symbol_mask   (symbol_mask),
@@ -240,6 +242,7 @@ module mrc_core #(
     .ctl_start     (ctl_start),
     .ctl_overflow  (ctl_overflow),
     .slot_ready    (slot_ready[0]),
+    .slot_tag      (slot_tag[0]),
     .slot_go       (slot_go[0]),
     .slot_drop     (slot_drop[0]),
     .br_valid      (br_valid[0]),
@@ -274,6 +277,7 @@ module mrc_core #(
     .ctl_start     (),
     .ctl_overflow  (),
     .slot_ready    (slot_ready[1]),
+    .slot_tag      (slot_tag[1]),
     .slot_go       (slot_go[1]),
     .slot_drop     (slot_drop[1]),
     .br_valid      (br_valid[1]),
@@ -308,6 +312,7 @@ module mrc_core #(
     .ctl_start     (),
     .ctl_overflow  (),
     .slot_ready    (slot_ready[2]),
+    .slot_tag      (slot_tag[2]),
     .slot_go       (slot_go[2]),
     .slot_drop     (slot_drop[2]),
     .br_valid      (br_valid[2]),
@@ -342,6 +347,7 @@ module mrc_core #(
     .ctl_start     (),
     .ctl_overflow  (),
     .slot_ready    (slot_ready[3]),
+    .slot_tag      (slot_tag[3]),
     .slot_go       (slot_go[3]),
     .slot_drop     (slot_drop[3]),
     .br_valid      (br_valid[3]),

@@ -9,6 +9,7 @@ module slot_control #(
   input  logic [8:0] drop_time,
   input  logic [3:0] slot_ready,
   input  logic [3:0] sts_live,
+  input  logic [3:0][1:0] slot_tag,
   output logic [3:0] slot_go,
   output logic [3:0] slot_drop,
   output logic [3:0] symbol_mask,
@@ -24,6 +25,13 @@ module slot_control #(
   logic [3:0] kept;
   logic [3:0] drop_now;
   logic [3:0] joiners;
+  logic [3:0] live_before;
+  logic [3:0] lost;
+  logic [3:0] waiting;
+  logic [3:0] tag_now;
+  logic       slot_sent;
+  logic       tag_slot;
+  logic       hold;
   logic       any_kept;
   logic       start_ok;
   logic       fire;
@@ -68,6 +76,35 @@ module slot_control #(
   assign any_kept = |kept;
   assign joiners = branch_enable & live_q & ready_q & ~kept;
 
+  // Find the on-time slot of the running branches' next frame tag. The tag
+  // ports come straight from the branches' output registers, so a slot fired
+  // two cycles ago has not reached them yet, and its step is already in the
+  // port's second bit.
+  for (genvar b = 0; b < 4; b++) begin : g_tag
+    assign tag_now[b] = slot_sent ? slot_tag[b][1] : slot_tag[b][0];
+  end
+
+  assign tag_slot = ontime && ((kept & tag_now) != 4'd0);
+
+  // Hold the running branches at that slot until every enabled branch that
+  // is out of step can join. A branch that slot control dropped is not
+  // waited for until it acquires a tag again, because its lane may have
+  // stopped.
+  assign waiting = branch_enable & ~kept & ~lost;
+  assign hold = tag_slot && ((waiting & ~joiners) != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_before <= '0;
+      lost <= '0;
+      slot_sent <= 1'b0;
+    end else begin
+      live_before <= live_q;
+      lost <= (lost | drop_now) & branch_enable & ~(live_q & ~live_before);
+      slot_sent <= slot_go != 4'd0;
+    end
+  end
+
   // Start only once every enabled branch is live and ready. Branches with different lane
   // delays then all begin on their frame-tagged samples in one slot.
   assign start_ok = (branch_enable != 4'd0) && ((branch_enable & ~(live_q & ready_q)) == 4'd0);
@@ -77,8 +114,8 @@ module slot_control #(
     go = '0;
     if (slot_go == 4'd0) begin
       if (any_kept) begin
-        fire = (kept & ~ready_q) == 4'd0;
-        go = ontime ? (kept | joiners) : kept;
+        fire = ((kept & ~ready_q) == 4'd0) && !hold;
+        go = tag_slot ? (kept | joiners) : kept;
       end else begin
         fire = start_ok;
         go = branch_enable;
