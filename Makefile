@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/branch.mk
 include flow/top.mk
 include flow/ci.mk
+include flow/checks.mk
 
 .PHONY: all cases designs sim ci signoff place pictures clean
 

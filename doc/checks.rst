@@ -1,0 +1,182 @@
+Vestry-MRC project checks
+=========================
+
+The sign-off command times each level on its own, with the partition as a Liberty view at the chip, and it
+does not measure several figures that the Vestry-MRC specification sets. Seven project checks cover them.
+Each one reads the current layout of both levels, prints a one-line verdict (PASS or FAIL with its worst
+figure) and exits non-zero on a failure. A check that cannot run, because a tool, a file or a session is
+missing or crashed, fails as well.
+
+Running the checks
+------------------
+
+You run every check with one command from the project root::
+
+    make checks
+
+``make signoff`` runs the same target. Each check can also be run alone by its own target, and every
+check writes its reports and logs under ``build/checks/STAGE/``, with a ``summary.txt`` that lists each
+figure against its limit, failures first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Run time
+   * - ``check-flat-timing``
+     - Setup and hold WNS and TNS of the chip with its four partitions, modes func and shift, slow and
+       fast corners
+     - no negative slack
+     - about 30 s
+   * - ``check-clock-insertion``
+     - Insertion from the pad and skew of `core_clk` over every core register of the chip, and of each
+       `lane_clkN` over its partition's registers
+     - 5.9 ns and 0.7 ns, 3.5 ns and 0.5 ns
+     - about 15 s
+   * - ``check-lane-skew``
+     - Spread of the 26 data-minus-clock values of each lane, latest and earliest
+     - 0.6 ns
+     - about 15 s
+   * - ``check-idle-power``
+     - Idle standard-cell power over four-branch load, from the chip testbench's activity
+     - 15%
+     - about 30 s
+   * - ``check-chip-floorplan``
+     - Partition positions and orientations, channels between the partitions of each row, die size, pads
+       on each edge
+     - 60 um channels, the tables of section Floorplan
+     - under 1 s
+   * - ``check-xprop``
+     - Control outputs of the chip and of a partition known after reset, in four states, on RTL and
+       netlists
+     - no unknown bit
+     - about 30 s
+   * - ``check-scan``
+     - A pattern shifted through the partition's two chains and the chip's eight chains
+     - every bit out after exactly the chain length
+     - about 25 s
+
+The limits are those of the Vestry-MRC specification, sections Clocks and clocking, Lane input timing,
+Budgets and Floorplan. The partition's own utilization and aspect are held by the floorplan check of CI.
+
+Layouts under check
+-------------------
+
+By default the checks read the placed databases of ``build/mrc_branch`` and ``build/mrc_top``, with wire
+parasitics estimated from the placement. Once both levels are routed, you check the final databases
+with::
+
+    make checks CHECKS_STAGE=final
+
+The final stage takes each level's parasitics from its sign-off run (``build/signoff/NAME/parasitics/``)
+where they exist, and else from the flow's own extraction of the routed database, which serves both
+corners. You can name any database, netlist or SPEF through the variables at the top of
+``flow/checks.mk``. The netlists are written afresh from the databases, without bond pads, corner cells
+and fill, which have no timing or simulation model.
+
+Flat timing
+-----------
+
+Each session reads the chip's netlist and the partition's netlist, links them as one design, reads the
+chip's constraints of the mode (``mrc_top.sdc`` or ``mrc_top_shift.sdc``), propagates every clock and
+reads the chip's parasitics and the partition's four times, once for each instance
+(``read_spef -path u_core.u_branchN``). One session runs for each mode and corner.
+
+The chip's constraints leave the crossings between a lane clock and `core_clk` to the partition views.
+Flat, these paths are visible again, so the session bounds them as the partition's own constraints do
+(5 ns without clock latency, no hold check). Latch paths that borrow time show a slack of 0.
+
+Clock insertion and skew
+------------------------
+
+For each clock, the check takes the arrival of the active edge at the clock pin of every edge-triggered
+register, less the edge's time at the pad. A register behind the clock inverter counts from the pad's
+falling edge. The insertion is the latest late arrival. The skew is the spread of the late arrivals or of
+the early arrivals, whichever is larger, so the gap between the early and late derates does not enter it.
+SRAM clock pins and the scan lockup latches are not counted.
+
+Per-lane skew
+-------------
+
+For each of the 13 inputs of a lane, the check finds the two capture registers that the input's timing
+paths end at, and fails if it finds another number. Each of the 26 values is the data's delay from the
+pad to D minus the capture edge's delay from the clock pad to CK. The latest values take the late
+arrivals of both and the earliest the early ones. The report lists all 26 values of each lane with the
+two delays behind each.
+
+Idle power
+----------
+
+The chip testbench runs twice in the simulator with an activity dump, once as ``+test=idle`` and once as
+``+test=workload``. The idle window is the one that the idle run prints (`idle_start_ns` to
+`idle_end_ns`). The load window is 30 to 40 us of the workload run, after every branch has settled, and
+you can move it with `CHECKS_LOAD_FROM_NS` and `CHECKS_LOAD_TO_NS`. ``scripts/vcd_to_netlist.py`` renames
+the dump's signals to the netlist's names, and the power report then counts the sequential,
+combinational and clock groups, without pads and SRAMs.
+
+The activity comes from the RTL, so the figure is an estimate. Register outputs, ports and the pins of
+cells that the RTL places (clock gates, the clock inverter, delay cells, pads) carry simulated activity.
+Every other net gets the activity that the timer propagates from these, and the clock pins behind a
+clock gate get the gate's propagated activity, not its simulated one.
+
+Chip floorplan
+--------------
+
+``scripts/check_chip_floorplan.py`` reads the chip's DEF and the partition's LEF. It checks that each
+partition stands in its quadrant with the orientation of section Floorplan (R0, MX, MY, R180), that the
+channel between the partitions of each row is at most 60 um and that no two partitions overlap. The die
+must be within 2% of the planned 2,650 x 3,850 um. On each edge the pads must fit the sites, carry the
+signal and supply counts of section Die and pads and nothing from another edge, and each lane clock pad
+must sit in the middle of its lane's pads. The band between the rows, which holds the top's logic, is
+reported but not judged.
+
+Known outputs after reset
+-------------------------
+
+``tb/xprop_chip_tb.sv`` drives the chip at its pins: reset for 20 core cycles, a packet on lane 0 that
+enables every branch, random samples with one frame tag on each lane, for 48 us. From the release of
+reset on, `out_clk`, `out_valid`, `out_data` and `scan_out` must be known at every `core_clk` edge.
+``tb/xprop_branch_tb.sv`` does the same at the partition's ports (`ctl_valid`, `ctl_word`, `ctl_start`,
+`ctl_overflow`, `slot_ready`, `br_valid`, `br_i`, `br_q`, `br_gain`, `sts_live`, `sts_locked` and both scan
+outputs) while it fires slots and sends decisions. Both run on the RTL and on the netlists with the kit's
+cell models. The runs see only the paths that their stimulus takes.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` traces each chain in the netlist from its scan output back to its scan input,
+through buffers, lockup latches, pads and the partitions. A chain passes the structure check when it
+reaches its scan input, when every scan flop lies on a chain, and, where a clock has a single chain, when
+the chain holds every scan flop of that clock. The testbench (``tb/scan_branch_tb.sv`` or
+``tb/scan_chip_tb.sv``) then holds `test_mode` and `scan_en` high, runs every clock at 25 MHz in phase,
+shifts a random pattern into each chain and requires it at the output after exactly that chain's length.
+The capture cycle and the functional paths in shift mode are not simulated.
+
+Bad inputs
+----------
+
+``make checks-bad`` runs each check on a bad input and fails unless every one of them fails. The inputs are
+in ``tests/cases/checks_bad/`` or are made from the good ones at run time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+   * - Flat timing
+     - 9 ns of setup and hold uncertainty on `core_clk`
+   * - Clock insertion
+     - 20 ns in the `lane_clk1` pad, 3 ns in the clock inverter of `u_branch2`
+   * - Per-lane skew
+     - 2 ns in the data delay cell of lane 2, bit 5
+   * - Idle power
+     - The workload's activity in place of the idle activity
+   * - Chip floorplan
+     - The east partitions moved 40 um east, `u_branch1` in R0
+   * - Known outputs
+     - `rst_n` never asserted (the RTL runs must fail; a netlist can still come out known as its reset
+       synchronizers settle)
+   * - Scan shift
+     - One flop of the partition's core chain bypassed in its netlist
