@@ -37,10 +37,10 @@ CI_SIGNOFF_CORES ?= 4
 
 # Run the bench and mutants on the partition, the bench on the chip
 ci-signoff-branch:
-	cd $(CI_ROOT) && signoff run signoff/mrc_branch.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_SIGNOFF_BRANCH_OUT)
+	cd $(CI_ROOT) && signoff run signoff/mrc_branch.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_BRANCH_OUT)
 
 ci-signoff-top:
-	cd $(CI_ROOT) && signoff run signoff/mrc_top.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_SIGNOFF_TOP_OUT)
+	cd $(CI_ROOT) && signoff run signoff/mrc_top.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_TOP_OUT)
 
 # Build the partition from scratch through global placement
 # The partition's own stages run in a build folder of CI's, so a CI run in a
