@@ -14,6 +14,9 @@ SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # Place and route
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VARS = OPENROAD_EXE=$(PNR_EXE)
+# Options of laypnr's tree builder for a flow's CTS_ARGS, given a skew limit
+# in ns. Without -max_skew it spends skew on timing.
+pnr_cts_vars = PNR_CTS_ARGS="-max_skew $(1)"
 
 # Simulation
 SIM_EXE ?= /usr/local/bin/poppy
