@@ -714,8 +714,10 @@ A branch restart runs as follows:
 
 Lane capture, the control-word FIFO and the branch registers are never touched by a restart. The SRAMs
 keep their contents, but the reader never reads a word that was written before the restart. The write
-enable and address of each SRAM are driven from registers without an asynchronous reset, which change
-only on lane clock edges, because an asynchronous change would break the SRAM's hold on those pins.
+enable and address registers of each SRAM are cleared by the write side's reset, which a restart
+asserts from a register on the lane clock, so they change only just after lane clock edges and the
+timer checks their setup and hold at the SRAM pins. Only `rst_n` changes them at an arbitrary moment,
+and no word written before `rst_n` is ever read.
 
 A branch whose lane clock has stopped stays in step 4 with `sts_live` low, and slot control ignores it
 until its lane clock returns. A running branch whose lane clock stops becomes unready, and slot control

@@ -16,12 +16,25 @@ BRANCH_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BRANCH_SRAM_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
 BRANCH_LEFS = $(BRANCH_PLATFORM)/lef/sg13g2_tech.lef $(BRANCH_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(BRANCH_SRAM)/lef/$(BRANCH_SRAM_MASTER).lef
+# Skew limit of the clock trees, in ns: the partition's share of the core skew
+BRANCH_CTS_SKEW ?= 0.25
 BRANCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BRANCH_CONFIG) \
-  WORK_HOME=$(BRANCH_BUILD) BRANCH_NETLIST=$(BRANCH_BUILD)/synth/mrc_branch.v $(PNR_VARS)
+  WORK_HOME=$(BRANCH_BUILD) BRANCH_NETLIST=$(BRANCH_BUILD)/synth/mrc_branch.v $(PNR_VARS) \
+  $(call pnr_cts_vars,$(BRANCH_CTS_SKEW))
 BRANCH_TO_DEF = DB_IN=$(1) DEF_OUT=$(2) $(PNR_EXE) -exit $(BRANCH_ROOT)/flow/scripts/write_def.tcl \
   > $(BRANCH_LOGS)/$(notdir $(2)).log 2>&1
+# Timing report of a stage behind the clock tree
+# $(1) stage, $(2) parasitics: global_routing or a SPEF file, else placement
+BRANCH_REPORT = DB_IN=$(BRANCH_RESULTS)/$(1).odb SDC_IN=$(BRANCH_ROOT)/constraints/mrc_branch.sdc REPORT_TREE=1 \
+  REPORT_PARASITICS=$(if $(2),$(2),placement) REPORT_OUT=$(BRANCH_BUILD)/$(1)_timing.txt \
+  $(PNR_EXE) -exit $(BRANCH_ROOT)/flow/mrc_branch/report.tcl > $(BRANCH_LOGS)/$(1)_timing.log 2>&1 \
+  || { tail -5 $(BRANCH_LOGS)/$(1)_timing.log; exit 1; }; \
+  grep -h "^report:" $(BRANCH_BUILD)/$(1)_timing.txt
+# Stage whose database the abstract is written from
+BRANCH_ABSTRACT_STAGE ?= 6_final
 
-.PHONY: branch-synth branch-floorplan branch-place branch-picture branch-abstract branch-clean
+.PHONY: branch-synth branch-floorplan branch-place branch-picture branch-cts branch-grt branch-route \
+  branch-final branch-gds branch-abstract branch-clean
 
 # Synthesis at the slow corner
 # The wrapped cells (clock gates, the clock inverter, delay cells) stay as
@@ -65,12 +78,46 @@ branch-picture:
 	> $(BRANCH_LOGS)/3_place_picture.log 2>&1
 	@echo "branch-picture: $(BRANCH_BUILD)/3_place.png"
 
-# Abstract of the placed partition for the top
-# Each corner's timing view comes from a session of its own.
+# Clock trees, with timing repaired against them
+branch-cts:
+	$(BRANCH_ORFS) do-cts
+	$(call BRANCH_TO_DEF,$(BRANCH_RESULTS)/4_cts.odb,$(BRANCH_BUILD)/4_cts.def)
+	@$(call BRANCH_REPORT,4_cts)
+
+# Global route with repair and antenna diodes
+# Judge a layout here before the detailed route.
+branch-grt:
+	$(BRANCH_ORFS) do-grt
+	$(call BRANCH_TO_DEF,$(BRANCH_RESULTS)/5_1_grt.odb,$(BRANCH_BUILD)/5_1_grt.def)
+	@$(call BRANCH_REPORT,5_1_grt,global_routing)
+
+# Detailed route of the global route, then fill cells
+branch-route:
+	$(BRANCH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call BRANCH_TO_DEF,$(BRANCH_RESULTS)/5_route.odb,$(BRANCH_BUILD)/5_route.def)
+	@grep -h "Completing 100%" $(BRANCH_LOGS)/5_2_route.log | tail -1
+
+# Final database, extraction, DEF and the GDS with the SRAMs merged
+branch-final:
+	$(BRANCH_ORFS) do-finish
+	$(MAKE) --no-print-directory -f $(BRANCH_ROOT)/Makefile branch-gds
+	@$(call BRANCH_REPORT,6_final,$(BRANCH_RESULTS)/6_final.spef)
+
+branch-gds:
+	$(BRANCH_ORFS) do-gds
+	cp $(BRANCH_RESULTS)/6_final.def $(BRANCH_BUILD)/final.def
+	cp $(BRANCH_RESULTS)/6_final.gds $(BRANCH_BUILD)/final.gds
+	cp $(BRANCH_RESULTS)/6_final.v $(BRANCH_BUILD)/final.v
+	@echo "branch-gds: $(BRANCH_BUILD)/final.def, final.gds"
+
+# Abstract of the routed partition for the top
+# Each corner's timing view comes from a session of its own. BRANCH_ABSTRACT_STAGE=3_place
+# writes one from the placement instead.
 branch-abstract:
 	@mkdir -p $(BRANCH_BUILD)/abstract
 	for corner in fast typ slow; do \
-	  DB_IN=$(BRANCH_RESULTS)/3_place.odb SDC_FILE=$(BRANCH_ROOT)/constraints/mrc_branch.sdc \
+	  DB_IN=$(BRANCH_RESULTS)/$(BRANCH_ABSTRACT_STAGE).odb SDC_FILE=$(BRANCH_ROOT)/constraints/mrc_branch.sdc \
+	  SPEF_IN=$(wildcard $(BRANCH_RESULTS)/$(BRANCH_ABSTRACT_STAGE).spef) \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(BRANCH_BUILD)/abstract DESIGN_NAME=mrc_branch \
 	  SRAM_MASTER=$(BRANCH_SRAM_MASTER) \
 	  $(PNR_EXE) -exit $(BRANCH_ROOT)/flow/mrc_branch/abstract.tcl > $(BRANCH_LOGS)/abstract_$$corner.log 2>&1 \

@@ -77,8 +77,10 @@ forwarded clocks in the chip's constraints moved them to +1.34 ns:
 The out_clk figure is not a real miss yet: the timer still gives the forwarded clock zero latency,
 while the data path counts the register and the 30 mA pad into 10 pF (4.86 ns). The clock leaves
 through the same kind of register and pad, so after the tree the two should match within the 2.5 ns
-window. This stays open until the clock-tree run shows it, and the forwarded clock may need its
-generated clock defined on a gate after the divider.
+window. A check on the placed chip with every clock propagated, the core clock still an unbuffered net,
+traced the forwarded clock through the divider and its pad (17.15 ns of latency, most of it the
+unbuffered net) and gave -0.34 ns on ``out_data[3]``, with the data and clock legs within 0.4 ns of each
+other. This stays open until the clock-tree run shows the real figure.
 
 Not run
 -------

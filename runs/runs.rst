@@ -57,3 +57,13 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - not run
      - not run
      -
+   * - route-1
+     - on ``96bc15b``, uncommitted
+     - mrc_branch (`LAGS` 4)
+     - routed, filled GDS, views
+     - +0.734 (sign-off, routed)
+     - 0
+     - +0.054 (sign-off, routed)
+     - none
+     - 0
+     - 395,178

@@ -93,7 +93,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # Repair
-# Hold into the SRAMs needs a margin of 0.1 ns on this kit, and the clock
-# tree's leaves stay within Liberty's fanout limit of 8.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs needs a margin on this kit. At 0.1 ns one write data pin
+# still missed by 6 ps at the fast corner with minimum RC after routing.
+export HOLD_SLACK_MARGIN = 0.15
+
+# Clock tree
+# Leaves stay within Liberty's fanout limit of 8. CTS_ARGS replaces the
+# flow's own options, so clustering is repeated here, and the tool's own
+# options come from the make include of the tools. The SRAM clock pins are
+# taken off before the tree and get buffers beside its register leaves after it.
+export PRE_CTS_TCL = $(BRANCH_FLOW_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) $(PNR_CTS_ARGS)
+
+# Timing is repaired once the constraints are read again against the built
+# tree, because port budgets count from the registers' mean clock arrival.
+# The flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BRANCH_FLOW_DIR)/post_cts.tcl
+export BRANCH_SDC = $(SDC_FILE)
+
+# Global route
+# Each input port gets an antenna diode beside it before routing.
+export PRE_GLOBAL_ROUTE_TCL = $(BRANCH_FLOW_DIR)/pre_global_route.tcl
+export PORT_DIODE_CELL = sg13g2_antennanp
+
+# Detailed route and fill
+# Fill cells only: the kit's decap cells break rule M1.b beside routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,4 +1,4 @@
-# Placed timing report
+# Timing report of a stage
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -10,9 +10,30 @@ read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(DB_IN)
+
+# Read the constraints
+# Behind the clock tree the project's constraints are read again, so that port
+# budgets count from the registers' mean clock arrival.
+set built [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_IN)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Estimate or read the parasitics
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(REPORT_PARASITICS)]} {
+  set parasitics $::env(REPORT_PARASITICS)
+}
+switch -- $parasitics {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  default { read_spef $parasitics }
+}
 
 # Report
 set report $::env(REPORT_OUT)
@@ -52,6 +73,16 @@ close $out
 
 foreach clock {core_clk lane_clk} {
   report_checks -corner slow -path_delay max -path_group $clock -format slack_only >> $report
+}
+if {$built} {
+  foreach corner {slow fast} {
+    set append [open $report a]
+    puts $append "\nClocks at the $corner corner"
+    close $append
+    report_clock_latency -corner $corner -digits 3 >> $report
+    report_clock_skew -corner $corner -digits 3 >> $report
+    report_clock_skew -hold -corner $corner -digits 3 >> $report
+  }
 }
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $report
