@@ -8,7 +8,7 @@ include flow/top.mk
 include flow/ci.mk
 include flow/checks.mk
 
-.PHONY: all cases designs sim ci signoff place pictures clean
+.PHONY: all cases designs sim ci signoff signoff-build place pictures clean
 
 all: place
 
@@ -21,6 +21,24 @@ designs:
 
 # Placement of both levels
 place: branch-synth branch-floorplan branch-place branch-picture branch-abstract top-views top-synth top-floorplan top-place top-picture
+
+# Both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks
+# The partition runs whole before the chip, whose level check needs the partition's verdict. Every
+# step runs even when an earlier verdict fails, and the target fails if any of them did.
+SIGNOFF_CORES ?= 8
+SIGNOFF_BUILD = branch-synth branch-floorplan branch-place branch-cts branch-grt branch-route branch-final \
+  branch-abstract branch-picture top-views top-synth top-floorplan top-place top-cts top-route top-final top-gds top-picture
+
+signoff-build:
+	for stage in $(SIGNOFF_BUILD); do $(MAKE) --no-print-directory $$stage || exit 1; done
+
+signoff: signoff-build
+	@failed=""; \
+	signoff run signoff/mrc_branch.toml -j $(SIGNOFF_CORES) --out build/signoff/mrc_branch || failed="$$failed mrc_branch"; \
+	signoff run signoff/mrc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/mrc_top || failed="$$failed mrc_top"; \
+	$(MAKE) --no-print-directory checks CHECKS_STAGE=final || failed="$$failed checks"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # Continuous integration
 ci:

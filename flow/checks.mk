@@ -88,7 +88,7 @@ checks:
 	echo "checks: $(words $(CHECKS_ALL)) run, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-signoff: checks
+
 
 # Netlists of both levels, and parasitics estimated from the placement
 # One session for each, since an estimate takes its corner's libraries.
