@@ -427,7 +427,10 @@ clocked at about 2.4 ns. Every top subtree therefore gets a delay at its root (u
 slow corner) so that its registers land within 0.7 ns of the partitions' registers. Without this delay the
 chip-wide skew is about 2 ns, and hold from the decision register into a partition fails by about 1.5 ns.
 Build the root delay from the same buffers as the partitions' trees, so that it follows them across
-corners. The kit's Liberty gives a fast-to-slow delay ratio of 0.51 for `sg13g2_buf_4` and 0.45 for
+corners. The routed partition's tree (run route-1) came out shorter than this budget: its core
+registers are clocked 1.43 to 1.51 ns after its `core_clk` port at the slow corner (0.62 to 0.66 ns
+fast), and its lane registers 1.08 to 1.23 ns after its `lane_clk` port. Partition registers therefore
+land about 3.7 ns after the chip's pad, and the top's root delay is about 1.1 ns rather than 2.1 ns. The kit's Liberty gives a fast-to-slow delay ratio of 0.51 for `sg13g2_buf_4` and 0.45 for
 `sg13g2_dlygate4sd3_1`, so 2.1 ns of delay cells would come out about 0.12 ns short at the fast corner.
 
 Lane clocks
