@@ -131,15 +131,25 @@ Runs
      - Lane clocks run with static data and every branch disabled for 1,200 core cycles. `out_valid`
        must stay low and `out_clk` must keep running. Prints `FIGURE idle_start_ns` and
        `FIGURE idle_end_ns`. Samples then flow, the branches are enabled and 800 symbols are checked.
+       Exact phases follow (section Exact soft values): four branches in QPSK with the NCO turning a
+       quarter cycle a slot, four branches in 64-QAM with a half cycle, then each branch alone in 64-QAM
+       in the order 1, 2, 3, 0. Each next branch is enabled while the previous one runs alone, so it
+       must join at the tag that this one branch reports, and the previous one then leaves. Branch 3
+       leaves through a drop, with its lane clock stopped, so that no packet on lane 0 voids a symbol
+       while branch 0 runs alone. A branch that failed to join would leave the stream stopped there.
    * - `+test=chip_reset`
      - qpsk
      - `rst_n` is asserted for 30 core cycles in mid-traffic. `out_clk` and `out_valid` must stay low.
        The enable packet's header goes out in the first lane cycle after lane 0's synchronizer
-       releases (the third rising edge after release), and the stream must restart at frame 1.
+       releases (the third rising edge after release), and the stream must restart at frame 1. Four
+       exact phases follow, each with one lane tagged a symbol late, so that its correlator must steer
+       it into place, and with lone control words on that lane before the steer.
    * - `+test=branch_reset`
      - qpsk
      - `LANE_RESET` of branch 2, later `CORE_RESET` of branch 1, each in mid-traffic. The symbol
        stream must go on without a lost, repeated or wrong symbol while the branch restarts and rejoins.
+       The lanes have no differential delay, so the hold at the rejoin must leave no gap longer than
+       100 lane cycles. A branch that never joins holds the others for 960 samples at every tag.
    * - `+test=enable`
      - qpsk
      - Branch 3 is disabled and enabled again in mid-traffic with the stream unbroken. Every branch is
@@ -149,8 +159,9 @@ Runs
      - packets
      - Malformed headers (command, count 0 and 9, target, reserved bits) and a lone continuing word,
        a packet cut short by the timeout, an incomplete packet ended by a new header, addresses beyond
-       the registers, 24 control words that overflow lane 1's FIFO, and five packets back to back. All
-       are sent during full-rate traffic.
+       the registers, 24 control words that overflow the FIFOs of lanes 1, 2 and 3, and five packets
+       back to back. All are sent during full-rate traffic. Last, `core_clk` stops while 30 control
+       words arrive on lane 0 (section Overflow on lane 0).
    * - `+test=delay`
      - delay
      - Differential delays across the buffer's range, one branch tagged a symbol late so that the
@@ -200,6 +211,49 @@ values, so no configuration follows `rst_n`. The packet cut by the release has a
 nothing, and each pair of its data words, taken as a packet of its own, would write `MODE` = 0 and slice
 every later symbol as QPSK.
 
+Overflow on lane 0
+~~~~~~~~~~~~~~~~~~
+
+The parser reads lane 0's FIFO faster than a lane fills it, so the packets run stops `core_clk` (low,
+between two of its cycles) while 30 control words arrive on lane 0. The FIFO keeps the first 16 and
+must drop the rest. The 16 kept are 14 continuing words and the first two words of a packet of two data
+words to `BR_CTRL` and `TIMING_GAIN`, whose first data word only sets `ENABLE` again. Among the dropped
+words is a packet that would disable every branch. If the FIFO showed a dropped word, or a kept one
+twice, the second data word would clear `TIMING_GAIN` or the disable would be parsed, and the stream
+would stop or lose its decisions. `out_clk` pauses with `core_clk`, so its period is not checked across
+the pause. No packet is split across the lost words, because the parser's outcome there is not the
+subject of this test.
+
+Exact soft values
+~~~~~~~~~~~~~~~~~
+
+In an exact phase the bench stops the stream, rewrites every lane from a few symbols ahead of its current
+position, and starts the branches again at the next frame tag with `WEIGHT_INIT` of 2,047 k, `WMU` 15 and
+`FREQ_INIT` of 0x4000 or 0x8000 (a quarter or a half cycle a slot). Each on-time sample carries 256 k d
+for the transmitted level d, turned by the NCO's angle in its slot, and each mid sample is 0. The
+bench's own generator writes new symbols of the phase's mode from there on. Then
+
+- the interpolant at mu = 0 is the sample itself, and y = 8 x,
+- z = 2,047 k d, the timing error is exactly 0, and the phase error and the weight update are 0 up to
+  the sine table's rounding,
+- br = W 2,047 k d >>> 13 and br_gain = W^2 >>> 13 for W = `WEIGHT_INIT`, so the bench knows S and G,
+- every soft value is round(16 S / G), limited as the specification says.
+
+The bench compares every soft value from 12 symbols after the start (300 when a lane is tagged late),
+outside the usual windows around control words, and every decision from the first symbol. The sine
+table's values are not fixed by the specification, and a table that is not exactly 0 and 2,047 at the
+four quadrant angles turns z slightly. In QPSK this never moves a soft value. In 64-QAM it moves the
+phase loop and the weight enough that levels 3 to 7 may stray by one step over a long phase, so those
+alone are allowed one step, and level 1 stays exact. The specification says that theta advances by
+`freq` in every slot. The bench takes that a slot's own sample is turned by the angle after that slot's
+step, so the first on-time sample after a start is turned by `FREQ_INIT`. The specification should fix
+both the table's values at the quadrant angles and this order. The interpolant is exact only at mu = 0, so the lanes have no
+differential delay and the QPSK case, whose tags are evenly spaced, serves as the base.
+
+A single branch alone puts a fault of its own straight into the soft value, where four branches would
+dilute it four times. A lane tagged two samples late must be steered by its correlator, and the soft
+values are exact only once it has been.
+
 Checks at the pins
 ------------------
 
@@ -228,6 +282,11 @@ Checks at the pins
        A restart is accepted only after at least 48 `out_clk` cycles without a byte
    * - Stop
      - After every branch is disabled, no symbol may appear later than 120 core cycles
+   * - Exact soft values
+     - In the exact phases, each soft value equals round(16 S / G) for the known S and G (one step for
+       levels 3 to 7 in 64-QAM), and at least 3,000 (idle) and 1,500 (chip_reset) are compared
+   * - Rejoin gap
+     - With lanes of equal delay, a restarted branch rejoins with no gap longer than 100 lane cycles
 
 Soft values are not compared for the symbols from 4 before to 12 after one whose samples were replaced
 by a control word, and for a short time after a branch leaves. Such a symbol, or a change in the set of
@@ -443,7 +502,9 @@ Runs of the partition testbench
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
-       stream must go on without a restart. After `test_mode` falls, `LANE_RESET` restarts the branch.
+       stream must go on without a restart. After `test_mode` falls, `LANE_RESET` restarts the branch. Two
+       exact phases follow, as in the chip's exact soft values: k = 4 with `FREQ_INIT` 0x4000, then k = 1 with
+       0x8000, 600 outputs each.
    * - `+test=steer`
      - branch_steer
      - Every start is a symbol late and the correlator must steer it into place. After a restart with `CSTEER`
@@ -479,6 +540,9 @@ Checks at the partition ports
        must give one.
    * - Initial weight
      - The first `br_gain` after every start equals `WEIGHT_INIT`^2 >>> 13.
+   * - Exact outputs
+     - In the exact phases, `br_gain` equals `WEIGHT_INIT`^2 >>> 13 and `br` lies within 2 LSB plus 0.5% of
+       `WEIGHT_INIT` 2,047 k d >>> 13 for every output, which leaves room for the sine table's rounding.
    * - Decisions
      - From the settling count (128 symbols, 288 in the steer case), `br` sliced against `br_gain` gives the
        transmitted level.
@@ -561,19 +625,21 @@ What is not checked
 
 - Scan shift and test mode. `test_mode`, `scan_en` and `scan_in` stay low in every run.
 - The 14-cycle bound of the phase loop, which the RTL asserts itself. The testbench sees only the pins.
-- `ctl_overflow` on lane 0. The parser reads lane 0's FIFO faster than a lane can fill it, so an
-  overflow is only provoked on lane 1, whose FIFO is never read. Only its absence of effect is seen, and
-  the parser's discard after an overflow is never exercised.
+- The parser's discard after an overflow on lane 0. The overflow itself is provoked with `core_clk`
+  stopped, and only the words that the FIFO drops are seen to have no effect. No packet then spans the
+  lost words, so the parser's resynchronization after them is not judged.
 - A hold that ends at the 960-sample limit, and a tag that reaches the reader's line too late to be
   reported. Neither happens in the cases.
 - The internal effect of an overrun, of steering and of register writes with no visible outcome
   (`FREQ_INIT`, `PHASE_GAIN`, `CORR_CTRL` values other than the cases' own). They show only through
   the decisions and soft values.
 - `DROP_TIME` below 16, and writes in the same cycle as a slot.
-- The exact arithmetic of the partition. Its outputs are compared against the transmitted symbols within
-  T, so a fault of a few LSB in the Farrow filter, the derotator or the sine table, or a fault that the loops
-  absorb (the NCO phase at a restart, its carry below the table address), stays unseen. A bit-exact check
-  would need the RTL's own loop update timing in the model.
+- The exact arithmetic of the partition on noisy cases. Their outputs are compared against the transmitted
+  symbols within T, so a fault of a few LSB in the Farrow filter at mu other than 0, the derotator or the
+  sine table, or a fault that the loops absorb (the NCO phase at a restart, its carry below the table
+  address), stays unseen. The exact phases pin the arithmetic at mu = 0 and at the four quadrant angles
+  only. A bit-exact check elsewhere would need the RTL's own loop update timing and sine table in the
+  model.
 - The outputs while the correlator steers. The interface guide does not say what a branch gives for those
   symbols, and the testbench checks only what comes after.
 - The exact moment of an overrun. The testbench allows 1,000 to 1,060 lane cycles, because the index of the
@@ -589,9 +655,81 @@ and both loop integrators), `CWIN` above 8, a `WEIGHT_INIT` of 0x8000 or more, a
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-With both testbenches, the partition's sign-off caught 18 of 30 and 12 of 20 control mutants on the default
-draw, and 24 of 30 and 18 of 20 with `--seed 2`. The bars are 26 and 14. The partition's own testbench
-catches every one of these alone, and the chip testbench adds none. The survivors fall into these groups:
+The chip's draw holds mutants of every partition instance as well as of the top. The exact phases, the
+rejoin gap, the join that one running branch reports, the steered late lanes and the overflow on lane 0
+raised the catch as the table shows (bars 26 of 30 and 14 of 20). The partition's earlier figures come
+from the RTL before its last change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - All modules
+     - Control logic
+   * - Chip, default draw, before
+     - 15 of 30
+     - 12 of 20
+   * - Chip, default draw
+     - 20 of 30
+     - 14 of 20
+   * - Chip, `--seed 2`
+     - 20 of 30
+     - 13 of 20
+   * - Partition, default draw, earlier
+     - 18 of 30
+     - 12 of 20
+   * - Partition, default draw
+     - 21 of 30
+     - 12 of 20
+
+The chip's default draw leaves these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason it is left
+   * - Parser, the target check's `header_ok = 0` inverted
+     - A header with a target of 5 to 14 that is accepted selects no register, and its data words are
+       consumed either way, so no write differs
+   * - Farrow saturation test, bit 9 of `y_4` stuck at 0
+     - `y_4 > 32767` does not depend on bit 9 for any 19-bit value
+   * - Reader `underflow`, `filled[3]` stuck
+     - Slot control never fires a slot into a line that has not reported `slot_ready`
+   * - Correlator reset synchronizer bypassed
+     - The correlator leaves reset two cycles earlier, with nothing to count yet
+   * - Branch 2 `dec_valid` port register stuck at 1
+     - Every use is also qualified by the branch's own delayed `br_valid`, and the top always follows a
+       `br_valid` with its decision
+   * - Branch 0 `win_ontime` loaded outside slots
+     - Equal to the loaded value while slots are at least two cycles apart, which slot control guarantees
+   * - NCO theta bit 4 stuck at 1, phase loop proportional shift of branch 2
+     - Absorbed by the phase loop. The first is ten bits below the table address, and in the exact phases
+       the phase error stays at the sine table's rounding, where the loop gain does not show
+   * - Reciprocal remainder bit 9 stuck at 0
+     - The reciprocal errs by at most 0.33%, and not at all for gain sums near a power of two as in the
+       exact phases. A soft value shows that only within 0.33% of a rounding boundary, where the
+       reciprocal's own truncation already lies, so no exact check can be set there
+   * - Correlator of branch 2 taking stand-in decisions (two), of branch 0 accumulating in every cycle,
+       of branch 3 shifting its I decisions on other cycles
+     - The peak does not move. A run of stand-ins adds alike to every lag, lone control words on a late
+       lane were tried without effect, a sample held for several cycles scales every lag alike, and the Q
+       half of the decisions still finds the peak
+   * - Branch 1 restart handshake, `write_running` stuck in the request's clear
+     - Every restart in the runs still rejoins at the expected tag with no longer hold
+   * - Branch 1 tag from the odd word at line position 9, branch 2 timing filter step during a steer
+     - Not reached. The first needs a tag in that line position at the report while branch 1 alone runs,
+       the second a mu wrap during a steer, and the exact phases hold mu at 0
+
+On `--seed 2` the chip's survivors are 10 of the 30 and 7 of the 20, and they were not analysed one by
+one. They include a product bit below the soft value's resolution in the normalizer, a lane sample's bit
+3, which the exact phases' samples (multiples of 256) never set, faults of a branch drop and of `lost`
+that only a dropped branch 0 would show, and the clock enable of the combiner, which other terms keep
+open.
+
+The partition's sign-off runs both testbenches. Its own testbench now carries the two exact phases of
+the test_mode run, which are the first to fail for four mutants of the default draw. The survivors fall
+into these groups:
 
 .. list-table::
    :header-rows: 1
@@ -600,20 +738,23 @@ catches every one of these alone, and the chip testbench adds none. The survivor
      - Survivors (default draw)
      - Reason
    * - No effect at the ports
-     - datapath clock enable while disabled, write clock enable (two), `dec_q` port register and
-       correlator decisions without reset, first weight update stage without reset, gain republishing
-       (the two `load` mutants), even SRAM written on the falling lane edge, datapath reset synchronizer
-       bypassed
-     - The logic is held in asynchronous reset, or every use is qualified by a valid bit, or the change
-       only moves a write or a release within the slack that the read side leaves
+     - datapath and write clock enables (three), `dec_q` port register, stored correlator decisions and
+       the first weight update stage without reset, correlator reset synchronizer bypassed, even SRAM
+       written on the falling lane edge, `ctl_start` reloaded while `ctl_valid` is low
+     - The logic is held in asynchronous reset or its clock is gated, every use is qualified by a valid
+       bit, the change only moves a write within the slack that the read side leaves, or the port's
+       value while `ctl_valid` is low has no meaning
    * - Absorbed by the loops
-     - sine table bit 7, NCO phase bit 12, `mu` taken again in the Q cycle
-     - The error stays below T, because the phase and timing loops correct it
+     - NCO phase bit 12, frequency integrator reloaded from `FREQ_INIT` (two `load` mutants), Farrow `mu`
+       reloaded outside windows, timing filter busy flag
+     - The phase error stays inside T, because the weight turns with a static phase error. In the exact
+       phases `freq` equals `FREQ_INIT` throughout, so an integrator that is reloaded shows nothing there
    * - Lag choice within one lag
-     - correlator unit 1 accumulating onto lag 0, steering for a peak of 1
-     - With 4 lags the peak of an aligned branch is always at lag 0
+     - steering for a peak of -1
+     - An aligned branch peaks at lag 0, and the exact phases put nothing at lags of one sample
    * - Not reached
-     - overrun one lane cycle late (`lag` bit 0), one line position of the even word (two), step kind
-       during a steer
+     - overrun one lane cycle late (`lag` bit 0), one line position of the even word
      - See the limits above
+
+`--seed 2` was not run for the partition after these changes.
 

@@ -24,7 +24,7 @@ module mrc_branch_tb;
   // Ports
   logic        core_clk = 1'b0;
   logic        lane_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [11:0] lane_data = '0;
   logic        lane_frame = 1'b0;
   logic        cfg_wr = 1'b0;
@@ -122,6 +122,13 @@ module mrc_branch_tb;
   endfunction
 
   // Load the case
+  // Assert rst_n with an edge just after time 0
+  // Registers that start at random values then see their asynchronous reset before the first clock
+  // edge, as a power-on reset gives them.
+  initial begin
+    #0.2 rst_n = 1'b0;
+  end
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     void'($value$plusargs("period_ns=%f", core_period));
@@ -303,6 +310,12 @@ module mrc_branch_tb;
   int  gain_hold_until = 0;
   int  late_matches = 0;
 
+  // Exact phase
+  bit  exact_on = 1'b0;
+  int  exact_scale = 1;
+  int  exact_checked = 0;
+  int  exact_worst = 0;
+
   function automatic int level_of_code(logic [2:0] code);
     return 2 * int'(code) - 7;
   endfunction
@@ -429,6 +442,10 @@ module mrc_branch_tb;
       else if (out_index >= settle && !steer_off) fail($sformatf("symbol %0d: zero output with no stand-in", symbol));
       return;
     end
+    if (exact_on) begin
+      check_exact(symbol, value_i, value_q, gain, want_i, want_q);
+      return;
+    end
     if (steer_off) begin
       logic [7:0] late_code = expect_mem[symbol + 1];
       if (out_index >= 60 && out_index < 120 && slice(value_i, gain) == level_of_code(late_code[2:0])
@@ -462,6 +479,54 @@ module mrc_branch_tb;
           || 100 * (path_gain - gain) > gain_tolerance_percent * path_gain + 200)
         fail($sformatf("symbol %0d: br_gain %0d against %0d", symbol, gain, path_gain));
     end
+  endfunction
+
+  // Exact outputs
+  // With z = 2047 k d at every on-time sample and h = WEIGHT_INIT = 2047 k, br is W 2047 k d >>> 13
+  // and br_gain is W^2 >>> 13. The sine table's rounding turns z by up to a fifth of a degree,
+  // which moves br by at most 0.4% and leaves br_gain exact.
+  function automatic void check_exact(int symbol, longint value_i, longint value_q, longint gain, int want_i, int want_q);
+    longint weight = longint'(current_weight);
+    longint exact_i = (weight * 2047 * exact_scale * want_i) >>> 13;
+    longint exact_q = (weight * 2047 * exact_scale * want_q) >>> 13;
+    longint exact_gain = (weight * weight) >>> 13;
+    longint error_i = (value_i > exact_i) ? value_i - exact_i : exact_i - value_i;
+    longint error_q = (value_q > exact_q) ? value_q - exact_q : exact_q - value_q;
+    longint limit_i = 2 + (exact_i < 0 ? -exact_i : exact_i) / 200;
+    longint limit_q = 2 + (exact_q < 0 ? -exact_q : exact_q) / 200;
+    exact_checked++;
+    if (int'(error_i) > exact_worst) exact_worst = int'(error_i);
+    if (int'(error_q) > exact_worst) exact_worst = int'(error_q);
+    if (gain != exact_gain || error_i > limit_i || error_q > limit_q)
+      fail($sformatf("symbol %0d: br (%0d, %0d) gain %0d, exactly (%0d, %0d) gain %0d", symbol, value_i, value_q, gain,
+                     exact_i, exact_q, exact_gain));
+  endfunction
+
+  // Rewrite the lane from position on: on-time samples 256 k d turned by the NCO's angle in
+  // their slot, counted from the tag after position, and mid samples 0
+  function automatic int exact_stimulus(int position, int freq_init);
+    int frame = 0;
+    int quarter_step = freq_init / 16384;
+    while (frame < frames && tag_position(frame) <= position + 8) frame++;
+    for (int n = position; n < LANE_WORDS; n++) begin
+      int offset = n - tag_position(0);
+      int symbol = lead_symbols + offset / 2;
+      int quarter = (((n - tag_position(frame) + 1) * quarter_step) % 4 + 4) % 4;
+      int wi, wq, ui, uq;
+      logic [7:0] code;
+      if (symbol >= SYMBOLS) break;
+      code = expect_mem[symbol];
+      wi = (offset % 2 == 0) ? exact_scale * level_of_code(code[2:0]) : 0;
+      wq = (offset % 2 == 0) ? exact_scale * level_of_code(code[6:4]) : 0;
+      case (quarter)
+        0: begin ui = wi; uq = wq; end
+        1: begin ui = -wq; uq = wi; end
+        2: begin ui = -wi; uq = -wq; end
+        default: begin ui = wq; uq = -wi; end
+      endcase
+      lane_mem[n] = {7'b0, lane_mem[n][24], 12'(256 * uq), 12'(256 * ui)};
+    end
+    return frame;
   endfunction
 
   // Control-word FIFO
@@ -565,9 +630,8 @@ module mrc_branch_tb;
       limit--;
     end
     if (limit == 0) begin
-      $display("[%0t] ERROR %s: stalled at output %0d, waiting for %0d", $time, test_name, out_index, target);
-      $display("BENCH FAIL");
-      $finish;
+      fail($sformatf("stalled at output %0d, waiting for %0d", out_index, target));
+      finish_run();
     end
   endtask
 
@@ -864,6 +928,31 @@ module mrc_branch_tb;
     restart_check("LANE_RESET after test mode");
     rejoin(weight_init);
     wait_outputs(300);
+
+    // Noise-free lane without intersymbol interference, twice, with the NCO turning a quarter
+    // and then a half cycle a slot
+    exact_phase(4, 16'h4000);
+    exact_phase(1, 16'h8000);
+    $display("[%0t] test_mode: %0d outputs compared exactly, worst %0d LSB", $time, exact_checked, exact_worst);
+    if (exact_checked < 1000) fail("too few exact outputs");
+  endtask
+
+  task automatic exact_phase(int scale, int freq_init);
+    int frame;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    exact_scale = scale;
+    frame = exact_stimulus(lane_pos + 16, freq_init);
+    $display("[%0t] %s: exact lane from lane cycle %0d, k %0d, FREQ_INIT %04x, start on the tag at %0d", $time,
+             test_name, lane_pos + 16, scale, freq_init, tag_position(frame));
+    cfg_write(WEIGHT_GAIN, 16'd15);
+    cfg_write(FREQ_INIT, 16'(freq_init));
+    cfg_write(WEIGHT_INIT, 16'(2047 * scale));
+    cfg_write(BR_CTRL, ENABLE);
+    exact_on = 1'b1;
+    rejoin(2047 * scale);
+    wait_outputs(600);
+    exact_on = 1'b0;
   endtask
 
   // The tag sits one symbol late, so the correlator steers once a start

@@ -36,7 +36,7 @@ module mrc_tb;
 
   // Pins
   logic        core_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [3:0]  lane_clk = '0;
   logic [11:0] lane_data [4];
   logic [3:0]  lane_frame = '0;
@@ -103,6 +103,17 @@ module mrc_tb;
   bit   measure_gap = 1'b0;
   int   worst_soft = 0;
 
+  // Exact phase
+  bit   exact_on = 1'b0;
+  int   exact_from = 1 << 30;
+  int   exact_weight [4] = '{0, 0, 0, 0};
+  int   exact_scale [4] = '{1, 1, 1, 1};
+  bit [3:0] exact_set = '0;
+  int   exact_slack = 0;
+  int   exact_checked = 0;
+  int   exact_errors_shown = 0;
+  int   prng = 32'h5eed_1234;
+
   // Throughput window
   int   window_first = -1;
   int   window_last = -1;
@@ -116,7 +127,9 @@ module mrc_tb;
     if (errors <= 12) $display("[%0t] ERROR %s: %s", $time, test_name, message);
   endfunction
 
+  // Tags past the case's frames follow the first tag's spacing, as the exact stimulus writes them
   function automatic int tag_cycle(int frame, int lane);
+    if (frame >= int'(params[8])) return int'(params[32 + lane]) + frame * frame_samples;
     return int'(params[32 + 4 * frame + lane]);
   endfunction
 
@@ -125,6 +138,13 @@ module mrc_tb;
   endfunction
 
   // Load the case
+  // Assert rst_n with an edge just after time 0
+  // Registers that start at random values then see their asynchronous reset before the first clock
+  // edge, as a power-on reset gives them.
+  initial begin
+    #0.2 rst_n = 1'b0;
+  end
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("period_ns=%f", core_period));
@@ -159,10 +179,15 @@ module mrc_tb;
              $time, test_name, case_dir, mode, lane_cycles, settle, tolerance, core_period);
   end
 
-  // Core clock
+  // Core clock, which a run can stop low
+  bit core_hold = 1'b0;
+
   initial begin
     #1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+      if (core_hold && !core_clk) wait (!core_hold);
+    end
   end
 
   // Lane drivers, data centered between edges
@@ -334,6 +359,8 @@ module mrc_tb;
     offset = expect_index - run_start;
     if (offset >= settle && (level_of(si) != want_i || level_of(sq) != want_q))
       fail($sformatf("symbol %0d: soft (%0d, %0d), expected level (%0d, %0d)", expect_index, si, sq, want_i, want_q));
+    if (exact_on && expect_index >= exact_from && !soft_hold[expect_index] && now > soft_hold_until)
+      check_exact(si, sq, want_i, want_q);
     if (offset >= soft_settle && !soft_hold[expect_index] && now > soft_hold_until) begin
       if (soft_distance(si, want_i) > worst_soft) worst_soft = soft_distance(si, want_i);
       if (soft_distance(sq, want_q) > worst_soft) worst_soft = soft_distance(sq, want_q);
@@ -376,11 +403,75 @@ module mrc_tb;
     return int'(value) >= low && int'(value) <= high;
   endfunction
 
+  // Exact soft values
+  // In the exact phase every running branch sees z = 2047 k d at its on-time samples and keeps
+  // h = WEIGHT_INIT = 2047 k, so br and br_gain, and with them S and G, follow from the weights.
+  function automatic longint floor_div(longint numerator, longint denominator);
+    if (numerator >= 0) return numerator / denominator;
+    return -((-numerator + denominator - 1) / denominator);
+  endfunction
+
+  function automatic int exact_part(int level);
+    longint sum = 0;
+    longint gain = 0;
+    longint part;
+    longint rounded;
+    int low, high;
+    for (int b = 0; b < 4; b++) begin
+      if (!exact_set[b]) continue;
+      part = (longint'(exact_weight[b]) * 2047 * exact_scale[b] * level) >>> 13;
+      if (part > 32767) part = 32767;
+      if (part < -32768) part = -32768;
+      sum += part;
+      part = (longint'(exact_weight[b]) * exact_weight[b]) >>> 13;
+      gain += (part > 65535) ? 65535 : part;
+    end
+    if (gain == 0) return 0;
+    rounded = floor_div(32 * sum + gain, 2 * gain);
+    low = (level == -level_limit) ? -127 : 16 * level - 16;
+    high = (level == level_limit) ? 127 : 16 * level + 16;
+    if (rounded < low) rounded = low;
+    if (rounded > high) rounded = high;
+    if (rounded < -127) rounded = -127;
+    if (rounded > 127) rounded = 127;
+    return int'(rounded);
+  endfunction
+
+  function automatic void check_exact(logic signed [7:0] si, logic signed [7:0] sq, int want_i, int want_q);
+    int exact_i = exact_part(want_i);
+    int exact_q = exact_part(want_q);
+    int slack_i = (want_i >= 3 || want_i <= -3) ? exact_slack : 0;
+    int slack_q = (want_q >= 3 || want_q <= -3) ? exact_slack : 0;
+    exact_checked++;
+    if (int'(si) > exact_i + slack_i || int'(si) < exact_i - slack_i
+        || int'(sq) > exact_q + slack_q || int'(sq) < exact_q - slack_q) begin
+      if (exact_errors_shown < 4)
+        $display("[%0t] %s: symbol %0d soft (%0d, %0d), exactly (%0d, %0d) for levels (%0d, %0d)", $time, test_name,
+                 expect_index, si, sq, exact_i, exact_q, want_i, want_q);
+      exact_errors_shown++;
+      fail("soft value differs from round(16 S / G)");
+    end
+  endfunction
+
+  function automatic int random_below(int limit);
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >>> 17);
+    prng = prng ^ (prng << 5);
+    return int'({1'b0, prng[30:0]} % limit);
+  endfunction
+
   // Packets and waits
   task automatic send_packet(int index, int lane = 0);
     int offset = int'(params[128 + 2 * index]);
     int length = int'(params[129 + 2 * index]);
     for (int n = 0; n < length; n++) ctl_queue[lane].push_back(packet_mem[offset + n]);
+  endtask
+
+  // Build a register write in the bench, in the format of the interface guide
+  task automatic send_write(int target, int address, int values [$]);
+    logic [23:0] header = {4'hA, 4'(values.size()), 4'(target), 4'h0, 8'(address)};
+    ctl_queue[0].push_back({6'b0, 1'b1, 1'b0, header});
+    foreach (values[n]) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 8'h00, 16'(values[n])});
   endtask
 
   task automatic drain(int lane = 0);
@@ -396,10 +487,9 @@ module mrc_tb;
     while (pending_start >= 0 || !tracking || expect_index - run_start < count) begin
       @(posedge out_clk);
       if ($realtime > limit) begin
-        $display("[%0t] ERROR %s: stalled at symbol %0d (%0d received), expected %0d after the start", $time,
-                 test_name, expect_index, received, count);
-        $display("BENCH FAIL");
-        $finish;
+        fail($sformatf("stalled at symbol %0d (%0d received), expected %0d after the start", expect_index, received,
+                       count));
+        finish_run();
         wait (0);
       end
     end
@@ -461,6 +551,93 @@ module mrc_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endtask
+
+  // Exact stimulus
+  // On-time samples are 256 k d, turned by the NCO's angle in their slot, and mid samples are 0.
+  // The timing error is then exactly zero, the phase and weight errors are zero up to the sine
+  // table's own rounding, and the soft values follow from the weights. The angle steps by a
+  // multiple of 90 degrees a slot, and a slot's sample sees the angle after that slot's step.
+  function automatic int code_level(logic [2:0] code);
+    return 2 * int'(code) - 7;
+  endfunction
+
+  function automatic void exact_stimulus(int frame, int exact_mode, int freq_init, int late);
+    int limit = (exact_mode == 0) ? 1 : (exact_mode == 1) ? 3 : 7;
+    int low_code = (7 - limit) / 2;
+    int quarter_step = freq_init / 16384;
+    int first_symbol;
+    int ahead = 0;
+
+    // Start a few symbols ahead of the furthest lane
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_pos[lane] - tag_cycle(0, lane) > ahead) ahead = lane_pos[lane] - tag_cycle(0, lane);
+    first_symbol = lead_symbols + ahead / 2 + 4;
+    for (int k = first_symbol; k < SYMBOLS; k++)
+      expect_mem[k] = {1'b0, 3'(low_code + random_below(limit + 1)), 1'b0, 3'(low_code + random_below(limit + 1))};
+
+    for (int lane = 0; lane < 4; lane++) begin
+      int tag_zero = tag_cycle(0, lane);
+      int tag_start = tag_zero + frame * frame_samples;
+      if (tag_cycle(1, lane) - tag_zero != frame_samples) fail("exact stimulus needs evenly spaced tags");
+      for (int position = tag_zero + 2 * (first_symbol - lead_symbols) - 1; position < LANE_WORDS; position++) begin
+        int offset = position - tag_zero;
+        int symbol = lead_symbols + offset / 2;
+        int quarter = (((position - tag_start + 1) * quarter_step) % 4 + 4) % 4;
+        int wi, wq, ui, uq;
+        logic [7:0] code;
+        if (symbol >= SYMBOLS) break;
+        code = expect_mem[symbol];
+        wi = (offset % 2 == 0) ? code_level(code[2:0]) : 0;
+        wq = (offset % 2 == 0) ? code_level(code[6:4]) : 0;
+        wi *= exact_scale[lane];
+        wq *= exact_scale[lane];
+        case (quarter)
+          0: begin ui = wi; uq = wq; end
+          1: begin ui = -wq; uq = wi; end
+          2: begin ui = -wi; uq = -wq; end
+          default: begin ui = wq; uq = -wi; end
+        endcase
+        lane_mem[lane * LANE_WORDS + position] = {7'b0, offset % frame_samples == ((lane == late) ? 2 : 0),
+                                                  12'(256 * uq), 12'(256 * ui)};
+      end
+    end
+  endfunction
+
+  // Stop the stream, then restart every branch in set on the exact stimulus at frame
+  // The sine table's rounding turns z by up to a fifth of a degree, which the phase loop and the
+  // weight then follow, so in 64-QAM soft values of levels 3 to 7 may stray by a step. Those alone
+  // are allowed one step.
+  task automatic exact_phase(int frame, int exact_mode, int freq_init, logic [3:0] set, int scale, int late = -1);
+    exact_on = 1'b0;
+    $display("[%0t] %s: exact phase, branches %b in mode %0d from frame %0d, FREQ_INIT %04x, lane %0d tagged late",
+             $time, test_name, set, exact_mode, frame, freq_init, late);
+    send_packet(P_DISABLE_ALL);
+    drain();
+    expect_stop();
+    exact_scale = '{scale, scale, scale, scale};
+    exact_stimulus(frame, exact_mode, freq_init, late);
+    wait_lane(0, tag_cycle(0, 0) + (frame - 1) * frame_samples + 40);
+    send_write(0, 0, '{exact_mode});
+    send_write(15, 3, '{15});
+    send_write(15, 5, '{freq_init, (late >= 0) ? 16'h0015 : 16'h0018});
+    for (int b = 0; b < 4; b++) begin
+      exact_weight[b] = 2047 * exact_scale[b];
+      send_write(b + 1, 4, '{exact_weight[b]});
+      send_write(b + 1, 0, '{int'(set[b])});
+    end
+    drain();
+    if (lane_pos[0] > tag_cycle(0, 0) + frame * frame_samples - 80)
+      fail($sformatf("exact phase missed the window of frame %0d", frame));
+    mode = exact_mode;
+    level_limit = (mode == 0) ? 1 : (mode == 1) ? 3 : 7;
+    exact_slack = (mode == 0) ? 0 : 1;
+    exact_set = set;
+    exact_on = 1'b1;
+    start_frame = frame;
+    pending_start = frame_symbol(frame);
+    exact_from = frame_symbol(frame) + ((late >= 0) ? 300 : 12);
+    settle = 0;
   endtask
 
   // Watchdog
@@ -529,6 +706,43 @@ module mrc_tb;
     for (int lane = 0; lane < 4; lane++) lane_pos[lane] = 0;
     start_at(0);
     wait_symbols(800);
+
+    // Exact soft values in QPSK with the NCO turning a quarter cycle a slot, then in 64-QAM
+    // with a half cycle
+    exact_phase(1, 0, 16'h4000, 4'b1111, 4);
+    wait_symbols(900);
+    exact_phase(2, 2, 16'h8000, 4'b1111, 1);
+    wait_symbols(900);
+
+    // Each branch alone, where a fault of its own is not diluted by the others. The next branch
+    // joins at the running one's next tag, which that branch alone reports, before it leaves.
+    // Branch 0 comes last, so that no packet voids a symbol of a branch that runs alone.
+    exact_phase(3, 2, 16'h8000, 4'b0010, 1);
+    for (int n = 1; n < 4; n++) begin
+      int leaving = n;
+      int joining = (n + 1) % 4;
+      wait_symbols(1200 * n - 800);
+      $display("[%0t] idle: branch %0d enabled to join branch %0d at symbol %0d", $time, joining, leaving,
+               expect_index);
+      send_write(joining + 1, 0, '{1});
+      drain();
+      for (int k = frame_symbol(3 + n) - 4; k <= frame_symbol(3 + n) + 12; k++) soft_hold[k] = 1'b1;
+      wait_symbols(1200 * n + 100);
+      $display("[%0t] idle: branch %0d leaves at symbol %0d", $time, leaving, expect_index);
+      exact_set = 4'(1 << joining);
+      soft_hold_until = $realtime + (drop_time + 100) * core_period;
+
+      // Branch 3 leaves through a drop, with its lane clock stopped, so that no packet voids
+      // the samples of branch 0 once it runs alone
+      if (leaving == 3) lane_run[3] = 1'b0;
+      else begin
+        send_write(leaving + 1, 0, '{0});
+        drain();
+      end
+    end
+    wait_symbols(4000);
+    $display("[%0t] idle: %0d soft values compared exactly", $time, exact_checked);
+    if (exact_checked < 3000) fail("too few exact soft values");
   endtask
 
   task automatic run_chip_reset();
@@ -564,6 +778,24 @@ module mrc_tb;
     soft_settle = 512;
     tolerance = int'(params[6]);
     wait_symbols(800);
+
+    // Each lane in turn tagged a symbol late on the exact stimulus, so that its correlator must
+    // steer it before the soft values are exact
+    for (int lane = 0; lane < 4; lane++) begin
+      exact_phase(2 + lane, 0, 16'h8000, 4'b1111, 4, lane);
+
+      // Lone continuing words on the late lane before it steers, whose stand-ins its correlator
+      // must skip. Each falls one lane cycle further on.
+      wait_symbols(4);
+      for (int word = 0; word < 8; word++) begin
+        ctl_queue[lane].push_back({6'b0, 1'b1, 1'b1, 24'h0});
+        drain(lane);
+        repeat (6 + word % 2) @(posedge lane_clk[lane]);
+      end
+      wait_symbols(700);
+    end
+    $display("[%0t] chip_reset: %0d soft values compared exactly", $time, exact_checked);
+    if (exact_checked < 1500) fail("too few exact soft values");
   endtask
 
   task automatic run_branch_reset();
@@ -575,12 +807,25 @@ module mrc_tb;
     send_packet(P_LANE_RESET + 2);
     drain();
     soft_hold_until = $realtime + 400.0;
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
     wait_symbols(1500);
+    check_rejoin_gap();
     $display("[%0t] branch_reset: CORE_RESET of branch 1 at symbol %0d", $time, expect_index);
     send_packet(P_CORE_RESET + 1);
     drain();
     soft_hold_until = $realtime + 400.0;
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
     wait_symbols(2700);
+    check_rejoin_gap();
+  endtask
+
+  // Lanes of equal delay rejoin with a short hold at the next tag
+  task automatic check_rejoin_gap();
+    measure_gap = 1'b0;
+    $display("[%0t] %s: longest gap %.0f ns while the branch rejoined", $time, test_name, longest_gap);
+    if (longest_gap > 100 * lane_period[0]) fail("restarted branch held the others longer than 100 lane cycles");
   endtask
 
   task automatic run_enable();
@@ -652,6 +897,15 @@ module mrc_tb;
     drain(1);
     wait_symbols(500);
 
+    // Stand-ins on lanes 2 and 3, whose FIFOs nobody reads either
+    $display("[%0t] packets: control words on lanes 2 and 3 at symbol %0d", $time, expect_index);
+    send_packet(P_OVERFLOW, 2);
+    drain(2);
+    wait_symbols(650);
+    send_packet(P_OVERFLOW, 3);
+    drain(3);
+    wait_symbols(800);
+
     // Valid packets back to back, the last two restart every branch
     $display("[%0t] packets: packets back to back at symbol %0d", $time, expect_index);
     send_packet(P_TIMING_GAIN);
@@ -665,6 +919,24 @@ module mrc_tb;
     start_frame = 2;
     pending_start = frame_symbol(2);
     wait_symbols(600);
+
+    // Overflow lane 0's FIFO while core_clk is stopped. The FIFO keeps 14 continuing words and
+    // the first two words of a packet whose second data word would clear TIMING_GAIN. A packet
+    // that would disable every branch follows among the words that find the FIFO full. Either
+    // throws the stream off if the FIFO shows a word that it should have dropped.
+    $display("[%0t] packets: core_clk stopped, FIFO overflow on lane 0 at symbol %0d", $time, expect_index);
+    core_hold = 1'b1;
+    repeat (14) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
+    send_write(15, 0, '{1, 0});
+    void'(ctl_queue[0].pop_back());
+    repeat (10) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
+    send_write(15, 0, '{0});
+    repeat (2) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
+    drain();
+    repeat (4) @(posedge lane_clk[0]);
+    out_rise_time = -1.0;
+    core_hold = 1'b0;
+    wait_symbols(900);
   endtask
 
   task automatic run_delay();
