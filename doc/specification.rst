@@ -304,6 +304,10 @@ These rules fix what the equations above leave open.
   [0, 1 - 2^-16].
 - acc_t is limited to +-4,096, and the mu update uses the acc_t of the same decision.
 - The phase correction is added modulo 2^24.
+- The quarter-wave table holds round(2047 sin(2 pi (i + 0.5) / 1024)) for i from 0 to 255, so each
+  of the 1,024 phase steps is sampled at its middle, and sine is 6, not 0, at a phase of 0.
+- In each slot the NCO first steps theta by freq, and the slot's own sample is derotated with the
+  stepped theta.
 - h and freq take WEIGHT_INIT and FREQ_INIT x 2^8 in the first cycle after the branch leaves reset.
   WEIGHT_INIT of 0x8000 or more acts as 0x7FFF.
 - The weight and the timing loop update at a fixed cycle delay after their decision, like the phase
