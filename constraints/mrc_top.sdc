@@ -31,6 +31,11 @@ set_propagated_clock [get_clocks {out_clk lane_clk*}]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Both pins change only while the tester holds every clock, and every mode that is signed off
+  # holds them constant. Their paths are not timed in the layout flow, which would else pad them
+  # against the partitions' clock latency.
+  set_false_path -from [get_ports {test_mode scan_en}]
 }
 set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
 
@@ -79,5 +84,19 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set_output_delay -clock $clock 0.0 [get_ports "scan_out[$chain]"]
 }
 
-# The tester drives and reads the chains only in shift mode, which has its own constraints. Until
-# the chains are stitched the scan outputs are tied low, so no exception is needed here yet.
+# The tester drives and reads the chains only in shift mode, which has its own constraints. In
+# functional mode nothing samples the scan outputs, and chains 4 to 7 end on a partition's core
+# register, whose pad into 10 pF takes longer than a core period. Their setup is therefore not
+# timed here, while hold stays. The synthesized netlist still ties the outputs low, and there
+# the exception is left out, since it would match no path.
+set chain_outputs {}
+foreach chain {0 1 2 3 4 5 6 7} {
+  set net [get_nets -of_objects [get_pins "u_pad_scan_out_$chain.u_cell/c2p"]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength [get_cells -quiet -of_objects $driver -filter "ref_name =~ sg13g2_tie*"]]} {
+    lappend chain_outputs [get_ports "scan_out\[$chain\]"]
+  }
+}
+if {[llength $chain_outputs]} {
+  set_false_path -setup -to $chain_outputs
+}

@@ -67,3 +67,13 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0
      - 395,178
+   * - routing-1
+     - ``6f70cb1``
+     - mrc_top
+     - filled GDS, sign-off
+     - +1.15 (core_clk), +0.51 (lanes), +1.49 (out_clk), extracted
+     - 0
+     - +0.16, extracted
+     - none
+     - 0 router violations
+     - 111,540 placed

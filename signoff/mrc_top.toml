@@ -38,11 +38,49 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The pad ring, which only the layout holds: the kit's I/O cells come in one LEF, named here by
+# the corner cell, which has supply pins alone. The bond pad has a LEF but no Liberty or model
+# in the kit, so the project gives both, with its one pad pin.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "flow/mrc_top/bondpad_70x70.lib", typical = "flow/mrc_top/bondpad_70x70.lib", fast = "flow/mrc_top/bondpad_70x70.lib" }
+model = "flow/mrc_top/bondpad_70x70.v"
+
 [[macro]]
 name = "mrc_branch"
 lef = "$branch_views/mrc_branch.lef"
 gds = "build/mrc_branch/final.gds"
 lib = { slow = "$branch_views/mrc_branch_slow.lib", typical = "$branch_views/mrc_branch_typ.lib", fast = "$branch_views/mrc_branch_fast.lib" }
+
+# Supplies enter at the bond pads of the core supply pads
+[power]
+sources.VDD = [["TopMetal2", 105.0, 1740.0], ["TopMetal2", 105.0, 3407.0], ["TopMetal2", 1553.0, 105.0], ["TopMetal2", 2264.0, 3775.0], ["TopMetal2", 428.0, 3775.0], ["TopMetal2", 2571.0, 1740.0], ["TopMetal2", 2571.0, 3407.0]]
+sources.VSS = [["TopMetal2", 105.0, 471.0], ["TopMetal2", 105.0, 2138.0], ["TopMetal2", 1124.0, 105.0], ["TopMetal2", 2133.0, 3775.0], ["TopMetal2", 575.0, 3775.0], ["TopMetal2", 2571.0, 471.0], ["TopMetal2", 2571.0, 2138.0]]
+
+# The chip reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync_core.stage", "u_core.u_reset_sync_out.stage"]
+modes = ["func"]
+reason = "rst_n asserts at once and is released into core_clk by the top's two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_branch*.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n into its lane and core domains through its own synchronizers, which its own sign-off checks"
+
+# Lockup latches at the joins of chains 4 to 7
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup"]
+reason = "each is the lockup latch between a top segment and a partition's core chain, open while the segment's clock is low"
 
 # In shift mode the link pins keep a tester's window, as the scan pins do
 [[timing.port]]
@@ -72,10 +110,10 @@ modes = ["func"]
 input_ns = [5.0, 5.0]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_core.u_branch*/scan_in_core" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow"
+reason = "scan flops, chains and lockup latches are added by the layout flow; each partition's core chain input then comes from a lockup latch in place of its scan input pad, and is held at 0 like the scan ports"
 
 # Output pads drive the board's 10 pF, beyond their Liberty limit of 2.6 pF
 # but within their delay tables, which reach 30 pF

@@ -24,6 +24,7 @@ export ADDITIONAL_LEFS = $(BRANCH_LEF)
 export ADDITIONAL_SLOW_LIBS = $(wildcard $(BRANCH_ABSTRACT)/mrc_branch_slow.lib)
 export ADDITIONAL_FAST_LIBS = $(wildcard $(BRANCH_ABSTRACT)/mrc_branch_fast.lib)
 export ADDITIONAL_TYP_LIBS = $(wildcard $(BRANCH_ABSTRACT)/mrc_branch_typ.lib)
+export ADDITIONAL_GDS = $(wildcard $(BRANCH_ABSTRACT)/mrc_branch.gds)
 export CORNERS = slow fast
 
 # floorplan
@@ -35,6 +36,7 @@ export BRANCH_SIDE_GAP = 10
 export BRANCH_CHANNEL = 60
 export CENTER_BAND = 240
 export EDGE_STRIP = 60
+export PORT_SIZE = 10
 
 BRANCH_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BRANCH_LEF) 2>/dev/null)
 CORE_INSET := $(shell echo $$(( $(PAD_RING_DEPTH) + $(CORE_RING_ZONE) )))
@@ -56,6 +58,16 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export DONT_BUFFER_PORTS = 1
 
+# scan
+# The top's flops are swapped after the floorplan and stitched after the first global placement.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export SCAN_CELL_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_LOCKUP_TIE = sg13g2_tiehi L_HI
+
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -65,11 +77,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+# core_clk runs as a trunk of buffers up the channel between the partitions, from the south strip
+# to die center and on to the north strip. The partitions hang on the trunk at die center, and each
+# strip's subtree gets delay cells at its root until its registers land on the partitions'.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CLOCK_TRUNK_CELL = sg13g2_buf_8
+export CLOCK_TRUNK_STEP = 400
+export CLOCK_DELAY_CELL = sg13g2_buf_4
+export CLOCK_DELAY_LIMIT = 60
+export CLOCK_GROUP_TOLERANCE = 0.1
+export BRANCH_CORE_LATENCY := $(shell python3 $(TOP_FLOW_DIR)/view_latency.py --report $(BRANCH_ABSTRACT)/mrc_branch_slow.lib 2>/dev/null)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export BRANCH_DIODE_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -62,6 +62,7 @@ guide_region reset [list [expr {$center_x - $half_strip}] [$core yMin] \
   [expr {$center_x + $half_strip}] [expr {[$core yMin] + $strip}]] [region_members $::env(TOP_RESET_CELLS)]
 
 # keep cells out of the gaps between partitions and the core ring, which the lane wires cross
+# The blockages are soft, so that the antenna diodes at the lane pins can still be legalized there.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mrc_branch"} continue
   set box [$inst getBBox]
@@ -70,4 +71,5 @@ foreach inst [$block getInsts] {
   } else {
     set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
   }
+  $blockage setSoft
 }

@@ -217,3 +217,24 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)] $pads
 remove_io_rows
+
+# Move the signal ports from TopMetal2 to TopMetal1 of their bond pads
+# The bond pad joins every metal from Metal2 up, and signals stop at TopMetal1, which TopMetal2
+# is left to the supplies. Each port is a small square at the pad's centre: a port as large as
+# the pad is extracted as a plate over the pad's own lower metals, about 1.8 pF.
+set port_layer [[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+set port_half [expr {round($::env(PORT_SIZE) * $dbu / 2)}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    odb::dbBox_create $moved $port_layer [expr {$x - $port_half}] [expr {$y - $port_half}] \
+      [expr {$x + $port_half}] [expr {$y + $port_half}]
+    $moved setPlacementStatus $status
+  }
+}
