@@ -6,8 +6,8 @@ requirements and the plan. They worked concrete cases through it, recomputed its
 fault with the case that shows it. Every finding up to DR-16 changed the plan as stated, except DR-16, and
 no requirement was eased. A second review of the plan, by reading alone, gave DR-17 to DR-21. Each was
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
-failed. The status column says whether the test or run that covers a finding has passed.
-Where it says planned, that test or run has not yet been run.
+failed. The status column says whether the test or run that covers a finding has passed, on the routed
+layouts of runs route-1 and routing-1 and the benches as committed.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ Where it says planned, that test or run has not yet been run.
      - The die is derived from the ring stack, about 2.65 x 3.85 mm, with 25 sites north and south and
        40 west and east.
      - Floorplan check script
-     - planned
+     - passed
    * - DR-2
      - The input pad rises in 0.13 ns and falls in 0.68 ns at the slow corner. With falling-edge capture
        behind an inverter, a bit's I and Q registers differ by about 0.65 ns in data minus clock before
@@ -37,7 +37,7 @@ Where it says planned, that test or run has not yet been run.
        latest and for earliest arrivals.
      - Per-lane skew script at both corners on the routed chip, and the lane input port budgets in
        sign-off
-     - planned
+     - passed
    * - DR-3
      - Top registers at die center are clocked about 2.4 ns after the pad and partition registers about
        4.5 ns. The chip-wide skew is about 2 ns against 0.7 ns, and hold from the decision register into a
@@ -45,7 +45,7 @@ Where it says planned, that test or run has not yet been run.
      - serious
      - Each top subtree gets delay at its root to land within 0.7 ns of the partitions' registers.
      - Flat timing and clock insertion and skew script, both corners, both modes
-     - planned
+     - passed
    * - DR-4
      - At full lane rate slots come every 2.35 cycles. A phase update applied 7 samples later arrives after
        about 16.5 cycles, over the 14-cycle bound. The loop table also left out the sine and cosine table.
@@ -53,7 +53,7 @@ Where it says planned, that test or run has not yet been run.
      - The update is applied at a fixed cycle delay. The table counts the table stage and a shift-and-add
        phase detector, 12 cycles in all. Soft values are compared within a stated tolerance.
      - Workload run, with the 14-cycle assertion in the RTL
-     - planned
+     - passed
    * - DR-5
      - A request and acknowledge crossing takes 4 or more lane cycles a word. A packet's second and third
        words, sent back to back, are lost, and the parser writes a wrong register.
@@ -61,7 +61,7 @@ Where it says planned, that test or run has not yet been run.
      - An asynchronous FIFO with Gray pointers, deeper than the longest packet, with an overflow flag. The
        parser discards a partial packet after a timeout.
      - Packets run (back to back, cut short, FIFO overflow)
-     - planned
+     - passed
    * - DR-6
      - At full rate a control word replaces a sample on lane 0. Branch 0 falls one sample behind the others
        for each word and leaves the correlator's window after a few packets.
@@ -69,7 +69,7 @@ Where it says planned, that test or run has not yet been run.
      - Lane capture writes a stand-in sample for each control word, so the sample index equals the lane
        cycle count.
      - Packets run during full-rate traffic, with decisions checked
-     - planned
+     - passed
    * - DR-7
      - With 8 lags the correlator sees only 4 samples either way. A branch whose path is 50 samples longer
        never correlates, and the buffer's range is unusable.
@@ -77,7 +77,7 @@ Where it says planned, that test or run has not yet been run.
      - Acquisition aligns the branches on their frame tags, and the correlator tracks within `LAGS`/2.
        The front end's frame marks must agree within that window.
      - Differential delay run, across the buffer's range and with a drift that steers the offset
-     - planned
+     - passed
    * - DR-8
      - A lane reset alone sets the write pointer to 0 while the reader goes on, and 212 samples of the
        previous lap are read again. A core reset alone restarts the reader at an arbitrary fill.
@@ -85,7 +85,7 @@ Where it says planned, that test or run has not yet been run.
      - Either reset restarts the whole branch in sequence. The branch leaves the combiner and rejoins after
        acquisition.
      - Resets run, each reset alone in mid-traffic, with an access in the first cycle after each release
-     - planned
+     - passed
    * - DR-9
      - Disabling a branch gates its outputs with `br_valid` high, and enabling it again replays 512 old
        samples. Entering idle stops `out_clk` and can split a symbol between its I and Q bytes.
@@ -93,54 +93,54 @@ Where it says planned, that test or run has not yet been run.
      - Disable holds the branch in restart with its outputs cleared, and the combiner masks by enable. The
        top gates only after draining to a symbol boundary, and the `out_clk` divider stays ungated.
      - Disable and re-enable run, in mid-traffic and into and out of idle
-     - planned
+     - passed
    * - DR-10
      - `slot_ready` to `slot_go` and back takes about 4 cycles, so two slots are in flight. A branch with
        one sample left is fired twice and reads a stale word, or falls a slot behind.
      - serious
      - `slot_ready` means enough samples for two more slots, the Farrow window and the synchronizer lag.
      - Slow lane run, in which one branch sets the pace, checking that no sample is skipped or repeated
-     - planned
+     - passed
    * - DR-11
      - A 7-bit stamp in units of 8 lane cycles spans exactly one lap, so an overwritten word carries the
        same stamp as the word it replaced.
      - minor
      - The stamp's unit is 16 lane cycles, which spans two laps.
      - Overrun run
-     - planned
+     - passed
    * - DR-12
      - One unready branch stalls every slot, and the others overrun after about 1,200 cycles.
      - minor
      - `DROP_TIME` is shorter than the time to overrun. At its default this holds for differential
        delays up to about 880 samples, which the front end must keep.
      - Lane clock stop run
-     - planned
+     - passed
    * - DR-13
      - The soft-reset pulse registers sit on a scan chain and reset registers in mid-shift.
      - minor
      - The branch restart is blocked in test mode.
      - Scan shift simulation through every chain
-     - planned
+     - passed
    * - DR-14
      - At the peak rate `out_valid` never drops, so pairing the bytes rests on counting from reset.
      - minor
      - A symbol is never split, and the first byte after a gap is an I byte.
      - Output checker of the testbench, in every run
-     - planned
+     - passed
    * - DR-15
      - `sg13g2_slgcp_1` is marked dont_use, and the background reciprocal was missing from the gated
        units.
      - minor
      - The gates are instantiated through a wrapper with dont_touch, and normalization is gated in idle.
      - Idle-power script at both corners
-     - planned
+     - passed (estimate from RTL activity)
    * - DR-16
      - Choosing `LAGS` by cell count sizes logic to a number.
      - minor
      - None. `LAGS` stays within the range of 4 to 16 that the requirements accept, and no logic is added
        to reach a size.
      - Cell count at first synthesis, reported with the chosen `LAGS`
-     - planned
+     - done
    * - DR-17
      - Tags 1,000 samples apart, lane 1 600 samples later than lane 0, and the enable after lane 0's tag
        of a frame: branch 1 starts on that frame and branch 0 on the next, and the two are paired a frame
@@ -190,4 +190,4 @@ Where it says planned, that test or run has not yet been run.
        unchanged, and the hold at the first register is 0.18 ns at the fast corner before skew
        (specification, section Test and scan).
      - Shift-mode setup and hold on the routed chip, both corners
-     - planned
+     - passed

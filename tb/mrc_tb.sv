@@ -267,6 +267,13 @@ module mrc_tb;
       fail($sformatf("out_clk edge %.3f ns after a rising core_clk edge", since));
   endfunction
 
+  // Forget out_clk edges from before a reset, so that a divider that starts high counts no pulse
+  always @(negedge rst_n) begin
+    out_rise_time = -1.0;
+    out_fall_time = -1.0;
+    change_first = -1.0;
+  end
+
   always @(negedge out_clk) begin
     check_divider_edge();
     if (rst_n && out_rise_time >= 0.0 && ($realtime - out_rise_time - core_period > 0.02
