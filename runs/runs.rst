@@ -58,7 +58,7 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - not run
      -
    * - route-1
-     - on ``96bc15b``, uncommitted
+     - ``5c4e426``
      - mrc_branch (`LAGS` 4)
      - routed, filled GDS, views
      - +0.734 (sign-off, routed)
