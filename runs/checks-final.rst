@@ -48,9 +48,9 @@ two minutes. The verdict lines:
      - 4.4%
      - 15%
 
-The same checks on an earlier routed chip, built on the placed partition's views, had failed the
-per-lane skew at 1.30 ns and the lane insertion at 5.23 ns: those views carried no clock tree, so
-the chip's tree saw the capture clocks unbalanced. With the routed partition's views both pass.
+The same checks on earlier routed databases of both levels, from before the chip took in the routed
+partition's views, had failed the per-lane skew at 1.30 ns and the lane insertion at 5.23 ns. Both
+pass on the current layouts; the earlier figures were not traced further.
 
 The lane clock skew counts the 13 rising-edge capture registers, which sit behind the matched delay
 cell on purpose (0.58 ns at the slow corner, equal to the pad's fall minus rise). Without them the
