@@ -258,25 +258,29 @@ module mrc_tb;
 
   // Divider edges follow rising core_clk edges, the same time step possibly seen first
   real core_rise_time = -1.0;
+  bit  reset_seen = 1'b0;
 
   always @(posedge core_clk) core_rise_time = $realtime;
 
   function automatic void check_divider_edge();
     real since = $realtime - core_rise_time;
-    if (rst_n && core_rise_time >= 0.0 && since > 1.0 && (since < core_period - 0.01 || since > core_period + 0.01))
+    if (reset_seen && rst_n && core_rise_time >= 0.0 && since > 1.0 && (since < core_period - 0.01 || since > core_period + 0.01))
       fail($sformatf("out_clk edge %.3f ns after a rising core_clk edge", since));
   endfunction
 
   // Forget out_clk edges from before a reset, so that a divider that starts high counts no pulse
+  // Nothing is judged before the first reset, while a netlist from a random start settles.
   always @(negedge rst_n) begin
+    reset_seen = 1'b1;
     out_rise_time = -1.0;
     out_fall_time = -1.0;
     change_first = -1.0;
+    byte_phase = 1'b0;
   end
 
   always @(negedge out_clk) begin
     check_divider_edge();
-    if (rst_n && out_rise_time >= 0.0 && ($realtime - out_rise_time - core_period > 0.02
+    if (reset_seen && rst_n && out_rise_time >= 0.0 && ($realtime - out_rise_time - core_period > 0.02
         || $realtime - out_rise_time - core_period < -0.02))
       fail($sformatf("out_clk high for %.3f ns, not one core period", $realtime - out_rise_time));
     out_fall_time = $realtime;
@@ -294,7 +298,7 @@ module mrc_tb;
     change_first = -1.0;
     out_rise_time = $realtime;
     out_rises++;
-    take_byte();
+    if (rst_n) take_byte();
   end
 
   // Reset stops out_clk low with out_valid low, and it runs otherwise
