@@ -103,10 +103,15 @@ branch-final:
 	$(MAKE) --no-print-directory -f $(BRANCH_ROOT)/Makefile branch-gds
 	@$(call BRANCH_REPORT,6_final,$(BRANCH_RESULTS)/6_final.spef)
 
+# The partition fills Metal1 to Metal5 inside its own outline, since the chip's fill stays clear
+# of it. Its Activ and GatPoly already meet the chip's density rules.
 branch-gds:
 	$(BRANCH_ORFS) do-gds
 	cp $(BRANCH_RESULTS)/6_final.def $(BRANCH_BUILD)/final.def
-	cp $(BRANCH_RESULTS)/6_final.gds $(BRANCH_BUILD)/final.gds
+	klayout -b -r $(BRANCH_ROOT)/flow/mrc_top/fill.py -rd mode=partition -rd top=mrc_branch \
+	  -rd input=$(BRANCH_RESULTS)/6_final.gds -rd output=$(BRANCH_BUILD)/final.gds > $(BRANCH_LOGS)/6_fill.log 2>&1 \
+	  || { tail -5 $(BRANCH_LOGS)/6_fill.log; exit 1; }
+	@grep -h "^fill:" $(BRANCH_LOGS)/6_fill.log | tail -2
 	cp $(BRANCH_RESULTS)/6_final.v $(BRANCH_BUILD)/final.v
 	@echo "branch-gds: $(BRANCH_BUILD)/final.def, final.gds"
 

@@ -105,19 +105,26 @@ top-final:
 	$(call TOP_TO_DEF,$(TOP_RESULTS)/6_final.odb,$(TOP_BUILD)/final.def)
 	$(call TOP_REPORT,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,PARASITICS=$(TOP_RESULTS)/6_final.spef,6_final)
 
-# GDS with the pad ring and the partitions, then the seal ring and metal fill
-# The kit's seal ring script takes its width along y and its height along x. The kit's fill runs
-# without Activ and GatPoly, which take far too long on a die of this size.
+# GDS with the pad ring and the partitions, then the seal ring and fill
+# The kit's seal ring script takes its width along y and its height along x. The project's fill
+# covers Activ, GatPoly and Metal1 to Metal5 outside the partitions, which carry their own. The
+# kit's fill then adds TopMetal1 and TopMetal2 over the whole die, partitions included; its Activ
+# and Metal steps take far too long on a die of this size.
 TOP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 TOP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 TOP_DIE = $(shell awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' $(TOP_BUILD)/final.def 2>/dev/null)
 
 top-gds:
+	@test -n "$(word 2,$(TOP_DIE))" || { echo "top-gds: no DIEAREA in $(TOP_BUILD)/final.def"; exit 1; }
 	$(TOP_ORFS) do-gds
 	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/sealring.py -rd width=$(word 2,$(TOP_DIE)) -rd height=$(word 1,$(TOP_DIE)) \
 	  -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_BUILD)/sealed.gds > $(TOP_LOGS)/6_sealring.log 2>&1
-	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/filler.py -rd output_file=$(TOP_BUILD)/final.gds -rd no_activ \
-	  $(TOP_BUILD)/sealed.gds > $(TOP_LOGS)/6_metal_fill.log 2>&1
+	klayout -b -r $(TOP_ROOT)/flow/mrc_top/fill.py -rd mode=chip -rd top=mrc_top \
+	  -rd input=$(TOP_BUILD)/sealed.gds -rd output=$(TOP_BUILD)/filled.gds > $(TOP_LOGS)/6_fill.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/6_fill.log; exit 1; }
+	@grep -h "^fill:" $(TOP_LOGS)/6_fill.log | tail -3
+	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/filler.py -rd output_file=$(TOP_BUILD)/final.gds -rd no_activ -rd no_metal \
+	  $(TOP_BUILD)/filled.gds > $(TOP_LOGS)/6_metal_fill.log 2>&1
 	@ls -l $(TOP_BUILD)/final.gds
 
 # Picture of the placed chip
