@@ -77,3 +77,13 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0 router violations
      - 111,540 placed
+   * - signoff-top-1
+     - ``b847a2f``
+     - mrc_top
+     - whole sign-off, both modes, three corners
+     - +1.121 (slow)
+     - 0
+     - +0.154 (fast)
+     - none
+     - see the record
+     - 111,540 placed
