@@ -24,7 +24,29 @@ bench now judges nothing before the first reset, and a separate ``--only gatesim
 netlists then passed all 24 items. The chip's mutant draw catches 20 of 30 over all modules (bar
 26) and passes the control bar.
 
-The DRC step of this run had not finished when the session's results were collected; see the
-pending list. A decks-only run on the earlier GDS of the same layout had given 3,708 minimum-area
-markers inside the partitions (M2.d to M5.d) and density misses (no Activ or GatPoly fill, metal
-windows under 25%), which the chip's own fill must still address.
+The DRC step had not finished when this record was written: two of the extra-rule decks were
+still running after an hour each. The decks that had finished gave these markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+     - Rules
+   * - back end
+     - 1,447
+     - Pad.fR_M2 758, Pad.fR_TM2 156, Pad.fR_M3, M4, M5 and TM1 114 each, M2.b 50, M2.a 27
+   * - density
+     - 83
+     - M1Fil.h to M5Fil.h 13 to 18 windows each, AFil.g, GFil.g, M2.j
+   * - extra rules, fifth part
+     - 3,708
+     - minimum area M2.d to M5.d inside the partitions (run fill-1 traces them to the run's view
+       of the partition)
+   * - front end, wells, extra rules one to three
+     - 0
+     -
+
+The pad rules (Pad.fR) and the Metal2 width and spacing markers (M2.a, M2.b) were not traced in
+this session. They are new since the decks-only preview, which ran before the signal ports were moved
+onto TopMetal1 squares at the bond pads.
