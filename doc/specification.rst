@@ -447,6 +447,12 @@ the falling-edge capture clock passes one `sg13g2_inv_2` (the `clock_invert` wra
 no falling-edge flip-flop. The write side, both SRAM write clocks and the FIFO write side hang from the
 rising-edge branch.
 
+Both capture clocks arrive about 0.6 ns after the lane's other registers at the slow corner, which alone
+exceeds the lane skew limit. After the tree is built, each branch of the lane tree that leaves the paths
+to the two capture cells therefore gets `sg13g2_buf_4` cells at its root, until its registers are clocked
+at most 0.2 ns before the rising-edge capture registers. The capture registers' own timing is unchanged,
+and the data they launch into the write side gains the same time for setup.
+
 Output clock
 ~~~~~~~~~~~~
 

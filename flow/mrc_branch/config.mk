@@ -113,6 +113,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BRANCH_FLOW_DIR)/post_cts.tcl
 export BRANCH_SDC = $(SDC_FILE)
 
+# Lane clock
+# The lane's other registers are delayed to land within 0.2 ns before the
+# rising-edge capture registers, which sit behind the matched delay. The
+# rising-edge capture cell comes first.
+export LANE_CAPTURE_CELLS = *u_rise_clock_delay*u_cell *u_fall_clock.u_cell
+export LANE_CLOCK_OFFSET = 0.2
+export LANE_DELAY_CELL = sg13g2_buf_4
+export LANE_DELAY_LIMIT = 12
+
 # Global route
 # Each input port gets an antenna diode beside it before routing.
 export PRE_GLOBAL_ROUTE_TCL = $(BRANCH_FLOW_DIR)/pre_global_route.tcl

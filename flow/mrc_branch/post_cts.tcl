@@ -118,6 +118,137 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 3
 
+# Delay the lane tree's other branches to the capture registers
+# The rising-edge capture registers sit behind the matched delay and the
+# falling-edge ones behind the clock inverter, so at the slow corner both
+# arrive about 0.6 ns after the lane's other registers. Every branch that
+# leaves the path to the two capture cells gets buffers in front of it until
+# its registers' mean arrival is within LANE_CLOCK_OFFSET of the rising-edge
+# capture registers. This keeps the lane clock's skew within its limit.
+proc clock_sinks {iterms} {
+  set pins {}
+  set pending $iterms
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match *slgcp* [$master getName]]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending {*}[lindex [net_ends [$output getNet]] 0]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+set lane_net [[$block findBTerm $::env(LANE_CLOCK_PIN)] getNet]
+set capture_cells {}
+foreach pattern $::env(LANE_CAPTURE_CELLS) {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend capture_cells $inst
+    }
+  }
+}
+if {[llength $capture_cells] != [llength $::env(LANE_CAPTURE_CELLS)]} {
+  error "post_cts: found [llength $capture_cells] lane capture clock cells"
+}
+
+# trace each capture cell back to the lane clock pin
+set path_cells $capture_cells
+set path_nets {}
+foreach cell $capture_cells {
+  set current $cell
+  while {1} {
+    set input NULL
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      error "post_cts: [$cell getName] is not on the lane clock"
+    }
+    if {$input ni $path_nets} {
+      lappend path_nets $input
+    }
+    if {$input eq $lane_net} {
+      break
+    }
+    set current [lindex [net_ends $input] 1]
+    if {$current eq "NULL"} {
+      error "post_cts: [$cell getName] is not on the lane clock"
+    }
+    lappend path_cells $current
+  }
+}
+
+set rise_cell [lindex $capture_cells 0]
+set rise_pins [clock_sinks [lindex [net_ends [[$rise_cell findITerm X] getNet]] 0]]
+set lane_target [expr {[mean_arrival $rise_pins] - $::env(LANE_CLOCK_OFFSET)}]
+puts [format "post_cts: %d rising-edge capture registers at %.3f ns" [llength $rise_pins] [expr {$lane_target + $::env(LANE_CLOCK_OFFSET)}]]
+
+set group 0
+foreach net $path_nets {
+  set branch {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $path_cells} {
+      lappend branch $iterm
+    }
+  }
+  if {![llength $branch]} {
+    continue
+  }
+  set sinks [clock_sinks $branch]
+  set load_pins {}
+  foreach iterm $branch {
+    lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign [pin_center [lindex $branch 0]] x y
+
+  # kept cells such as the write clock gate take a buffer in front only while released
+  set kept {}
+  foreach iterm $branch {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend kept [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  set added 0
+  while {1} {
+    set mean [mean_arrival $sinks]
+    if {$mean >= $lane_target || $added >= $::env(LANE_DELAY_LIMIT)} {
+      break
+    }
+    insert_buffer -buffer_cell $::env(LANE_DELAY_CELL) -load_pins [get_pins $load_pins] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name lane_delay_buf_${group}_$added -net_name lane_delay_${group}_$added
+    incr added
+    estimate_parasitics -placement
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts [format "post_cts: %d delay cells before %d loads of %s, %d registers at %.3f ns" \
+    $added [llength $branch] [$net getName] [llength $sinks] $mean]
+  incr group
+}
+
 # Repair setup and hold, then legalize
 detailed_placement
 estimate_parasitics -placement
