@@ -47,9 +47,13 @@ ci:
 clean:
 	rm -rf build/mrc_branch build/mrc_top build/signoff build/ci
 
-# Small pictures of the placed levels for the documents
+# Small pictures of the placed and routed levels for the documents
 pictures:
 	$(MAKE) --no-print-directory branch-picture BRANCH_PICTURE_PIXELS=600
 	$(MAKE) --no-print-directory top-picture TOP_PICTURE_PIXELS=600
 	cp build/mrc_branch/3_place.png doc/images/mrc_branch_placed.png
 	cp build/mrc_top/3_place.png doc/images/mrc_top_placed.png
+	$(MAKE) --no-print-directory branch-picture BRANCH_PICTURE_PIXELS=600 BRANCH_PICTURE_STAGE=final
+	$(MAKE) --no-print-directory top-picture TOP_PICTURE_PIXELS=600 TOP_PICTURE_STAGE=final
+	cp build/mrc_branch/final.png doc/images/mrc_branch_routed.png
+	cp build/mrc_top/final.png doc/images/mrc_top_routed.png

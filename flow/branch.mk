@@ -8,6 +8,8 @@ BRANCH_CONFIG := $(BRANCH_ROOT)/flow/mrc_branch/config.mk
 BRANCH_RTL ?= $(sort $(wildcard $(BRANCH_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(BRANCH_ROOT)/rtl/branch/*.sv))
 BRANCH_LAGS ?= 4
 BRANCH_PICTURE_PIXELS ?= 1500
+# Layout shown in the picture: 3_place, or final once routed
+BRANCH_PICTURE_STAGE ?= 3_place
 BRANCH_RESULTS = $(BRANCH_BUILD)/results/ihp-sg13g2/mrc_branch/base
 BRANCH_REPORTS = $(BRANCH_BUILD)/reports/ihp-sg13g2/mrc_branch/base
 BRANCH_LOGS = $(BRANCH_BUILD)/logs/ihp-sg13g2/mrc_branch/base
@@ -73,10 +75,10 @@ branch-place:
 
 # Picture of the placed partition
 branch-picture:
-	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_BUILD)/3_place.def PICTURE_IMAGE=$(BRANCH_BUILD)/3_place.png PICTURE_PIXELS=$(BRANCH_PICTURE_PIXELS) \
+	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_BUILD)/$(BRANCH_PICTURE_STAGE).def PICTURE_IMAGE=$(BRANCH_BUILD)/$(BRANCH_PICTURE_STAGE).png PICTURE_PIXELS=$(BRANCH_PICTURE_PIXELS) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit $(BRANCH_ROOT)/flow/scripts/picture.tcl \
-	> $(BRANCH_LOGS)/3_place_picture.log 2>&1
-	@echo "branch-picture: $(BRANCH_BUILD)/3_place.png"
+	> $(BRANCH_LOGS)/$(BRANCH_PICTURE_STAGE)_picture.log 2>&1
+	@echo "branch-picture: $(BRANCH_BUILD)/$(BRANCH_PICTURE_STAGE).png"
 
 # Clock trees, with timing repaired against them
 branch-cts:

@@ -5,6 +5,8 @@ include $(TOP_ROOT)/tools/tools.mk
 
 TOP_BUILD ?= $(TOP_ROOT)/build/mrc_top
 TOP_PICTURE_PIXELS ?= 1500
+# Layout shown in the picture: 3_place, or final once routed
+TOP_PICTURE_STAGE ?= 3_place
 TOP_CONFIG := $(TOP_ROOT)/flow/mrc_top/config.mk
 TOP_NETLIST = $(TOP_BUILD)/synth/mrc_top.v
 TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
@@ -129,10 +131,10 @@ top-gds:
 
 # Picture of the placed chip
 top-picture:
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_IMAGE=$(TOP_BUILD)/3_place.png PICTURE_PIXELS=$(TOP_PICTURE_PIXELS) \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def PICTURE_IMAGE=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).png PICTURE_PIXELS=$(TOP_PICTURE_PIXELS) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit $(TOP_ROOT)/flow/scripts/picture.tcl \
-	> $(TOP_LOGS)/3_place_picture.log 2>&1
-	@echo "top-picture: $(TOP_BUILD)/3_place.png"
+	> $(TOP_LOGS)/$(TOP_PICTURE_STAGE)_picture.log 2>&1
+	@echo "top-picture: $(TOP_BUILD)/$(TOP_PICTURE_STAGE).png"
 
 top-clean:
 	rm -rf $(TOP_WORK)
