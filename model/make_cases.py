@@ -12,8 +12,8 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mrc_model import (BUFFER_SAMPLES, LEVEL_AMPLITUDE, LEVEL_LIMIT, Gains, Path, channel_gain, control_word,
-                       header, interpolation_error, lane_index_of, lane_samples, packet, random_levels, receive,
-                       start_frame)
+                       exact_branch, header, interpolation_error, lane_index_of, lane_samples, packet, random_levels,
+                       receive, start_frame)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/make_cases.py"
@@ -426,14 +426,85 @@ def build_branch(name, case, check):
         name, cycles, frames, settle, tol, noise, interpolation))
 
 
+# Bit-exact segments. On-time samples are noise-free and turn at a rate other than FREQ_INIT's, and
+# mid samples are 0, so the phase loop, the weight and the NCO's low bits all act while mu stays at 0,
+# the one point where the specification fixes the interpolant exactly.
+EXACT_LEAD = 8
+EXACT_SYMBOLS = 400
+EXACT_MARGIN = 24
+
+EXACT_SEGMENTS = [
+    dict(mode=1, amplitude=300, phase_deg=25, offset=3e-4,
+         gains=Gains(tkp=7, tki=13, pkp=10, pki=5, wmu=9, cwin=5, freq_init=0x0123)),
+    dict(mode=2, amplitude=180, phase_deg=-40, offset=-2e-4,
+         gains=Gains(tkp=4, tki=8, pkp=9, pki=3, wmu=11, cwin=7, freq_init=-0x0456)),
+    dict(mode=0, amplitude=1000, phase_deg=60, offset=1e-4,
+         gains=Gains(tkp=3, tki=7, pkp=12, pki=4, wmu=8, cwin=5, freq_init=0x2345)),
+]
+
+
+def exact_lane(rng, segment, count):
+    levels = random_levels(rng, count, segment["mode"])
+    rate = segment["gains"].freq_init / 65536.0 + segment["offset"]
+    n = np.arange(-EXACT_LEAD, 2 * count + EXACT_LEAD)
+    ontime = (n >= 0) & (n % 2 == 0) & (n < 2 * count)
+    x = np.zeros(len(n), dtype=complex)
+    turn = np.exp(1j * (math.radians(segment["phase_deg"]) + 2 * math.pi * rate * n[ontime]))
+    x[ontime] = segment["amplitude"] * levels[n[ontime] // 2] * turn
+    xi = np.round(x.real).astype(int)
+    xq = np.round(x.imag).astype(int)
+    if max(np.max(np.abs(xi)), np.max(np.abs(xq))) > 2047:
+        raise SystemExit("exact segment exceeds the lane range")
+    return xi, xq, levels
+
+
+def build_exact(name):
+    rng = np.random.default_rng(301)
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    os.makedirs(folder, exist_ok=True)
+    words, codes, outputs = [], [], []
+    params = [0] * 64
+    params[0:3] = [3, len(EXACT_SEGMENTS), EXACT_SYMBOLS]
+    for index, segment in enumerate(EXACT_SEGMENTS):
+        count = EXACT_SYMBOLS + EXACT_MARGIN
+        xi, xq, levels = exact_lane(rng, segment, count)
+        g = segment["gains"]
+        weight = 8 * segment["amplitude"]
+        result, peaks = exact_branch(xi, xq, EXACT_LEAD, g, weight, levels)
+        settled = [k for k, ((bri, brq, gain), level) in enumerate(zip(result, levels))
+                   if abs(bri - gain * level.real) > gain // 2 or abs(brq - gain * level.imag) > gain // 2]
+        print("  %s, segment %d: mode %d, %d outputs, last beyond half a level at %s, peaks %s" % (
+            name, index, segment["mode"], len(result), settled[-1] if settled else "none",
+            sorted(set(peak for _, peak in peaks))))
+        if settled and settled[-1] > EXACT_SYMBOLS // 2:
+            raise SystemExit("exact segment %d does not settle" % index)
+        base = 16 + 8 * index
+        registers = g.registers()
+        params[base:base + 8] = [segment["mode"], len(words), EXACT_LEAD, len(codes), registers[1], registers[2],
+                                 registers[3], weight]
+        params[48 + 2 * index:50 + 2 * index] = [registers[5], registers[6]]
+        for n in range(len(xi)):
+            words.append((int(xi[n]) & 0xFFF) | ((int(xq[n]) & 0xFFF) << 12) | ((1 << 24) if n == EXACT_LEAD else 0))
+        codes += [((int(v.real) + 7) // 2) | (((int(v.imag) + 7) // 2) << 4) for v in levels]
+        outputs += [((bri & 0xFFFF) << 32) | ((brq & 0xFFFF) << 16) | gain for bri, brq, gain in result]
+    params[3] = len(words)
+    write_hex(os.path.join(folder, "lane0.hex"), words, 7)
+    write_hex(os.path.join(folder, "expect.hex"), codes, 2)
+    write_hex(os.path.join(folder, "outputs.hex"), outputs, 12)
+    write_hex(os.path.join(folder, "params.hex"), params, 8)
+    print("  %s: %d segments, %d lane words, %d outputs" % (name, len(EXACT_SEGMENTS), len(words), len(outputs)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
     parser.add_argument("--no-check", action="store_true", help="skip the datapath model run")
-    parser.add_argument("cases", nargs="*", default=list(CASES) + list(BRANCH_CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(BRANCH_CASES) + ["branch_exact"])
     args = parser.parse_args()
     for name in args.cases:
         print("case %s" % name)
-        if name in BRANCH_CASES:
+        if name == "branch_exact":
+            build_exact(name)
+        elif name in BRANCH_CASES:
             build_branch(name, BRANCH_CASES[name], not args.no_check)
         else:
             build(name, CASES[name], not args.no_check)

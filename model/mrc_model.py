@@ -153,13 +153,23 @@ def farrow(x, base, mu):
     return saturate(int(math.floor(8.0 * y + 0.5)), 16)
 
 
-QUARTER = [int(round(2047 * math.sin(2 * math.pi * a / 1024))) for a in range(1024)]
+# Quarter-wave table sampled at the middle of each of the 1,024 phase steps
+QUARTER_WAVE = [int(math.floor(2047 * math.sin(2 * math.pi * (i + 0.5) / 1024) + 0.5)) for i in range(256)]
+
+
+def sine_cosine(address):
+    quadrant, index = address >> 8, address & 0xFF
+    rising, falling = QUARTER_WAVE[index], QUARTER_WAVE[255 - index]
+    sine, cosine = (falling, rising) if quadrant & 1 else (rising, falling)
+    if quadrant & 2:
+        sine = -sine
+    if (quadrant ^ (quadrant >> 1)) & 1:
+        cosine = -cosine
+    return sine, cosine
 
 
 def derotate(yi, yq, theta):
-    address = (theta >> 14) & 0x3FF
-    sine = QUARTER[address]
-    cosine = QUARTER[(address + 256) & 0x3FF]
+    sine, cosine = sine_cosine((theta >> 14) & 0x3FF)
     zi = (yi * cosine + yq * sine) >> 11
     zq = (yq * cosine - yi * sine) >> 11
     return saturate(zi, 16), saturate(zq, 16)
@@ -215,6 +225,8 @@ class BranchState:
         self.corr = [0] * self.lags
 
     def sample(self, slot):
+        # Step the NCO, then turn the slot's own sample
+        self.theta = (self.theta + self.freq) & 0xFFFFFF
         yi = farrow(self.xi, self.base, self.mu)
         yq = farrow(self.xq, self.base, self.mu)
         zi, zq = derotate(yi, yq, self.theta)
@@ -222,7 +234,6 @@ class BranchState:
 
         # A stand-in anywhere in the Farrow window voids the sample
         self.skip[slot] = any(n in self.standins for n in range(self.base - 1, self.base + 3))
-        self.theta = (self.theta + self.freq) & 0xFFFFFF
 
         # Advance one sample, plus any mu wrap and steering step
         step = 1 + self.extra
@@ -361,6 +372,106 @@ def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8, 
             branch.z.pop(slot - 2 * lags - 4, None)
             branch.skip.pop(slot - 2 * lags - 4, None)
     return decisions, softs, branches
+
+
+# Bit-exact branch
+
+BOUNDARY_DECISIONS = 3
+
+
+class NotExact(Exception):
+    """The specification leaves the branch output open at this point."""
+
+
+def exact_branch(xi, xq, tag, gains, weight_init, decisions, lags=4):
+    """Outputs (br_i, br_q, br_gain) of every on-time slot from the tag, and the correlator's peaks.
+
+    Every update of a symbol lands before the next slot, as with slots far apart. Where the specification
+    leaves the outputs open (mu away from 0, a steer, a peak that a window's end decisions could move),
+    this raises NotExact."""
+    mask = (1 << 24) - 1
+    theta = 0
+    freq = saturate(gains.freq_init << 8, 24)
+    h_acc = [min(weight_init, 0x7FFF) << 8, 0]
+    mu = acc_t = 0
+    base = tag
+    outputs, peaks = [], []
+    z_line = {}
+    previous = None
+    mid = None
+    coarse = max(0, gains.cwin - 8)
+    sums = [0] * lags
+    counted = []
+    largest = 0
+    window = 1 << gains.cwin
+
+    for slot in range(2 * len(decisions)):
+        ontime = slot % 2 == 0
+        theta = (theta + freq) & mask
+        if mu != 0:
+            raise NotExact("mu is %d in slot %d" % (mu, slot))
+        samples = range(base - 1, base + 3)
+        skip = any(xi[n] == -2048 for n in samples)
+        zi, zq = derotate(saturate(8 * int(xi[base]), 16), saturate(8 * int(xq[base]), 16), theta)
+        z_line[slot] = (0, 0) if skip else ((zi >> 8) >> coarse, (zq >> 8) >> coarse)
+        base += 1
+
+        # Correlator terms of the decision before this mid sample
+        if not ontime and counted and counted[-1][0] == slot - 1:
+            _, ci, cq = counted[-1]
+            terms = []
+            for position, lag in enumerate(range(-lags // 2, lags // 2)):
+                pi, pq = z_line.get(slot - 1 + lag, (0, 0))
+                terms.append(pi * ci + pq * cq)
+                sums[position] += terms[-1]
+            largest = max(largest, max(abs(term) for term in terms))
+            if len(counted) == window:
+                # A window may gain or lose a few decisions at its ends
+                ranked = sorted(sums, reverse=True)
+                if ranked[0] - ranked[1] <= 2 * BOUNDARY_DECISIONS * 2 * largest:
+                    raise NotExact("correlator peak within the margin of a boundary decision: %s" % sums)
+                peak = sums.index(ranked[0]) - lags // 2
+                peaks.append((len(outputs) - 1, peak))
+                if gains.csteer and abs(peak) >= 2:
+                    raise NotExact("steer by %d after symbol %d" % (peak, len(outputs) - 1))
+                sums = [0] * lags
+                counted = []
+                largest = 0
+
+        if not ontime:
+            mid = None if skip else (zi, zq)
+            continue
+
+        # Output with the weight of the symbols before
+        k = slot // 2
+        if skip:
+            outputs.append((0, 0, 0))
+            previous = None
+            continue
+        hi, hq = h_acc[0] >> 8, h_acc[1] >> 8
+        outputs.append((saturate((hi * zi + hq * zq) >> 13, 16), saturate((hi * zq - hq * zi) >> 13, 16),
+                        min(0xFFFF, (hi * hi + hq * hq) >> 13)))
+        di, dq = int(decisions[k].real), int(decisions[k].imag)
+
+        # Phase loop
+        error_p = zq * di - zi * dq
+        freq = saturate(freq + shift(error_p, gains.pki - 8), 24)
+        theta = (theta + shift(error_p, gains.pkp - 8)) & mask
+
+        # Weight from eps conj(d), eps = z - h d
+        ei = zi - (hi * di - hq * dq)
+        eq = zq - (hi * dq + hq * di)
+        h_acc[0] = saturate(h_acc[0] + shift(ei * di + eq * dq, 8 - gains.wmu), 24)
+        h_acc[1] = saturate(h_acc[1] + shift(eq * di - ei * dq, 8 - gains.wmu), 24)
+
+        # Timing loop from the mid sample before this symbol
+        if previous is not None and mid is not None:
+            error_t = mid[0] * (previous[0] - di) + mid[1] * (previous[1] - dq)
+            acc_t = max(-4096, min(4096, acc_t + (error_t >> gains.tki)))
+            mu = max(-65536, min(131071, mu + (error_t >> gains.tkp) + acc_t))
+        previous = (di, dq)
+        counted.append((slot, di, dq))
+    return outputs, peaks
 
 
 # Acquisition
