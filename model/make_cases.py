@@ -464,7 +464,7 @@ def build_exact(name):
     os.makedirs(folder, exist_ok=True)
     words, codes, outputs = [], [], []
     params = [0] * 64
-    params[0:3] = [3, len(EXACT_SEGMENTS), EXACT_SYMBOLS]
+    params[0:5] = [3, len(EXACT_SEGMENTS), EXACT_SYMBOLS, 0, EXACT_MARGIN]
     for index, segment in enumerate(EXACT_SEGMENTS):
         count = EXACT_SYMBOLS + EXACT_MARGIN
         xi, xq, levels = exact_lane(rng, segment, count)

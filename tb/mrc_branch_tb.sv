@@ -74,6 +74,10 @@ module mrc_branch_tb;
   logic [7:0]  expect_mem [SYMBOLS];
   logic [15:0] gain_mem [SYMBOLS];
   logic [31:0] params [64];
+  logic [31:0] exact_lane_mem [4096];
+  logic [7:0]  exact_code_mem [2048];
+  logic [47:0] exact_out_mem [2048];
+  logic [31:0] exact_params [64];
 
   int mode;
   int level_limit;
@@ -147,8 +151,12 @@ module mrc_branch_tb;
     $readmemh({case_dir, "/expect.hex"}, expect_mem);
     $readmemh({case_dir, "/gain.hex"}, gain_mem);
     $readmemh({case_dir, "/params.hex"}, params);
-    if (params[0] !== 32'd2) begin
-      $display("BENCH FAIL: cannot read case %s", case_dir);
+    $readmemh("tests/cases/branch_exact/lane0.hex", exact_lane_mem);
+    $readmemh("tests/cases/branch_exact/expect.hex", exact_code_mem);
+    $readmemh("tests/cases/branch_exact/outputs.hex", exact_out_mem);
+    $readmemh("tests/cases/branch_exact/params.hex", exact_params);
+    if (params[0] !== 32'd2 || exact_params[0] !== 32'd3) begin
+      $display("BENCH FAIL: cannot read case %s or the bit-exact segments", case_dir);
       $finish;
     end
     mode = int'(params[2]);
@@ -213,6 +221,11 @@ module mrc_branch_tb;
       #(lane_period / 4.0) lane_clk = 1'b0;
       #(lane_period / 4.0);
     end
+  end
+
+  // Slow the lane from a position on, so that slots can be far apart
+  always @(posedge lane_clk) begin
+    if (slow_from >= 0 && lane_pos >= slow_from) lane_period = 360.0;
   end
 
   // Lane words of control words and of reserved samples
@@ -285,7 +298,7 @@ module mrc_branch_tb;
 
   always @(posedge core_clk) begin
     logic [7:0] code;
-    code = expect_mem[start_symbol + out_index];
+    code = bitexact_on ? exact_code_mem[bitexact_base + out_index] : expect_mem[start_symbol + out_index];
     dec_stage[0] <= br_valid && running;
     dec_code_stage[0] <= {code[6:4], 1'b0, code[2:0]};
     dec_stage[1] <= dec_stage[0];
@@ -315,6 +328,19 @@ module mrc_branch_tb;
   int  exact_scale = 1;
   int  exact_checked = 0;
   int  exact_worst = 0;
+
+  // Bit-exact segments and exact phases with a late tag
+  bit  bitexact_on = 1'b0;
+  int  bitexact_base = 0;
+  int  bitexact_count = 0;
+  int  bitexact_checked = 0;
+  bit  outputs_ignored = 1'b0;
+  int  slow_from = -1;
+  bit  steer_exact = 1'b0;
+  int  steer_late = 0;
+  int  zero_run = 0;
+  int  zero_runs = 0;
+  int  zero_run_end = -1;
 
   function automatic int level_of_code(logic [2:0] code);
     return 2 * int'(code) - 7;
@@ -427,6 +453,15 @@ module mrc_branch_tb;
     int distance;
     longint path_gain;
 
+    if (bitexact_on) begin
+      check_bitexact(value_i, value_q, gain);
+      return;
+    end
+    if (steer_exact) begin
+      check_steer_exact(symbol, value_i, value_q, gain, want_i, want_q);
+      return;
+    end
+
     // First output after a start carries the initial weight
     if (out_index == 0 && gain != 0) begin
       first_gain_checks++;
@@ -439,7 +474,8 @@ module mrc_branch_tb;
     if (br_i == 16'd0 && br_q == 16'd0 && br_gain == 16'd0) begin
       zeros++;
       if (near_standin(out_index, 3)) standin_seen++;
-      else if (out_index >= settle && !steer_off) fail($sformatf("symbol %0d: zero output with no stand-in", symbol));
+      else if ((out_index >= settle || exact_on) && !steer_off)
+        fail($sformatf("symbol %0d: zero output with no stand-in", symbol));
       return;
     end
     if (exact_on) begin
@@ -500,6 +536,45 @@ module mrc_branch_tb;
     if (gain != exact_gain || error_i > limit_i || error_q > limit_q)
       fail($sformatf("symbol %0d: br (%0d, %0d) gain %0d, exactly (%0d, %0d) gain %0d", symbol, value_i, value_q, gain,
                      exact_i, exact_q, exact_gain));
+  endfunction
+
+  // Outputs of a bit-exact segment, from the datapath model with every update done before the next slot
+  function automatic void check_bitexact(longint value_i, longint value_q, longint gain);
+    logic [47:0] want;
+    if (outputs_ignored || out_index >= bitexact_count) return;
+    want = exact_out_mem[bitexact_base + out_index];
+    bitexact_checked++;
+    if (value_i != longint'($signed(want[47:32])) || value_q != longint'($signed(want[31:16]))
+        || gain != longint'(want[15:0])) begin
+      fail($sformatf("bit-exact output %0d: br (%0d, %0d) gain %0d, model (%0d, %0d) gain %0d", out_index,
+                     value_i, value_q, gain, $signed(want[47:32]), $signed(want[31:16]), want[15:0]));
+    end
+  endfunction
+
+  // Exact lane with the tag late. Two samples late, every on-time window before the steer reads data
+  // and every one after it too, so br is never 0 with a gain, and the steer shows as one short run of
+  // zero outputs. One sample late is within one lag, so no steer and no zero output may follow.
+  function automatic void check_steer_exact(int symbol, longint value_i, longint value_q, longint gain, int want_i,
+                                            int want_q);
+    if (outputs_ignored) return;
+    if (value_i == 0 && value_q == 0 && gain == 0) begin
+      if (steer_late < 2) fail($sformatf("symbol %0d: zero output, a steer for a peak within one lag", symbol));
+      else if (zero_run_end >= 0) fail($sformatf("symbol %0d: zero output after the steer", symbol));
+      zero_run++;
+      return;
+    end
+    if (zero_run > 0 && zero_run_end < 0) begin
+      zero_runs++;
+      zero_run_end = out_index;
+      if (zero_run > 3) fail($sformatf("steer left %0d zero outputs", zero_run));
+    end
+    if (steer_late < 2) return;
+    if (value_i == 0 && value_q == 0)
+      fail($sformatf("symbol %0d: br 0 with gain %0d, a window read off the symbol grid", symbol, gain));
+    if (zero_run_end >= 0 && out_index >= zero_run_end + 8
+        && (slice(value_i, gain) != want_i || slice(value_q, gain) != want_q))
+      fail($sformatf("symbol %0d: br (%0d, %0d) gain %0d after the steer, expected level (%0d, %0d)", symbol,
+                     value_i, value_q, gain, want_i, want_q));
   endfunction
 
   // Rewrite the lane from position on: on-time samples 256 k d turned by the NCO's angle in
@@ -598,7 +673,7 @@ module mrc_branch_tb;
       return;
     end
     run_tag = tag_position(frame);
-    limit = (run_tag - lane_pos + 200) * 3;
+    limit = (run_tag - lane_pos + 200) * (slow_from >= 0 ? 60 : 3);
     while (!(sts_live && slot_ready) && limit > 0) begin
       @(posedge core_clk);
       limit--;
@@ -623,7 +698,7 @@ module mrc_branch_tb;
   endtask
 
   task automatic wait_outputs(int count);
-    int limit = count * 30 + 2000;
+    int limit = count * (slow_from >= 0 ? 600 : 30) + 2000;
     int target = out_index + count;
     while (out_index < target && limit > 0) begin
       @(posedge core_clk);
@@ -760,6 +835,11 @@ module mrc_branch_tb;
     cfg_write(8'h80, 16'h0000);
     cfg_write(8'hff, 16'h0000);
     wait_outputs(500);
+
+    // Bit-exact segments, each enabled one lane cycle later than the one before
+    for (int segment = 0; segment < int'(exact_params[1]); segment++) bitexact_segment(segment, segment);
+    $display("[%0t] basic: %0d outputs compared bit for bit", $time, bitexact_checked);
+    if (bitexact_checked != int'(exact_params[1]) * int'(exact_params[2])) fail("bit-exact outputs missing");
   endtask
 
   // Every restart source in mid-traffic, each rejoining on the next tag
@@ -935,6 +1015,11 @@ module mrc_branch_tb;
     exact_phase(1, 16'h8000);
     $display("[%0t] test_mode: %0d outputs compared exactly, worst %0d LSB", $time, exact_checked, exact_worst);
     if (exact_checked < 1000) fail("too few exact outputs");
+
+    // Tags late by two samples and by one
+    exact_phase_late(4, 16'h8000, 2, 0);
+    exact_phase_late(4, 16'h8000, 2, 2);
+    exact_phase_late(4, 16'h0000, 1, 0);
   endtask
 
   task automatic exact_phase(int scale, int freq_init);
@@ -953,6 +1038,97 @@ module mrc_branch_tb;
     rejoin(2047 * scale);
     wait_outputs(600);
     exact_on = 1'b0;
+  endtask
+
+  // Exact lane with the tag moved later by one or two samples, steering on a short window
+  task automatic exact_phase_late(int scale, int freq_init, int late, int gap);
+    int frame;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    exact_scale = scale;
+    frame = exact_stimulus(lane_pos + 16, freq_init);
+    lane_mem[tag_position(frame)][24] = 1'b0;
+    lane_mem[tag_position(frame) + late][24] = 1'b1;
+    params[32 + frame] = 32'(tag_position(frame) + late);
+    $display("[%0t] %s: exact lane, tag %0d samples late at %0d", $time, test_name, late, tag_position(frame));
+    cfg_write(WEIGHT_GAIN, 16'd15);
+    cfg_write(PHASE_GAIN, 16'h0039);
+    cfg_write(FREQ_INIT, 16'(freq_init));
+    cfg_write(WEIGHT_INIT, 16'(2047 * scale));
+    cfg_write(CORR_CTRL, 16'h0015);
+    cfg_write(TIMING_GAIN, 16'h00ff);
+    cwin = 5;
+    cfg_write(BR_CTRL, ENABLE);
+    steer_late = late;
+    zero_run = 0;
+    zero_runs = 0;
+    zero_run_end = -1;
+    steer_exact = 1'b1;
+    slot_gap = gap;
+    rejoin(2047 * scale);
+    wait_outputs(late == 2 ? 200 : 80);
+    if (late == 2 && zero_runs != 1) fail($sformatf("%0d steers seen with the tag two samples late", zero_runs));
+    outputs_ignored = 1'b1;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    steer_exact = 1'b0;
+    outputs_ignored = 1'b0;
+    slot_gap = 0;
+    params[32 + frame] = 32'(tag_position(frame) - late);
+    cfg_write(TIMING_GAIN, 16'(params[9]));
+    cfg_write(PHASE_GAIN, 16'(params[10]));
+    cfg_write(CORR_CTRL, 16'(params[14]));
+    cwin = int'(params[14][3:0]);
+  endtask
+
+  // Bit-exact segment on the next tag, with slots 40 cycles apart on a slowed lane
+  task automatic bitexact_segment(int segment, int delay);
+    int base = 16 + 8 * segment;
+    int frame = 0;
+    int tag;
+    int lead = int'(exact_params[base + 2]);
+    int first = int'(exact_params[base + 1]);
+    int length = 2 * (int'(exact_params[2]) + int'(exact_params[4])) + 2 * lead;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    while (frame < frames && tag_position(frame) <= lane_pos + 64) frame++;
+    if (frame >= frames) begin
+      fail("no frame tag left for a bit-exact segment");
+      return;
+    end
+    tag = tag_position(frame);
+
+    // Place the segment's words around the tag
+    for (int n = 0; n < length; n++)
+      lane_mem[tag - lead + n] = exact_lane_mem[first + n];
+    $display("[%0t] %s: bit-exact segment %0d on the tag at lane cycle %0d", $time, test_name, segment, tag);
+
+    cfg_write(TIMING_GAIN, 16'(exact_params[base + 4]));
+    cfg_write(PHASE_GAIN, 16'(exact_params[base + 5]));
+    cfg_write(WEIGHT_GAIN, 16'(exact_params[base + 6]));
+    cfg_write(WEIGHT_INIT, 16'(exact_params[base + 7]));
+    cfg_write(FREQ_INIT, 16'(exact_params[48 + 2 * segment]));
+    cfg_write(CORR_CTRL, 16'(exact_params[49 + 2 * segment]));
+    cwin = int'(exact_params[49 + 2 * segment][3:0]);
+    repeat (delay) @(posedge lane_clk);
+    cfg_write(BR_CTRL, ENABLE);
+    bitexact_base = int'(exact_params[base + 3]);
+    bitexact_count = int'(exact_params[2]);
+    bitexact_on = 1'b1;
+    slot_gap = 40;
+    slow_from = tag - 24;
+    rejoin(int'(exact_params[base + 7]));
+    wait_outputs(bitexact_count);
+    outputs_ignored = 1'b1;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    bitexact_on = 1'b0;
+    outputs_ignored = 1'b0;
+    slow_from = -1;
+    lane_period = 20.0;
+    slot_gap = 0;
+    cwin = int'(params[14][3:0]);
+    configure(weight_init);
   endtask
 
   // The tag sits one symbol late, so the correlator steers once a start
