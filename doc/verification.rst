@@ -241,14 +241,12 @@ bench's own generator writes new symbols of the phase's mode from there on. Then
 
 The bench compares every soft value from 12 symbols after the start (300 when a lane is tagged late),
 outside the usual windows around control words, and every decision from the first symbol. The sine
-table's values are not fixed by the specification, and a table that is not exactly 0 and 2,047 at the
-four quadrant angles turns z slightly. In QPSK this never moves a soft value. In 64-QAM it moves the
-phase loop and the weight enough that levels 3 to 7 may stray by one step over a long phase, so those
-alone are allowed one step, and level 1 stays exact. The specification says that theta advances by
-`freq` in every slot. The bench takes that a slot's own sample is turned by the angle after that slot's
-step, so the first on-time sample after a start is turned by `FREQ_INIT`. The specification should fix
-both the table's values at the quadrant angles and this order. The interpolant is exact only at mu = 0, so the lanes have no
-differential delay and the QPSK case, whose tags are evenly spaced, serves as the base.
+table is 6, not 0, at the quadrant angles, which turns z slightly. In QPSK this never moves a soft value.
+In 64-QAM it moves the phase loop and the weight enough that levels 3 to 7 may stray by one step over a
+long phase, so those alone are allowed one step, and level 1 stays exact. A slot's own sample is turned
+by the angle after that slot's step, so the first on-time sample after a start is turned by
+`FREQ_INIT`. The interpolant is exact only at mu = 0, so the lanes have no differential delay and the
+QPSK case, whose tags are evenly spaced, serves as the base.
 
 A single branch alone puts a fault of its own straight into the soft value, where four branches would
 dilute it four times. A lane tagged two samples late must be steered by its correlator, and the soft
@@ -347,7 +345,7 @@ partition does, and the rejoin case runs it with the stand-ins of its four packe
      - 0.067
      - 22
      - 22
-     - 14
+     - 13
    * - qpsk
      - 0.052
      - 10
@@ -372,7 +370,7 @@ partition does, and the rejoin case runs it with the stand-ins of its four packe
      - 0.051
      - 17
      - 101
-     - 14
+     - 13
 
 The 64-QAM tolerance is above the 16 steps to the nearest decision boundary, because the residual
 terms scale with the largest level. Decisions are compared exactly, so the soft check is a bound on gross
@@ -480,10 +478,11 @@ Runs of the partition testbench
      - Case
      - What it does and checks
    * - `+test=basic`
-     - branch_qpsk
+     - branch_qpsk, branch_exact
      - Full-rate slots with the four-cycle ready margin, then random gaps with the shortest margin. Control
        words in mid-traffic, each of whose stand-ins must give a zero output. One sample of the reserved code
-       on I and Q, which must not give a zero output. Writes to addresses beyond the registers.
+       on I and Q, which must not give a zero output. Writes to addresses beyond the registers. Last, the
+       three bit-exact segments (section Bit-exact segments).
    * - `+test=restart`
      - branch_qpsk
      - `LANE_RESET`, `CORE_RESET`, `ENABLE` low, `slot_drop` and both soft resets at once, each in mid-traffic.
@@ -504,7 +503,8 @@ Runs of the partition testbench
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
        stream must go on without a restart. After `test_mode` falls, `LANE_RESET` restarts the branch. Two
        exact phases follow, as in the chip's exact soft values: k = 4 with `FREQ_INIT` 0x4000, then k = 1 with
-       0x8000, 600 outputs each.
+       0x8000, 600 outputs each. Then three exact lanes with the tag moved later (section Late tags on an
+       exact lane).
    * - `+test=steer`
      - branch_steer
      - Every start is a symbol late and the correlator must steer it into place. After a restart with `CSTEER`
@@ -542,7 +542,10 @@ Checks at the partition ports
      - The first `br_gain` after every start equals `WEIGHT_INIT`^2 >>> 13.
    * - Exact outputs
      - In the exact phases, `br_gain` equals `WEIGHT_INIT`^2 >>> 13 and `br` lies within 2 LSB plus 0.5% of
-       `WEIGHT_INIT` 2,047 k d >>> 13 for every output, which leaves room for the sine table's rounding.
+       `WEIGHT_INIT` 2,047 k d >>> 13 for every output, which leaves room for the sine table's rounding. No
+       zero output may appear there.
+   * - Bit-exact outputs
+     - In the bit-exact segments, `br_i`, `br_q` and `br_gain` of every symbol equal the model's.
    * - Decisions
      - From the settling count (128 symbols, 288 in the steer case), `br` sliced against `br_gain` gives the
        transmitted level.
@@ -614,11 +617,83 @@ offset. The 16 covers the rounding of `br`. The generator checks the datapath mo
    * - branch_qam64
      - 0.102
      - 370
-     - 240
+     - 224
      - 212
 
 The model slices its own decisions when the tag is late, so it cannot settle the steer case, and its
 counts come from the testbench alone.
+
+Bit-exact segments
+~~~~~~~~~~~~~~~~~~
+
+The case `branch_exact` holds three segments of 400 symbols, one in each mode, and the datapath model's
+output for every symbol of each, bit for bit. The model follows the arithmetic of the specification's
+section Datapath (the NCO step before the slot's derotation, the quarter-wave table, the shifts, rounding
+and saturation of the phase loop, the weight and the branch output) and does every update of a symbol
+before the next slot. Its results hold only where the specification fixes them exactly, so the generator
+stops if mu leaves 0, if the correlator would steer, or if a peak could move with the few decisions that a
+window may gain or lose at its ends.
+
+Each segment's on-time samples are noise-free levels of 300, 180 or 1,000 lane steps, turned at a rate
+that differs from `FREQ_INIT` (0x0123, -0x0456 and 0x2345) by 1e-4 to 3e-4 cycles a sample, from a start
+phase of 25 to 60 degrees. Mid samples are 0, so the timing error is 0 and mu stays at 0, where the
+interpolant is x[b] itself. The phase loop must then pull in with its integrator, the weight follows
+(`WMU` 8 to 11), and the NCO's bits below the table address carry. The register values differ in every
+segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Mode
+     - `TKP`, `TKI`
+     - `PKP`, `PKI`
+     - `WMU`
+     - `WEIGHT_INIT`
+     - `CWIN`
+   * - 0
+     - 16-QAM
+     - 7, 13
+     - 10, 5
+     - 9
+     - 2,400
+     - 5
+   * - 1
+     - 64-QAM
+     - 4, 8
+     - 9, 3
+     - 11
+     - 1,440
+     - 7
+   * - 2
+     - QPSK
+     - 3, 7
+     - 12, 4
+     - 8
+     - 8,000
+     - 5
+
+The basic run writes each segment around the next frame tag, enables the branch one lane cycle later for
+each segment than for the one before (so the tag falls on samples of both parities), and slows the lane to
+360 ns a word from 24 words before the tag. Slots are then at least 40 core cycles apart. The phase loop's
+correction arrives within 21 cycles of `slot_go`, and the bench takes the weight and the timing loop to
+update within the same 40 cycles, which the specification leaves to the fixed cycle delay. At full rate
+the symbol at which each update first acts depends on that delay, so no bit-exact result is defined there.
+
+Late tags on an exact lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test_mode run moves the tag of an exact QPSK lane (k = 4, `WMU` 15, `PKP` 9, `PKI` 3, `CWIN` 5,
+`TKP` and `TKI` 15) later by two samples, twice, and then by one sample:
+
+- Two samples late, every on-time window reads a symbol's sample, one symbol ahead before the steer and in
+  place after it. An output with `br` 0 and a gain would be a window read off the symbol grid that was not
+  treated as a stand-in, and fails. The steer must show as one run of one to three zero outputs, and from
+  8 symbols after it the decisions must be right. The second phase fires a slot every third cycle, so that
+  the first window after the steer decision is an on-time one.
+- One sample late, the correlator's peak is at -1, which the specification leaves to the timing loop. No
+  steer may follow, so no zero output may appear in the first 80 symbols. `FREQ_INIT` is 0 here, because a
+  half cycle a slot would turn the lag -1 sum negative and leave a tie of zeros for the peak.
 
 What is not checked
 -------------------
@@ -630,18 +705,17 @@ What is not checked
   lost words, so the parser's resynchronization after them is not judged.
 - A hold that ends at the 960-sample limit, and a tag that reaches the reader's line too late to be
   reported. Neither happens in the cases.
-- The internal effect of an overrun, of steering and of register writes with no visible outcome
-  (`FREQ_INIT`, `PHASE_GAIN`, `CORR_CTRL` values other than the cases' own). They show only through
-  the decisions and soft values.
+- The internal effect of an overrun, of steering and of register writes with no visible outcome. At the
+  chip they show only through the decisions and soft values. The partition's bit-exact segments pin
+  `FREQ_INIT`, `PHASE_GAIN`, `WEIGHT_GAIN` and `CORR_CTRL` values other than the cases' own.
 - `DROP_TIME` below 16, and writes in the same cycle as a slot.
-- The exact arithmetic of the partition on noisy cases. Their outputs are compared against the transmitted
-  symbols within T, so a fault of a few LSB in the Farrow filter at mu other than 0, the derotator or the
-  sine table, or a fault that the loops absorb (the NCO phase at a restart, its carry below the table
-  address), stays unseen. The exact phases pin the arithmetic at mu = 0 and at the four quadrant angles
-  only. A bit-exact check elsewhere would need the RTL's own loop update timing and sine table in the
-  model.
-- The outputs while the correlator steers. The interface guide does not say what a branch gives for those
-  symbols, and the testbench checks only what comes after.
+- The exact arithmetic of the partition at mu other than 0 and at full slot rate. The specification fixes
+  the interpolant only within 2 LSB of y there, and the symbol at which each loop update first acts
+  depends on the RTL's own cycle delays. A fault of a few LSB in the Farrow filter at mu other than 0, or
+  one that moves an update by a cycle, stays unseen. The bit-exact segments pin the rest of the datapath
+  at mu = 0 on slowed slots, and the chip's exact phases only at the four quadrant angles.
+- The first window with the base moved by a steer. The specification does not say whether the steer is
+  still in progress for it, so the late-tag checks allow it either way.
 - The exact moment of an overrun. The testbench allows 1,000 to 1,060 lane cycles, because the index of the
   next sample that the reader fetches is not seen at the ports.
 - Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
@@ -657,8 +731,9 @@ Mutants that survive
 
 The chip's draw holds mutants of every partition instance as well as of the top. The exact phases, the
 rejoin gap, the join that one running branch reports, the steered late lanes and the overflow on lane 0
-raised the catch as the table shows (bars 26 of 30 and 14 of 20). The partition's earlier figures come
-from the RTL before its last change.
+raised the catch as the table shows (bars 26 of 30 and 14 of 20). The chip's sign-off runs the chip
+testbench alone, and neither it nor the chip's cases changed with the partition's bit-exact segments, so
+its figures stand. The partition's sign-off runs both testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -666,21 +741,35 @@ from the RTL before its last change.
    * - Level and draw
      - All modules
      - Control logic
+     - Run
    * - Chip, default draw, before
      - 15 of 30
      - 12 of 20
+     - earlier sign-off mutants run
    * - Chip, default draw
      - 20 of 30
      - 14 of 20
+     - sign-off mutants, default draw, commit 4d7969c
    * - Chip, `--seed 2`
      - 20 of 30
      - 13 of 20
-   * - Partition, default draw, earlier
-     - 18 of 30
-     - 12 of 20
-   * - Partition, default draw
+     - earlier sign-off mutants run
+   * - Partition, default draw, before
      - 21 of 30
      - 12 of 20
+     - sign-off mutants, default draw, commit 4d7969c
+   * - Partition, default draw
+     - 24 of 30
+     - 13 of 20
+     - sign-off mutants, default draw, commit 101abbf
+   * - Partition, `--seed 2`
+     - 28 of 30
+     - 19 of 20
+     - sign-off mutants, `--seed 2`, commit 101abbf
+
+The partition meets both bars on `--seed 2` and neither on its default draw, and the chip meets neither.
+Every survivor of the partition's default draw is listed below with the reason that no test of the
+documented behaviour shows it, so tests alone cannot raise that draw to the bars.
 
 The chip's default draw leaves these survivors:
 
@@ -716,7 +805,10 @@ The chip's default draw leaves these survivors:
        lane were tried without effect, a sample held for several cycles scales every lag alike, and the Q
        half of the decisions still finds the peak
    * - Branch 1 restart handshake, `write_running` stuck in the request's clear
-     - Every restart in the runs still rejoins at the expected tag with no longer hold
+     - Every restart in the runs still rejoins at the expected tag with no longer hold. It would show in a
+       restart while the lane clock is stopped and fewer than 1,024 samples were written since the last
+       restart, where the request would end before the write side saw it and the reader would read old
+       words again. No run does that yet
    * - Branch 1 tag from the odd word at line position 9, branch 2 timing filter step during a steer
      - Not reached. The first needs a tag in that line position at the report while branch 1 alone runs,
        the second a mu wrap during a steer, and the exact phases hold mu at 0
@@ -727,34 +819,45 @@ one. They include a product bit below the soft value's resolution in the normali
 that only a dropped branch 0 would show, and the clock enable of the combiner, which other terms keep
 open.
 
-The partition's sign-off runs both testbenches. Its own testbench now carries the two exact phases of
-the test_mode run, which are the first to fail for four mutants of the default draw. The survivors fall
-into these groups:
+The partition's bit-exact segments were the first to fail for NCO theta bit 12 stuck at 0 and for the
+even word never taken into line position 3 (a tag on an even sample then leaves a stand-in in the first
+two windows). The exact lanes with late tags were the first to fail for a steer's end flag stuck on the
+timing side, which leaves the window that takes the last step unskipped, and for steering on a peak of
+-1. The survivors of the default draw are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Survivors (default draw)
-     - Reason
-   * - No effect at the ports
-     - datapath and write clock enables (three), `dec_q` port register, stored correlator decisions and
-       the first weight update stage without reset, correlator reset synchronizer bypassed, even SRAM
-       written on the falling lane edge, `ctl_start` reloaded while `ctl_valid` is low
-     - The logic is held in asynchronous reset or its clock is gated, every use is qualified by a valid
-       bit, the change only moves a write within the slack that the read side leaves, or the port's
-       value while `ctl_valid` is low has no meaning
-   * - Absorbed by the loops
-     - NCO phase bit 12, frequency integrator reloaded from `FREQ_INIT` (two `load` mutants), Farrow `mu`
-       reloaded outside windows, timing filter busy flag
-     - The phase error stays inside T, because the weight turns with a static phase error. In the exact
-       phases `freq` equals `FREQ_INIT` throughout, so an integrator that is reloaded shows nothing there
-   * - Lag choice within one lag
-     - steering for a peak of -1
-     - An aligned branch peaks at lag 0, and the exact phases put nothing at lags of one sample
-   * - Not reached
-     - overrun one lane cycle late (`lag` bit 0), one line position of the even word
-     - See the limits above
+   * - Survivor
+     - Reason it is left
+   * - Datapath clock enable without its settling term, write clock enable kept on (two)
+     - Power only. The logic behind the gate is held in reset while the gate differs, and the datapath's
+       reset still lasts two clocked cycles after the release
+   * - `dec_q` port register and stored correlator decisions without reset, first weight update stage
+       without reset
+     - Every use is qualified by a valid bit that is reset (`dec_valid`, the stored decision's flag), and the
+       first clocked cycle loads the register from a reset source
+   * - Correlator reset synchronizer bypassed
+     - The correlator leaves reset two cycles before the rest of the datapath, with nothing to count
+   * - Even SRAM written on the falling lane edge
+     - The word is written half a cycle earlier, and the reader takes a pair only after the write count
+       shows both words
+   * - `ctl_start` reloaded while `ctl_valid` is low
+     - The interface gives `ctl_start` no meaning while `ctl_valid` is low
+   * - Weight publication flag set in every cycle (the `load` mutants, two)
+     - The weight is published again in every free cycle, so a slot in the cycle between the updates of the
+       real and the imaginary part would take a half-updated weight. The specification fixes no cycle for
+       the weight update, and on the bit-exact segments' slowed slots no such cycle meets a slot
+   * - Farrow `mu` reloaded outside windows
+     - Q takes the mu of the next cycle when an update lands between the I and Q cycles. Outside the
+       bit-exact segments mu changes by a few parts in 2^16 an update, well inside the 2 LSB that the
+       specification allows the interpolant, and inside them mu stays at 0
+   * - Overrun one lane cycle late (`lag` bit 0)
+     - The index of the next sample that the reader fetches, which sets the moment, is not seen at the ports
 
-`--seed 2` was not run for the partition after these changes.
+On `--seed 2` the partition's survivors are a bit of the Farrow's first product term, 2^-16 of a
+sample in y, far inside the 2 LSB that the specification allows, the write clock gate enabled throughout,
+which changes power only, and the clear of a stored correlator decision's flag made unconditional, which
+clears only the entry that the next on-time sample overwrites.
+
 
