@@ -393,7 +393,7 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about one second of simulation together. A watchdog ends a run at 1.5 ms of simulated
+All twelve runs take about three seconds together, most of it in the bit-exact segments' slowed lane. A watchdog ends a run at 1.5 ms of simulated
 time.
 
 How the testbench drives the ports
@@ -721,8 +721,8 @@ What is not checked
 - Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
   synchronizer skipped, and registers whose every use is qualified by a valid bit from a reset register.
 
-Both testbenches together reach 97.4% of the partition's lines and 97.1% of its branches, and 97.5% and
-96.1% at the chip. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
+Both testbenches together reach 97.6% of the partition's lines and 97.3% of its branches (sign-off
+coverage, commit 101abbf), and 97.5% and 96.1% at the chip. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
 and both loop integrators), `CWIN` above 8, a `WEIGHT_INIT` of 0x8000 or more, and steering forward, which
 4 lags cannot ask for.
 
