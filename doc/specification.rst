@@ -334,9 +334,11 @@ For each on-time slot the top adds the br values and the br_gain values of the r
 
 Each part of S is sliced against the thresholds 2kG, k from -3 to 3, to the nearest odd level, and
 limited to +-1 for QPSK, +-3 for 16-QAM and +-7 for 64-QAM. With G = 0 the decision is the smallest
-positive level and the soft value is 0. The soft value is round(16 S / G), half up, held inside its
-decision's interval (16L - 16 to 16L + 16 for level L) and to -127 to 127, computed with a reciprocal of G
-that is updated in the background and may lag G by up to 32 cycles.
+positive level and the soft value is 0. The soft value is 16 S / G rounded to the nearest integer, held
+inside its decision's interval (16L - 16 to 16L + 16 for level L) and to -127 to 127. It is computed with a
+truncated reciprocal of G that is updated in the background and may lag G by up to 32 cycles. The
+truncation makes the quotient up to 0.33% small, so a quotient that lies exactly halfway between two
+integers can round down.
 
 Soft value tolerance
 ~~~~~~~~~~~~~~~~~~~~
