@@ -812,24 +812,46 @@ module mrc_tb;
   task automatic run_branch_reset();
     release_reset();
     start_at(0);
-    wait_symbols(600);
-    $display("[%0t] branch_reset: LANE_RESET of branch 2 at symbol %0d", $time, expect_index);
+    wait_symbols(300);
+
+    // Restart branch 1 about 600 samples before the tag of frame 1, where it rejoins
     tolerance = int'(params[6]);
-    send_packet(P_LANE_RESET + 2);
-    drain();
-    soft_hold_until = $realtime + 400.0;
-    measure_gap = 1'b1;
-    longest_gap = 0.0;
-    wait_symbols(1500);
-    check_rejoin_gap();
+    wait_lane(1, tag_cycle(1, 1) - 600);
     $display("[%0t] branch_reset: CORE_RESET of branch 1 at symbol %0d", $time, expect_index);
     send_packet(P_CORE_RESET + 1);
     drain();
     soft_hold_until = $realtime + 400.0;
     measure_gap = 1'b1;
     longest_gap = 0.0;
-    wait_symbols(2700);
+    wait_lane(0, tag_cycle(1, 0) + 100);
     check_rejoin_gap();
+
+    // Stop lane 1 with about 700 samples written since the restart. The drop then restarts branch 1
+    // while its lane clock is stopped, which must hold its reader in restart until the write side
+    // has been reset. A reader released early would read the same samples again, acquire their tag
+    // and join at the next tag, then run dry and stall the stream for DROP_TIME.
+    $display("[%0t] branch_reset: lane 1 clock stopped at lane cycle %0d, symbol %0d", $time, lane_pos[1],
+             expect_index);
+    lane_run[1] = 1'b0;
+    soft_hold_until = $realtime + (drop_time + 200) * core_period;
+    wait_lane(0, lane_pos[0] + 300);
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_lane(0, tag_cycle(2, 0) + 300);
+    measure_gap = 1'b0;
+    $display("[%0t] branch_reset: longest gap %.0f ns after the drop of branch 1", $time, longest_gap);
+    if (longest_gap > 40 * lane_period[0]) fail("dropped branch 1 held the others after its drop");
+
+    // Restart branch 2 while lane 1 stays stopped
+    $display("[%0t] branch_reset: LANE_RESET of branch 2 at symbol %0d", $time, expect_index);
+    send_packet(P_LANE_RESET + 2);
+    drain();
+    soft_hold_until = $realtime + 400.0;
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_lane(0, tag_cycle(3, 0) + 200);
+    check_rejoin_gap();
+    wait_symbols(expect_index - run_start + 20);
   endtask
 
   // Lanes of equal delay rejoin with a short hold at the next tag
