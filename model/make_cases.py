@@ -11,9 +11,9 @@ import numpy as np
 # Keep the source folder free of bytecode caches
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mrc_model import (BUFFER_SAMPLES, LEVEL_AMPLITUDE, LEVEL_LIMIT, Gains, Path, channel_gain, control_word,
-                       exact_branch, header, interpolation_error, lane_index_of, lane_samples, packet, random_levels,
-                       receive, start_frame)
+from mrc_model import (BUFFER_SAMPLES, LEVEL_AMPLITUDE, LEVEL_LIMIT, Gains, NotExact, Path, channel_gain,
+                       control_word, derotate, exact_branch, header, interpolation_error, lane_index_of, lane_samples, packet,
+                       random_levels, receive, slice_part, start_frame)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/make_cases.py"
@@ -495,15 +495,155 @@ def build_exact(name):
     print("  %s: %d segments, %d lane words, %d outputs" % (name, len(EXACT_SEGMENTS), len(words), len(outputs)))
 
 
+# Bit-exact segments of the chip. Each branch alone runs a segment like the partition's, on lanes slowed
+# so that every loop update lands before the next slot. The decisions are the slicer's own, so the phase
+# stays within a few degrees, and WEIGHT_INIT differs from the path's gain so that the weight, and with it
+# the gain sum, moves. The soft values follow from the branch outputs by the specification's combiner.
+CHIP_EXACT_SYMBOLS = 320
+CHIP_EXACT_MARGIN = 24
+
+CHIP_EXACT_SEGMENTS = [
+    dict(branch=1, mode=2, amplitude=180, phase_deg=2.0, offset=2e-5, weight=1500,
+         gains=Gains(tkp=4, tki=8, pkp=9, pki=3, wmu=11, cwin=7, freq_init=0x0456)),
+    dict(branch=2, mode=1, amplitude=300, phase_deg=8.0, offset=1e-4, weight=2200,
+         gains=Gains(tkp=7, tki=13, pkp=6, pki=5, wmu=9, cwin=6, freq_init=-0x0123)),
+    dict(branch=3, mode=2, amplitude=200, phase_deg=-1.0, offset=-2e-5, weight=1700,
+         gains=Gains(tkp=3, tki=7, pkp=10, pki=2, wmu=10, cwin=6, freq_init=0x1234)),
+    dict(branch=0, mode=2, amplitude=190, phase_deg=1.5, offset=3e-5, weight=1400,
+         gains=Gains(tkp=5, tki=9, pkp=8, pki=1, wmu=10, cwin=8, freq_init=-0x0777)),
+]
+
+
+def chip_exact_lane(rng, segment, count):
+    """Lane words of one segment from EXACT_LEAD samples before its tag, the transmitted levels and WEIGHT_INIT.
+
+    The NCO steps before it turns a slot's sample, so sample n is turned by n + 1 steps. Slot control may
+    fire the first slots of a start back to back, so the first symbol is level (1, 1) on a sample that
+    derotates to exactly WEIGHT_INIT on both parts, which leaves every update of that symbol at zero."""
+    levels = random_levels(rng, count, segment["mode"])
+    levels[0] = 1 + 1j
+    rate = segment["gains"].freq_init / 65536.0 + segment["offset"]
+    n = np.arange(-EXACT_LEAD, 2 * count + EXACT_LEAD)
+    ontime = (n >= 0) & (n % 2 == 0) & (n < 2 * count)
+    x = np.zeros(len(n), dtype=complex)
+    turn = np.exp(1j * (math.radians(segment["phase_deg"]) + 2 * math.pi * rate * (n[ontime] + 1)))
+    x[ontime] = segment["amplitude"] * levels[n[ontime] // 2] * turn
+    xi = np.round(x.real).astype(int)
+    xq = np.round(x.imag).astype(int)
+    if max(np.max(np.abs(xi)), np.max(np.abs(xq))) > 2047:
+        raise SystemExit("chip exact segment exceeds the lane range")
+
+    # First sample: the one nearest the path's that derotates to equal parts
+    theta = (segment["gains"].freq_init << 8) & 0xFFFFFF
+    target = segment["weight"] / 8.0 * (1 + 1j) * np.exp(2j * math.pi * theta / 2 ** 24)
+    best = None
+    for di in range(-12, 13):
+        for dq in range(-12, 13):
+            i0, q0 = int(round(target.real)) + di, int(round(target.imag)) + dq
+            zi, zq = derotate(8 * i0, 8 * q0, theta)
+            if zi == zq and (best is None or abs(zi - segment["weight"]) < abs(best[2] - segment["weight"])):
+                best = (i0, q0, zi)
+    if best is None:
+        raise SystemExit("chip exact segment: no first sample with equal parts")
+    xi[EXACT_LEAD], xq[EXACT_LEAD], weight = best
+    return xi, xq, levels, weight
+
+
+def soft_value(s, g, level, limit):
+    """round(16 S / G) half up, held inside the decision's interval and to +-127."""
+    low = -127 if level == -limit else 16 * level - 16
+    high = 127 if level == limit else 16 * level + 16
+    return max(-127, min(127, max(low, min(high, math.floor(16 * s / g + 0.5)))))
+
+
+def near_tie(s, g):
+    """True where the reciprocal's precision, which the specification leaves open, could move the rounding.
+
+    A margin of 2^-11 of the value plus 2^-8 step covers any reciprocal of 12 bits or more."""
+    value = 16.0 * s / g
+    return abs(value - math.floor(value) - 0.5) <= abs(value) / 2048.0 + 1.0 / 256.0
+
+
+def chip_exact_softs(result, levels, limit):
+    """Soft value of every symbol, and a flag for each part that the bench compares.
+
+    The first two symbols after a start may come within 32 cycles of the previous stream's gain sum, whose
+    reciprocal they may then use. Any later one may use the reciprocal of its own G or of the one before,
+    so a part is compared only where both give the same value away from a rounding tie."""
+    entries, checked = [], 0
+    for k, ((bri, brq, gain), level) in enumerate(zip(result, levels)):
+        flags, values = 0, []
+        for part, (s, d) in enumerate(((bri, level.real), (brq, level.imag))):
+            values.append(soft_value(s, gain, int(d), limit))
+            gains = [gain] + ([result[k - 1][2]] if k > 0 else [])
+            same = all(soft_value(s, other, int(d), limit) == values[-1] for other in gains)
+            if 2 <= k < CHIP_EXACT_SYMBOLS and same and not any(near_tie(s, other) for other in gains):
+                flags |= 1 << part
+                checked += 1
+        entries.append((flags << 16) | ((values[0] & 0xFF) << 8) | (values[1] & 0xFF))
+    return entries, checked
+
+
+def build_chip_exact(name):
+    rng = np.random.default_rng(401)
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    os.makedirs(folder, exist_ok=True)
+    words, codes, softs = [], [], []
+    params = [0] * 64
+    params[0:5] = [4, len(CHIP_EXACT_SEGMENTS), CHIP_EXACT_SYMBOLS, CHIP_EXACT_MARGIN, EXACT_LEAD]
+    for index, segment in enumerate(CHIP_EXACT_SEGMENTS):
+        count = CHIP_EXACT_SYMBOLS + CHIP_EXACT_MARGIN
+        limit = LEVEL_LIMIT[segment["mode"]]
+        xi, xq, levels, weight = chip_exact_lane(rng, segment, count)
+        g = segment["gains"]
+
+        # Slot control fires the two slots of each pair read back to back. Whether the mid slot comes
+        # before or after its on-time slot depends on the parity of the tag's sample index, which the pins
+        # do not fix, so both orders are written.
+        orders = []
+        for late_mid in (False, True):
+            try:
+                result, peaks = exact_branch(xi, xq, EXACT_LEAD, g, weight, levels, late_mid=late_mid)
+            except NotExact as reason:
+                raise SystemExit("chip exact segment %d: %s" % (index, reason))
+            for k, ((bri, brq, gain), level) in enumerate(zip(result, levels)):
+                if slice_part(bri, gain, limit) != level.real or slice_part(brq, gain, limit) != level.imag:
+                    raise SystemExit("chip exact segment %d: symbol %d sliced wrong" % (index, k))
+            orders.append(chip_exact_softs(result, levels, limit) + (result, peaks))
+        (early, early_checked, result, peaks), (late, late_checked, late_result, _) = orders
+        softs += [(b << 20) | a for a, b in zip(early, late)]
+        differ = sum(1 for a, b in zip(result, late_result) if a != b)
+        gains = [gain for _, _, gain in result]
+        print("  %s, segment %d: branch %d, mode %d, %d and %d soft values compared, orders differ in %d outputs, "
+              "gain %d to %d, peaks %s" % (name, index, segment["branch"], segment["mode"], early_checked,
+                                           late_checked, differ, min(gains), max(gains),
+                                           sorted(set(peak for _, peak in peaks))))
+        base = 16 + 8 * index
+        registers = g.registers()
+        params[base:base + 8] = [segment["branch"], segment["mode"], len(words), len(codes), registers[1],
+                                 registers[2], registers[3], weight]
+        params[48 + 2 * index:50 + 2 * index] = [registers[5], registers[6]]
+        for n in range(len(xi)):
+            words.append((int(xi[n]) & 0xFFF) | ((int(xq[n]) & 0xFFF) << 12) | ((1 << 24) if n == EXACT_LEAD else 0))
+        codes += [((int(v.real) + 7) // 2) | (((int(v.imag) + 7) // 2) << 4) for v in levels]
+    write_hex(os.path.join(folder, "lane.hex"), words, 7)
+    write_hex(os.path.join(folder, "expect.hex"), codes, 2)
+    write_hex(os.path.join(folder, "soft.hex"), softs, 10)
+    write_hex(os.path.join(folder, "params.hex"), params, 8)
+    print("  %s: %d segments, %d lane words, %d symbols" % (name, len(CHIP_EXACT_SEGMENTS), len(words), len(codes)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
     parser.add_argument("--no-check", action="store_true", help="skip the datapath model run")
-    parser.add_argument("cases", nargs="*", default=list(CASES) + list(BRANCH_CASES) + ["branch_exact"])
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(BRANCH_CASES) + ["branch_exact", "chip_exact"])
     args = parser.parse_args()
     for name in args.cases:
         print("case %s" % name)
         if name == "branch_exact":
             build_exact(name)
+        elif name == "chip_exact":
+            build_chip_exact(name)
         elif name in BRANCH_CASES:
             build_branch(name, BRANCH_CASES[name], not args.no_check)
         else:

@@ -383,12 +383,13 @@ class NotExact(Exception):
     """The specification leaves the branch output open at this point."""
 
 
-def exact_branch(xi, xq, tag, gains, weight_init, decisions, lags=4):
+def exact_branch(xi, xq, tag, gains, weight_init, decisions, lags=4, late_mid=False):
     """Outputs (br_i, br_q, br_gain) of every on-time slot from the tag, and the correlator's peaks.
 
-    Every update of a symbol lands before the next slot, as with slots far apart. Where the specification
-    leaves the outputs open (mu away from 0, a steer, a peak that a window's end decisions could move),
-    this raises NotExact."""
+    Every update of a symbol lands before the next slot, as with slots far apart. With late_mid, each mid
+    slot follows its on-time slot within a cycle or two instead, so it steps the NCO with the frequency from
+    before that symbol's updates. Where the specification leaves the outputs open (mu away from 0, a steer,
+    a peak that a window's end decisions could move), this raises NotExact."""
     mask = (1 << 24) - 1
     theta = 0
     freq = saturate(gains.freq_init << 8, 24)
@@ -405,9 +406,11 @@ def exact_branch(xi, xq, tag, gains, weight_init, decisions, lags=4):
     largest = 0
     window = 1 << gains.cwin
 
+    stepped_freq = freq
     for slot in range(2 * len(decisions)):
         ontime = slot % 2 == 0
-        theta = (theta + freq) & mask
+        theta = (theta + (stepped_freq if late_mid and not ontime else freq)) & mask
+        stepped_freq = freq
         if mu != 0:
             raise NotExact("mu is %d in slot %d" % (mu, slot))
         samples = range(base - 1, base + 3)

@@ -114,6 +114,23 @@ module mrc_tb;
   int   exact_errors_shown = 0;
   int   prng = 32'h5eed_1234;
 
+  // Bit-exact segments
+  localparam real SLOW_PERIOD = 360.0;
+  logic [31:0] chip_lane [4096];
+  logic [7:0]  chip_codes [2048];
+  logic [39:0] chip_soft [2048];
+  logic [31:0] chip_params [64];
+  int   slow_from [4] = '{0, 0, 0, 0};
+  int   slow_to [4] = '{0, 0, 0, 0};
+  bit   bit_exact_on = 1'b0;
+  int   bit_exact_first = 0;
+  int   bit_exact_base = 0;
+  int   bit_exact_count = 0;
+  int   bit_exact_checked = 0;
+  int   bit_exact_compared [2];
+  int   bit_exact_misses [2];
+  string bit_exact_first_miss [2];
+
   // Throughput window
   int   window_first = -1;
   int   window_last = -1;
@@ -215,6 +232,7 @@ module mrc_tb;
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     initial begin
       logic [31:0] word;
+      real period;
       lane_data[lane] = '0;
       #(lane_phase[lane] + 1.0);
       forever begin
@@ -222,15 +240,17 @@ module mrc_tb;
           wait (lane_run[lane]);
           continue;
         end
+        period = (lane_pos[lane] >= slow_from[lane] && lane_pos[lane] < slow_to[lane]) ? SLOW_PERIOD
+                                                                                        : lane_period[lane];
         word = next_word(lane);
         lane_data[lane] = word[11:0];
         lane_frame[lane] = word[24];
-        #(lane_period[lane] / 4.0) lane_clk[lane] = 1'b1;
-        #(lane_period[lane] / 4.0);
+        #(period / 4.0) lane_clk[lane] = 1'b1;
+        #(period / 4.0);
         lane_data[lane] = word[23:12];
         lane_frame[lane] = word[25];
-        #(lane_period[lane] / 4.0) lane_clk[lane] = 1'b0;
-        #(lane_period[lane] / 4.0);
+        #(period / 4.0) lane_clk[lane] = 1'b0;
+        #(period / 4.0);
       end
     end
   end
@@ -372,6 +392,8 @@ module mrc_tb;
       fail($sformatf("symbol %0d: soft (%0d, %0d), expected level (%0d, %0d)", expect_index, si, sq, want_i, want_q));
     if (exact_on && expect_index >= exact_from && !soft_hold[expect_index] && now > soft_hold_until)
       check_exact(si, sq, want_i, want_q);
+    if (bit_exact_on && expect_index >= bit_exact_first && expect_index < bit_exact_first + bit_exact_count)
+      check_bit_exact(si, sq, chip_soft[bit_exact_base + expect_index - bit_exact_first]);
     if (offset >= soft_settle && !soft_hold[expect_index] && now > soft_hold_until) begin
       if (soft_distance(si, want_i) > worst_soft) worst_soft = soft_distance(si, want_i);
       if (soft_distance(sq, want_q) > worst_soft) worst_soft = soft_distance(sq, want_q);
@@ -464,6 +486,33 @@ module mrc_tb;
     end
   endfunction
 
+  // Soft values of the bit-exact segments, from the datapath model's branch outputs for either order of
+  // the slots in a pair, which the segment's end judges
+  function automatic void check_bit_exact(logic signed [7:0] si, logic signed [7:0] sq, logic [39:0] expected);
+    for (int order = 0; order < 2; order++) begin
+      logic [19:0] entry = expected[20 * order +: 20];
+      bit differs = (entry[16] && si !== entry[15:8]) || (entry[17] && sq !== entry[7:0]);
+      bit_exact_compared[order] += int'(entry[16]) + int'(entry[17]);
+      if (differs) bit_exact_misses[order]++;
+      if (differs && bit_exact_misses[order] == 1)
+        bit_exact_first_miss[order] = $sformatf("symbol %0d soft (%0d, %0d), the model gives (%0d, %0d), compared %b",
+                                                expect_index, si, sq, $signed(entry[15:8]), $signed(entry[7:0]),
+                                                entry[17:16]);
+    end
+  endfunction
+
+  // Pass a segment whose every compared soft value matches one order
+  function automatic void judge_bit_exact(int segment);
+    int order = (bit_exact_misses[1] < bit_exact_misses[0]) ? 1 : 0;
+    $display("[%0t] %s: segment %0d, %0d and %0d soft values compared, %0d and %0d differ from the model", $time,
+             test_name, segment, bit_exact_compared[0], bit_exact_compared[1], bit_exact_misses[0], bit_exact_misses[1]);
+    if (bit_exact_misses[order] != 0) begin
+      $display("[%0t] %s: first difference %s", $time, test_name, bit_exact_first_miss[order]);
+      fail($sformatf("segment %0d: soft values differ from the bit-exact model in either slot order", segment));
+    end
+    bit_exact_checked += bit_exact_compared[order];
+  endfunction
+
   function automatic int random_below(int limit);
     prng = prng ^ (prng << 13);
     prng = prng ^ (prng >>> 17);
@@ -493,8 +542,8 @@ module mrc_tb;
     while (lane_pos[lane] < position) @(posedge lane_clk[lane]);
   endtask
 
-  task automatic wait_symbols(int count);
-    real limit = $realtime + 200.0 * count + 40000.0;
+  task automatic wait_symbols(int count, real symbol_ns = 200.0);
+    real limit = $realtime + (symbol_ns + 20.0) * count + 40000.0;
     while (pending_start >= 0 || !tracking || expect_index - run_start < count) begin
       @(posedge out_clk);
       if ($realtime > limit) begin
@@ -649,6 +698,60 @@ module mrc_tb;
     pending_start = frame_symbol(frame);
     exact_from = frame_symbol(frame) + ((late >= 0) ? 300 : 12);
     settle = 0;
+  endtask
+
+  // Bit-exact segment: one branch alone on slowed lanes from the tag of frame
+  // Slots are then about 40 core cycles apart, so every loop update of a symbol lands before the next slot,
+  // as the datapath model assumes. All four lanes are slowed alike so that their tags stay in step.
+  task automatic bit_exact_segment(int frame, int segment);
+    int base = 16 + 8 * segment;
+    int branch = int'(chip_params[base]);
+    int words = 2 * (int'(chip_params[2]) + int'(chip_params[3])) + 2 * int'(chip_params[4]);
+    int lead = int'(chip_params[4]);
+    int tag = tag_cycle(frame, branch);
+
+    exact_on = 1'b0;
+    bit_exact_on = 1'b0;
+    $display("[%0t] %s: bit-exact segment %0d, branch %0d alone in mode %0d from frame %0d", $time, test_name,
+             segment, branch, chip_params[base + 1], frame);
+    send_packet(P_DISABLE_ALL);
+    drain();
+    expect_stop();
+
+    // Write the segment's lane and symbols, and slow every lane around it
+    for (int n = 0; n < words; n++)
+      lane_mem[branch * LANE_WORDS + tag - lead + n] = chip_lane[int'(chip_params[base + 2]) + n];
+    for (int k = 0; k < int'(chip_params[2]) + int'(chip_params[3]); k++)
+      expect_mem[frame_symbol(frame) + k] = chip_codes[int'(chip_params[base + 3]) + k];
+    for (int lane = 0; lane < 4; lane++) begin
+      slow_from[lane] = tag_cycle(frame, lane) - 24;
+      slow_to[lane] = tag_cycle(frame, lane) - lead + words;
+    end
+
+    // Configure and enable the branch in the window before the tag
+    wait_lane(0, tag_cycle(0, 0) + (frame - 1) * frame_samples + 40);
+    send_write(0, 0, '{int'(chip_params[base + 1])});
+    send_write(branch + 1, 1, '{int'(chip_params[base + 4]), int'(chip_params[base + 5]), int'(chip_params[base + 6]),
+                                int'(chip_params[base + 7]), int'(chip_params[48 + 2 * segment]),
+                                int'(chip_params[49 + 2 * segment])});
+    send_write(branch + 1, 0, '{1});
+    drain();
+    if (lane_pos[0] > tag_cycle(0, 0) + frame * frame_samples - 80)
+      fail($sformatf("bit-exact segment missed the window of frame %0d", frame));
+    mode = int'(chip_params[base + 1]);
+    level_limit = (mode == 0) ? 1 : (mode == 1) ? 3 : 7;
+    settle = 0;
+    soft_settle = 1 << 30;
+    bit_exact_first = frame_symbol(frame);
+    bit_exact_base = int'(chip_params[base + 3]);
+    bit_exact_count = int'(chip_params[2]);
+    bit_exact_compared = '{0, 0};
+    bit_exact_misses = '{0, 0};
+    bit_exact_on = 1'b1;
+    start_frame = frame;
+    pending_start = frame_symbol(frame);
+    wait_symbols(bit_exact_count + 8, 2.0 * SLOW_PERIOD);
+    judge_bit_exact(segment);
   endtask
 
   // Watchdog
@@ -885,6 +988,20 @@ module mrc_tb;
     if (out_rises == 0) fail("out_clk stopped");
     start_at(2);
     wait_symbols(800);
+
+    // Each branch alone on a bit-exact segment, then the stream stops
+    $readmemh("tests/cases/chip_exact/lane.hex", chip_lane);
+    $readmemh("tests/cases/chip_exact/expect.hex", chip_codes);
+    $readmemh("tests/cases/chip_exact/soft.hex", chip_soft);
+    $readmemh("tests/cases/chip_exact/params.hex", chip_params);
+    if (chip_params[0] !== 32'd4) fail("cannot read case chip_exact");
+    for (int segment = 0; segment < int'(chip_params[1]); segment++) bit_exact_segment(3 + segment, segment);
+    send_packet(P_DISABLE_ALL);
+    drain();
+    expect_stop();
+    repeat (200) @(posedge core_clk);
+    $display("[%0t] enable: %0d soft values compared with the bit-exact model", $time, bit_exact_checked);
+    if (bit_exact_checked < 2000) fail("too few soft values compared with the bit-exact model");
   endtask
 
   task automatic run_packets();
