@@ -12,8 +12,8 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mrc_model import (BUFFER_SAMPLES, LEVEL_AMPLITUDE, LEVEL_LIMIT, Gains, NotExact, Path, channel_gain,
-                       control_word, derotate, exact_branch, header, interpolation_error, lane_index_of, lane_samples, packet,
-                       random_levels, receive, slice_part, start_frame)
+                       control_word, derotate, exact_branch, header, interpolation_error, lane_index_of, lane_samples,
+                       packet, random_levels, receive, shift, slice_part, start_frame)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/make_cases.py"
@@ -499,15 +499,18 @@ def build_exact(name):
 # so that every loop update lands before the next slot. The decisions are the slicer's own, so the phase
 # stays within a few degrees, and WEIGHT_INIT differs from the path's gain so that the weight, and with it
 # the gain sum, moves. The soft values follow from the branch outputs by the specification's combiner.
+# The first segment's small weight gives a gain sum of 1, where the normalizer's low product bits
+# reach the soft value. Lone control words in the third segment replace the on-time samples of the
+# listed symbols, which voids that symbol and the one before, one pair starting on each parity.
 CHIP_EXACT_SYMBOLS = 320
 CHIP_EXACT_MARGIN = 24
 
 CHIP_EXACT_SEGMENTS = [
-    dict(branch=1, mode=2, amplitude=180, phase_deg=2.0, offset=2e-5, weight=1500,
-         gains=Gains(tkp=4, tki=8, pkp=9, pki=3, wmu=11, cwin=7, freq_init=0x0456)),
+    dict(branch=1, mode=2, amplitude=11.5, phase_deg=0.0, offset=0.0, weight=92,
+         gains=Gains(tkp=4, tki=8, pkp=0, pki=0, wmu=15, cwin=7, freq_init=0x0456)),
     dict(branch=2, mode=1, amplitude=300, phase_deg=8.0, offset=1e-4, weight=2200,
          gains=Gains(tkp=7, tki=13, pkp=6, pki=5, wmu=9, cwin=6, freq_init=-0x0123)),
-    dict(branch=3, mode=2, amplitude=200, phase_deg=-1.0, offset=-2e-5, weight=1700,
+    dict(branch=3, mode=2, amplitude=200, phase_deg=-1.0, offset=-2e-5, weight=1700, standins=(100, 161),
          gains=Gains(tkp=3, tki=7, pkp=10, pki=2, wmu=10, cwin=6, freq_init=0x1234)),
     dict(branch=0, mode=2, amplitude=190, phase_deg=1.5, offset=3e-5, weight=1400,
          gains=Gains(tkp=5, tki=9, pkp=8, pki=1, wmu=10, cwin=8, freq_init=-0x0777)),
@@ -518,8 +521,8 @@ def chip_exact_lane(rng, segment, count):
     """Lane words of one segment from EXACT_LEAD samples before its tag, the transmitted levels and WEIGHT_INIT.
 
     The NCO steps before it turns a slot's sample, so sample n is turned by n + 1 steps. Slot control may
-    fire the first slots of a start back to back, so the first symbol is level (1, 1) on a sample that
-    derotates to exactly WEIGHT_INIT on both parts, which leaves every update of that symbol at zero."""
+    fire the first slots of a start back to back, so the first symbol is level (1, 1) on a sample and a
+    WEIGHT_INIT for which every update of that symbol is zero."""
     levels = random_levels(rng, count, segment["mode"])
     levels[0] = 1 + 1j
     rate = segment["gains"].freq_init / 65536.0 + segment["offset"]
@@ -533,19 +536,31 @@ def chip_exact_lane(rng, segment, count):
     if max(np.max(np.abs(xi)), np.max(np.abs(xq))) > 2047:
         raise SystemExit("chip exact segment exceeds the lane range")
 
-    # First sample: the one nearest the path's that derotates to equal parts
-    theta = (segment["gains"].freq_init << 8) & 0xFFFFFF
+    # First sample and WEIGHT_INIT: the pair nearest the path's whose every update is zero
+    gains = segment["gains"]
+    theta = (gains.freq_init << 8) & 0xFFFFFF
     target = segment["weight"] / 8.0 * (1 + 1j) * np.exp(2j * math.pi * theta / 2 ** 24)
     best = None
-    for di in range(-12, 13):
-        for dq in range(-12, 13):
+    for di in range(-16, 17):
+        for dq in range(-16, 17):
             i0, q0 = int(round(target.real)) + di, int(round(target.imag)) + dq
             zi, zq = derotate(8 * i0, 8 * q0, theta)
-            if zi == zq and (best is None or abs(zi - segment["weight"]) < abs(best[2] - segment["weight"])):
-                best = (i0, q0, zi)
+            error_p = zq - zi
+            for weight in range(segment["weight"] - 48, segment["weight"] + 49):
+                parts = (zi - weight + zq - weight, zq - zi)
+                if shift(error_p, gains.pkp - 8) == 0 and shift(error_p, gains.pki - 8) == 0 and \
+                        all(shift(part, 8 - gains.wmu) == 0 for part in parts):
+                    rank = (abs(weight - segment["weight"]), abs(zi - weight) + abs(zq - weight))
+                    if best is None or rank < best[0]:
+                        best = (rank, i0, q0, weight)
     if best is None:
-        raise SystemExit("chip exact segment: no first sample with equal parts")
-    xi[EXACT_LEAD], xq[EXACT_LEAD], weight = best
+        raise SystemExit("chip exact segment: no first sample whose updates are zero")
+    _, xi[EXACT_LEAD], xq[EXACT_LEAD], weight = best
+
+    # Stand-ins for the lone control words; the voided symbols carry no gain
+    for symbol in segment.get("standins", ()):
+        xi[EXACT_LEAD + 2 * symbol], xq[EXACT_LEAD + 2 * symbol] = -2048, 0
+        levels[symbol - 1] = levels[symbol] = 1 + 1j
     return xi, xq, levels, weight
 
 
@@ -554,6 +569,14 @@ def soft_value(s, g, level, limit):
     low = -127 if level == -limit else 16 * level - 16
     high = 127 if level == limit else 16 * level + 16
     return max(-127, min(127, max(low, min(high, math.floor(16 * s / g + 0.5)))))
+
+
+def at_interval_end(s, g, level, limit):
+    """True where round(16 S / G) reaches 16 L - 16 or 16 L + 16, the ends of the decision's interval.
+
+    A value there decodes to the neighbouring level, so the bench leaves it to the normalizer."""
+    value = math.floor(16 * s / g + 0.5)
+    return (level != -limit and value <= 16 * level - 16) or (level != limit and value >= 16 * level + 16)
 
 
 def near_tie(s, g):
@@ -574,10 +597,15 @@ def chip_exact_softs(result, levels, limit):
     for k, ((bri, brq, gain), level) in enumerate(zip(result, levels)):
         flags, values = 0, []
         for part, (s, d) in enumerate(((bri, level.real), (brq, level.imag))):
-            values.append(soft_value(s, gain, int(d), limit))
             gains = [gain] + ([result[k - 1][2]] if k > 0 else [])
-            same = all(soft_value(s, other, int(d), limit) == values[-1] for other in gains)
-            if 2 <= k < CHIP_EXACT_SYMBOLS and same and not any(near_tie(s, other) for other in gains):
+            if gain == 0:
+                values.append(0)
+                same = True
+            else:
+                values.append(soft_value(s, gain, int(d), limit))
+                same = 0 not in gains and all(soft_value(s, other, int(d), limit) == values[-1] for other in gains)
+                same = same and not any(at_interval_end(s, other, int(d), limit) for other in gains)
+            if 2 <= k < CHIP_EXACT_SYMBOLS and same and not any(other and near_tie(s, other) for other in gains):
                 flags |= 1 << part
                 checked += 1
         entries.append((flags << 16) | ((values[0] & 0xFF) << 8) | (values[1] & 0xFF))
@@ -624,7 +652,10 @@ def build_chip_exact(name):
                                  registers[2], registers[3], weight]
         params[48 + 2 * index:50 + 2 * index] = [registers[5], registers[6]]
         for n in range(len(xi)):
-            words.append((int(xi[n]) & 0xFFF) | ((int(xq[n]) & 0xFFF) << 12) | ((1 << 24) if n == EXACT_LEAD else 0))
+            if xi[n] == -2048:
+                words.append(control_word(0, False))
+            else:
+                words.append((int(xi[n]) & 0xFFF) | ((int(xq[n]) & 0xFFF) << 12) | ((1 << 24) if n == EXACT_LEAD else 0))
         codes += [((int(v.real) + 7) // 2) | (((int(v.imag) + 7) // 2) << 4) for v in levels]
     write_hex(os.path.join(folder, "lane.hex"), words, 7)
     write_hex(os.path.join(folder, "expect.hex"), codes, 2)
