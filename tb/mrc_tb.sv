@@ -1115,6 +1115,7 @@ module mrc_tb;
       fail("symbols leave faster than the slowest lane delivers them");
     if (rate < 500.0 * core_period / lane_period[3] * 0.995)
       fail("symbols leave slower than the slowest lane delivers them");
+
   endtask
 
   task automatic run_lane_stop();
@@ -1123,21 +1124,52 @@ module mrc_tb;
     send_packet(P_DROP_SHORT);
     drain();
     drop_time = DROP_TIME_SHORT;
-    wait_symbols(700);
-    $display("[%0t] lane_stop: lane 1 clock stopped at symbol %0d", $time, expect_index);
+    wait_symbols(200);
+
+    // Stop lane 0 for 8 us from 600 samples before the tag of frame 1, so that branch 0 is dropped. Its
+    // lane then lags the others by 400 samples. Branch 0 acquires the tag of frame 1 after the others
+    // have passed it, overruns while it waits and acquires the tag of frame 2, where the others must
+    // hold until it joins. A branch 0 that the drop had not restarted would join them at once, 400
+    // samples out of step.
+    wait_lane(0, tag_cycle(1, 0) - 600);
+    $display("[%0t] lane_stop: lane 0 clock stopped at symbol %0d", $time, expect_index);
     tolerance = int'(params[6]);
+    lane_run[0] = 1'b0;
+    soft_hold_until = $realtime + (drop_time + 200) * core_period;
     measure_gap = 1'b1;
     longest_gap = 0.0;
+    #8000.0;
+    lane_run[0] = 1'b1;
+    check_drop_gap(0);
+    wait_lane(1, tag_cycle(1, 1) + 100);
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    for (int k = frame_symbol(2) - 4; k <= frame_symbol(2) + 12; k++) soft_hold[k] = 1'b1;
+    wait_lane(1, tag_cycle(2, 1) + 700);
+    measure_gap = 1'b0;
+    $display("[%0t] lane_stop: longest gap %.0f ns while branch 0 rejoined", $time, longest_gap);
+    if (longest_gap < 6000.0) fail("the others did not wait for branch 0 at the tag of frame 2");
+    if (longest_gap > 10000.0) fail("the others held longer than lane 0 lags");
+
+    // Stop lane 1 until after the tag of frame 3
+    $display("[%0t] lane_stop: lane 1 clock stopped at symbol %0d", $time, expect_index);
     lane_run[1] = 1'b0;
     soft_hold_until = $realtime + (drop_time + 200) * core_period;
-    wait_symbols(1700);
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_lane(0, tag_cycle(3, 0) + 100);
+    check_drop_gap(1);
+    lane_run[1] = 1'b1;
+    wait_lane(0, tag_cycle(3, 0) + 500);
+  endtask
+
+  // A stopped lane holds the others for DROP_TIME, then its branch is dropped
+  task automatic check_drop_gap(int lane);
     measure_gap = 1'b0;
-    $display("[%0t] lane_stop: longest gap %.0f ns", $time, longest_gap);
+    $display("[%0t] lane_stop: lane %0d clock restarted at symbol %0d, longest gap %.0f ns", $time, lane,
+             expect_index, longest_gap);
     if (longest_gap > (drop_time + 64) * core_period) fail("stopped lane held the others beyond DROP_TIME");
     if (longest_gap < (drop_time - 16) * core_period) fail("stopped lane was dropped before DROP_TIME");
-    $display("[%0t] lane_stop: lane 1 clock restarted at symbol %0d", $time, expect_index);
-    lane_run[1] = 1'b1;
-    wait_symbols(3000);
   endtask
 
   // Each branch alone carries the stream for one frame
