@@ -146,15 +146,18 @@ Runs
        it into place, and with lone control words on that lane before the steer.
    * - `+test=branch_reset`
      - qpsk
-     - `LANE_RESET` of branch 2, later `CORE_RESET` of branch 1, each in mid-traffic. The symbol
-       stream must go on without a lost, repeated or wrong symbol while the branch restarts and rejoins.
-       The lanes have no differential delay, so the hold at the rejoin must leave no gap longer than
-       100 lane cycles. A branch that never joins holds the others for 960 samples at every tag.
+     - `CORE_RESET` of branch 1 about 600 samples before the tag of frame 1, later `LANE_RESET` of
+       branch 2, each in mid-traffic. The symbol stream must go on without a lost, repeated or wrong
+       symbol while the branch restarts and rejoins. The lanes have no differential delay, so the hold
+       at the rejoin must leave no gap longer than 100 lane cycles. A branch that never joins holds the
+       others for 960 samples at every tag. In between, lane 1's clock stops with about 700 samples
+       written since branch 1's restart (section Restart with a stopped lane).
    * - `+test=enable`
      - qpsk
      - Branch 3 is disabled and enabled again in mid-traffic with the stream unbroken. Every branch is
        then disabled, the stream must stop within 120 core cycles with `out_clk` running, and after
-       the enable it must restart at frame 2.
+       the enable it must restart at frame 2. Four bit-exact segments follow, one for each branch alone
+       (section Bit-exact segments of the chip).
    * - `+test=packets`
      - packets
      - Malformed headers (command, count 0 and 9, target, reserved bits) and a lone continuing word,
@@ -173,9 +176,12 @@ Runs
        -0.5% and +0.2%, with every symbol present.
    * - `+test=lane_stop`
      - qpsk
-     - `DROP_TIME` is written to 100 and lane 1's clock stops. The longest gap between symbols must
-       lie between 16 cycles less and 64 cycles more than `DROP_TIME`, and the other branches go on.
-       The clock then restarts and branch 1 rejoins.
+     - `DROP_TIME` is written to 100 and lane 0's clock stops for 8 us, 600 samples before the tag of
+       frame 1. The longest gap between symbols must lie between 16 cycles less and 64 cycles more than
+       `DROP_TIME`. Branch 0 then lags by 400 samples. It acquires the tag of frame 1 after the others
+       have passed it, overruns while it waits and acquires the tag of frame 2, where the others must
+       hold for it: the longest gap there must lie between 6 and 10 us. Lane 1's clock then stops until
+       after the tag of frame 3, with the same `DROP_TIME` check, and restarts.
    * - `+test=single`
      - single
      - Each branch alone carries the stream for one frame (branches 1, 2, 3 and 0 in turn), each
@@ -252,6 +258,111 @@ A single branch alone puts a fault of its own straight into the soft value, wher
 dilute it four times. A lane tagged two samples late must be steered by its correlator, and the soft
 values are exact only once it has been.
 
+Bit-exact segments of the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exact phases pin the soft values only at the quadrant angles, where the loops hardly act. The enable
+run adds four segments of 320 symbols from the case `chip_exact`, in which each branch alone follows a
+path that the phase loop and the weight must pull in, and every soft value is known from the datapath
+model. As in the partition's bit-exact segments, the on-time samples are noise-free levels turned at a rate
+that differs from `FREQ_INIT`, and the mid samples are 0, so mu stays at 0. The generator runs the model
+with the transmitted levels as decisions and stops if the slicer would decide otherwise for any symbol, so
+the model's decisions are the chip's. The soft value follows from `br` and `br_gain` by the
+specification's combiner and slicer.
+
+The bench stops the stream, writes the segment into the branch's lane around the next frame tag, writes the
+branch's registers and enables that branch alone. Every lane runs at 360 ns a word from 24 words before the
+tag to the segment's end, so each loop update of a symbol lands before the next symbol's slot. Slot control
+then fires the two slots of each pair read back to back, and the pair is an on-time slot and its mid slot,
+or a mid slot and the next on-time slot, as the tag's sample index is even or odd. In the first case the
+mid slot steps the NCO with the frequency from before the symbol's updates. The pins do not show the
+index, so the case holds the soft values for both orders, and a segment passes when every compared value
+matches one of them. The first symbol of a segment is level (1, 1) on a sample for which every update is
+zero, so that a start whose first slots come back to back gives the same outputs. The case folder holds the
+segments' lane words (`lane.hex`), their symbols (`expect.hex`), each symbol's soft values for both orders
+with a flag for each compared part (`soft.hex`) and the register values (`params.hex`).
+
+A soft value is compared only where the result does not depend on what the specification leaves open:
+
+- The first two symbols are skipped, because they may come within 32 cycles of the previous stream's gain
+  sum, whose reciprocal they may use. Later symbols are compared only where the gain sums of the symbol and
+  of the one before give the same value.
+- Values within 2^-11 of their size plus 1/256 step of a rounding tie are skipped, since the precision of
+  the reciprocal is not given. Every reciprocal of 12 bits or more lies inside this margin.
+- Values that reach 16 L - 16 or 16 L + 16 for a level L are skipped (see section What is not checked).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Branch
+     - Mode
+     - Lane steps a level, start phase, offset from `FREQ_INIT`
+     - `TKP`, `TKI`
+     - `PKP`, `PKI`
+     - `WMU`
+     - `WEIGHT_INIT`
+     - `FREQ_INIT`
+     - `CWIN`
+   * - 0
+     - 1
+     - 64-QAM
+     - 11.5, 0, 0
+     - 4, 8
+     - 0, 0
+     - 15
+     - 92
+     - 0x0456
+     - 7
+   * - 1
+     - 2
+     - 16-QAM
+     - 300, 8 degrees, 1e-4 cycle a sample
+     - 7, 13
+     - 6, 5
+     - 9
+     - 2,171
+     - -0x0123
+     - 6
+   * - 2
+     - 3
+     - 64-QAM
+     - 200, -1 degree, -2e-5 cycle a sample
+     - 3, 7
+     - 10, 2
+     - 10
+     - 1,708
+     - 0x1234
+     - 6
+   * - 3
+     - 0
+     - 64-QAM
+     - 190, 1.5 degrees, 3e-5 cycle a sample
+     - 5, 9
+     - 8, 1
+     - 10
+     - 1,442
+     - -0x0777
+     - 8
+
+`WEIGHT_INIT` lies a few percent off the path's own gain in segments 1 to 3, so the weight and the gain sum
+move. In segment 0 the gain sum is 1, where the normalizer's low product bits reach the soft value. In
+segment 1 `PKP` is below 8, so the phase loop's proportional path shifts right. In segment 2 two lone
+control words replace the on-time samples of symbols 100 and 161, which voids those symbols and the ones
+before them (gain sum 0, soft value 0, decision level 1), one pair starting on each parity of the symbol
+count. The enable run compares 2,171 soft values in the four segments and fails below 2,000.
+
+Restart with a stopped lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restart must hold the reader until the write side has been reset, and with the lane clock stopped that
+takes until the clock returns. The branch_reset run stops lane 1 about 200 samples after branch 1 rejoined
+at the tag of frame 1, with about 700 samples written since its restart. Slot control drops branch 1, which
+restarts it while its lane is stopped. A reader released early would find the same 700 samples again,
+acquire their tag, join at the next tag and run dry, which stalls the stream for `DROP_TIME`. From 300 lane
+cycles after the stop until 300 after the tag of frame 2, no gap between symbols may exceed 40 lane cycles.
+Lane 1 stays stopped for the rest of the run.
+
 Checks at the pins
 ------------------
 
@@ -285,6 +396,13 @@ Checks at the pins
        levels 3 to 7 in 64-QAM), and at least 3,000 (idle) and 1,500 (chip_reset) are compared
    * - Rejoin gap
      - With lanes of equal delay, a restarted branch rejoins with no gap longer than 100 lane cycles
+   * - Bit-exact soft values
+     - In the bit-exact segments, every compared soft value equals the model's for one order of the
+       slots in a pair, and at least 2,000 are compared
+   * - Drop and hold
+     - A stopped lane holds the others for `DROP_TIME` (16 cycles less to 64 more). A dropped branch
+       restarted with its lane stopped adds no gap over 40 lane cycles, and one that comes back 400
+       samples late is waited for at its next tag (a gap of 6 to 10 us)
 
 Soft values are not compared for the symbols from 4 before to 12 after one whose samples were replaced
 by a control word, and for a short time after a branch leaves. Such a symbol, or a change in the set of
@@ -712,8 +830,16 @@ What is not checked
 - The exact arithmetic of the partition at mu other than 0 and at full slot rate. The specification fixes
   the interpolant only within 2 LSB of y there, and the symbol at which each loop update first acts
   depends on the RTL's own cycle delays. A fault of a few LSB in the Farrow filter at mu other than 0, or
-  one that moves an update by a cycle, stays unseen. The bit-exact segments pin the rest of the datapath
-  at mu = 0 on slowed slots, and the chip's exact phases only at the four quadrant angles.
+  one that moves an update by a cycle, stays unseen. The bit-exact segments of both testbenches pin the
+  rest of the datapath at mu = 0 on slowed slots, and the chip's exact phases only at the four quadrant
+  angles.
+- A soft value at an end of its decision's interval. The specification holds the soft value inside 16 L -
+  16 to 16 L + 16 for level L, and the normalizer holds it inside 16 L - 15 to 16 L + 15, which keeps
+  2 floor(soft / 32) + 1 equal to the decision. The two differ only where round(16 S / G) reaches an end,
+  and the bit-exact segments compare no such value.
+- The combiner's clock enable term, which matters only when a symbol enters the combiner after the last
+  branch has left and no on-time slot followed it within 12 cycles. The bench cannot place the disable
+  in that window.
 - The first window with the base moved by a steer. The specification does not say whether the steer is
   still in progress for it, so the late-tag checks allow it either way.
 - The exact moment of an overrun. The testbench allows 1,000 to 1,060 lane cycles, because the index of the
@@ -722,7 +848,8 @@ What is not checked
   synchronizer skipped, and registers whose every use is qualified by a valid bit from a reset register.
 
 Both testbenches together reach 97.6% of the partition's lines and 97.3% of its branches (sign-off
-coverage, commit 101abbf), and 97.5% and 96.1% at the chip. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
+coverage, commit 101abbf). The chip testbench reaches 97.9% of the chip's lines and 96.9% of its branches
+(sign-off coverage, commit c1ca82a), and its twelve runs take 14.5 s of simulation together. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
 and both loop integrators), `CWIN` above 8, a `WEIGHT_INIT` of 0x8000 or more, and steering forward, which
 4 lags cannot ask for.
 
@@ -731,9 +858,10 @@ Mutants that survive
 
 The chip's draw holds mutants of every partition instance as well as of the top. The exact phases, the
 rejoin gap, the join that one running branch reports, the steered late lanes and the overflow on lane 0
-raised the catch as the table shows (bars 26 of 30 and 14 of 20). The chip's sign-off runs the chip
-testbench alone, and neither it nor the chip's cases changed with the partition's bit-exact segments, so
-its figures stand. The partition's sign-off runs both testbenches.
+raised the catch to 20 of 30. The chip's bit-exact segments, the restart with a stopped lane and the
+dropped branch 0 raised it further, as the table shows (bars 26 of 30 and 14 of 20). The chip's sign-off
+runs the chip testbench alone. The partition's sign-off runs both testbenches, and its figures below were
+not measured again after these changes to the chip testbench.
 
 .. list-table::
    :header-rows: 1
@@ -743,17 +871,21 @@ its figures stand. The partition's sign-off runs both testbenches.
      - Control logic
      - Run
    * - Chip, default draw, before
-     - 15 of 30
-     - 12 of 20
-     - earlier sign-off mutants run
-   * - Chip, default draw
      - 20 of 30
      - 14 of 20
      - sign-off mutants, default draw, commit 4d7969c
-   * - Chip, `--seed 2`
+   * - Chip, default draw
+     - 24 of 30
+     - 14 of 20
+     - sign-off mutants, default draw, commit c1ca82a
+   * - Chip, `--seed 2`, before
      - 20 of 30
      - 13 of 20
-     - earlier sign-off mutants run
+     - sign-off mutants, `--seed 2`, commit 1bcda8c
+   * - Chip, `--seed 2`
+     - 26 of 30
+     - 14 of 20
+     - sign-off mutants, `--seed 2`, commit c1ca82a
    * - Partition, default draw, before
      - 21 of 30
      - 12 of 20
@@ -767,11 +899,25 @@ its figures stand. The partition's sign-off runs both testbenches.
      - 19 of 20
      - sign-off mutants, `--seed 2`, commit 101abbf
 
-The partition meets both bars on `--seed 2` and neither on its default draw, and the chip meets neither.
-Every survivor of the partition's default draw is listed below with the reason that no test of the
-documented behaviour shows it, so tests alone cannot raise that draw to the bars.
+The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
+the one for all modules by two, and the partition meets neither there. Every survivor of those draws is
+listed below with the reason that no test of the documented behaviour shows it, so tests alone cannot
+raise them to the bars.
 
-The chip's default draw leaves these survivors:
+These mutants were first caught by the new tests of the chip:
+
+- The bit-exact segments: the proportional shift of branch 2's phase loop with one bit inverted, which
+  acts only for `PKP` below 8, NCO theta bit 4 of branch 0 stuck at 1, the reciprocal's remainder bit 9
+  stuck at 0, a lane sample's bit 3 in branch 1, a phase error bit and a sine table bit of branch 3, a
+  normalizer product bit that reaches the soft value only at a gain sum of 1, and branch 3's decision
+  record read at a fixed index, which shows at the lone control words.
+- The restart with a stopped lane: branch 1's restart request cleared without waiting for the write
+  side. A normal restart then succeeds after a few tries, but with the lane stopped the reader restarted
+  on the samples that it had already read.
+- The dropped branch 0: its `lost` flag never cleared, so the others did not wait for it, and its drop
+  port stuck at 0, so it was never restarted and joined 400 samples out of step.
+
+The chip's default draw (commit c1ca82a) leaves these survivors:
 
 .. list-table::
    :header-rows: 1
@@ -781,43 +927,64 @@ The chip's default draw leaves these survivors:
    * - Parser, the target check's `header_ok = 0` inverted
      - A header with a target of 5 to 14 that is accepted selects no register, and its data words are
        consumed either way, so no write differs
+   * - Branch 2 `dec_valid` port register stuck at 1
+     - Every use is also qualified by the branch's own delayed `br_valid`, and the top always follows a
+       `br_valid` with its decision
+   * - Branch 2 correlator, unit 1 always counted
+     - The extra terms fall in lags 0 and +1 alone, from decisions of a window's drain or a start. They
+       cannot move a peak away from -2 or create one there, and the correlator shows at the pins only
+       through a steer
    * - Farrow saturation test, bit 9 of `y_4` stuck at 0
      - `y_4 > 32767` does not depend on bit 9 for any 19-bit value
    * - Reader `underflow`, `filled[3]` stuck
      - Slot control never fires a slot into a line that has not reported `slot_ready`
    * - Correlator reset synchronizer bypassed
      - The correlator leaves reset two cycles earlier, with nothing to count yet
-   * - Branch 2 `dec_valid` port register stuck at 1
-     - Every use is also qualified by the branch's own delayed `br_valid`, and the top always follows a
-       `br_valid` with its decision
-   * - Branch 0 `win_ontime` loaded outside slots
+   * - Branch 0 `win_ontime` loaded outside slots (control)
      - Equal to the loaded value while slots are at least two cycles apart, which slot control guarantees
-   * - NCO theta bit 4 stuck at 1, phase loop proportional shift of branch 2
-     - Absorbed by the phase loop. The first is ten bits below the table address, and in the exact phases
-       the phase error stays at the sine table's rounding, where the loop gain does not show
-   * - Reciprocal remainder bit 9 stuck at 0
-     - The reciprocal errs by at most 0.33%, and not at all for gain sums near a power of two as in the
-       exact phases. A soft value shows that only within 0.33% of a rounding boundary, where the
-       reciprocal's own truncation already lies, so no exact check can be set there
-   * - Correlator of branch 2 taking stand-in decisions (two), of branch 0 accumulating in every cycle,
-       of branch 3 shifting its I decisions on other cycles
+   * - Branch 1 tag from the odd word at line position 9 (control)
+     - Moves a tag by one sample only when a tagged odd word lands in the last line position and the line
+       shifts in the next cycle, and shows only if branch 1's report then decides a join. No run reaches
+       that
+   * - Correlators of branch 2 taking stand-in decisions, of branch 0 accumulating in every cycle, of
+       branch 3 shifting its I decisions on other cycles (control, three)
      - The peak does not move. A run of stand-ins adds alike to every lag, lone control words on a late
        lane were tried without effect, a sample held for several cycles scales every lag alike, and the Q
        half of the decisions still finds the peak
-   * - Branch 1 restart handshake, `write_running` stuck in the request's clear
-     - Every restart in the runs still rejoins at the expected tag with no longer hold. It would show in a
-       restart while the lane clock is stopped and fewer than 1,024 samples were written since the last
-       restart, where the request would end before the write side saw it and the reader would read old
-       words again. No run does that yet
-   * - Branch 1 tag from the odd word at line position 9, branch 2 timing filter step during a steer
-     - Not reached. The first needs a tag in that line position at the report while branch 1 alone runs,
-       the second a mu wrap during a steer, and the exact phases hold mu at 0
+   * - Branch 2 timing filter step during a steer (control)
+     - Needs a mu wrap during a steer. The exact phases and bit-exact segments hold mu at 0, and no
+       run is known to wrap mu during a steer
 
-On `--seed 2` the chip's survivors are 10 of the 30 and 7 of the 20, and they were not analysed one by
-one. They include a product bit below the soft value's resolution in the normalizer, a lane sample's bit
-3, which the exact phases' samples (multiples of 256) never set, faults of a branch drop and of `lost`
-that only a dropped branch 0 would show, and the clock enable of the combiner, which other terms keep
-open.
+The chip's `--seed 2` draw (commit c1ca82a) leaves these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason it is left
+   * - Branch 3 timing filter, `win_valid` inverted in the step's `applied` flag
+     - Changes only when a timing step is added back to mu, which the bit-exact segments never do (mu
+       stays at 0) and which elsewhere moves the interpolant by a few LSB, inside the tolerance
+   * - Branch 2 Farrow `valid_3` without reset
+     - The datapath's reset is released two clocked cycles late, and in those cycles `valid_3` loads 0
+       from the reset stage before it
+   * - Branch 2 timing detector, bit 2 of the Q decision change stuck at 0
+     - The timing error acts only through mu. The bit-exact segments' mid samples are 0, so the product is
+       0 either way, and elsewhere the wrong weight of some transitions moves the sampling point slightly,
+       inside the tolerance
+   * - Combiner clock enable without the combiner's own term
+     - Matters only when a symbol enters the combiner after the last branch has left and no on-time slot
+       followed within 12 cycles, a window of about three cycles that the bench cannot aim a disable at
+   * - Branch 1 derotator flags loaded outside valid samples (control)
+     - A sample's flags are the same in its I and Q cycles, and the register loads them in the I cycle
+   * - Branch 3 weight, level power loaded in every cycle (control)
+     - The decision port holds its value until the next decision, at least four cycles later
+   * - Branch 1 reader, odd word not taken at line position 2, branch 3 reader, one position's odd word
+       not taken, branch 1 read address loaded outside issue cycles, branch 0 `steer_valid` inverted
+       (control, four)
+     - Not traced to an input sequence. The odd-word faults act only where a pair lands in a nearly
+       empty line, and the read address differs only for pair reads in consecutive cycles, which appear
+       to come only while the reader scans for a tag, whose samples are discarded
 
 The partition's bit-exact segments were the first to fail for NCO theta bit 12 stuck at 0 and for the
 even word never taken into line position 3 (a tag on an even sample then leaves a stand-in in the first

@@ -701,8 +701,8 @@ module mrc_tb;
   endtask
 
   // Bit-exact segment: one branch alone on slowed lanes from the tag of frame
-  // Slots are then about 40 core cycles apart, so every loop update of a symbol lands before the next slot,
-  // as the datapath model assumes. All four lanes are slowed alike so that their tags stay in step.
+  // Slots then come in pairs about 85 core cycles apart, one pair a word pair, so every loop update of a
+  // symbol lands before the next pair. All four lanes are slowed alike so that their tags stay in step.
   task automatic bit_exact_segment(int frame, int segment);
     int base = 16 + 8 * segment;
     int branch = int'(chip_params[base]);
