@@ -860,8 +860,8 @@ The chip's draw holds mutants of every partition instance as well as of the top.
 rejoin gap, the join that one running branch reports, the steered late lanes and the overflow on lane 0
 raised the catch to 20 of 30. The chip's bit-exact segments, the restart with a stopped lane and the
 dropped branch 0 raised it further, as the table shows (bars 26 of 30 and 14 of 20). The chip's sign-off
-runs the chip testbench alone. The partition's sign-off runs both testbenches, and its figures below were
-not measured again after these changes to the chip testbench.
+runs the chip testbench alone. The partition's sign-off runs both testbenches, and its figures did not
+change with these tests.
 
 .. list-table::
    :header-rows: 1
@@ -893,11 +893,11 @@ not measured again after these changes to the chip testbench.
    * - Partition, default draw
      - 24 of 30
      - 13 of 20
-     - sign-off mutants, default draw, commit 101abbf
+     - sign-off mutants, default draw, commits 101abbf and e970968
    * - Partition, `--seed 2`
      - 28 of 30
      - 19 of 20
-     - sign-off mutants, `--seed 2`, commit 101abbf
+     - sign-off mutants, `--seed 2`, commits 101abbf and e970968
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two, and the partition meets neither there. Every survivor of those draws is
