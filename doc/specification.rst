@@ -335,10 +335,15 @@ For each on-time slot the top adds the br values and the br_gain values of the r
 Each part of S is sliced against the thresholds 2kG, k from -3 to 3, to the nearest odd level, and
 limited to +-1 for QPSK, +-3 for 16-QAM and +-7 for 64-QAM. With G = 0 the decision is the smallest
 positive level and the soft value is 0. The soft value is 16 S / G rounded to the nearest integer, held
-inside its decision's interval (16L - 16 to 16L + 16 for level L) and to -127 to 127. It is computed with a
-truncated reciprocal of G that is updated in the background and may lag G by up to 32 cycles. The
-truncation makes the quotient up to 0.33% small, so a quotient that lies exactly halfway between two
-integers can round down.
+inside its decision's interval (16L - 15 to 16L + 15 for level L, so that it never decodes to the
+neighbouring level) and to -127 to 127. It is computed with a truncated 13-bit reciprocal of G that is
+updated in the background and may lag G by up to 32 cycles. The truncation makes the quotient up to
+0.33% small, so a quotient that lies exactly halfway between two integers can round down.
+
+Because of that lag, the first one or two symbols after the running branches start can use the previous
+stream's reciprocal when their first slots come back to back. Their decisions are exact, but their soft
+values are scaled by the old gain sum (one run saw -7 where -13 was due). A decoder that weights soft
+values should treat the first two symbols of a stream as erasures.
 
 Soft value tolerance
 ~~~~~~~~~~~~~~~~~~~~

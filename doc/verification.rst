@@ -833,10 +833,10 @@ What is not checked
   one that moves an update by a cycle, stays unseen. The bit-exact segments of both testbenches pin the
   rest of the datapath at mu = 0 on slowed slots, and the chip's exact phases only at the four quadrant
   angles.
-- A soft value at an end of its decision's interval. The specification holds the soft value inside 16 L -
-  16 to 16 L + 16 for level L, and the normalizer holds it inside 16 L - 15 to 16 L + 15, which keeps
-  2 floor(soft / 32) + 1 equal to the decision. The two differ only where round(16 S / G) reaches an end,
-  and the bit-exact segments compare no such value.
+- A soft value at an end of its decision's interval. The specification and the normalizer hold the soft
+  value inside 16 L - 15 to 16 L + 15 for level L, which keeps 2 floor(soft / 32) + 1 equal to the
+  decision, but the bit-exact segments skip every value that reaches 16 L - 16 or 16 L + 16 before the
+  limit, so the limit itself is not compared.
 - The combiner's clock enable term, which matters only when a symbol enters the combiner after the last
   branch has left and no on-time slot followed it within 12 cycles. The bench cannot place the disable
   in that window.
