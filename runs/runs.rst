@@ -87,3 +87,23 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - see the record
      - 111,540 placed
+   * - signoff-2
+     - ``b489892``
+     - mrc_branch (`LAGS` 4)
+     - filled GDS, views, whole sign-off, both modes, three corners
+     - +0.444 (slow)
+     - 0
+     - +0.073 (fast)
+     - none
+     - 0
+     - 395,191
+   * - signoff-2
+     - ``b489892``
+     - mrc_top
+     - filled GDS, whole sign-off, both modes, three corners
+     - +0.818 (slow)
+     - 0
+     - +0.150 (fast)
+     - none
+     - 0 counted (see the record)
+     - 110,413 placed

@@ -1,15 +1,32 @@
 name,figure,value
 mrc_branch,bench_br_latency,11
-mrc_branch,cell_area_um2,395178
+mrc_branch,cell_area_um2,395191
 mrc_branch,core_area_um2,1.28866e+06
 mrc_branch,die_area_um2,1.3064e+06
 mrc_branch,excepted_endpoints,6694
 mrc_branch,exceptions,10
-mrc_branch,hold_slack_ns,0.054073
+mrc_branch,hold_slack_ns,0.072952
 mrc_branch,max_delays_ns,25
 mrc_branch,period_ns,8.51
-mrc_branch,power_mw,24.9886
+mrc_branch,power_mw,24.9964
 mrc_branch,setup_slack_ns,0
 mrc_branch,synth_cells,23879
 mrc_branch,timed_endpoints,16378
-mrc_branch,wire_length_um,1.03867e+06
+mrc_branch,wire_length_um,1.04193e+06
+mrc_top,bench_idle_end_ns,10787.4
+mrc_top,bench_idle_start_ns,575.4
+mrc_top,bench_symbols_per_kcycle,212.77
+mrc_top,cell_area_um2,110413
+mrc_top,core_area_um2,6.14948e+06
+mrc_top,die_area_um2,1.0416e+07
+mrc_top,excepted_endpoints,1488
+mrc_top,exceptions,11
+mrc_top,hold_slack_ns,0.149797
+mrc_top,max_delays_ns,48.51
+mrc_top,multicycles,-1
+mrc_top,period_ns,8.51
+mrc_top,power_mw,132.247
+mrc_top,setup_slack_ns,0.817572
+mrc_top,synth_cells,6676
+mrc_top,timed_endpoints,4688
+mrc_top,wire_length_um,452194
