@@ -36,6 +36,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Power on the basic run's full-rate traffic, before its bit-exact segments on slowed slots
+[power]
+workload = "test=basic"
+to_ns = "full_rate_end_ns"
+
 # Port budgets of the partition, derived in the specification
 [[timing.port]]
 name = "lane_data*"

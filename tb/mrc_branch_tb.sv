@@ -836,6 +836,9 @@ module mrc_branch_tb;
     cfg_write(8'hff, 16'h0000);
     wait_outputs(500);
 
+    // Mark the end of full-rate traffic, since the power figure is taken before the slowed segments
+    $display("FIGURE full_rate_end_ns %.1f", $realtime);
+
     // Bit-exact segments, each enabled one lane cycle later than the one before
     for (int segment = 0; segment < int'(exact_params[1]); segment++) bitexact_segment(segment, segment);
     $display("[%0t] basic: %0d outputs compared bit for bit", $time, bitexact_checked);
