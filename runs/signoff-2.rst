@@ -94,6 +94,13 @@ The partition's bench gained bit-exact segments after this run (``101abbf``). A 
 ``--only mutants,bench,coverage`` on the merged tree (``720bdc7``) caught 24 of 30 and 13 of 20, with
 coverage at 97.6% of lines and 97.1% of branches.
 
+The partition's whole run was repeated on ``f273738``, with the new bench, in 24 minutes. It ended
+``SIGNOFF OPEN mrc_branch (not signed off): 27 passed; open: mutants``, with 24 of 30 and 13 of 20
+mutants caught and the same timing, DRC and LVS. Its power figure fell to 15.7 mW, because the basic run
+now ends with the bit-exact segments on slowed slots; ``runs/signoff.csv`` holds that run's figures. The
+power window now ends where the bench prints ``full_rate_end_ns``, and a run of ``--only bench,power``
+gave 25.0 mW again on ``827cfbd``.
+
 Chip sign-off
 -------------
 

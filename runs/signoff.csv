@@ -8,7 +8,7 @@ mrc_branch,exceptions,10
 mrc_branch,hold_slack_ns,0.072952
 mrc_branch,max_delays_ns,25
 mrc_branch,period_ns,8.51
-mrc_branch,power_mw,24.9964
+mrc_branch,power_mw,15.6552
 mrc_branch,setup_slack_ns,0
 mrc_branch,synth_cells,23879
 mrc_branch,timed_endpoints,16378
