@@ -1,7 +1,7 @@
 Vestry-MRC verification
 =======================
 
-The chip is verified at its pins by the self-checking testbench `mrc_tb`, written from the documents
+The chip is tested at its pins by the self-checking testbench `mrc_tb`, written from the documents
 Vestry-MRC interface and Vestry-MRC specification. A Python model makes the stimulus of four fading
 branches and the expected symbols, and it runs the specified datapath on the same samples to find how
 long the loops take to settle and how far the soft values stray. The testbench drives the lanes from the
