@@ -158,8 +158,11 @@ The parser writes each data word as it arrives. The outcome of each irregular ca
    * - No next word within 64 core cycles of the last one
      - The packet ends and the parser waits for a first word. Words already written stay written.
    * - FIFO overflow
-     - The word that finds the FIFO full is dropped and `ctl_overflow` is set until `rst_n`. The
-       parser then discards words up to the next first word.
+     - The word that finds the FIFO full is dropped, and so is every continuing word after it up to the
+       next first word, even where the FIFO has room again. `ctl_overflow` is set until `rst_n`. When it
+       rises, the parser also discards the words that it takes up to the next first word, so the words
+       queued ahead of the gap can lose their packet's last words too. No word is written to another
+       address than its own, and the first complete packet after the gap is written.
    * - Address beyond the last register of the target
      - Nothing is written for that word.
    * - Packets back to back
@@ -349,6 +352,7 @@ all others at the south-east corner.
      - core
      - Sticky, set when a control word found the FIFO full, cleared by `rst_n`. The write side sees room
        through a synchronizer, so a word can be dropped up to two lane cycles after a pop made room.
+       Continuing words after a dropped word are dropped up to the next first word.
    * - `slot_ready`
      - out
      - 1

@@ -23,6 +23,8 @@ module ctl_fifo (
   logic [4:0]             read_gray_synced;
   logic                   full;
   logic                   overflow_seen;
+  logic                   skipping;
+  logic                   keep;
   logic [4:0]             read_pointer;
   logic [4:0]             read_pointer_next;
   logic [4:0]             read_gray;
@@ -34,7 +36,10 @@ module ctl_fifo (
   logic                   overflow_synced;
 
   // Write side
+  // After a word is dropped, every continuing word is dropped too until the
+  // next first word, so that no word after the gap joins the packet that lost one.
   assign full = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
+  assign keep = !full && (write_data[24] || !skipping);
   assign write_pointer_next = write_pointer + 5'd1;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
@@ -42,12 +47,15 @@ module ctl_fifo (
       write_pointer <= '0;
       write_gray <= '0;
       overflow_seen <= 1'b0;
+      skipping <= 1'b0;
     end else if (write_valid) begin
       if (full) begin
         overflow_seen <= 1'b1;
-      end else begin
+        skipping <= 1'b1;
+      end else if (keep) begin
         write_pointer <= write_pointer_next;
         write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+        skipping <= 1'b0;
       end
     end
   end
@@ -55,7 +63,7 @@ module ctl_fifo (
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       entry <= '0;
-    end else if (write_valid && !full) begin
+    end else if (write_valid && keep) begin
       entry[write_pointer[3:0]] <= write_data;
     end
   end
