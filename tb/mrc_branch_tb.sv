@@ -625,12 +625,12 @@ module mrc_branch_tb;
     if (rst_n && ctl_overflow && !overflow_expected) fail("ctl_overflow without an overflow");
   end
 
-  task automatic send_control(int count, bit first_start = 1'b1, int tag = 0);
+  task automatic send_control(int count, bit first_start = 1'b1, int tag = 0, bit kept = 1'b1);
     for (int n = 0; n < count; n++) begin
       logic [23:0] value = {8'(tag), 4'(n), 12'(random_below(4096))};
       bit first = first_start && (n == 0);
       ctl_queue.push_back(control_lane_word(value, first));
-      ctl_expect.push_back({first, value});
+      if (kept) ctl_expect.push_back({first, value});
     end
   endtask
 
@@ -939,19 +939,18 @@ module mrc_branch_tb;
     end
     wait_fifo_empty();
 
+    // Overflow that cuts a packet after its header and nine continuing words, the first to set
+    // ctl_overflow
+    overflow_cut(10, 2, 8'h60);
+
     // Fill with ready low: sixteen words stay, the rest are dropped
     $display("[%0t] control: overflow at output %0d", $time, out_index);
     ctl_ready_percent = 0;
     send_control(FIFO_DEPTH, 1'b1, 8'h40);
     drain_lane();
-    repeat (20) @(posedge core_clk);
-    if (ctl_overflow) fail("ctl_overflow with the FIFO just full");
-    overflow_expected = 1'b1;
-    send_control(5, 1'b0, 8'h41);
+    send_control(5, 1'b0, 8'h41, 1'b0);
     drain_lane();
     repeat (10) @(posedge core_clk);
-    if (!ctl_overflow) fail("ctl_overflow not set by a word that found the FIFO full");
-    repeat (5) void'(ctl_expect.pop_back());
     ctl_ready_percent = 100;
     wait_fifo_empty();
     repeat (200) @(posedge core_clk);
@@ -960,7 +959,12 @@ module mrc_branch_tb;
     send_control(4, 1'b1, 8'h42);
     drain_lane();
     wait_fifo_empty();
-    wait_outputs(100);
+    wait_outputs(40);
+
+    // Overflows with the flag already set, one losing the first continuing word and one the header
+    overflow_cut(1, 1, 8'h70);
+    overflow_cut(0, 1, 8'h80);
+    wait_outputs(60);
 
     // Chip reset in mid-traffic clears the flag and restarts the branch disabled
     $display("[%0t] control: rst_n at output %0d", $time, out_index);
@@ -986,6 +990,46 @@ module mrc_branch_tb;
     cfg_write(BR_CTRL, ENABLE);
     rejoin(weight_init);
     wait_outputs(400);
+  endtask
+
+  // Overflow that cuts a packet
+  // With ready low the FIFO fills up with a packet of 16 - head words and the first head words of the
+  // cut packet. Its next lost words find the FIFO full, ready then rises, and the rest of the cut packet
+  // arrives while the pops make room. None of it may be shown, and the complete packet after it must be.
+  // A head of 0 loses the cut packet's header.
+  task automatic overflow_cut(int head, int lost, int tag);
+    int tail = 10;
+    int popped;
+    $display("[%0t] control: overflow cutting a packet after %0d words at output %0d", $time, head, out_index);
+    ctl_ready_percent = 0;
+    send_control(FIFO_DEPTH - head, 1'b1, tag);
+    if (head > 0) send_control(head, 1'b1, tag + 1);
+    drain_lane();
+    repeat (20) @(posedge core_clk);
+    if (ctl_overflow != overflow_expected)
+      fail($sformatf("ctl_overflow %0d with the FIFO just full, before this overflow", ctl_overflow));
+
+    // Lost words, the cut packet's tail and a complete packet, back to back on the lane
+    overflow_expected = 1'b1;
+    send_control(lost + tail, head == 0, tag + 2, 1'b0);
+    send_control(4, 1'b1, tag + 3);
+
+    // Raise ready two lane cycles after the last lost word, so that the write side cannot yet see room
+    // for it through its synchronizer
+    while (ctl_queue.size() > tail + 4) @(posedge lane_clk);
+    repeat (2) @(posedge lane_clk);
+    popped = ctl_popped;
+    ctl_ready_percent = 100;
+    while (ctl_queue.size() > 4) @(posedge lane_clk);
+    $display("[%0t] control: %0d words popped before the cut packet's last word", $time, ctl_popped - popped);
+    if (ctl_popped - popped < 4)
+      fail($sformatf("only %0d words popped before the cut packet's last word", ctl_popped - popped));
+    drain_lane();
+    wait_fifo_empty();
+    repeat (10) @(posedge core_clk);
+    if (!ctl_overflow) fail("ctl_overflow not set by a word that found the FIFO full");
+    ctl_ready_percent = 40;
+    wait_outputs(20);
   endtask
 
   // Soft resets are ignored in test mode
