@@ -1056,37 +1056,78 @@ module mrc_tb;
     drain(3);
     wait_symbols(800);
 
-    // Valid packets back to back, the last two restart every branch
+    // Valid packets back to back, the last one disables every branch
     $display("[%0t] packets: packets back to back at symbol %0d", $time, expect_index);
     send_packet(P_TIMING_GAIN);
     send_packet(P_PHASE_GAIN);
     send_packet(P_TOP);
     send_packet(P_DISABLE_ALL);
-    send_packet(P_ENABLE_ALL);
     drain();
-    if (lane_pos[0] > int'(params[96 + 5])) fail("restart packets missed the window of frame 2");
     expect_stop();
+    repeat (150) @(posedge core_clk);
+
+    // A packet cut by an overflow of lane 0's FIFO, then the enable
+    overflow_cut();
+    if (lane_pos[0] > int'(params[96 + 5])) fail("restart packets missed the window of frame 2");
     start_frame = 2;
     pending_start = frame_symbol(2);
     wait_symbols(600);
 
-    // Overflow lane 0's FIFO while core_clk is stopped. The FIFO keeps 14 continuing words and
-    // the first two words of a packet whose second data word would clear TIMING_GAIN. A packet
-    // that would disable every branch follows among the words that find the FIFO full. Either
-    // throws the stream off if the FIFO shows a word that it should have dropped.
+    // Overflow lane 0's FIFO again while core_clk is stopped. The FIFO keeps 14 continuing words and
+    // the first two words of a packet whose later data words would clear TIMING_GAIN, PHASE_GAIN and
+    // WEIGHT_GAIN. A packet that would disable every branch follows among the words that find the FIFO
+    // full. Either throws the stream off if the FIFO shows a word that it should have dropped. The
+    // last continuing words arrive as core_clk restarts and must be dropped as well, or they are
+    // taken as the missing data words.
     $display("[%0t] packets: core_clk stopped, FIFO overflow on lane 0 at symbol %0d", $time, expect_index);
     core_hold = 1'b1;
     repeat (14) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
-    send_write(15, 0, '{1, 0});
-    void'(ctl_queue[0].pop_back());
+    send_write(15, 0, '{1, 0, 0, 0});
+    repeat (3) void'(ctl_queue[0].pop_back());
     repeat (10) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
     send_write(15, 0, '{0});
-    repeat (2) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
+    repeat (10) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
+    restart_core(8);
     drain();
-    repeat (4) @(posedge lane_clk[0]);
+    wait_symbols(900);
+
+    // The first packet after the gap is written
+    $display("[%0t] packets: every branch disabled at symbol %0d", $time, expect_index);
+    send_packet(P_DISABLE_ALL);
+    drain();
+    expect_stop();
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  // Packet cut by an overflow of lane 0's FIFO, with every branch disabled
+  // With core_clk stopped the FIFO keeps 14 continuing words and the header and first data word of a
+  // packet to every branch from PHASE_GAIN on. Its next data word, WEIGHT_GAIN's own value, finds the
+  // FIFO full. The packet's six later data words follow while core_clk restarts, and the FIFO must drop
+  // them although the parser makes room. The enable follows at once. Each later word is 0x4000, which
+  // sets WMU 0, 16 times the nominal WEIGHT_INIT or a quarter cycle a sample as FREQ_INIT, so any of
+  // them written at WEIGHT_GAIN or beyond breaks the stream after the restart.
+  task automatic overflow_cut();
+    int phase_gain = int'(packet_mem[int'(params[128 + 2 * P_PHASE_GAIN]) + 1][15:0]);
+    int weight_gain = int'(packet_mem[int'(params[128 + 2 * P_COMMON]) + 3][15:0]);
+    $display("[%0t] packets: core_clk stopped, packet cut by an overflow on lane 0 at lane cycle %0d", $time,
+             lane_pos[0]);
+    core_hold = 1'b1;
+    repeat (14) ctl_queue[0].push_back({6'b0, 1'b1, 1'b1, 24'h0});
+    send_write(15, 2, '{phase_gain, weight_gain, 16'h4000, 16'h4000, 16'h4000, 16'h4000, 16'h4000, 16'h4000});
+    send_packet(P_ENABLE_ALL);
+    restart_core(8);
+    drain();
+    $display("[%0t] packets: enable sent after the cut packet at lane cycle %0d", $time, lane_pos[0]);
+  endtask
+
+  // Restart core_clk two lane cycles after the last word that must find the FIFO full, so that the
+  // write side cannot yet see room for it through its synchronizer. Of the words queued behind it, the
+  // first two still go out with core_clk stopped.
+  task automatic restart_core(int behind);
+    while (ctl_queue[0].size() > behind) @(posedge lane_clk[0]);
+    repeat (2) @(posedge lane_clk[0]);
     out_rise_time = -1.0;
     core_hold = 1'b0;
-    wait_symbols(900);
   endtask
 
   task automatic run_delay();
