@@ -162,9 +162,11 @@ Runs
      - packets
      - Malformed headers (command, count 0 and 9, target, reserved bits) and a lone continuing word,
        a packet cut short by the timeout, an incomplete packet ended by a new header, addresses beyond
-       the registers, 24 control words that overflow the FIFOs of lanes 1, 2 and 3, and five packets
-       back to back. All are sent during full-rate traffic. Last, `core_clk` stops while 30 control
-       words arrive on lane 0 (section Overflow on lane 0).
+       the registers, 24 control words that overflow the FIFOs of lanes 1, 2 and 3, and four packets
+       back to back, the last of which disables every branch. All are sent during full-rate traffic.
+       `core_clk` then stops while a packet on lane 0 overflows its FIFO, the enable follows the cut
+       packet, and the stream must restart at frame 2. Last, `core_clk` stops again while 38 control
+       words arrive on lane 0, and a disable must stop the stream (section Overflow on lane 0).
    * - `+test=delay`
      - delay
      - Differential delays across the buffer's range, one branch tagged a symbol late so that the
@@ -207,8 +209,9 @@ The packets whose loss or wrongful acceptance would otherwise go unseen are buil
 Every malformed packet would disable all branches if it were written, so the stream would stop. The
 word after the timeout would clear `TIMING_GAIN`, and a header taken as data would write 0xF001 there,
 both of which throw the timing loop off within a few symbols. The incomplete packet is followed by
-packets that disable and enable every branch, and so is the back-to-back burst. The stream must stop
-and restart at the next frame, which shows that both were parsed.
+packets that disable and enable every branch. The back-to-back burst ends in a disable, and the enable
+follows the packet cut on lane 0. Each time the stream must stop and restart at the next frame, which
+shows that the packets were parsed.
 
 In the rejoin case all four paths have the same gain, so a symbol that counted a stand-in in the gain sum
 would be sliced one level high at level 7, and a branch that rejoined out of step would put a quarter of
@@ -221,14 +224,34 @@ Overflow on lane 0
 ~~~~~~~~~~~~~~~~~~
 
 The parser reads lane 0's FIFO faster than a lane fills it, so the packets run stops `core_clk` (low,
-between two of its cycles) while 30 control words arrive on lane 0. The FIFO keeps the first 16 and
-must drop the rest. The 16 kept are 14 continuing words and the first two words of a packet of two data
-words to `BR_CTRL` and `TIMING_GAIN`, whose first data word only sets `ENABLE` again. Among the dropped
-words is a packet that would disable every branch. If the FIFO showed a dropped word, or a kept one
-twice, the second data word would clear `TIMING_GAIN` or the disable would be parsed, and the stream
-would stop or lose its decisions. `out_clk` pauses with `core_clk`, so its period is not checked across
-the pause. No packet is split across the lost words, because the parser's outcome there is not the
-subject of this test.
+between two of its cycles) to overflow it, twice. `out_clk` pauses with `core_clk`, so its period is not
+checked across the pauses. Each time, `core_clk` restarts two lane cycles after the last word that must
+find the FIFO full, which is later than the synchronizer can show room for it, and the words after it
+arrive while the parser makes room. The interface guide requires the FIFO to drop every continuing word
+after a lost one up to the next first word, so these words must have no effect either.
+
+The first overflow comes while every branch is disabled, and it sets `ctl_overflow`. The FIFO keeps 14
+continuing words and the header and first data word of a packet of eight data words to every branch from
+`PHASE_GAIN` on. Its second data word, `WEIGHT_GAIN`'s own value, finds the FIFO full, and its six later
+data words follow, the last four after `core_clk` has restarted. The enable comes right after them, and
+the stream must restart at frame 2. The later data words are 0x4000 each, which sets `WMU` to 0,
+`WEIGHT_INIT` to 16 times its nominal value or `FREQ_INIT` to a quarter cycle a sample. A FIFO that stored
+the ones that found room would have them written from `WEIGHT_GAIN` on, and the restarted stream would
+lose its decisions. The first data word is its register's own value, because the parser may discard it
+when `ctl_overflow` rises.
+
+The second overflow comes in the running stream, with `ctl_overflow` already set. The FIFO keeps 14
+continuing words and the first two words of a packet of four data words from `BR_CTRL` on, whose first
+data word only sets `ENABLE` again. Among the 22 words that find it full, or follow a word that did, is a
+packet that would disable every branch, and the last six continuing words arrive after `core_clk` has
+restarted. If the FIFO showed or stored any of them, or showed a kept word twice, the packet's missing data
+words would clear `TIMING_GAIN`, `PHASE_GAIN` and `WEIGHT_GAIN`, or the disable would be parsed, and the
+stream would stop or lose its decisions. A disable at the end of the run must then stop the stream, which
+shows that the first packet after the gap is parsed.
+
+On the FIFO that dropped only the words that found it full (commit 05c86bb), the first overflow fails the
+decisions from the 96th symbol after the restart, the first that is compared. With the first overflow
+left out, the second one fails them from 15 symbols after it.
 
 Exact soft values
 ~~~~~~~~~~~~~~~~~
@@ -613,9 +636,10 @@ Runs of the partition testbench
    * - `+test=control`
      - branch_qpsk
      - Ten packets of 1 to 9 words, some without a first word, with `ctl_ready` random and also high while
-       nothing is shown. Sixteen words with `ctl_ready` low fill the FIFO, five more must be dropped and set
-       `ctl_overflow`, which must stay set after the FIFO is emptied. `rst_n` in mid-traffic must clear it
-       and leave the branch disabled.
+       nothing is shown. Three overflows then cut a packet (section Packets cut by an overflow), the first
+       of which sets `ctl_overflow`. After the first, sixteen words with `ctl_ready` low fill the FIFO, five
+       more must be dropped, and `ctl_overflow` must stay set after the FIFO is emptied. `rst_n` in
+       mid-traffic must clear it and leave the branch disabled.
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
@@ -640,6 +664,39 @@ Runs of the partition testbench
    * - `+test=qam64`
      - branch_qam64
      - Every level code enters the weight, the phase detector and the timing detector.
+
+Packets cut by an overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each overflow of the control run fills the FIFO with `ctl_ready` low, with a packet and then the first
+words of the packet to be cut, 16 words in all. The cut packet's next words find the FIFO full. Two lane
+cycles after the last of them `ctl_ready` goes high, and the packet's other ten continuing words arrive
+while the pops make room, followed at once by a complete packet of four words. The words shown must be the
+16 stored ones and then the complete packet, and at least four words must have been popped before the cut
+packet's last word arrived, so that the FIFO had room for longer than its synchronizer may hide it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow
+     - Words of the cut packet stored
+     - Words that find the FIFO full
+     - `ctl_overflow` before it
+   * - 1
+     - header and 9 continuing words
+     - 2 continuing words
+     - low
+   * - 2
+     - header
+     - 1 continuing word
+     - set
+   * - 3
+     - none
+     - header
+     - set
+
+On the FIFO that dropped only the words that found it full (commit 05c86bb), each of the three overflows
+fails, because that FIFO shows the cut packet's last seven words ahead of the complete packet.
 
 Checks at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,7 +739,8 @@ Checks at the partition ports
    * - Control words
      - `ctl_valid` is never high in two cycles running, words arrive in order with their first-word flag,
        a pop takes place only when `ctl_ready` and `ctl_valid` are both high, and `ctl_overflow` is low
-       until a word finds the FIFO full.
+       until a word finds the FIFO full. After a dropped word no continuing word is shown before the next
+       first word.
 
 With the weight tracking the path, br / br_gain = z / h = d + e, so the soft-value tolerance follows the
 chip's derivation in level units, for one branch at the lowest gain of its path (the faded minimum times
@@ -818,9 +876,10 @@ What is not checked
 
 - Scan shift and test mode. `test_mode`, `scan_en` and `scan_in` stay low in every run.
 - The 14-cycle bound of the phase loop, which the RTL asserts itself. The testbench sees only the pins.
-- The parser's discard after an overflow on lane 0. The overflow itself is provoked with `core_clk`
-  stopped, and only the words that the FIFO drops are seen to have no effect. No packet then spans the
-  lost words, so the parser's resynchronization after them is not judged.
+- Whether the parser writes the words queued ahead of an overflow's gap. The interface guide lets it
+  discard them when `ctl_overflow` rises, so the packets cut on lane 0 carry their registers' own values
+  there. Lane 0's FIFO overflows at the pins only with `core_clk` stopped, so the chip's overflows
+  are provoked only in that way.
 - A hold that ends at the 960-sample limit, and a tag that reaches the reader's line too late to be
   reported. Neither happens in the cases.
 - The internal effect of an overrun, of steering and of register writes with no visible outcome. At the
