@@ -175,12 +175,13 @@ layouts of runs route-1 and routing-1 and the benches as committed.
        shifts the rest of its packet.
      - serious
      - None for the reset. Words after the release are continuing words while no packet is open and are
-       discarded. Lane 0's FIFO cannot overflow while the core clock runs, so the overflow case is not
-       reached at the pins. The parser starts its discard when the flag rises and ends it at the next
-       first word still queued ahead of the lost one, so the packet that lost a word can take the words
-       after the gap.
-     - Rejoin run (`rst_n` with a packet on lane 0, no configuration after it)
-     - passed for the reset, open for the overflow
+       discarded. For the overflow, the FIFO's write side drops every continuing word after a lost word up
+       to the next first word, even where the FIFO has room again, so no word of the cut packet reaches the
+       parser after the gap and the next complete packet is written.
+     - Rejoin run (`rst_n` with a packet on lane 0, no configuration after it). Partition control run
+       (three packets cut by overflows) and chip packets run (packets on lane 0 cut with the core clock
+       stopped)
+     - passed for the reset and the overflow
    * - DR-21
      - The falling-edge registers that lead a lane chain capture at the falling edge, when `scan_in` may
        only just have settled, so they have no setup time in shift mode.
