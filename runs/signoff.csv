@@ -1,18 +1,19 @@
 name,figure,value
 mrc_branch,bench_br_latency,11
-mrc_branch,cell_area_um2,395191
-mrc_branch,core_area_um2,1.28866e+06
-mrc_branch,die_area_um2,1.3064e+06
-mrc_branch,excepted_endpoints,6694
+mrc_branch,bench_full_rate_end_ns,75080.5
+mrc_branch,cell_area_um2,394803
+mrc_branch,core_area_um2,1.28732e+06
+mrc_branch,die_area_um2,1.30506e+06
+mrc_branch,excepted_endpoints,6698
 mrc_branch,exceptions,10
-mrc_branch,hold_slack_ns,0.072952
+mrc_branch,hold_slack_ns,0.02861
 mrc_branch,max_delays_ns,25
 mrc_branch,period_ns,8.51
-mrc_branch,power_mw,15.6552
+mrc_branch,power_mw,24.967
 mrc_branch,setup_slack_ns,0
-mrc_branch,synth_cells,23879
-mrc_branch,timed_endpoints,16378
-mrc_branch,wire_length_um,1.04193e+06
+mrc_branch,synth_cells,23817
+mrc_branch,timed_endpoints,16384
+mrc_branch,wire_length_um,1.02747e+06
 mrc_top,bench_idle_end_ns,10787.4
 mrc_top,bench_idle_start_ns,575.4
 mrc_top,bench_symbols_per_kcycle,212.77
