@@ -646,7 +646,8 @@ Runs of the partition testbench
        stream must go on without a restart. After `test_mode` falls, `LANE_RESET` restarts the branch. Two
        exact phases follow, as in the chip's exact soft values: k = 4 with `FREQ_INIT` 0x4000, then k = 1 with
        0x8000, 600 outputs each. Then three exact lanes with the tag moved later (section Late tags on an
-       exact lane).
+       exact lane), and last an exact lane that the weight follows sample by sample (section Weight
+       published whole).
    * - `+test=steer`
      - branch_steer
      - Every start is a symbol late and the correlator must steer it into place. After a restart with `CSTEER`
@@ -721,6 +722,9 @@ Checks at the partition ports
        zero output may appear there.
    * - Bit-exact outputs
      - In the bit-exact segments, `br_i`, `br_q` and `br_gain` of every symbol equal the model's.
+   * - Whole weight
+     - On the turned exact lane, `br_gain` is within 1% of `WEIGHT_INIT`^2 >>> 13 and `br` sliced against
+       it gives the transmitted level, for 400 outputs.
    * - Decisions
      - From the settling count (128 symbols, 288 in the steer case), `br` sliced against `br_gain` gives the
        transmitted level.
@@ -871,6 +875,21 @@ The test_mode run moves the tag of an exact QPSK lane (k = 4, `WMU` 15, `PKP` 9,
   steer may follow, so no zero output may appear in the first 80 symbols. `FREQ_INIT` is 0 here, because a
   half cycle a slot would turn the lag -1 sum negative and leave a tie of zeros for the peak.
 
+Weight published whole
+~~~~~~~~~~~~~~~~~~~~~~
+
+The weight updates its real and imaginary parts in turn, and a slot must never meet a weight of which
+one part is updated and the other is not. The test_mode run checks this on an exact QPSK lane (k = 4,
+`FREQ_INIT` 0, `PHASE_GAIN` 0, `WMU` 1) whose on-time samples are each turned by their own angle, drawn
+from -20 to +20 degrees. With `WMU` 1 every update sets h to z conj(d) / 2, whose size stays 2,047 k
+whatever the angle, so `br_gain` stays at `WEIGHT_INIT`^2 >>> 13 whichever update a sample meets. A
+weight with one part from each of two updates has another size, up to 12% off for these angles. Slots
+come every third cycle, so each on-time sample reaches the weight six cycles after the one before, close
+behind the update.
+
+A weight published in every free cycle (the `load` mutants of the weight's publication flag) fails here
+at once, with `br_gain` of 7,898 where 8,184 is due. The worst deviation of the design is 9 LSB.
+
 What is not checked
 -------------------
 
@@ -902,7 +921,15 @@ What is not checked
 - The first window with the base moved by a steer. The specification does not say whether the steer is
   still in progress for it, so the late-tag checks allow it either way.
 - The exact moment of an overrun. The testbench allows 1,000 to 1,060 lane cycles, because the index of the
-  next sample that the reader fetches is not seen at the ports.
+  next sample that the reader fetches is not seen at the ports. An overrun test that missed the lag of
+  1,025 would also let the reader fetch one overwritten word, but that word fails the stamp check and
+  restarts the branch before any output uses it.
+- A weight published between the updates of its two parts while slots come at irregular gaps. With gaps
+  of 0 to 5 cycles on the turned exact lane, the design gave a `br_gain` up to 7.4% off in 3 of 400
+  outputs, as from a weight whose two parts came from different updates. The specification does not say whether a weight may be published that way, so the check runs
+  with regular slots only.
+- `ctl_start` while `ctl_valid` is high. A FIFO that reloaded it in every cycle with a word waiting
+  would load the flag of the word shown, because that word is popped only in the cycle after it is shown.
 - Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
   synchronizer skipped, and registers whose every use is qualified by a valid bit from a reset register.
 
@@ -1068,18 +1095,15 @@ timing side, which leaves the window that takes the last step unskipped, and for
    * - Even SRAM written on the falling lane edge
      - The word is written half a cycle earlier, and the reader takes a pair only after the write count
        shows both words
-   * - `ctl_start` reloaded while `ctl_valid` is low
-     - The interface gives `ctl_start` no meaning while `ctl_valid` is low
-   * - Weight publication flag set in every cycle (the `load` mutants, two)
-     - The weight is published again in every free cycle, so a slot in the cycle between the updates of the
-       real and the imaginary part would take a half-updated weight. The specification fixes no cycle for
-       the weight update, and on the bit-exact segments' slowed slots no such cycle meets a slot
+   * - `ctl_start` reloaded while `ctl_valid` is high
+     - It reloads the flag of the word shown, which is popped only in the cycle after it is shown
    * - Farrow `mu` reloaded outside windows
      - Q takes the mu of the next cycle when an update lands between the I and Q cycles. Outside the
        bit-exact segments mu changes by a few parts in 2^16 an update, well inside the 2 LSB that the
        specification allows the interpolant, and inside them mu stays at 0
    * - Overrun one lane cycle late (`lag` bit 0)
-     - The index of the next sample that the reader fetches, which sets the moment, is not seen at the ports
+     - The index of the next sample that the reader fetches, which sets the moment, is not seen at the ports,
+       and the one overwritten word that the reader may fetch fails the stamp check
 
 On `--seed 2` the partition's survivors are a bit of the Farrow's first product term, 2^-16 of a
 sample in y, far inside the 2 LSB that the specification allows, the write clock gate enabled throughout,
