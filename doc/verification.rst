@@ -984,9 +984,20 @@ change with these tests.
      - 28 of 30
      - 19 of 20
      - sign-off mutants, `--seed 2`, commits 101abbf and e970968
+   * - Partition, default draw, with the FIFO change
+     - 23 of 30
+     - 14 of 20
+     - whole sign-off, commit cd968d5
+   * - Partition, default draw, with the whole-weight check
+     - 24 of 30
+     - 15 of 20
+     - sign-off mutants, default draw, commit 40bc182
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
-the one for all modules by two, and the partition meets neither there. Every survivor of those draws is
+the one for all modules by two. The partition's check that the weight is published whole (section Weight
+published whole) catches both mutants of the weight's publication flag, which the sign-off names after
+the phase filter's `load` input that shares its net. With it the partition meets the bar for control
+logic on its default draw and misses the one for all modules by two. Every survivor of those draws is
 listed below with the reason that no test of the documented behaviour shows it, so tests alone cannot
 raise them to the bars.
 
@@ -1076,14 +1087,14 @@ The partition's bit-exact segments were the first to fail for NCO theta bit 12 s
 even word never taken into line position 3 (a tag on an even sample then leaves a stand-in in the first
 two windows). The exact lanes with late tags were the first to fail for a steer's end flag stuck on the
 timing side, which leaves the window that takes the last step unskipped, and for steering on a peak of
--1. The survivors of the default draw are:
+-1. The survivors of the default draw (commit 40bc182) are:
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Reason it is left
-   * - Datapath clock enable without its settling term, write clock enable kept on (two)
+   * - Datapath clock enable without its settling term, write clock enable kept on (three)
      - Power only. The logic behind the gate is held in reset while the gate differs, and the datapath's
        reset still lasts two clocked cycles after the release
    * - `dec_q` port register and stored correlator decisions without reset, first weight update stage
@@ -1092,15 +1103,14 @@ timing side, which leaves the window that takes the last step unskipped, and for
        first clocked cycle loads the register from a reset source
    * - Correlator reset synchronizer bypassed
      - The correlator leaves reset two cycles before the rest of the datapath, with nothing to count
+   * - Control FIFO's read pointer synchronizer without reset
+     - The lane side's reset is released through its own two-stage synchronizer, and by then the stages
+       have taken the read pointer, which is held at 0
    * - Even SRAM written on the falling lane edge
      - The word is written half a cycle earlier, and the reader takes a pair only after the write count
        shows both words
    * - `ctl_start` reloaded while `ctl_valid` is high
      - It reloads the flag of the word shown, which is popped only in the cycle after it is shown
-   * - Farrow `mu` reloaded outside windows
-     - Q takes the mu of the next cycle when an update lands between the I and Q cycles. Outside the
-       bit-exact segments mu changes by a few parts in 2^16 an update, well inside the 2 LSB that the
-       specification allows the interpolant, and inside them mu stays at 0
    * - Overrun one lane cycle late (`lag` bit 0)
      - The index of the next sample that the reader fetches, which sets the moment, is not seen at the ports,
        and the one overwritten word that the reader may fetch fails the stamp check
