@@ -992,6 +992,10 @@ change with these tests.
      - 24 of 30
      - 15 of 20
      - sign-off mutants, default draw, commit 40bc182
+   * - Partition, `--seed 2`, with the whole-weight check
+     - 28 of 30
+     - 19 of 20
+     - sign-off mutants, `--seed 2`, commit 40bc182
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two. The partition's check that the weight is published whole (section Weight
@@ -1115,7 +1119,7 @@ timing side, which leaves the window that takes the last step unskipped, and for
      - The index of the next sample that the reader fetches, which sets the moment, is not seen at the ports,
        and the one overwritten word that the reader may fetch fails the stamp check
 
-On `--seed 2` the partition's survivors are a bit of the Farrow's first product term, 2^-16 of a
+On `--seed 2` (commit 40bc182) the partition's survivors are a bit of the Farrow's first product term, 2^-16 of a
 sample in y, far inside the 2 LSB that the specification allows, the write clock gate enabled throughout,
 which changes power only, and the clear of a stored correlator decision's flag made unconditional, which
 clears only the entry that the next on-time sample overwrites.
