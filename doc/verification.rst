@@ -723,7 +723,7 @@ Checks at the partition ports
    * - Bit-exact outputs
      - In the bit-exact segments, `br_i`, `br_q` and `br_gain` of every symbol equal the model's.
    * - Whole weight
-     - On the turned exact lane, `br_gain` is within 1% of `WEIGHT_INIT`^2 >>> 13 and `br` sliced against
+     - On the turned exact lane, `br_gain` is within 1% of W^2 >>> 13 for W = `WEIGHT_INIT` and `br` sliced against
        it gives the transmitted level, for 400 outputs.
    * - Decisions
      - From the settling count (128 symbols, 288 in the steer case), `br` sliced against `br_gain` gives the
@@ -882,7 +882,7 @@ The weight updates its real and imaginary parts in turn, and a slot must never m
 one part is updated and the other is not. The test_mode run checks this on an exact QPSK lane (k = 4,
 `FREQ_INIT` 0, `PHASE_GAIN` 0, `WMU` 1) whose on-time samples are each turned by their own angle, drawn
 from -20 to +20 degrees. With `WMU` 1 every update sets h to z conj(d) / 2, whose size stays 2,047 k
-whatever the angle, so `br_gain` stays at `WEIGHT_INIT`^2 >>> 13 whichever update a sample meets. A
+whatever the angle, so `br_gain` stays at W^2 >>> 13 (W = `WEIGHT_INIT`) whichever update a sample meets. A
 weight with one part from each of two updates has another size, up to 12% off for these angles. Slots
 come every third cycle, so each on-time sample reaches the weight six cycles after the one before, close
 behind the update.
