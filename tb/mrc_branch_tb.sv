@@ -263,6 +263,7 @@ module mrc_branch_tb;
   bit      force_dec = 1'b0;
   int      slot_gap = 0;
   bit      random_gaps = 1'b0;
+  int      gap_limit = 3;
   bit [7:0] ready_history = '0;
   bit [7:0] live_history = '0;
   longint  ontime_cycles [$];
@@ -285,7 +286,7 @@ module mrc_branch_tb;
       last_slot_lane = lane_pos;
       if (ontime_next) ontime_cycles.push_back(cycle);
       ontime_next <= !ontime_next;
-      gap_left <= random_gaps ? random_below(4) : slot_gap;
+      gap_left <= random_gaps ? random_below(gap_limit + 1) : slot_gap;
     end
   end
 
@@ -331,6 +332,7 @@ module mrc_branch_tb;
   bit  weight_exact = 1'b0;
   int  weight_checked = 0;
   int  weight_worst = 0;
+  int  weight_misses = 0;
 
   // Bit-exact segments and exact phases with a late tag
   bit  bitexact_on = 1'b0;
@@ -554,9 +556,11 @@ module mrc_branch_tb;
     longint error = (gain > exact_gain) ? gain - exact_gain : exact_gain - gain;
     weight_checked++;
     if (int'(error) > weight_worst) weight_worst = int'(error);
-    if (100 * error > exact_gain || slice(value_i, gain) != want_i || slice(value_q, gain) != want_q)
+    if (100 * error > exact_gain || slice(value_i, gain) != want_i || slice(value_q, gain) != want_q) begin
+      weight_misses++;
       fail($sformatf("symbol %0d: br (%0d, %0d) gain %0d, expected level (%0d, %0d) and gain %0d within 1%%", symbol,
                      value_i, value_q, gain, want_i, want_q, exact_gain));
+    end
   endfunction
 
   // Outputs of a bit-exact segment, from the datapath model with every update done before the next slot
@@ -806,6 +810,7 @@ module mrc_branch_tb;
       "overrun": run_overrun();
       "control": run_control();
       "test_mode": run_test_mode();
+      "weight_gaps": run_weight_gaps();
       "steer": run_steer();
       "fade": run_fade();
       "late", "early", "pullin", "doppler", "qam64": run_track();
@@ -1103,7 +1108,14 @@ module mrc_branch_tb;
     exact_phase_late(4, 16'h0000, 1, 0);
 
     // Weight that follows every sample
-    weight_phase(4);
+    weight_phase(4, 0);
+  endtask
+
+  // Weight that follows every sample, with slots at random gaps
+  task automatic run_weight_gaps();
+    first_start(weight_init);
+    wait_outputs(300);
+    weight_phase(4, 4);
   endtask
 
   task automatic exact_phase(int scale, int freq_init);
@@ -1124,8 +1136,9 @@ module mrc_branch_tb;
     exact_on = 1'b0;
   endtask
 
-  // Exact lane with each on-time sample turned by up to 20 degrees of its own
-  task automatic weight_phase(int scale);
+  // Exact lane with each on-time sample turned by up to 20 degrees of its own, and slots every third
+  // cycle or, for a gap limit above 0, at random gaps of 0 to that many cycles
+  task automatic weight_phase(int scale, int gaps);
     int frame;
     cfg_write(BR_CTRL, 16'h0000);
     restart_check("ENABLE low");
@@ -1133,6 +1146,7 @@ module mrc_branch_tb;
     frame = exact_stimulus(lane_pos + 16, 0, 20);
     $display("[%0t] %s: exact lane turned by up to 20 degrees a symbol, WMU 1, start on the tag at %0d", $time,
              test_name, tag_position(frame));
+    if (gaps > 0) $display("[%0t] %s: slots at random gaps of 0 to %0d cycles", $time, test_name, gaps);
     cfg_write(WEIGHT_GAIN, 16'd1);
     cfg_write(PHASE_GAIN, 16'h0000);
     cfg_write(FREQ_INIT, 16'h0000);
@@ -1141,15 +1155,18 @@ module mrc_branch_tb;
     weight_exact = 1'b1;
 
     // Fire a slot every third cycle, so that an on-time sample meets the weight soon after both parts
-    // of the previous update. Random gaps were tried and are left out, because the design then
-    // publishes a weight between its two parts now and then.
+    // of the previous update. Random gaps instead let some samples arrive between the two parts.
     slot_gap = 2;
+    random_gaps = (gaps > 0);
+    gap_limit = gaps;
     rejoin(2047 * scale);
     wait_outputs(400);
     weight_exact = 1'b0;
     slot_gap = 0;
-    $display("[%0t] %s: %0d gains compared with the weight's size, worst %0d LSB", $time, test_name, weight_checked,
-             weight_worst);
+    random_gaps = 1'b0;
+    gap_limit = 3;
+    $display("[%0t] %s: %0d gains compared with the weight's size, %0d missed, worst %0d LSB", $time, test_name,
+             weight_checked, weight_misses, weight_worst);
     if (weight_checked < 390) fail("too few outputs with the turned lane");
   endtask
 
