@@ -441,6 +441,9 @@ joins only in an on-time slot. For an on-time slot, `br_valid` is high exactly `
 `slot_go` at the ports. The combined decision for that symbol is high on `dec_valid` exactly three
 cycles after `br_valid` at the ports. Mid slots give no `br_valid`.
 
+`br_i`, `br_q` and `br_gain` of an on-time slot always come from one whole weight, whose real and
+imaginary parts come from the same update, whatever the gaps between slots.
+
 `br_i`, `br_q` and `br_gain` are 0 whenever `br_valid` is low, and also for a symbol whose Farrow window
 held a stand-in sample or was read while the correlator was steering the read offset. Such a symbol adds nothing to the combined sum or to the gain sum, and the
 branch skips its loop, weight and correlator updates for it.

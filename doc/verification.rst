@@ -665,6 +665,15 @@ Runs of the partition testbench
    * - `+test=qam64`
      - branch_qam64
      - Every level code enters the weight, the phase detector and the timing detector.
+   * - `+test=weight_gaps`
+     - branch_qpsk
+     - Known failing run, left out of the sign-off runs until the RTL is corrected. After 300 outputs of
+       the case, the exact lane of section Weight published whole runs with slots at random gaps of 0 to 4
+       cycles instead of every third cycle (longer gaps can overrun the buffer). The gaps come from the
+       bench's fixed generator seed, so every run repeats exactly, and the same check applies to 400
+       outputs. On the current design (commit d761b3e) the run ends with `BENCH FAIL`, because one output
+       misses: symbol 1,515 with `br_gain` 9,071 where 8,184 is due (10.8% off). You run it with
+       `obj_dir/Vmrc_branch_tb +test=weight_gaps +period_ns=8.51`.
 
 Packets cut by an overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -885,7 +894,8 @@ from -20 to +20 degrees. With `WMU` 1 every update sets h to z conj(d) / 2, whos
 whatever the angle, so `br_gain` stays at W^2 >>> 13 (W = `WEIGHT_INIT`) whichever update a sample meets. A
 weight with one part from each of two updates has another size, up to 12% off for these angles. Slots
 come every third cycle, so each on-time sample reaches the weight six cycles after the one before, close
-behind the update.
+behind the update. The weight_gaps run fires them at random gaps instead, so that some samples reach the
+weight between the updates of its two parts, and it fails on the current design.
 
 A weight published in every free cycle (the `load` mutants of the weight's publication flag) fails here
 at once, with `br_gain` of 7,898 where 8,184 is due. The worst deviation of the design is 9 LSB.
@@ -924,10 +934,9 @@ What is not checked
   next sample that the reader fetches is not seen at the ports. An overrun test that missed the lag of
   1,025 would also let the reader fetch one overwritten word, but that word fails the stamp check and
   restarts the branch before any output uses it.
-- A weight published between the updates of its two parts while slots come at irregular gaps. With gaps
-  of 0 to 5 cycles on the turned exact lane, the design gave a `br_gain` up to 7.4% off in 3 of 400
-  outputs, as from a weight whose two parts came from different updates. The specification does not say whether a weight may be published that way, so the check runs
-  with regular slots only.
+- A weight published between the updates of its two parts, in the sign-off runs. Only the weight_gaps
+  run, which is not among them, fires the slots at the irregular gaps that show it (section Runs of the
+  partition testbench).
 - `ctl_start` while `ctl_valid` is high. A FIFO that reloaded it in every cycle with a word waiting
   would load the flag of the word shown, because that word is popped only in the cycle after it is shown.
 - Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
