@@ -534,8 +534,8 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about three seconds together, most of it in the bit-exact segments' slowed lane. A watchdog ends a run at 1.5 ms of simulated
-time.
+All twelve runs take about two seconds together (1.84 s at commit d761b3e), most of it in the bit-exact
+segments' slowed lane. A watchdog ends a run at 1.5 ms of simulated time.
 
 How the testbench drives the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
