@@ -370,10 +370,12 @@ A soft value is compared only where the result does not depend on what the speci
 
 `WEIGHT_INIT` lies a few percent off the path's own gain in segments 1 to 3, so the weight and the gain sum
 move. In segment 0 the gain sum is 1, where the normalizer's low product bits reach the soft value. In
-segment 1 `PKP` is below 8, so the phase loop's proportional path shifts right. In segment 2 two lone
-control words replace the on-time samples of symbols 100 and 161, which voids those symbols and the ones
-before them (gain sum 0, soft value 0, decision level 1), one pair starting on each parity of the symbol
-count. The enable run compares 2,171 soft values in the four segments and fails below 2,000.
+segment 1 `PKP` is below 8, so the phase loop's proportional path shifts right. In segments 1 and 2 two
+lone control words replace the on-time samples of symbols 120 and 203 (segment 1) or 100 and 161
+(segment 2). Each voids that symbol and the one before it (gain sum 0, soft value 0, decision level 1),
+one pair starting on each parity of the symbol count. A branch that took a loop, weight or correlator
+update from a voided symbol would move its later soft values away from the model's. The enable run
+compares 2,176 soft values in the four segments and fails below 2,000.
 
 Restart with a stopped lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

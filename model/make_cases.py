@@ -500,15 +500,15 @@ def build_exact(name):
 # stays within a few degrees, and WEIGHT_INIT differs from the path's gain so that the weight, and with it
 # the gain sum, moves. The soft values follow from the branch outputs by the specification's combiner.
 # The first segment's small weight gives a gain sum of 1, where the normalizer's low product bits
-# reach the soft value. Lone control words in the third segment replace the on-time samples of the
-# listed symbols, which voids that symbol and the one before, one pair starting on each parity.
+# reach the soft value. Lone control words in the second and third segments replace the on-time samples
+# of the listed symbols, which voids that symbol and the one before, one pair starting on each parity.
 CHIP_EXACT_SYMBOLS = 320
 CHIP_EXACT_MARGIN = 24
 
 CHIP_EXACT_SEGMENTS = [
     dict(branch=1, mode=2, amplitude=11.5, phase_deg=0.0, offset=0.0, weight=92,
          gains=Gains(tkp=4, tki=8, pkp=0, pki=0, wmu=15, cwin=7, freq_init=0x0456)),
-    dict(branch=2, mode=1, amplitude=300, phase_deg=8.0, offset=1e-4, weight=2200,
+    dict(branch=2, mode=1, amplitude=300, phase_deg=8.0, offset=1e-4, weight=2200, standins=(120, 203),
          gains=Gains(tkp=7, tki=13, pkp=6, pki=5, wmu=9, cwin=6, freq_init=-0x0123)),
     dict(branch=3, mode=2, amplitude=200, phase_deg=-1.0, offset=-2e-5, weight=1700, standins=(100, 161),
          gains=Gains(tkp=3, tki=7, pkp=10, pki=2, wmu=10, cwin=6, freq_init=0x1234)),
