@@ -939,6 +939,10 @@ change with these tests.
      - 24 of 30
      - 14 of 20
      - sign-off mutants, default draw, commit c1ca82a
+   * - Chip, default draw, branch 2's segment with lone control words
+     - 24 of 30
+     - 15 of 20
+     - sign-off mutants, default draw, commit 3532b3f
    * - Chip, `--seed 2`, before
      - 20 of 30
      - 13 of 20
@@ -977,8 +981,13 @@ These mutants were first caught by the new tests of the chip:
   on the samples that it had already read.
 - The dropped branch 0: its `lost` flag never cleared, so the others did not wait for it, and its drop
   port stuck at 0, so it was never restarted and joined 400 samples out of step.
+- The lone control words of bit-exact segment 1: branch 2's decision match flagging the decisions of
+  voided symbols as valid. Its weight and loops then update from a stand-in's window, and 157 and 166 of
+  segment 1's compared soft values differ from the model. Lone control words on a late lane in the exact
+  phases had not shown it.
 
-The chip's default draw (commit c1ca82a) leaves these survivors:
+The chip's default draw (commit 3532b3f, the same six survivors of all modules as at commit c1ca82a) leaves
+these survivors:
 
 .. list-table::
    :header-rows: 1
@@ -992,9 +1001,9 @@ The chip's default draw (commit c1ca82a) leaves these survivors:
      - Every use is also qualified by the branch's own delayed `br_valid`, and the top always follows a
        `br_valid` with its decision
    * - Branch 2 correlator, unit 1 always counted
-     - The extra terms fall in lags 0 and +1 alone, from decisions of a window's drain or a start. They
-       cannot move a peak away from -2 or create one there, and the correlator shows at the pins only
-       through a steer
+     - The extra terms fall in lags 0 and +1 alone, about two a window, from decisions of a window's drain
+       or a start. They can only hold back a steer, and only in a window of a few decisions, after which a
+       later window steers. The correlator shows at the pins only through a steer
    * - Farrow saturation test, bit 9 of `y_4` stuck at 0
      - `y_4 > 32767` does not depend on bit 9 for any 19-bit value
    * - Reader `underflow`, `filled[3]` stuck
@@ -1007,11 +1016,10 @@ The chip's default draw (commit c1ca82a) leaves these survivors:
      - Moves a tag by one sample only when a tagged odd word lands in the last line position and the line
        shifts in the next cycle, and shows only if branch 1's report then decides a join. No run reaches
        that
-   * - Correlators of branch 2 taking stand-in decisions, of branch 0 accumulating in every cycle, of
-       branch 3 shifting its I decisions on other cycles (control, three)
-     - The peak does not move. A run of stand-ins adds alike to every lag, lone control words on a late
-       lane were tried without effect, a sample held for several cycles scales every lag alike, and the Q
-       half of the decisions still finds the peak
+   * - Correlators of branch 0 accumulating in every cycle and of branch 3 shifting its I decisions on
+       other cycles (control, two)
+     - The peak does not move. A sample held for several cycles scales every lag alike, and the Q half of
+       the decisions still finds the peak
    * - Branch 2 timing filter step during a steer (control)
      - Needs a mu wrap during a steer. The exact phases and bit-exact segments hold mu at 0, and no
        run is known to wrap mu during a steer
