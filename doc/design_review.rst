@@ -7,7 +7,7 @@ fault with the case that shows it. Every finding up to DR-16 changed the plan as
 no requirement was eased. A second review of the plan, by reading alone, gave DR-17 to DR-21. Each was
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
 failed. The status column says whether the test or run that covers a finding has passed, on the routed
-layouts of runs route-1 and routing-1 and the benches as committed.
+layouts of run signoff-3 and the benches as committed.
 
 .. list-table::
    :header-rows: 1
