@@ -107,3 +107,23 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0 counted (see the record)
      - 110,413 placed
+   * - signoff-3
+     - ``c58d765``
+     - mrc_branch (`LAGS` 4)
+     - filled GDS, views, whole sign-off, both modes, three corners
+     - +0.767 (slow)
+     - 0
+     - +0.029 (fast)
+     - none
+     - 0
+     - 394,803
+   * - signoff-3
+     - ``c58d765``
+     - mrc_top
+     - filled GDS, whole sign-off, both modes, three corners
+     - +1.114 (slow)
+     - 0
+     - +0.160 (fast)
+     - none
+     - 0 counted (see the record)
+     - 111,201 placed

@@ -17,17 +17,17 @@ mrc_branch,wire_length_um,1.02747e+06
 mrc_top,bench_idle_end_ns,10787.4
 mrc_top,bench_idle_start_ns,575.4
 mrc_top,bench_symbols_per_kcycle,212.77
-mrc_top,cell_area_um2,110413
-mrc_top,core_area_um2,6.14948e+06
-mrc_top,die_area_um2,1.0416e+07
+mrc_top,cell_area_um2,111201
+mrc_top,core_area_um2,6.14342e+06
+mrc_top,die_area_um2,1.04082e+07
 mrc_top,excepted_endpoints,1488
 mrc_top,exceptions,11
-mrc_top,hold_slack_ns,0.149797
+mrc_top,hold_slack_ns,0.159462
 mrc_top,max_delays_ns,48.51
 mrc_top,multicycles,-1
 mrc_top,period_ns,8.51
-mrc_top,power_mw,132.247
-mrc_top,setup_slack_ns,0.817572
-mrc_top,synth_cells,6676
+mrc_top,power_mw,132.331
+mrc_top,setup_slack_ns,1.11396
+mrc_top,synth_cells,6662
 mrc_top,timed_endpoints,4688
-mrc_top,wire_length_um,452194
+mrc_top,wire_length_um,459930
