@@ -61,6 +61,7 @@
       "+test=overrun",
       "+test=control",
       "+test=test_mode",
+      "+test=weight_gaps",
       "+test=steer",
       "+test=fade",
       "+test=late",

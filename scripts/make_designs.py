@@ -27,6 +27,7 @@ BRANCH_RUNS = [
     "+test=overrun",
     "+test=control",
     "+test=test_mode",
+    "+test=weight_gaps",
     "+test=steer",
     "+test=fade",
     "+test=late",

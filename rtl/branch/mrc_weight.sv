@@ -156,8 +156,10 @@ module mrc_weight (
 
   // Publish a new weight only when neither cycle of a sample can meet the
   // multipliers after it, and compute its gain in the free cycle that
-  // follows, so that br and br_gain always come from the same weight.
-  assign publish = gain_due && !gain_turn && !sample_ahead && !sample_valid;
+  // follows, so that br and br_gain always come from the same weight. The
+  // cycle between the real and imaginary updates is blocked too, because the
+  // weight is half new then.
+  assign publish = gain_due && !gain_turn && !sample_ahead && !sample_valid && !update_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
