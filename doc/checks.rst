@@ -44,9 +44,9 @@ figure against its limit, failures first.
      - 15%
      - about 30 s
    * - ``check-chip-floorplan``
-     - Partition positions and orientations, channels between the partitions of each row, die size, pads
-       on each edge
-     - 60 um channels, the tables of section Floorplan
+     - Partition positions and orientations, channels between the partitions of each row, die size and
+       area, pads on each edge, the routed partition's utilization and aspect
+     - 60 um channels, 52% within one point, the tables of section Floorplan
      - under 1 s
    * - ``check-xprop``
      - Control outputs of the chip and of a partition known after reset, in four states, on RTL and
@@ -59,7 +59,8 @@ figure against its limit, failures first.
      - about 25 s
 
 The limits are those of the Vestry-MRC specification, sections Clocks and clocking, Lane input timing,
-Budgets and Floorplan. The partition's own utilization and aspect are held by the floorplan check of CI.
+Budgets and Floorplan. The partition's utilization and aspect are held on the placement by the
+floorplan check of CI, and on the routed partition by ``check-chip-floorplan``.
 
 Layouts under check
 -------------------
@@ -127,7 +128,9 @@ Chip floorplan
 ``scripts/check_chip_floorplan.py`` reads the chip's DEF and the partition's LEF. It checks that each
 partition stands in its quadrant with the orientation of section Floorplan (R0, MX, MY, R180), that the
 channel between the partitions of each row is at most 60 um and that no two partitions overlap. The die
-must be within 2% of the planned 2,650 x 3,850 um. On each edge the pads must fit the sites, carry the
+must be within 2% of the planned 2,715 x 3,938 um in each direction and at most 10,900,000 um2 in area.
+The routed partition's cells (fill excluded) and SRAMs must fill 51% to 53% of its core, which the rows
+bound, and the core's height over width must lie between 1.4 and 1.6. On each edge the pads must fit the sites, carry the
 signal and supply counts of section Die and pads and nothing from another edge, and each lane clock pad
 must sit in the middle of its lane's pads. The band between the rows, which holds the top's logic, is
 reported but not judged.
@@ -174,7 +177,8 @@ in ``tests/cases/checks_bad/`` or are made from the good ones at run time.
    * - Idle power
      - The workload's activity in place of the idle activity
    * - Chip floorplan
-     - The east partitions moved 40 um east, `u_branch1` in R0
+     - The east partitions moved 40 um east, `u_branch1` in R0, and the partition's rows made a tenth
+       longer
    * - Known outputs
      - `rst_n` never asserted (the RTL runs must fail; a netlist can still come out known as its reset
        synchronizers settle)

@@ -103,7 +103,7 @@ floorplan and scan sections:
      - 52%, and ``PARTITION_UTILIZATION`` 0.52
      - 2 points
    * - Core height over width
-     - 1.5, and ``PARTITION_ASPECT`` 1.5
+     - 1.5, and the same for the core that ``PARTITION_CORE_SIZE`` fixes
      - 0.1
    * - SRAMs
      - north one in R0 with its pins facing south, south one in MX with its pins facing north, both

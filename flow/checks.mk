@@ -197,8 +197,11 @@ check-idle-power: $(CHECKS_LAYOUT) $(CHECKS_IDLE_VCD) $(CHECKS_LOAD_VCD)
 
 # 5. The chip's partitions, channels, die and pads
 CHECKS_FLOORPLAN = $(CHECKS_BUILD)/chip_floorplan
+CHECKS_BRANCH_DEF ?= $(CHECKS_ROOT)/build/mrc_branch/$(if $(filter final,$(CHECKS_STAGE)),final,3_place).def
 CHECKS_FLOORPLAN_RUN = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_chip_floorplan.py \
-  --lef $(CHECKS_BRANCH_VIEWS)/mrc_branch.lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef --channel-um $(CHECKS_CHANNEL_UM)
+  --lef $(CHECKS_BRANCH_VIEWS)/mrc_branch.lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef --channel-um $(CHECKS_CHANNEL_UM) \
+  --partition-def $(CHECKS_BRANCH_DEF) --partition-stage $(if $(filter final,$(CHECKS_STAGE)),routed,placed) \
+  --partition-lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECKS_KIT)/sg13g2_sram/lef/$(CHECKS_SRAM_MASTER).lef
 
 check-chip-floorplan:
 	@mkdir -p $(CHECKS_FLOORPLAN)
@@ -292,6 +295,8 @@ check-chip-floorplan-bad:
 	@mkdir -p $(CHECKS_BAD_BUILD)
 	$(CHECKS_PYTHON) $(CHECKS_BAD)/damage_chip_def.py $(CHECKS_TOP_DEF) $(CHECKS_BAD_BUILD)/wide_channel.def
 	$(call checks_expect_fail,check-chip-floorplan,CHECKS_TOP_DEF=$(CHECKS_BAD_BUILD)/wide_channel.def CHECKS_FLOORPLAN=$(CHECKS_BAD_BUILD)/chip_floorplan,FAIL.*channel/north_row_um)
+	$(CHECKS_PYTHON) $(CHECKS_BAD)/damage_partition_def.py $(CHECKS_BRANCH_DEF) $(CHECKS_BAD_BUILD)/long_rows.def
+	$(call checks_expect_fail,check-chip-floorplan,CHECKS_BRANCH_DEF=$(CHECKS_BAD_BUILD)/long_rows.def CHECKS_FLOORPLAN=$(CHECKS_BAD_BUILD)/partition_floorplan,FAIL.*partition/utilization_pct_low)
 
 # Reset never asserted
 # The RTL runs must fail. A netlist run can still come out known, because the

@@ -23,6 +23,12 @@ EDGES = {
 }
 SUPPLY_PADS = r"(vdd|vss|iovdd|iovss)_\w+"
 
+# Partition outline of the specification, section Floorplan: cells and SRAMs
+# at 52% of the core after routing, one point either way, about 1 wide by 1.5 high
+PARTITION_UTILIZATION_PCT = (51.0, 53.0)
+PARTITION_ASPECT = (1.4, 1.6)
+FILL_PREFIX = "sg13g2_fill_"
+
 
 def item(name, value, limit, sense, note=""):
     print(f"check-item {name} {value:.3f} {limit} {sense} {note}")
@@ -34,7 +40,7 @@ def read_sizes(paths):
         macro = None
         for line in open(path):
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if (len(words) >= 2 and words[0] == "MACRO") or (len(words) == 2 and words[0] == "SITE"):
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
@@ -74,6 +80,51 @@ def read_def(path):
     return die, components
 
 
+def read_partition(path, sizes):
+    """Core box from the rows and the area of cells and macros, fill excluded"""
+    units = 1000.0
+    rows = []
+    area = 0.0
+    text = ""
+    in_components = False
+    pattern = re.compile(r"-\s+(\S+)\s+(\S+)")
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] == "ROW":
+            x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+            rows.append((x / units, y / units, (x + count * step) / units, words[2]))
+        elif words[0] == "COMPONENTS":
+            in_components = True
+        elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+            break
+        elif in_components:
+            text += " " + line.strip()
+            if text.rstrip().endswith(";"):
+                match = pattern.search(text)
+                text = ""
+                if not match:
+                    continue
+                master = match.group(2)
+                if master not in sizes:
+                    sys.exit(f"check_chip_floorplan: no LEF size for {master} in {path}")
+                if master.startswith(FILL_PREFIX):
+                    continue
+                width, height = sizes[master]
+                area += width * height
+    if not rows:
+        sys.exit(f"check_chip_floorplan: {path} has no rows")
+    site = rows[0][3]
+    if site not in sizes:
+        sys.exit(f"check_chip_floorplan: no LEF size for site {site}")
+    core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
+            max(row[1] for row in rows) + sizes[site][1])
+    return core, area
+
+
 def box(component, sizes):
     name, master, x, y, orient = component
     width, height = sizes[master]
@@ -90,7 +141,11 @@ def main():
     parser.add_argument("--channel-um", type=float, default=60.0)
     parser.add_argument("--ring-um", type=float, default=320.0)
     parser.add_argument("--pad-pitch-um", type=float, default=80.0)
-    parser.add_argument("--die-um", type=float, nargs=2, default=[2650.0, 3850.0])
+    parser.add_argument("--die-um", type=float, nargs=2, default=[2715.0, 3938.0])
+    parser.add_argument("--die-area-um2", type=float, default=10.9e6)
+    parser.add_argument("--partition-def", help="routed partition, for its utilization and aspect")
+    parser.add_argument("--partition-lef", nargs="*", default=[], help="views of the partition's cells and SRAMs")
+    parser.add_argument("--partition-stage", default="routed", help="placed or routed, for the report")
     parser.add_argument("--die-tolerance-pct", type=float, default=2.0)
     args = parser.parse_args()
 
@@ -105,6 +160,20 @@ def main():
     for axis, size, plan in (("width", die_width, args.die_um[0]), ("height", die_height, args.die_um[1])):
         item(f"die_{axis}_um", size, f"{plan * (1 + args.die_tolerance_pct / 100):.1f}", "max",
              f"um, planned {plan:g}")
+    item("die_area_um2", die_width * die_height, f"{args.die_area_um2:.0f}", "max", "um2")
+
+    # Routed partition: utilization and aspect of its core
+    if args.partition_def:
+        core, area = read_partition(args.partition_def, read_sizes(args.partition_lef))
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        utilization = 100 * area / (core_width * core_height)
+        aspect = core_height / core_width
+        report.write(f"partition core {core_width:.2f} x {core_height:.2f} um, {args.partition_stage} cells and SRAMs {area:.0f} um2, "
+                     f"utilization {utilization:.2f}%, aspect {aspect:.3f}, from {args.partition_def}\n")
+        item("partition/utilization_pct_low", utilization, PARTITION_UTILIZATION_PCT[0], "min", "% of the core, " + args.partition_stage)
+        item("partition/utilization_pct_high", utilization, PARTITION_UTILIZATION_PCT[1], "max", "% of the core, " + args.partition_stage)
+        item("partition/aspect_low", aspect, PARTITION_ASPECT[0], "min", "core height over width")
+        item("partition/aspect_high", aspect, PARTITION_ASPECT[1], "max", "core height over width")
 
     # Partitions: quadrant and orientation
     boxes = {}

@@ -18,12 +18,11 @@ CHAINS = [
 ]
 
 # Tolerances
-# The outline sizes the core at exactly 52% from synthesis's cells, counted at
-# their scan twins' size. Placement then removes the synthesis buffers and adds
-# port, timing and repair buffers, which moves the figure by about one point,
-# so two points either way allow for that and still catch an outline that no
-# longer follows the netlist. The aspect ratio yields where the core must be
-# wider than the SRAM and the port corner beside it.
+# The core is fixed so that the routed cells and SRAMs fill 52% of it. The
+# placement lacks the clock trees and hold buffers that routing adds, about
+# two points, so two points either way allow for that and still catch an
+# outline that no longer fits the design. The chip's own check holds the
+# routed figure to one point.
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.1
 # SRAMs snap to their pin grid, 0.08 um off the core's edge, and the halo
@@ -303,8 +302,12 @@ def main():
     report(f"core aspect {aspect:.2f} (height over width)")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         fail("aspect", f"core height over width is {aspect:.2f}, not within {ASPECT_TOLERANCE} of {ASPECT}")
-    if settings.get("PARTITION_ASPECT") is None or abs(float(settings["PARTITION_ASPECT"]) - ASPECT) > 1e-9:
-        fail("aspect", f"the flow's PARTITION_ASPECT is {settings.get('PARTITION_ASPECT')}, not {ASPECT}")
+    core_size = settings.get("PARTITION_CORE_SIZE", "").split()
+    if len(core_size) != 2:
+        fail("aspect", f"the flow's PARTITION_CORE_SIZE is '{settings.get('PARTITION_CORE_SIZE')}', not a width and a height")
+    elif abs(float(core_size[1]) / float(core_size[0]) - ASPECT) > ASPECT_TOLERANCE:
+        fail("aspect", f"the flow's PARTITION_CORE_SIZE gives an aspect of {float(core_size[1]) / float(core_size[0]):.2f}, "
+             f"not within {ASPECT_TOLERANCE} of {ASPECT}")
 
     # Check the SRAMs
     tolerance = EDGE_TOLERANCE_UM * dbu

@@ -35,10 +35,13 @@ export KEEP_INSTANCE_PATTERN = *u_cell
 export KEEP_MASTERS = sg13g2_slgcp_1 sg13g2_inv_2 sg13g2_dlygate4sd3_1
 
 # Floorplan
-# The core holds the cells and both SRAMs at 52%, about 1 wide by 1.5 high.
+# The core holds the routed cells and both SRAMs at 52%, 1 wide by 1.5 high.
+# Run signoff-3 routed 394,803 um2 of cells beside 301,300 um2 of SRAM, which
+# gives 1,338,660 um2, or 944.7 x 1,417.0 um. On the site and row grid that is
+# 944.64 x 1,417.50 um, and the die is 952.32 x 1,425.06 um.
 export PRE_FLOORPLAN_TCL = $(BRANCH_FLOW_DIR)/pre_floorplan.tcl
 export PARTITION_UTILIZATION = 0.52
-export PARTITION_ASPECT = 1.5
+export PARTITION_CORE_SIZE = 944.64 1417.50
 export PORT_CORNER_WIDTH = 230
 export PARTITION_MARGIN = 4
 export MAKE_TRACKS = $(BRANCH_FLOW_DIR)/tracks.tcl

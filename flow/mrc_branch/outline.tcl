@@ -29,8 +29,9 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The width must hold an SRAM and the port corner beside it, so it is the
-# larger of that and the width that the aspect ratio gives.
+# The core is fixed in the settings, from the routed area of the frozen
+# design, so that it no longer moves with each synthesis. The figure printed
+# below is the utilization that the synthesized cells give before repair.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -39,10 +40,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $::env(PARTITION_UTILIZATION)}]
-set core_width [expr {max(sqrt($core_area / $::env(PARTITION_ASPECT)), $macro_width + $::env(PORT_CORNER_WIDTH))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+lassign $::env(PARTITION_CORE_SIZE) core_width core_height
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+if {$core_width < $macro_width + $::env(PORT_CORNER_WIDTH)} {
+  error "outline: core width $core_width um holds no SRAM and port corner side by side"
+}
 
 # Place the core inside the die
 set margin_x [expr {round($::env(PARTITION_MARGIN) / $site_width) * $site_width}]
@@ -50,7 +53,7 @@ set margin_y [expr {round($::env(PARTITION_MARGIN) / $row_height) * $row_height}
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
 
-puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (aspect %.2f, utilization %.1f%%)" \
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (aspect %.2f, synthesized utilization %.1f%%)" \
   $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
