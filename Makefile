@@ -26,7 +26,7 @@ place: branch-synth branch-floorplan branch-place branch-picture branch-abstract
 # The partition runs whole before the chip, whose level check needs the partition's verdict. Every
 # step runs even when an earlier verdict fails, and the target fails if any of them did.
 SIGNOFF_CORES ?= 8
-SIGNOFF_BUILD = branch-synth branch-floorplan branch-place branch-cts branch-grt branch-route branch-final \
+SIGNOFF_BUILD = branch-synth branch-floorplan branch-place branch-cts branch-grt branch-route branch-eco branch-final \
   branch-abstract branch-picture top-views top-synth top-floorplan top-place top-cts top-route top-final top-gds top-picture
 
 signoff-build:

@@ -36,7 +36,7 @@ BRANCH_REPORT = DB_IN=$(BRANCH_RESULTS)/$(1).odb SDC_IN=$(BRANCH_ROOT)/constrain
 BRANCH_ABSTRACT_STAGE ?= 6_final
 
 .PHONY: branch-synth branch-floorplan branch-place branch-picture branch-cts branch-grt branch-route \
-  branch-final branch-gds branch-abstract branch-clean
+  branch-eco branch-final branch-gds branch-abstract branch-clean
 
 # Synthesis at the slow corner
 # The wrapped cells (clock gates, the clock inverter, delay cells) stay as
@@ -95,13 +95,23 @@ branch-grt:
 
 # Detailed route of the global route, then fill cells
 branch-route:
+	rm -f $(BRANCH_RESULTS)/6_1_fill.odb $(BRANCH_RESULTS)/6_1_fill.sdc
 	$(BRANCH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call BRANCH_TO_DEF,$(BRANCH_RESULTS)/5_route.odb,$(BRANCH_BUILD)/5_route.def)
 	@grep -h "Completing 100%" $(BRANCH_LOGS)/5_2_route.log | tail -1
 
+# Hold repair on the routed database, against its extracted wires
+# It writes the final stage's input, so the final stage always follows it.
+branch-eco:
+	rm -f $(BRANCH_RESULTS)/6_1_fill.odb $(BRANCH_RESULTS)/6_1_fill.sdc
+	$(BRANCH_ORFS) run RUN_SCRIPT=$(BRANCH_ROOT)/flow/mrc_branch/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@test -f $(BRANCH_RESULTS)/6_1_fill.odb || { tail -20 $(BRANCH_LOGS)/5_4_eco.log; exit 1; }
+	@grep -h "^eco:" $(BRANCH_LOGS)/5_4_eco.log
+
 # Final database, extraction, DEF and the GDS with the SRAMs merged
 branch-final:
-	$(BRANCH_ORFS) do-finish
+	@test -f $(BRANCH_RESULTS)/6_1_fill.odb || { echo "branch-final: run branch-eco first"; exit 1; }
+	$(BRANCH_ORFS) do-6_final.sdc do-6_report elapsed
 	$(MAKE) --no-print-directory -f $(BRANCH_ROOT)/Makefile branch-gds
 	@$(call BRANCH_REPORT,6_final,$(BRANCH_RESULTS)/6_final.spef)
 

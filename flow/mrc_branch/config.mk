@@ -130,6 +130,11 @@ export LANE_DELAY_LIMIT = 12
 export PRE_GLOBAL_ROUTE_TCL = $(BRANCH_FLOW_DIR)/pre_global_route.tcl
 export PORT_DIODE_CELL = sg13g2_antennanp
 
+# Hold repair after routing
+# The margin covers the extraction's difference from sign-off's, about
+# 30 ps in run signoff-3, and leaves 0.1 ns at the SRAM pins.
+export ECO_HOLD_MARGIN = 0.15
+
 # Detailed route and fill
 # Fill cells only: the kit's decap cells break rule M1.b beside routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
