@@ -124,10 +124,9 @@ floorplan and scan sections:
      - ``MAX_ROUTING_LAYER`` Metal5, ports no higher, supply pins on TopMetal1, no grid above it
      -
 
-The utilization tolerance allows for placement, which removes the synthesis buffers and adds port,
-timing and repair buffers: the outline sets 52% on the synthesized cells at their scan twins' size,
-and the placed figure lies about one point higher. The aspect tolerance allows for the floor on the core's
-width, which must hold an SRAM and the port corner. The 0.5 um tolerance covers the SRAMs, which sit
+The utilization tolerance allows for the clock trees and hold buffers that routing adds: the core is
+fixed so that the routed cells and SRAMs fill 52% of it, and the placed figure lies about one point
+lower (51.1% on the rebuild at db9f938). The aspect is that of the fixed core. The 0.5 um tolerance covers the SRAMs, which sit
 0.08 um east of the core's edge.
 
 The check reads the DEF after detailed placement, because global placement leaves cells that timing

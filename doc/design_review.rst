@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it, recomputed its
 fault with the case that shows it. Every finding up to DR-16 changed the plan as stated, except DR-16, and
 no requirement was eased. A second review of the plan, by reading alone, gave DR-17 to DR-21. Each was
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
-failed. The status column says whether the test or run that covers a finding has passed, on the routed
+failed. DR-22 was not found by a review but by a partition testbench run written after the RTL freeze,
+and is kept here with the findings because it changed the RTL. The status column says whether the test or run that covers a finding has passed, on the routed
 layouts of run signoff-3 and the benches as committed.
 
 .. list-table::
@@ -191,4 +192,14 @@ layouts of run signoff-3 and the benches as committed.
        unchanged, and the hold at the first register is 0.18 ns at the fast corner before skew
        (specification, section Test and scan).
      - Shift-mode setup and hold on the routed chip, both corners
+     - passed
+   * - DR-22
+     - With slots at random gaps of 0 to 4 cycles, a free cycle can fall between the updates of the
+       weight's real and imaginary parts. The weight unit then publishes a weight that is half new, and
+       `br_gain` and the weighted sample disagree with the whole weight (1 of 400 `br_gain` values
+       10.8% off in the partition bench).
+     - serious
+     - Publication is blocked in the cycle between the two updates (commit ``2cdd280``), so every
+       published weight is one whole update.
+     - Partition weight_gaps run, now one of the sign-off runs
      - passed

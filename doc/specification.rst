@@ -892,13 +892,16 @@ Partition
 The partition's core is sized as (standard-cell area + 2 x 150,650 um2) / 0.52, close to 1 by 1.5 and
 taller than wide. The SRAM's area of 150,650 um2 (685.49 x 219.77 um) comes from the kit's Liberty and
 LEF. The first estimate of the standard-cell area is about 358,900 um2, which is 17,000 cells at about
-21 um2 each. That gives 1,269,600 um2, or 920 x 1,380 um. The first synthesis replaces the estimate, and
-the core is resized with the same formula and aspect.
+21 um2 each. That gives 1,269,600 um2, or 920 x 1,380 um. At RTL freeze the routed standard cells of
+run signoff-3 (394,803 um2) replace the estimate. With both SRAMs (301,300 um2) they give 1,338,660 um2,
+or 944.7 x 1,417.0 um, which is 944.64 x 1,417.50 um on the site and row grid. That core is now fixed
+in the flow's settings, so it no longer moves with each synthesis. A 3.84 um and 3.78 um margin on each
+side gives a die of 952.32 x 1,425.06 um (1,357,111 um2).
 
 In the partition's own frame (R0), one SRAM lies along the north edge unrotated (R0), and the other lies
 along the south edge mirrored (MX). The SRAM's signal pins lie along one long edge (its south edge in
-R0), so both pin rows face the middle band of 1,380 - 2 x 219.77 = 940 um, where the logic sits. The
-SRAMs sit against the west edge. The 920 - 685.49 = 234 um beside the south SRAM's east end hold the port
+R0), so both pin rows face the middle band of 1,417.5 - 2 x 219.77 = 978 um, where the logic sits. The
+SRAMs sit against the west edge. The 944.6 - 685.49 = 259 um beside the south SRAM's east end hold the port
 corner. The capture registers cluster at the west edge beside the lane ports. The datapath flows from the
 read side in the middle toward the port corner. In R0 the lane ports sit on the west edge, centred on the
 lane's pads, and every other port sits at the south-east corner.
@@ -916,17 +919,17 @@ cell). The I/O cell is 80 um wide in the kit's LEF, which sets the pad pitch.
      - Derivation
      - Result
    * - Die width
-     - 2 x 320 ring + 2 x 55 core ring and margin + 2 x 920 partitions + 60 channel
-     - 2,650 um
+     - 2 x 320 ring + 2 x 55 core ring and margin + 2 x 952.32 partitions + 60 channel, rounded up
+     - 2,715 um
    * - Die height
-     - 2 x 320 ring + 2 x 105 north and south strips + 2 x 1,380 partitions + 240 band
-     - 3,850 um
+     - 2 x 320 ring + 2 x 105 north and south strips + 2 x 1,425.06 partitions + 240 band, rounded up
+     - 3,941 um
    * - Pad sites, north and south
-     - (2,650 - 2 x 320) / 80
+     - (2,715 - 2 x 320) / 80
      - 25
    * - Pad sites, west and east
-     - (3,850 - 2 x 320) / 80
-     - 40
+     - (3,941 - 2 x 320) / 80
+     - 41
 
 .. list-table::
    :header-rows: 1

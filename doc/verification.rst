@@ -669,13 +669,12 @@ Runs of the partition testbench
      - Every level code enters the weight, the phase detector and the timing detector.
    * - `+test=weight_gaps`
      - branch_qpsk
-     - Known failing run, left out of the sign-off runs until the RTL is corrected. After 300 outputs of
-       the case, the exact lane of section Weight published whole runs with slots at random gaps of 0 to 4
-       cycles instead of every third cycle (longer gaps can overrun the buffer). The gaps come from the
-       bench's fixed generator seed, so every run repeats exactly, and the same check applies to 400
-       outputs. On the current design (commit d761b3e) the run ends with `BENCH FAIL`, because one output
-       misses: symbol 1,515 with `br_gain` 9,071 where 8,184 is due (10.8% off). You run it with
-       `obj_dir/Vmrc_branch_tb +test=weight_gaps +period_ns=8.51`.
+     - After 300 outputs of the case, the exact lane of section Weight published whole runs with slots
+       at random gaps of 0 to 4 cycles instead of every third cycle (longer gaps can overrun the buffer).
+       The gaps come from the bench's fixed generator seed, so every run repeats exactly, and the same
+       check applies to 400 outputs. Before commit 2cdd280 the run ended with `BENCH FAIL`, because one
+       output missed: symbol 1,515 with `br_gain` 9,071 where 8,184 was due (10.8% off). It passes from
+       that commit on and is one of the sign-off runs.
 
 Packets cut by an overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -897,7 +896,8 @@ whatever the angle, so `br_gain` stays at W^2 >>> 13 (W = `WEIGHT_INIT`) whichev
 weight with one part from each of two updates has another size, up to 12% off for these angles. Slots
 come every third cycle, so each on-time sample reaches the weight six cycles after the one before, close
 behind the update. The weight_gaps run fires them at random gaps instead, so that some samples reach the
-weight between the updates of its two parts, and it fails on the current design.
+weight between the updates of its two parts. It failed on the design before commit 2cdd280, which
+blocks publication in that cycle.
 
 A weight published in every free cycle (the `load` mutants of the weight's publication flag) fails here
 at once, with `br_gain` of 7,898 where 8,184 is due. The worst deviation of the design is 9 LSB.
@@ -936,9 +936,6 @@ What is not checked
   next sample that the reader fetches is not seen at the ports. An overrun test that missed the lag of
   1,025 would also let the reader fetch one overwritten word, but that word fails the stamp check and
   restarts the branch before any output uses it.
-- A weight published between the updates of its two parts, in the sign-off runs. Only the weight_gaps
-  run, which is not among them, fires the slots at the irregular gaps that show it (section Runs of the
-  partition testbench).
 - `ctl_start` while `ctl_valid` is high. A FIFO that reloaded it in every cycle with a word waiting
   would load the flag of the word shown, because that word is popped only in the cycle after it is shown.
 - Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
