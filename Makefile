@@ -7,6 +7,7 @@ include flow/branch.mk
 include flow/top.mk
 include flow/ci.mk
 include flow/checks.mk
+include flow/exceptions.mk
 
 .PHONY: all cases designs sim ci signoff signoff-build place pictures clean
 
