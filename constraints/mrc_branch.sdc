@@ -128,6 +128,15 @@ if {$mode eq "flow"} {
 # still until a synchronized pointer announces them. Bound each such path to
 # 5 ns without clock latency, so that Gray bits arrive within one core period
 # of each other, and drop the hold checks, which mean nothing between the clocks.
+# From lane_clk to core_clk they end on 43 registers: the control FIFO's 24 read
+# word bits and its start bit, and the first stages of the synchronizers for
+# the FIFO's 5-bit write pointer, the buffer's 11-bit write count, the overflow
+# flag and the write-active flag. From core_clk to lane_clk they end on the
+# first stages of the FIFO's 5-bit read pointer and of the restart request
+# (6 registers). Because rst_n is timed on core_clk, the core-to-lane pair also
+# matches rst_n's paths into the lane domain, the lane reset synchronizer's 2
+# reset pins in functional mode and 573 lane register reset pins in shift mode.
+# There the bound on rst_n below takes precedence.
 set crossing_ns 5.0
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk]
@@ -140,6 +149,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
 # assertion is asynchronous to both clocks, so its paths are bounded without
 # clock latency and their hold checks dropped. In shift mode the bound is half
 # the 40 ns period, since the reset then fans out to every register.
+# In functional mode they end on the reset pins of the two synchronizers (4
+# pins), and in shift mode on those of all 2,668 registers. The lane chain's
+# lockup latch has its reset tied off and is not among them.
 if {$shift} {
   set reset_ns 20.0
 } else {

@@ -67,12 +67,14 @@ set_output_delay -clock out_clk -clock_fall -min 2.5 $outputs
 # edge that it leaves with. The shift counts in core_clk periods because only every other
 # core_clk edge moves out_clk's falling edge. The testbench checks at the pins that out_data and
 # out_valid change only on the core_clk edge where out_clk falls, which is what this assumes.
+# Both cover the nine output pins, out_data[7:0] and out_valid.
 set_multicycle_path -setup -start 0 -to $outputs
 set_multicycle_path -hold -start -1 -to $outputs
 
 # asynchronous reset
 # rst_n has no clock at the board. Bound its wire to one core period and leave hold to the
-# synchronizers.
+# synchronizers. Its paths end on the reset pins of the core and output reset synchronizers and
+# on the rst_n pins of the four partitions (8 endpoints).
 set_input_delay 0.0 [get_ports rst_n]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
@@ -87,8 +89,9 @@ foreach chain {0 1 2 3 4 5 6 7} {
 # The tester drives and reads the chains only in shift mode, which has its own constraints. In
 # functional mode nothing samples the scan outputs, and chains 4 to 7 end on a partition's core
 # register, whose pad into 10 pF takes longer than a core period. Their setup is therefore not
-# timed here, while hold stays. The synthesized netlist still ties the outputs low, and there
-# the exception is left out, since it would match no path.
+# timed here, while hold stays. In the routed chip the exception covers all eight scan_out pins.
+# The synthesized netlist still ties the outputs low, and there the exception is left out, since
+# it would match no path.
 set chain_outputs {}
 foreach chain {0 1 2 3 4 5 6 7} {
   set net [get_nets -of_objects [get_pins "u_pad_scan_out_$chain.u_cell/c2p"]]
