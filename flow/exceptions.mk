@@ -16,6 +16,7 @@ EXCEPTIONS_SIGNOFF ?= $(EXCEPTIONS_ROOT)/build/signoff
 EXCEPTIONS_BRANCH_DB ?= $(EXCEPTIONS_SIGNOFF)/mrc_branch/layout/final.odb
 EXCEPTIONS_TOP_DB ?= $(EXCEPTIONS_SIGNOFF)/mrc_top/layout/final.odb
 EXCEPTIONS_BRANCH_VIEW ?= $(EXCEPTIONS_ROOT)/build/mrc_top/branch/mrc_branch_slow.lib
+EXCEPTIONS_SOURCE ?= the last sign-off run
 
 # Slow Liberty
 EXCEPTIONS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -58,7 +59,7 @@ exceptions:
 	  --out $(EXCEPTIONS_LISTING) --signoff $(EXCEPTIONS_SIGNOFF) \
 	  $(foreach run,$(EXCEPTIONS_RUNS),--run $(run)=$(EXCEPTIONS_BUILD)/$(run).tsv) \
 	  --database mrc_branch=$(EXCEPTIONS_BRANCH_DB) --database mrc_top=$(EXCEPTIONS_TOP_DB) \
-	  --database mrc_branch_view=$(EXCEPTIONS_BRANCH_VIEW)
+	  --database mrc_branch_view=$(EXCEPTIONS_BRANCH_VIEW) --source "$(EXCEPTIONS_SOURCE)"
 	@echo "exceptions: PASS, listing in $(EXCEPTIONS_LISTING)"
 
 .PHONY: exceptions-session
