@@ -180,3 +180,21 @@ in ``tests/cases/checks_bad/`` or are made from the good ones at run time.
        synchronizers settle)
    * - Scan shift
      - One flop of the partition's core chain bypassed in its netlist
+
+Timing exceptions
+-----------------
+
+``make exceptions`` lists every timing exception of both levels in both modes with the endpoints it
+covers, and writes the listing to ``runs/exceptions.rst``. It reads the routed databases of the last
+sign-off run (``build/signoff/NAME/layout/final.odb``) with the slow Liberty, and the chip with the
+partition's slow view. Each session holds the exceptions of the mode's constraints back while it reads
+them, applies the case analysis, and searches the paths that each exception's own ``-from``,
+``-through`` and ``-to`` select. An endpoint is an output port or a pin with a setup, hold, recovery or
+removal check of its own. The four sessions take about 25 s together.
+
+The listing gives each exception's SDC line, its endpoints with a few examples, the comment above it as
+its reason, and the endpoints that two exceptions share. Every exception comment states the endpoints it
+covers, so a count in the listing that differs from its comment shows an exception that has grown or
+shrunk. A session fails when an exception matches no endpoint, has no comment, or has an option that the
+script does not parse, and ``make exceptions-bad`` runs one case of each from
+``tests/cases/exceptions_bad/``, which must all fail.
