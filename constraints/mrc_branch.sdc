@@ -133,15 +133,14 @@ if {$mode eq "flow"} {
 # the FIFO's 5-bit write pointer, the buffer's 11-bit write count, the overflow
 # flag and the write-active flag. From core_clk to lane_clk they end on the
 # first stages of the FIFO's 5-bit read pointer and of the restart request
-# (6 registers). Because rst_n is timed on core_clk, the core-to-lane pair also
-# matches rst_n's paths into the lane domain, the lane reset synchronizer's 2
-# reset pins in functional mode and 573 lane register reset pins in shift mode.
-# There the bound on rst_n below takes precedence.
+# (6 registers). The core-to-lane pair starts at the core registers only,
+# because rst_n is timed on core_clk and has a bound of its own below.
 set crossing_ns 5.0
+set core_registers [all_registers -clock core_clk]
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks core_clk]
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk]
+set_max_delay $crossing_ns -ignore_clock_latency -from $core_registers -to [get_clocks lane_clk]
 set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
+set_false_path -hold -from $core_registers -to [get_clocks lane_clk]
 
 # Reset
 # rst_n is the raw chip reset. It is synchronized inside for each domain and,
