@@ -7,6 +7,7 @@ include flow/branch.mk
 include flow/top.mk
 include flow/ci.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: all cases designs sim ci signoff signoff-build place pictures clean
 
@@ -45,7 +46,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf build/mrc_branch build/mrc_top build/signoff build/ci
+	rm -rf build/mrc_branch build/mrc_top build/signoff build/ci build/handoff build/handoff-work build/handoff-work-bad
 
 # Small pictures of the placed and routed levels for the documents
 pictures:
