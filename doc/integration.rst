@@ -1,0 +1,754 @@
+Vestry-MRC integration guide
+============================
+
+Vestry-MRC is a 2,677 x 3,888 um die in IHP SG13G2 with 114 pads. Four lanes of DDR samples enter on
+the west and east edges, the soft-symbol link leaves on the north edge, and the core clock, reset and
+test pins sit on the south edge. Inside the pad ring, seal ring and fill, the chip `mrc_top` holds four
+instances of the hardened partition `mrc_branch`. This guide gives you what you need to place the die
+in a package and on a board, to time and simulate it, and to test it. The pins' function, the lane
+word, the configuration packets and the registers are described in the Vestry-MRC interface, and the
+derivation of every budget in the Vestry-MRC specification.
+
+Every figure here names the run that made it. The layouts are those of run signoff-3, recorded in
+Sign-off 3: both levels rebuilt with the control-word FIFO change. The project checks on these layouts
+ran with that sign-off and are recorded there too, in section Project checks. Their per-lane and
+per-corner values below are read from the reports of that checks run.
+
+.. note::
+
+   Both levels are **not signed off**. Run signoff-3 ended OPEN on mutants at both levels, and a
+   defect in the weight unit was found after it (section Open items). Its correction is in the RTL
+   but not in these layouts, so the views of signoff-3 still carry the defect. The views of the next
+   sign-off run replace them, and ``make handoff`` refuses to pair the old layouts with the new RTL.
+
+Pinout
+------
+
+All signal inputs are `sg13g2_IOPadIn` and all signal outputs `sg13g2_IOPadOut30mA`. Each pad has a
+70 x 70 um bond pad outside its I/O cell, with its centre 105 um from the die edge.
+The pad ring places a lane's clock pad in the middle of its data and frame pads, and each lane's four
+supply pads at the ends of its group. The north edge carries eight supply pads because its ten
+outputs switch together into 10 pF.
+
+The tables give the order along each edge. The same list with every bond pad's x and y is written by
+``make handoff`` as ``pins/mrc_top_pins.csv``, read from the routed DEF, and the tables below come from
+that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
+
+.. list-table:: Pads per edge
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Supplies
+     - Sites used
+   * - South
+     - 20
+     - 4 (one each of VDD, VSS, IOVDD, IOVSS)
+     - 24 of 25
+   * - West
+     - 28 (lanes 1 and 0)
+     - 8 (two each)
+     - 36 of 40
+   * - North
+     - 10
+     - 8 (two each)
+     - 18 of 25
+   * - East
+     - 28 (lanes 3 and 2)
+     - 8 (two each)
+     - 36 of 40
+
+.. list-table:: South edge, from west to east
+   :header-rows: 1
+
+   * - Position
+     - Pin
+     - Bond pad centre along the edge (um)
+   * - 1
+     - `scan_in[1]`
+     - 375.0
+   * - 2
+     - `scan_out[1]`
+     - 455.0
+   * - 3
+     - `scan_in[5]`
+     - 535.0
+   * - 4
+     - `scan_out[5]`
+     - 615.0
+   * - 5
+     - `scan_in[0]`
+     - 695.0
+   * - 6
+     - `scan_out[0]`
+     - 775.0
+   * - 7
+     - `scan_in[4]`
+     - 855.0
+   * - 8
+     - `scan_out[4]`
+     - 935.0
+   * - 9
+     - `IOVDD`
+     - 1029.0
+   * - 10
+     - `VSS`
+     - 1124.0
+   * - 11
+     - `test_mode`
+     - 1219.0
+   * - 12
+     - `rst_n`
+     - 1299.0
+   * - 13
+     - `core_clk`
+     - 1379.0
+   * - 14
+     - `scan_en`
+     - 1459.0
+   * - 15
+     - `VDD`
+     - 1553.0
+   * - 16
+     - `IOVSS`
+     - 1648.0
+   * - 17
+     - `scan_in[6]`
+     - 1742.0
+   * - 18
+     - `scan_out[6]`
+     - 1822.0
+   * - 19
+     - `scan_in[2]`
+     - 1902.0
+   * - 20
+     - `scan_out[2]`
+     - 1982.0
+   * - 21
+     - `scan_in[7]`
+     - 2062.0
+   * - 22
+     - `scan_out[7]`
+     - 2142.0
+   * - 23
+     - `scan_in[3]`
+     - 2222.0
+   * - 24
+     - `scan_out[3]`
+     - 2302.0
+
+.. list-table:: West edge, from south to north
+   :header-rows: 1
+
+   * - Position
+     - Pin
+     - Bond pad centre along the edge (um)
+   * - 1
+     - `IOVDD`
+     - 376.0
+   * - 2
+     - `VSS`
+     - 473.0
+   * - 3
+     - `lane_frame1`
+     - 569.0
+   * - 4 to 9
+     - `lane_data1[11]` to `lane_data1[6]`
+     - 649.0 to 1049.0
+   * - 10
+     - `lane_clk1`
+     - 1129.0
+   * - 11 to 16
+     - `lane_data1[5]` to `lane_data1[0]`
+     - 1209.0 to 1609.0
+   * - 17
+     - `VDD`
+     - 1743.0
+   * - 18
+     - `IOVSS`
+     - 1878.0
+   * - 19
+     - `IOVDD`
+     - 2012.0
+   * - 20
+     - `VSS`
+     - 2147.0
+   * - 21 to 26
+     - `lane_data0[0]` to `lane_data0[5]`
+     - 2281.0 to 2681.0
+   * - 27
+     - `lane_clk0`
+     - 2761.0
+   * - 28 to 33
+     - `lane_data0[6]` to `lane_data0[11]`
+     - 2841.0 to 3241.0
+   * - 34
+     - `lane_frame0`
+     - 3321.0
+   * - 35
+     - `VDD`
+     - 3417.0
+   * - 36
+     - `IOVSS`
+     - 3512.0
+
+.. list-table:: North edge, from west to east
+   :header-rows: 1
+
+   * - Position
+     - Pin
+     - Bond pad centre along the edge (um)
+   * - 1
+     - `VDD`
+     - 428.0
+   * - 2
+     - `VSS`
+     - 576.0
+   * - 3
+     - `IOVDD`
+     - 723.0
+   * - 4
+     - `IOVSS`
+     - 871.0
+   * - 5 to 8
+     - `out_data[7]` to `out_data[4]`
+     - 1019.0 to 1259.0
+   * - 9
+     - `out_clk`
+     - 1339.0
+   * - 10
+     - `out_valid`
+     - 1419.0
+   * - 11 to 14
+     - `out_data[3]` to `out_data[0]`
+     - 1499.0 to 1739.0
+   * - 15
+     - `IOVSS`
+     - 1871.0
+   * - 16
+     - `IOVDD`
+     - 2002.0
+   * - 17
+     - `VSS`
+     - 2134.0
+   * - 18
+     - `VDD`
+     - 2265.0
+
+.. list-table:: East edge, from south to north
+   :header-rows: 1
+
+   * - Position
+     - Pin
+     - Bond pad centre along the edge (um)
+   * - 1
+     - `IOVDD`
+     - 376.0
+   * - 2
+     - `VSS`
+     - 473.0
+   * - 3
+     - `lane_frame3`
+     - 569.0
+   * - 4 to 9
+     - `lane_data3[11]` to `lane_data3[6]`
+     - 649.0 to 1049.0
+   * - 10
+     - `lane_clk3`
+     - 1129.0
+   * - 11 to 16
+     - `lane_data3[5]` to `lane_data3[0]`
+     - 1209.0 to 1609.0
+   * - 17
+     - `VDD`
+     - 1743.0
+   * - 18
+     - `IOVSS`
+     - 1878.0
+   * - 19
+     - `IOVDD`
+     - 2012.0
+   * - 20
+     - `VSS`
+     - 2147.0
+   * - 21 to 26
+     - `lane_data2[0]` to `lane_data2[5]`
+     - 2281.0 to 2681.0
+   * - 27
+     - `lane_clk2`
+     - 2761.0
+   * - 28 to 33
+     - `lane_data2[6]` to `lane_data2[11]`
+     - 2841.0 to 3241.0
+   * - 34
+     - `lane_frame2`
+     - 3321.0
+   * - 35
+     - `VDD`
+     - 3417.0
+   * - 36
+     - `IOVSS`
+     - 3512.0
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Relation
+   * - `core_clk`
+     - south, position 13
+     - 117.5 MHz (8.51 ns)
+     - Asynchronous to every lane clock
+   * - `lane_clk0` to `lane_clk3`
+     - in the middle of each lane's pads
+     - 50 MHz at most
+     - Asynchronous to `core_clk` and to each other, but all four must come from one sample clock in
+       the front end, because every slot takes one sample from each running branch
+   * - `out_clk`
+     - north, position 9
+     - 58.75 MHz
+     - `core_clk` divided by two on the chip, stops low while `rst_n` is low
+
+Each lane clock feeds only its own partition. Every crossing between a lane clock and `core_clk` is
+inside a partition, through Gray-coded pointers and two-stage synchronizers, so the board needs no
+phase relation between them. In shift mode every clock pin runs at 25 MHz, all in phase.
+
+The clock trees were measured from the pads in run signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Limit
+   * - `core_clk` insertion, pad to every core register
+     - 3.087 ns
+     - 1.298 ns
+     - 5.9 ns
+   * - `core_clk` skew, top and partitions together (9,087 registers)
+     - 0.220 ns
+     - 0.112 ns
+     - 0.7 ns
+   * - Lane clock insertion, worst lane
+     - 2.143 ns
+     - 0.890 ns
+     - 3.5 ns
+   * - Lane clock skew, 573 registers a lane, worst lane
+     - 0.321 ns
+     - 0.134 ns
+     - 0.5 ns
+
+Lane inputs
+-----------
+
+Each lane word is sent as DDR on its forwarded clock: the rising-edge half of the word on the rising
+edge and the falling-edge half on the next falling edge, with the frame pin sampled on both edges.
+Data and frame must be stable at the chip's pins from 2.5 ns before to 2.5 ns after every edge of the
+lane's clock. The window is given at the pins and assumes no board skew beyond it, so the front end's own output
+skew and any length mismatch between a lane's clock trace and its 13 data and frame traces must fit
+inside it. The sign-off constraints model each board driver as an `sg13g2_buf_4` and time
+the window from both edges.
+
+Inside the chip the 26 capture points of a lane (13 inputs on two edges) are matched to each other.
+The per-lane skew is the spread of the 26 data-minus-clock values, each the data's delay from its pad
+to the capture register less the capture edge's delay from the clock pad. It is computed once with
+the latest arrivals and once with the earliest. The limit is 0.6 ns at both corners.
+
+.. list-table:: Per-lane skew, spread of the 26 values (run signoff-3, check-lane-skew)
+   :header-rows: 1
+
+   * - Lane
+     - Slow, latest
+     - Slow, earliest
+     - Fast, latest
+     - Fast, earliest
+   * - 0
+     - 0.221 ns
+     - 0.216 ns
+     - 0.096 ns
+     - 0.093 ns
+   * - 1
+     - 0.175 ns
+     - 0.172 ns
+     - 0.075 ns
+     - 0.078 ns
+   * - 2
+     - 0.184 ns
+     - 0.185 ns
+     - 0.082 ns
+     - 0.083 ns
+   * - 3
+     - 0.185 ns
+     - 0.189 ns
+     - 0.082 ns
+     - 0.083 ns
+
+In the flat timing of the same run, the worst lane input setup slack against the window is 1.40 ns at
+the slow corner (lane 1) and 1.71 ns at the fast corner. The lane clocks' worst hold endpoints are SRAM
+write data inside the partitions (0.26 ns slow, 0.05 ns fast), so the hold margin of the inputs at the
+pins was not reported on its own.
+
+The front end must also keep the rules of the Vestry-MRC specification, section Rules the front end
+must follow: the same average rate on every lane, frame tags more than 2,048 samples apart, and a
+differential delay below about 880 samples.
+
+Output link
+-----------
+
+`out_data[7:0]` and `out_valid` change within 2.5 ns of the falling edge of `out_clk` at the pins, into
+10 pF, so you sample them on the rising edge of `out_clk`. Each symbol is two bytes, soft I then soft
+Q (the Vestry-MRC interface, section Output link).
+
+.. list-table:: Output timing at the pins into 10 pF (run signoff-3)
+   :header-rows: 1
+
+   * - Corner
+     - Outputs change, against the falling edge of `out_clk`
+     - Setup slack
+     - Hold slack
+   * - Slow
+     - 0.71 ns before to 1.13 ns after
+     - +1.365 ns
+     - +1.793 ns
+   * - Fast
+     - 0.31 ns before to 1.04 ns after
+     - +1.458 ns
+     - +2.193 ns
+
+The 10 pF board load lies above the output pad's capacitance limit of 2.6 pF in the kit's Liberty,
+but inside its delay tables, which reach 30 pF. The sign-off records this as an accepted exception.
+
+Reset
+-----
+
+`rst_n` is the only reset pin. It is asserted asynchronously and reaches every register of the chip at
+once. Each clock domain then leaves reset on its own clock, through its own two-stage synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Released by
+     - After the release
+   * - Top core logic
+     - Two `core_clk` edges
+     - Every branch is disabled and no slot fires until a packet enables branches
+   * - Output link
+     - Two `core_clk` edges
+     - `out_clk` starts, `out_valid` low
+   * - Lane domain of each partition
+     - Two edges of that lane's clock
+     - The first whole lane word after the release is accepted. A lane whose clock is not running
+       stays in reset until it runs, and the rest of the chip is not held by it.
+   * - Core domain of each partition
+     - Two `core_clk` edges
+     - The branch is disabled and waits for `ENABLE`
+
+You therefore start `core_clk` and the lane clocks, hold `rst_n` low, and release it. No order between
+the lanes is needed. The testbenches hold `rst_n` low for 4 `core_clk` cycles at power-on and for 30
+cycles when they reset the chip in mid-traffic. No shorter pulse was simulated. `rst_n` has no timing
+relation to any clock at the board, and its wire inside the chip is bounded to one core period.
+
+A single branch is restarted by its `LANE_RESET` or `CORE_RESET` bit, by clearing `ENABLE`, or by slot
+control when it drops the branch. Each gives the same restart of the whole branch (the Vestry-MRC
+interface, section Resets). In test mode no source restarts a branch.
+
+Configuration
+-------------
+
+The chip is configured in-band, by packets of control words on lane 0. There is no separate
+configuration port. After `rst_n` every branch is disabled, so your first packet must set `ENABLE` in
+`BR_CTRL` of the branches that you use. The packet format, the handling of malformed and cut packets,
+and every register are given in the Vestry-MRC interface, sections Lane word, Configuration packets
+and Registers.
+
+Scan
+----
+
+Eight chains run through the chip. Chains 0 to 3 are the lane chains of the four partitions. Chains 4
+to 7 each start with a segment of top core registers, pass a lockup latch and continue through the
+core chain of one partition. Lengths are counted in shift cycles, which equal the scan flops of the
+chain, because no lockup latch holds a bit of its own.
+
+.. list-table:: Scan chains (run signoff-3, check-scan, and the same lengths on the hand-off netlists)
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Clock
+     - Length
+     - Lockup latch
+   * - 0 to 3
+     - `scan_in[n]`, `scan_out[n]`
+     - `lane_clk0` to `lane_clk3`
+     - 573 each
+     - one at the chain's input, inside the partition
+   * - 4
+     - `scan_in[4]`, `scan_out[4]`
+     - `core_clk`
+     - 2,292 (197 top and 2,095 of `u_branch0`)
+     - one at the join
+   * - 5
+     - `scan_in[5]`, `scan_out[5]`
+     - `core_clk`
+     - 2,292 (197 top and 2,095 of `u_branch1`)
+     - one at the join
+   * - 6
+     - `scan_in[6]`, `scan_out[6]`
+     - `core_clk`
+     - 2,252 (157 top and 2,095 of `u_branch2`)
+     - one at the join
+   * - 7
+     - `scan_in[7]`, `scan_out[7]`
+     - `core_clk`
+     - 2,251 (156 top and 2,095 of `u_branch3`)
+     - one at the join
+
+Each lockup latch is a `sg13g2_dllrq_1`, open while its clock is low. At the join of chains 4 to 7 it
+gives the partition's first register half a cycle of hold margin against the skew between the top's
+delayed subtrees and the partition's tree. At the input of a lane chain it lets the tester change
+`scan_in` late in the cycle, because the lane chain starts with the falling-edge capture registers.
+
+`test_mode` and `scan_en` change only while every clock is stopped. To shift, you stop the clocks,
+raise `test_mode`, then raise `scan_en`, and run every clock pin at 25 MHz in phase. `test_mode` goes
+up first and down last because the sign-off timed only the two modes func (both low) and shift (both
+high), and `scan_en` alone would force every clock gate open in functional logic. `scan_in` may
+change from 5 to 20 ns after a rising edge, and `scan_out` changes within 20 ns after it. To return
+to functional operation you stop the clocks, lower `scan_en`, lower `test_mode`, and then reset the
+chip with `rst_n`, because the registers hold scan data. Keep `rst_n` high while in test mode: there it
+bypasses every reset synchronizer and clears every register at once. `scan_en` also enables every
+clock gate.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pads
+     - Supply
+   * - `VDD`, `VSS`
+     - 7 each (1 south, 2 west, 2 north, 2 east)
+     - Core, 1.2 V nominal, timed from 1.08 to 1.32 V
+   * - `IOVDD`, `IOVSS`
+     - 7 each, beside the core pads
+     - I/O ring, 3.3 V nominal, timed from 3.0 to 3.6 V
+
+Each partition is supplied through its TopMetal1 straps from the top's TopMetal2 grid and core ring.
+
+.. list-table:: Power and static IR drop (run signoff-3)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Chip power, workload run, typical corner
+     - 132.3 mW: 99.9 mW in the four partitions, 25.8 mW in the pads, 6.7 mW in the top's own cells
+     -
+   * - Partition power, the basic run's full-rate traffic, typical corner
+     - 25.0 mW
+     -
+   * - Chip static IR drop from the seven supply pads of each rail
+     - 0.45% on `VDD` (5.39 mV), 0.31% on `VSS` (3.75 mV)
+     - 2%
+   * - Partition static IR drop from its pins
+     - 0.060%
+     - 1%
+
+The I/O rails were not analysed for IR drop.
+
+Idle power
+~~~~~~~~~~
+
+Idle is the chip with every lane clock running, every branch disabled and no samples. Its
+standard-cell power, pads and SRAMs left out, must stay below 15% of the same power with four branches
+tracking. The figures come from the chip testbench's idle and workload runs.
+
+.. list-table:: Idle power against four-branch load, standard cells (run signoff-3, check-idle-power, an estimate)
+   :header-rows: 1
+
+   * - Corner
+     - Idle
+     - Four-branch load
+     - Ratio
+     - Limit
+   * - Slow
+     - 7.505 mW
+     - 176.661 mW
+     - 4.2%
+     - 15%
+   * - Fast
+     - 11.455 mW
+     - 261.996 mW
+     - 4.4%
+     - 15%
+
+These figures are estimates. The simulator ran the testbench on the RTL, so only register outputs,
+ports and the pins of cells that the RTL places (clock gates, the clock inverter, delay cells, pads)
+carry simulated activity. Every other net, and every clock pin behind a clock gate, gets the activity
+that the timer propagates from them. A gate-level run of the routed netlist would give the measured
+figure and has not been made.
+
+Hand-off views
+--------------
+
+The views are built from the routed layouts that the sign-off command checked, with one command from
+the project root, after ``make signoff``::
+
+    make handoff
+
+It takes about 30 seconds and writes ``build/handoff/``. Nothing in it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Stage that wrote it
+   * - ``gds/mrc_top.gds``
+     - The chip with seal ring and fill, the file that DRC and LVS passed
+     - top-gds
+   * - ``gds/mrc_branch.gds``
+     - The partition with its own fill and the SRAM layouts
+     - branch-gds
+   * - ``lef/mrc_branch.lef``
+     - The partition's abstract
+     - branch-abstract
+   * - ``lib/mrc_branch_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - The partition's timing views from the routed database and its extracted parasitics, as the chip's
+       sign-off read them
+     - branch-abstract
+   * - ``verilog/mrc_top.v``, ``verilog/mrc_branch.v``
+     - Scan-inserted netlists for simulation
+     - hand-off, from the routed databases
+   * - ``verilog/mrc_top.pg.v``, ``verilog/mrc_branch.pg.v``
+     - The same netlists with power pins
+     - hand-off, from the routed databases
+   * - ``spef/LEVEL_CORNER.spef``
+     - Parasitics of both levels at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - sign-off's extraction
+   * - ``sdc/mrc_top_func.sdc``, ``sdc/mrc_top_shift.sdc``
+     - The chip's constraints for each mode
+     - hand-off, resolved
+   * - ``sdc/mrc_branch_MODE_CORNER.sdc``
+     - The partition's constraints for each mode and corner
+     - hand-off, resolved
+   * - ``pins/mrc_top_pins.csv``
+     - Every pad in order with its bond pad centre
+     - hand-off, from the routed DEF
+   * - ``MANIFEST.txt``
+     - Every file with its stage, commit and sha256
+     - hand-off
+
+The netlists leave out the cells that have no function: fill and decap cells, pad fillers, corners
+and bond pads, which the GDS holds. Antenna diodes stay. The simulation netlists run with the kit's
+cell, SRAM and I/O models, and the partition's netlist is compiled beside the chip's.
+
+The constraint files are written by the timer from the project's constraints with the mode already
+chosen, so you need neither the mode variable that they read nor the sign-off command's helper. The
+partition's core-side budgets are set against the mean clock arrival of its registers, which the timer
+takes from the routed trees and the sign-off parasitics of the corner. The resolved file names one
+register near that mean as the reference pin, and that register can differ from the one that the
+sign-off command chose, by a register of nearly the same arrival. The chip's constraints leave
+`core_clk` ideal, as the project's file does. Propagate it when you time the routed chip.
+
+Before it writes the manifest, the target checks every input and stops on the first problem:
+
+- A missing database, DEF, GDS, view, SPEF or sign-off record.
+- A GDS, DEF or partition view whose sha256 differs from the one that the sign-off command recorded for
+  the file it read.
+- A routed database whose DEF differs from the DEF that sign-off read.
+- A partition view that has no `core_clk` tree delay, so was written before the clock tree.
+- Sources (RTL, constraints, testbenches, design descriptions) that differ from those that the sign-off
+  command recorded. ``HANDOFF_ALLOW_CHANGED_SOURCES=1`` accepts them, and the manifest then lists every
+  changed file.
+
+The manifest's commit is, for the layout views, the newest commit that holds the sources that the
+sign-off command read, and for the files that the hand-off writes, the commit that wrote them. Every
+input path can be set on the command line (``HANDOFF_BRANCH_BUILD``, ``HANDOFF_TOP_BUILD``,
+``HANDOFF_SIGNOFF``, the two databases, ``HANDOFF_OUT``). ``make handoff-bad`` runs the target on bad
+inputs (missing parasitics, a view without the tree, the wrong database, an edited view, the
+partition's DEF as the chip's) and fails unless each of them stops it.
+
+In its trial on copies of the signoff-3 layouts, the target wrote 25 views and the manifest. It
+stopped first because the partition's RTL had changed since that run (the weight unit correction), and
+passed with ``HANDOFF_ALLOW_CHANGED_SOURCES=1``. The project's scan check then shifted every chain of
+both hand-off netlists in the simulator with the lengths above.
+
+What was checked
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Sign-off of the partition
+     - OPEN on mutants alone, every other check passed, DRC and LVS included
+     - signoff-3
+   * - Sign-off of the chip
+     - OPEN on mutants and on the partition's verdict, every other check passed
+     - signoff-3
+   * - Timing, modes func and shift, three corners, extracted
+     - met at both levels. Chip setup +1.114 ns slow, hold +0.159 ns fast. Partition setup +0.767 ns
+       slow, hold +0.029 ns fast
+     - signoff-3
+   * - DRC of the filled chip
+     - no counted marker on any deck of the kit, density and extra rules included
+     - signoff-3
+   * - LVS of the chip
+     - 217,930 instances, 7,920 nets and 90 ports compared, no fault
+     - signoff-3
+   * - Project checks: flat timing, clock insertion, per-lane skew, idle power, floorplan, known
+       outputs after reset, scan shift
+     - all seven passed
+     - signoff-3
+   * - Gate-level simulation
+     - the sign-off testbench runs on the synthesized netlists of both levels
+     - signoff-3
+
+The following were not checked:
+
+- Timing of the scan capture cycle. Only modes func and shift are constrained, and the capture cycle is
+  not simulated. No ATPG patterns or fault coverage exist.
+- Simulation of the routed netlists beyond the scan shift and the known-outputs check, and any
+  simulation with back-annotated delays.
+- The netlists with power pins, which no tool of the flow read back.
+- IR drop on the I/O rails, electromigration, ESD and the package.
+- The 1,370 Pad.fR markers of the chip's DRC where the kit's bond pad meets its I/O cell, which the
+  sign-off command notes and does not count.
+- The idle power from gate-level activity (the figure above is an estimate).
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Mutants of the partition
+     - 24 of 30 and 15 of 20 caught on the default draw against a bar of 26. The survivors change no
+       port that the specification fixes.
+   * - Mutants of the chip
+     - 24 of 30 and 15 of 20 caught. The six survivors change no pin or need a correlator tie that the
+       specification leaves open.
+   * - The chip's level check
+     - Open while the partition's own sign-off is OPEN.
+   * - Weight unit
+     - A weight could be published between the updates of its real and imaginary parts, so 1 of 400
+       `br_gain` values came out 10.8% off at random slot gaps. The RTL is corrected, and both levels
+       must be rebuilt and signed off again. Until then these views carry the defect.
+   * - Partition hold at the fast corner
+     - +0.029 ns on an SRAM address pin, against the flow's 0.15 ns repair margin. A hold repair after
+       routing would restore it.
+
+The sign-off pending list holds each item with its figures.
