@@ -9,9 +9,9 @@ in a package and on a board, to time and simulate it, and to test it. The pins' 
 word, the configuration packets and the registers are described in the Vestry-MRC interface, and the
 derivation of every budget in the Vestry-MRC specification.
 
-Every figure here names the run that made it. The layouts are those of run signoff-3, recorded in
+Every figure here names the run that made it. The layouts are those of run signoff-3, described in the run record
 Sign-off 3: both levels rebuilt with the control-word FIFO change. The project checks on these layouts
-ran with that sign-off and are recorded there too, in section Project checks. Their per-lane and
+ran with that sign-off and are recorded in the same record, section Project checks. Their per-lane and
 per-corner values below are read from the reports of that checks run.
 
 .. note::
@@ -19,7 +19,8 @@ per-corner values below are read from the reports of that checks run.
    Both levels are **not signed off**. Run signoff-3 ended OPEN on mutants at both levels, and a
    defect in the weight unit was found after it (section Open items). Its correction is in the RTL
    but not in these layouts, so the views of signoff-3 still carry the defect. The views of the next
-   sign-off run replace them, and ``make handoff`` refuses to pair the old layouts with the new RTL.
+   sign-off run replace them, and ``make handoff`` refuses to pair the old layouts with the new RTL
+   unless you allow it.
 
 Pinout
 ------
@@ -307,8 +308,9 @@ Clocks
    * - `lane_clk0` to `lane_clk3`
      - in the middle of each lane's pads
      - 50 MHz at most
-     - Asynchronous to `core_clk` and to each other, but all four must come from one sample clock in
-       the front end, because every slot takes one sample from each running branch
+     - No phase relation to `core_clk` or to each other. All four must have the same average rate,
+       from one sample clock in the front end, because every slot takes one sample from each running
+       branch
    * - `out_clk`
      - north, position 9
      - 58.75 MHz
