@@ -649,6 +649,10 @@ It takes about 30 seconds and writes ``build/handoff/``. Nothing in it is commit
      - Every file with its stage, commit and sha256
      - hand-off
 
+The partition's Liberty views were written from the router's own extraction of the routed
+partition, not from the sign-off command's SPEF, which is handed off beside them. The chip's sign-off
+timed the chip against these same views.
+
 The netlists leave out the cells that have no function: fill and decap cells, pad fillers, corners
 and bond pads, which the GDS holds. Antenna diodes stay. The simulation netlists run with the kit's
 cell, SRAM and I/O models, and the partition's netlist is compiled beside the chip's.
@@ -723,7 +727,8 @@ The following were not checked:
   not simulated. No ATPG patterns or fault coverage exist.
 - Simulation of the routed netlists beyond the scan shift and the known-outputs check, and any
   simulation with back-annotated delays.
-- The netlists with power pins, which no tool of the flow read back.
+- Simulation of the netlists with power pins. In the hand-off trial the router read the chip's back
+  and linked it with the kit's views and the partition's, and nothing more.
 - IR drop on the I/O rails, electromigration, ESD and the package.
 - The 1,370 Pad.fR markers of the chip's DRC where the kit's bond pad meets its I/O cell, which the
   sign-off command notes and does not count.
