@@ -133,14 +133,20 @@ if {$mode eq "flow"} {
 # the FIFO's 5-bit write pointer, the buffer's 11-bit write count, the overflow
 # flag and the write-active flag. From core_clk to lane_clk they end on the
 # first stages of the FIFO's 5-bit read pointer and of the restart request
-# (6 registers). The core-to-lane pair starts at the core registers only,
-# because rst_n is timed on core_clk and has a bound of its own below.
+# (6 registers). Two inputs are timed on core_clk and reach the lane domain
+# too, so the core-to-lane pair also covers them. rst_n reaches the lane
+# reset synchronizer's 2 reset pins in functional mode and 573 lane register
+# reset pins in shift mode, where the bound on rst_n below takes precedence.
+# scan_en, static in use, reaches the lane chain's scan enables in the layout
+# flow's own mode only, since sign-off's modes hold it by case analysis. The
+# pair is kept on clocks, not on a list of registers, because scan
+# replacement swaps the registers after the constraints are read and such an
+# exception would not follow them.
 set crossing_ns 5.0
-set core_registers [all_registers -clock core_clk]
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks core_clk]
-set_max_delay $crossing_ns -ignore_clock_latency -from $core_registers -to [get_clocks lane_clk]
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk]
 set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
-set_false_path -hold -from $core_registers -to [get_clocks lane_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
 
 # Reset
 # rst_n is the raw chip reset. It is synchronized inside for each domain and,
