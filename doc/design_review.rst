@@ -201,5 +201,5 @@ layouts of run signoff-3 and the benches as committed.
      - serious
      - Publication is blocked in the cycle between the two updates (commit ``2cdd280``), so every
        published weight is one whole update.
-     - Partition weight_gaps run, now one of the sign-off runs
+     - Partition weight_gaps run, and the same segment at the end of the control run
      - passed

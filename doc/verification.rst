@@ -641,7 +641,8 @@ Runs of the partition testbench
        nothing is shown. Three overflows then cut a packet (section Packets cut by an overflow), the first
        of which sets `ctl_overflow`. After the first, sixteen words with `ctl_ready` low fill the FIFO, five
        more must be dropped, and `ctl_overflow` must stay set after the FIFO is emptied. `rst_n` in
-       mid-traffic must clear it and leave the branch disabled.
+       mid-traffic must clear it and leave the branch disabled. The run ends with the weight_gaps
+       segment below.
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
@@ -674,7 +675,9 @@ Runs of the partition testbench
        The gaps come from the bench's fixed generator seed, so every run repeats exactly, and the same
        check applies to 400 outputs. Before commit 2cdd280 the run ended with `BENCH FAIL`, because one
        output missed: symbol 1,515 with `br_gain` 9,071 where 8,184 was due (10.8% off). It passes from
-       that commit on and is one of the sign-off runs.
+       that commit on. The sign-off command takes at most 12 runs, so the same segment also ends the
+       control run, which is one of them. On the weight unit before that commit the control run fails
+       too, at symbol 2,306 with `br_gain` 7,871 where 8,184 is due.
 
 Packets cut by an overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

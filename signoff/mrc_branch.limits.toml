@@ -36,3 +36,12 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 52% utilization, about 1 wide by 1.5 high.
+# Standard cells 394,803 um2 routed and two SRAMs of 150,650 um2 give a core
+# of 944.7 x 1,417.0 um and a die of 952.4 x 1,424.6 um (1,356,800 um2).
+# The bounds are the dies at 53% and 51%.
+[[goal]]
+figure = "die_area_um2"
+min = 1331000
+max = 1383000

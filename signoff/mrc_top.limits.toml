@@ -106,3 +106,10 @@ load_ff = 10000
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 212.0
+
+# Chip outline at RTL freeze: four partitions at 52%, 60 um channels, the
+# centre band and strips, the 45 um core ring and the 320 um pad-ring stack
+# give a die of about 2,715 x 3,938 um (10.69 mm2); 2% more at most.
+[[goal]]
+figure = "die_area_um2"
+max = 10900000

@@ -1029,6 +1029,10 @@ module mrc_branch_tb;
     cfg_write(BR_CTRL, ENABLE);
     rejoin(weight_init);
     wait_outputs(400);
+
+    // Weight that follows every sample, with slots at random gaps
+    ctl_ready_percent = 100;
+    weight_phase(4, 4);
   endtask
 
   // Overflow that cuts a packet
