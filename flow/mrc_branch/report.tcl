@@ -69,6 +69,27 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
+
+# Hold at the SRAM inputs, which have the thinnest margin
+set sram_pins 0
+set sram_worst ""
+foreach pin [get_pins -hierarchical -filter "direction == input" *u_macro/*] {
+  if {[get_property $pin is_clock]} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    continue
+  }
+  incr sram_pins
+  if {$sram_worst eq "" || $slack < $sram_worst} {
+    set sram_worst $slack
+    set sram_worst_pin [get_full_name $pin]
+  }
+}
+if {$sram_pins > 0} {
+  puts $out [format "report: SRAM inputs hold WNS %.3f ns over %d timed pins, at %s" $sram_worst $sram_pins $sram_worst_pin]
+}
 close $out
 
 foreach clock {core_clk lane_clk} {
