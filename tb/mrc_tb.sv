@@ -596,6 +596,76 @@ module mrc_tb;
     rst_n = 1'b1;
   endtask
 
+  // Assert rst_n in mid-traffic and forget the symbol stream
+  task automatic assert_reset();
+    @(negedge lane_clk[0]);
+    #3.0;
+    rst_n = 1'b0;
+    change_first = -1.0;
+    tracking = 1'b0;
+    pending_start = -1;
+    byte_phase = 1'b0;
+    out_rise_time = -1.0;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // Release rst_n at a fraction of the lane 0 word and inside a band of the core period
+  // Returns the position of the first lane 0 word whose rising half is sampled after the release.
+  // The core edges keep their period here, so the phase of the release is known in advance.
+  task automatic release_at_phase(real lane_fraction, int core_band, output int first_word);
+    real release_time;
+    real core_phase;
+    forever begin
+      @(posedge lane_clk[0]);
+      release_time = $realtime + (0.75 + lane_fraction) * lane_period[0];
+      core_phase = (release_time - core_rise_time) / core_period;
+      core_phase = core_phase - $floor(core_phase);
+      if (core_phase > core_band / 3.0 + 0.04 && core_phase < (core_band + 1) / 3.0 - 0.04) break;
+    end
+    first_word = lane_pos[0] + ((lane_fraction < 0.25) ? 0 : 1);
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    $display("[%0t] %s: rst_n released at %.2f of a lane 0 word and %.2f of a core period, first word %0d", $time,
+             test_name, lane_fraction, core_phase, first_word);
+  endtask
+
+  // Check that out_clk first rises with the third rising core_clk edge after the release
+  task automatic check_out_clk_start();
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge core_clk);
+      #0.5;
+      if (edge_count < 3 && out_clk !== 1'b0)
+        fail($sformatf("out_clk high after rising core_clk edge %0d after rst_n", edge_count));
+      if (edge_count == 3 && out_clk !== 1'b1) fail("out_clk not high after the third rising core_clk edge after rst_n");
+    end
+  endtask
+
+  // First transfers after rst_n, one trial
+  // Every lane is rewound to RESET_LEAD words before its tag of frame 1. In an early trial, lane 0's
+  // second word after the release is the header of an enable to every branch and its third word the
+  // data. Both must be dropped, so no symbol may follow. Otherwise the enable's header is the third
+  // word, which must be taken, and the stream must start at frame 1.
+  localparam int RESET_LEAD = 48;
+
+  task automatic reset_trial(real lane_fraction, int core_band, bit early);
+    int first_word;
+    assert_reset();
+    for (int lane = 0; lane < 4; lane++) lane_pos[lane] = tag_cycle(1, lane) - RESET_LEAD;
+    release_at_phase(lane_fraction, core_band, first_word);
+    ctl_delay[0] = first_word + (early ? 1 : 2) - lane_pos[0];
+    send_packet(P_ENABLE_ALL);
+    if (!early) configure();
+    check_out_clk_start();
+    drain();
+    if (early) begin
+      wait_lane(0, tag_cycle(1, 0) + 300);
+      return;
+    end
+    start_frame = 1;
+    pending_start = frame_symbol(1);
+    wait_symbols(130);
+  endtask
+
   task automatic release_reset();
     repeat (4) @(posedge core_clk);
     rst_n = 1'b1;
@@ -861,6 +931,18 @@ module mrc_tb;
 
   task automatic run_chip_reset();
     int low;
+    release_reset();
+
+    // First transfers after rst_n at three phases of lane_clk0, each against three phases of core_clk
+    for (int trial = 0; trial < 3; trial++) begin
+      reset_trial(0.1 + 0.35 * trial, trial, 1'b1);
+      reset_trial(0.1 + 0.35 * trial, (trial + 1) % 3, 1'b0);
+      reset_trial(0.1 + 0.35 * trial, (trial + 2) % 3, 1'b0);
+    end
+
+    // Start the case over
+    assert_reset();
+    for (int lane = 0; lane < 4; lane++) lane_pos[lane] = 0;
     release_reset();
     start_at(0);
     wait_symbols(700);
