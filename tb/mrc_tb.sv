@@ -1124,6 +1124,13 @@ module mrc_tb;
     send_packet(P_BEYOND_TOP);
     drain();
     wait_symbols(400);
+    // Packets to every target that names no register, each with eight zero data words from address 0.
+    // Any of them written to a branch would clear BR_CTRL and stop the stream, and written to the top
+    // it would set MODE to QPSK and break the 16-QAM decisions.
+    $display("[%0t] packets: packets to targets 5 to 14 at symbol %0d", $time, expect_index);
+    for (int target = 5; target < 15; target++) send_write(target, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
+    drain();
+    wait_symbols(300);
     $display("[%0t] packets: FIFO overflow on lane 1 at symbol %0d", $time, expect_index);
     send_packet(P_OVERFLOW, 1);
     drain(1);
@@ -1138,11 +1145,17 @@ module mrc_tb;
     drain(3);
     wait_symbols(800);
 
-    // Valid packets back to back, the last one disables every branch
+    // Valid packets back to back, the last one disables every branch. Each follows a packet to a target
+    // that names no register, with one or eight data words or with its one data word left out.
     $display("[%0t] packets: packets back to back at symbol %0d", $time, expect_index);
+    send_write(9, 0, '{0});
     send_packet(P_TIMING_GAIN);
+    send_write(5, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
     send_packet(P_PHASE_GAIN);
+    send_write(14, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
     send_packet(P_TOP);
+    send_write(7, 0, '{0});
+    void'(ctl_queue[0].pop_back());
     send_packet(P_DISABLE_ALL);
     drain();
     expect_stop();
@@ -1239,6 +1252,22 @@ module mrc_tb;
     if (rate < 500.0 * core_period / lane_period[3] * 0.995)
       fail("symbols leave slower than the slowest lane delivers them");
 
+    // Pause lane 3 briefly at many phases of its slots, so that branch 3 runs out of samples. Every
+    // symbol must still come in order, with a gap no longer than the pause and the latency.
+    $display("[%0t] pacing: lane 3 clock paused 16 times at symbol %0d", $time, expect_index);
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    for (int pause = 0; pause < 16; pause++) begin
+      repeat (80 + 7 * pause) @(posedge lane_clk[3]);
+      #(0.37 * pause * core_period);
+      lane_run[3] = 1'b0;
+      #(120.0 + 30.0 * pause);
+      lane_run[3] = 1'b1;
+    end
+    wait_symbols(expect_index - run_start + 100);
+    measure_gap = 1'b0;
+    $display("[%0t] pacing: longest gap %.0f ns with pauses of up to %.0f ns", $time, longest_gap, 120.0 + 30.0 * 15);
+    if (longest_gap > 120.0 + 30.0 * 15 + 40 * core_period) fail("a short lane pause held the stream beyond its length");
   endtask
 
   task automatic run_lane_stop();
