@@ -666,6 +666,48 @@ module mrc_tb;
     wait_symbols(130);
   endtask
 
+  // Put a lane's tag of frame on the first sample that its restarted write side stores (offset 0), or
+  // on the sample before it (offset 1)
+  // Lane 0's FIFO stores the write's data word on the second rising lane_clk0 edge after the word's
+  // own, and the branch register takes it on the fifth rising core_clk edge after the first one that
+  // follows. The restart register then clears on the next core edge from a disabled branch. A running
+  // branch sets it there, sees its write side's reset through two lane edges and two core edges, and
+  // clears it on the third core edge. The write side stores as its first sample the lane word whose
+  // rising half is sampled on the third rising lane edge after that.
+  task automatic align_first_sample(int lane, int data_word, bit running, int frame, int offset);
+    while (lane_pos[0] != data_word + 3) @(posedge lane_clk[0]);
+    repeat (7) @(posedge core_clk);
+    if (running) begin
+      repeat (2) @(posedge lane_clk[lane]);
+      repeat (3) @(posedge core_clk);
+    end
+    @(posedge lane_clk[lane]);
+    lane_pos[lane] = tag_cycle(frame, lane) + offset - 1;
+  endtask
+
+  // Soft reset of a running branch with its lane's tag on the first sample stored, or on the one before
+  // On the first sample the branch holds the tag and rejoins there. On the one before it acquires only
+  // the next tag, so the running branches wait at this one until their write sides are 960 samples ahead.
+  task automatic soft_reset_trial(int index, int branch, int frame, int offset);
+    int data_word;
+    wait_lane(0, tag_cycle(frame, 0) - 200);
+    $display("[%0t] %s: packet %0d at symbol %0d, lane %0d's tag of frame %0d %0d samples before its first sample",
+             $time, test_name, index, expect_index, branch, frame, offset);
+    data_word = lane_pos[0] + 1;
+    send_packet(index);
+    align_first_sample(branch, data_word, 1'b1, frame, offset);
+    soft_hold_until = $realtime + 400.0;
+    for (int k = frame_symbol(frame) - 4; k <= frame_symbol(frame) + 12; k++) soft_hold[k] = 1'b1;
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_lane(0, tag_cycle(frame, 0) + 1100);
+    measure_gap = 1'b0;
+    $display("[%0t] %s: longest gap %.0f ns", $time, test_name, longest_gap);
+    if (offset == 0 && longest_gap > 100 * lane_period[0]) fail("restarted branch missed the tag on its first sample");
+    if (offset != 0 && (longest_gap < 850 * lane_period[0] || longest_gap > 1000 * lane_period[0]))
+      fail("restarted branch acquired the tag before its first sample, or the hold did not end at 960 samples");
+  endtask
+
   task automatic release_reset();
     repeat (4) @(posedge core_clk);
     rst_n = 1'b1;
@@ -940,7 +982,13 @@ module mrc_tb;
       reset_trial(0.1 + 0.35 * trial, (trial + 2) % 3, 1'b0);
     end
 
+    // First lane sample after a soft reset of branch 3
+    tolerance = int'(params[6]);
+    soft_reset_trial(P_CORE_RESET + 3, 3, 2, 0);
+    soft_reset_trial(P_LANE_RESET + 3, 3, 3, 1);
+
     // Start the case over
+    tolerance = int'(params[5]);
     assert_reset();
     for (int lane = 0; lane < 4; lane++) lane_pos[lane] = 0;
     release_reset();
