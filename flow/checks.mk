@@ -73,12 +73,12 @@ CHECKS_LOAD_FROM_NS ?= 30000
 CHECKS_LOAD_TO_NS ?= 40000
 
 .PHONY: checks checks-bad checks-extract check-flat-timing check-clock-insertion check-lane-skew \
-  check-idle-power check-chip-floorplan check-xprop check-scan check-flat-timing-bad \
+  check-idle-power check-chip-floorplan check-xprop check-scan check-clock-gates check-flat-timing-bad \
   check-clock-insertion-bad check-lane-skew-bad check-idle-power-bad check-chip-floorplan-bad \
-  check-xprop-bad check-scan-bad
+  check-xprop-bad check-scan-bad check-clock-gates-bad
 
 CHECKS_ALL = check-flat-timing check-clock-insertion check-lane-skew check-idle-power check-chip-floorplan \
-  check-xprop check-scan
+  check-xprop check-scan check-clock-gates
 
 # Every check, each reported even when an earlier one fails
 checks:
@@ -260,6 +260,25 @@ check-scan: $(CHECKS_SCAN_NETLIST) $(CHECKS_BRANCH_NETLIST) $(CHECKS_TOP_NETLIST
 	if [ -n "$$failed" ]; then echo "check-scan: FAIL in$$failed (logs in $(CHECKS_SCAN))"; exit 1; fi; \
 	echo "check-scan: PASS, 2 partition chains and 8 chip chains shift their length unchanged"
 
+# 8. Clock gates in idle and at load, at the gate wrappers of the RTL
+# The chip testbench marks its windows, and a harness around it counts the
+# edges on both sides of every gate. The sign-off runs the testbench on a
+# flattened netlist, where these names do not exist, so the check runs here.
+CHECKS_GATES = $(CHECKS_BUILD)/clock_gates
+CHECKS_GATE_RUNS = idle enable
+
+check-clock-gates: $(CHECKS_ROOT)/tb/clock_gate_tb.sv $(CHECKS_ROOT)/tb/mrc_tb.sv
+	@rm -rf $(CHECKS_GATES) && mkdir -p $(CHECKS_GATES)
+	@for run in $(CHECKS_GATE_RUNS); do \
+	  cd $(CHECKS_ROOT) && $(SIM_RUN) $(CHECKS_SIM_FILES) tb/clock_gate_tb.sv --top clock_gate_tb +test=$$run \
+	    +period_ns=8.51 $(GATE_ARGS) > $(CHECKS_GATES)/$$run.log 2>&1; \
+	  grep -h "clock gates:\|ERROR" $(CHECKS_GATES)/$$run.log | sed "s/^/  $$run: /"; \
+	done
+	@failed=""; for run in $(CHECKS_GATE_RUNS); do \
+	  grep -q "^BENCH PASS" $(CHECKS_GATES)/$$run.log || failed="$$failed $$run"; done; \
+	if [ -n "$$failed" ]; then echo "check-clock-gates: FAIL in$$failed (logs in $(CHECKS_GATES))"; exit 1; fi; \
+	echo "check-clock-gates: PASS, every gate stops in idle and passes every edge at load"
+
 # Bad inputs, each of which must fail its check
 # $(1) check, $(2) settings, $(3) text that its failure prints
 CHECKS_BAD_BUILD = $(CHECKS_BUILD)/bad
@@ -305,6 +324,11 @@ check-scan-bad: $(CHECKS_SCAN_NETLIST)
 	@mkdir -p $(CHECKS_BAD_BUILD)
 	$(CHECKS_PYTHON) $(CHECKS_BAD)/break_scan_chain.py $(CHECKS_SCAN_NETLIST) $(CHECKS_BAD_BUILD)/mrc_branch_broken.v
 	$(call checks_expect_fail,check-scan,CHECKS_SCAN_NETLIST=$(CHECKS_BAD_BUILD)/mrc_branch_broken.v CHECKS_SCAN=$(CHECKS_BAD_BUILD)/scan,FAIL in branch:chains branch:shift)
+
+# The top datapath gate held open
+check-clock-gates-bad:
+	@mkdir -p $(CHECKS_BAD_BUILD)
+	$(call checks_expect_fail,check-clock-gates,GATE_ARGS=+gate_always_on CHECKS_GATES=$(CHECKS_BAD_BUILD)/clock_gates,^check-clock-gates: FAIL in idle enable)
 
 checks-bad:
 	@rm -rf $(CHECKS_BAD_BUILD)

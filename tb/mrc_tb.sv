@@ -87,6 +87,10 @@ module mrc_tb;
   real  soft_hold_until = 0.0;
   int   drop_time = 256;
 
+  // Windows in which the clock gates' state is known: 1 no branch enabled and the pipeline drained,
+  // 2 all four branches running, 3 all but branch 3 running
+  int   gate_window = 0;
+
   // Output tracking
   bit   tracking = 1'b0;
   int   pending_start = -1;
@@ -919,10 +923,12 @@ module mrc_tb;
     idle_start = $realtime;
     rises = out_rises;
     $display("[%0t] idle: lanes running, every branch disabled", $time);
+    gate_window = 1;
     repeat (1200) begin
       @(posedge core_clk);
       if (out_valid !== 1'b0) fail("out_valid high in idle");
     end
+    gate_window = 0;
     if (out_rises - rises < 590)
       fail($sformatf("out_clk rose %0d times in 1,200 core cycles of idle", out_rises - rises));
     $display("FIGURE idle_start_ns %.1f", idle_start);
@@ -931,7 +937,10 @@ module mrc_tb;
     // Leave idle: samples flow again and branches are enabled
     for (int lane = 0; lane < 4; lane++) lane_pos[lane] = 0;
     start_at(0);
+    wait_symbols(100);
+    gate_window = 2;
     wait_symbols(800);
+    gate_window = 0;
 
     // Exact soft values in QPSK with the NCO turning a quarter cycle a slot, then in 64-QAM
     // with a half cycle
@@ -1103,7 +1112,10 @@ module mrc_tb;
     send_packet(P_DISABLE + 3);
     drain();
     soft_hold_until = $realtime + 400.0;
+    repeat (100) @(posedge core_clk);
+    gate_window = 3;
     wait_symbols(800);
+    gate_window = 0;
     $display("[%0t] enable: branch 3 enabled at symbol %0d", $time, expect_index);
     send_packet(P_ENABLE + 3);
     drain();
@@ -1114,7 +1126,10 @@ module mrc_tb;
     send_packet(P_DISABLE_ALL);
     drain();
     expect_stop();
-    repeat (400) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    gate_window = 1;
+    repeat (200) @(posedge core_clk);
+    gate_window = 0;
     if (out_rises == 0) fail("out_clk stopped");
     start_at(2);
     wait_symbols(800);
