@@ -490,10 +490,20 @@ it. In test mode `scan_en` enables every gate through its SCE pin.
        read clocks
      - `ENABLE`
      - Branch registers, FIFO read side, core reset synchronizers
-   * - Top datapath gate
-     - Combiner, normalization, slicer, decision register, formatter datapath
-     - Some branch enabled, or the pipeline not yet drained to a symbol boundary with `out_valid` low
-     - Slot control, parser and top registers, `out_clk` divider, reset synchronizers
+   * - Top datapath gates, `u_clock_gate_combine` (`combine_clk`) and `u_clock_gate_format` (`format_clk`)
+     - `combine_clk`: combiner, slicer, decision register, reciprocal and normalization. `format_clk`:
+       symbol queue and the formatter's Q byte register
+     - Both gates share one enable: some branch running in the slots, an on-time slot still in the
+       branches' pipeline, or a symbol still in the combiner, normalization, queue or Q byte register
+     - Slot control, parser and top registers, `out_clk` divider and output registers, reset synchronizers
+
+In idle, with no branch enabled and the pipeline drained, every gate of the chip is closed: `combine_clk`,
+`format_clk`, and the lane and core gates of all four partitions. Only the ungated registers switch, and
+`out_clk` keeps running with `out_valid` low. A branch that is enabled but has not yet started takes no
+slot, so the top gates stay closed until the first slot fires. While a stream runs, the top gates and the
+gates of every running branch pass every edge of their clock, and the gates of a disabled branch stay
+closed. The idle-power limit of section Budgets rests on these rules, and the project's clock-gate check
+counts the edges at each gate wrapper in the testbench's idle and load windows.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -1075,6 +1085,9 @@ the figures that it does not measure:
    * - Idle-power script
      - Idle standard-cell power against four-branch load, both corners, from testbench activity
      - 15%
+   * - Clock-gate check
+     - Edges that each clock gate passes in the testbench's idle and load windows, on the RTL
+     - none in idle, every edge at load (section Clocks and clocking)
    * - Scan shift simulation
      - A pattern shifted through every chain and out unchanged
      - no bit lost
