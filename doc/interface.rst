@@ -150,6 +150,10 @@ The parser writes each data word as it arrives. The outcome of each irregular ca
      - Outcome
    * - Malformed header
      - The header and every word up to the next first word are discarded.
+   * - Header whose target names no register (5 to 14)
+     - Malformed, whatever its count and address. No register of the top or of any branch changes, its
+       data words and every other continuing word up to the next first word are discarded, and the next
+       first word is parsed as a header, also where it follows the header at once.
    * - First word while a packet is incomplete
      - The incomplete packet ends there. Its words already written stay written, and the new word is
        parsed as a header.
@@ -271,6 +275,13 @@ few symbols.
 
 The first symbol after the branches start is the on-time symbol of the frame-tagged samples. The link
 carries no frame mark, so the decoder finds frames from the data.
+
+When a running branch runs out of samples, because its lane is slower than the others or its clock
+pauses, no slot fires until that lane has delivered the samples for the next slots. Every branch waits
+with it, `out_valid` stays low from the next symbol boundary, and the stream then goes on with no symbol
+lost, repeated or changed. A slot never reads a sample that has not arrived. A lane pause of up to
+`DROP_TIME` core cycles adds a gap of at most the pause plus 40 core cycles, and a longer one drops the
+branch (section Slots and decisions).
 
 Branch partition ports
 ----------------------
@@ -498,3 +509,61 @@ pointers inconsistent. In test mode no source starts a restart, so that shifting
 `BR_CTRL` or the restart logic resets nothing. No port accepts a transfer while the logic behind it is in reset:
 `slot_go` and `dec_valid` are ignored by a branch in restart, `ctl_ready` is ignored while `ctl_valid`
 is low, and `cfg_wr` is always accepted because the branch registers are reset only by `rst_n`.
+
+First transfer after reset at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock domain leaves `rst_n` through a two-stage synchronizer on its own clock, so the first
+transfer at each pin falls on a fixed edge of that pin's clock. Edges are counted from the first rising
+edge after `rst_n` rises. A release that violates a synchronizer's recovery time can be counted from the
+next edge instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Interface
+     - First transfer after `rst_n` rises, and none earlier
+   * - `core_clk`, output
+     - `out_clk`, `out_valid`
+     - `out_clk` is low after rising `core_clk` edges 1 and 2 and first rises with edge 3. `out_valid`
+       stays low until the first symbol of a stream, which needs a packet that enables a branch.
+   * - `lane_clk0`
+     - Configuration words
+     - The first word taken is the one whose rising half is sampled on rising `lane_clk0` edge 3. The
+       words of edges 1 and 2 are dropped, whatever they carry, so a packet whose header falls on them
+       is lost with its data words.
+   * - `core_clk`, parser
+     - Configuration words
+     - The parser takes words from rising `core_clk` edge 3, before the first word of lane 0 can reach it
+       at any phase, so the `lane_clk0` rule decides.
+   * - `lane_clk1` to `lane_clk3`
+     - Lane samples
+     - Control words are captured from rising edge 3 into FIFOs that nothing reads. No sample is stored
+       before a packet enables the branch, and the first one then follows the restart rule below.
+
+A restart written through `BR_CTRL` leaves the configuration path running, so every word on lane 0 is
+taken throughout, and the stream of the other branches goes on. The restarted branch stores its samples
+afresh and rejoins at the running branches' next frame tag that it holds. Its first sample follows from
+the edges of both clocks, counted from the lane 0 word that carries the write's data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - Lane 0's FIFO stores the data word
+     - Rising `lane_clk0` edge 2 after the one that sampled the word's rising half (edge L)
+   * - The branch register takes the write
+     - Rising `core_clk` edge 5 after the first one after L (edge C)
+   * - The restart register is set
+     - Rising `core_clk` edge C + 1
+   * - The write side's reset is seen in the core domain
+     - Rising `core_clk` edge 3 after rising edge 2 of the branch's lane clock after C + 1 (edge R), where
+       the restart register clears
+   * - The write side stores its first sample
+     - The lane word whose rising half is sampled on rising edge 3 of the branch's lane clock after R
+
+The same steps hold for `LANE_RESET` and for `CORE_RESET`. A frame tag on that first sample is held and
+the branch rejoins at it, with a stand-in as its first symbol. A tag on the word before is lost, and the
+running branches wait at it until their write sides are 960 samples ahead, then go on to the next tag.
