@@ -131,6 +131,7 @@ Runs
      - Lane clocks run with static data and every branch disabled for 1,200 core cycles. `out_valid`
        must stay low and `out_clk` must keep running. Prints `FIGURE idle_start_ns` and
        `FIGURE idle_end_ns`. Samples then flow, the branches are enabled and 800 symbols are checked.
+       Both stretches are windows of the clock-gate check (section Clock gates).
        Exact phases follow (section Exact soft values): four branches in QPSK with the NCO turning a
        quarter cycle a slot, four branches in 64-QAM with a half cycle, then each branch alone in 64-QAM
        in the order 1, 2, 3, 0. Each next branch is enabled while the previous one runs alone, so it
@@ -139,7 +140,10 @@ Runs
        while branch 0 runs alone. A branch that failed to join would leave the stream stopped there.
    * - `+test=chip_reset`
      - qpsk
-     - `rst_n` is asserted for 30 core cycles in mid-traffic. `out_clk` and `out_valid` must stay low.
+     - Nine releases of `rst_n` at three phases of `lane_clk0` and three of `core_clk`, then a
+       `CORE_RESET` and a `LANE_RESET` of branch 3 with lane 3's tag placed at its first sample (section
+       First transfer after reset). The case then starts over.
+       `rst_n` is asserted for 30 core cycles in mid-traffic. `out_clk` and `out_valid` must stay low.
        The enable packet's header goes out in the first lane cycle after lane 0's synchronizer
        releases (the third rising edge after release), and the stream must restart at frame 1. Four
        exact phases follow, each with one lane tagged a symbol late, so that its correlator must steer
@@ -156,14 +160,16 @@ Runs
      - qpsk
      - Branch 3 is disabled and enabled again in mid-traffic with the stream unbroken. Every branch is
        then disabled, the stream must stop within 120 core cycles with `out_clk` running, and after
-       the enable it must restart at frame 2. Four bit-exact segments follow, one for each branch alone
+       the enable it must restart at frame 2. Both pauses are windows of the clock-gate check. Four bit-exact segments follow, one for each branch alone
        (section Bit-exact segments of the chip).
    * - `+test=packets`
      - packets
      - Malformed headers (command, count 0 and 9, target, reserved bits) and a lone continuing word,
        a packet cut short by the timeout, an incomplete packet ended by a new header, addresses beyond
-       the registers, 24 control words that overflow the FIFOs of lanes 1, 2 and 3, and four packets
-       back to back, the last of which disables every branch. All are sent during full-rate traffic.
+       the registers, a packet of eight zero words to each of targets 5 to 14, 24 control words that
+       overflow the FIFOs of lanes 1, 2 and 3, and four packets back to back, each behind a packet to a
+       target that names no register, the last of which disables every branch. All are sent during
+       full-rate traffic.
        `core_clk` then stops while a packet on lane 0 overflows its FIFO, the enable follows the cut
        packet, and the stream must restart at frame 2. Last, `core_clk` stops again while 38 control
        words arrive on lane 0, and a disable must stop the stream (section Overflow on lane 0).
@@ -175,7 +181,9 @@ Runs
      - qpsk
      - Lane 3 runs at 20.06 ns and its clock pauses for 1 us (an underrun shorter than
        `DROP_TIME`). The output rate over symbols 1,200 to 2,400 must match lane 3's rate within
-       -0.5% and +0.2%, with every symbol present.
+       -0.5% and +0.2%, with every symbol present. Lane 3 then pauses 16 times for 120 to 570 ns at
+       different slot phases, so that branch 3 runs out of samples each time. Every symbol must come in
+       order, and no gap may exceed the longest pause by more than 40 core cycles.
    * - `+test=lane_stop`
      - qpsk
      - `DROP_TIME` is written to 100 and lane 0's clock stops for 8 us, 600 samples before the tag of
@@ -206,6 +214,9 @@ Runs
        is on lane 0, only the enable follows, and the stream must restart at frame 3.
 
 The packets whose loss or wrongful acceptance would otherwise go unseen are built to show at the pins.
+A packet to a target that names no register carries zeros from address 0. Written to any branch it would
+clear `BR_CTRL` and stop the stream, and written to the top it would set `MODE` to QPSK and break the
+16-QAM decisions. The packet after it must still be taken, and the burst's last one is the disable.
 Every malformed packet would disable all branches if it were written, so the stream would stop. The
 word after the timeout would clear `TIMING_GAIN`, and a header taken as data would write 0xF001 there,
 both of which throw the timing loop off within a few symbols. The incomplete packet is followed by
@@ -388,6 +399,47 @@ acquire their tag, join at the next tag and run dry, which stalls the stream for
 cycles after the stop until 300 after the tag of frame 2, no gap between symbols may exceed 40 lane cycles.
 Lane 1 stays stopped for the rest of the run.
 
+First transfer after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface guide (section Resets) gives the edge of each clock at which each pin first takes a
+transfer. The chip_reset run starts with nine releases of `rst_n`, each after every lane has been rewound to
+48 words before its tag of frame 1. The releases fall at 0.1, 0.45 and 0.8 of a lane 0 word, each against
+three thirds of the core period, so that both clocks are met at three phases. At every release `out_clk`
+must be low after rising `core_clk` edges 1 and 2 and high after edge 3. In three of the trials lane 0
+carries an enable to every branch on the words of rising edges 2 and 3, which must be dropped, and no
+symbol may appear up to 300 words after the tag. In the other six the enable's header is on the word of
+edge 3, the configuration follows, and the stream must start at frame 1 (130 symbols). Lanes 1 to 3 feed
+FIFOs that nothing reads, so their release shows at the pins only through the enable.
+
+Then `CORE_RESET` of branch 3 is written in the running stream, and the bench follows the edges of the
+interface guide's restart steps. At the rising lane 3 edge before the first sample, it moves lane 3 so
+that its tag of frame 2 is that sample. Branch 3 must hold the tag and rejoin with no gap over 100 lane
+cycles. A `LANE_RESET` then puts the tag of frame 3 on the sample before the first one. Branch 3 loses it,
+and the gap at that tag must lie between 850 and 1,000 lane cycles, the hold that ends when the running
+branches' write sides are 960 samples ahead. A write side released one synchronizer stage late fails the
+first trial, and one released without its synchronizer fails the second.
+
+These checks were seen to fail on copies of the RTL with the lane 0 or the output reset synchronizer
+bypassed, with the write side's synchronizer bypassed and with a third stage in the restart request's
+synchronizer. The packets to unmapped targets failed the packets run where the parser accepted targets 5
+to 14 and the bus decoded only three target bits.
+
+Clock gates
+~~~~~~~~~~~
+
+The sign-off runs the chip testbench on a flattened netlist, where the gate wrappers' names do not exist,
+so the clock gates are checked by a project check beside it (`make check-clock-gates`). The harness
+`clock_gate_tb` instantiates the chip testbench and counts the rising edges on both sides of each gate
+wrapper: the top's `u_clock_gate_combine` and `u_clock_gate_format` and each partition's lane and core
+gates. The testbench marks three kinds of window. In idle (no branch enabled, the pipeline drained, in the
+idle run's 1,200 cycles and in the enable run's last 200 cycles with every branch disabled) no gate may pass
+an edge, and `out_clk` must rise at least once in every two core cycles. With four branches running
+(symbols 100 to 800 of the idle run's stream) every gate must pass every edge of its clock. With branch 3
+disabled in the enable run, its two gates must pass none and all others every edge. The check runs the idle
+and enable runs on the RTL and passed at commit 48078d4. With the top datapath gate held open it fails in
+both runs (`make check-clock-gates-bad`).
+
 Checks at the pins
 ------------------
 
@@ -428,6 +480,14 @@ Checks at the pins
      - A stopped lane holds the others for `DROP_TIME` (16 cycles less to 64 more). A dropped branch
        restarted with its lane stopped adds no gap over 40 lane cycles, and one that comes back 400
        samples late is waited for at its next tag (a gap of 6 to 10 us)
+   * - Short pauses
+     - A lane pause shorter than `DROP_TIME` adds a gap of at most the pause plus 40 core cycles
+   * - First transfer after `rst_n`
+     - `out_clk` first rises with rising `core_clk` edge 3, lane 0's words of rising edges 1 and 2 are
+       dropped and the word of edge 3 is taken
+   * - First sample after a soft reset
+     - A tag on the first sample is held and the branch rejoins at it (gap under 100 lane cycles). A tag
+       on the sample before is lost, and the running branches wait 850 to 1,000 lane cycles
 
 Soft values are not compared for the symbols from 4 before to 12 after one whose samples were replaced
 by a control word, and for a short time after a branch leaves. Such a symbol, or a change in the set of
@@ -911,8 +971,8 @@ What is not checked
   discard them when `ctl_overflow` rises, so the packets cut on lane 0 carry their registers' own values
   there. Lane 0's FIFO overflows at the pins only with `core_clk` stopped, so the chip's overflows
   are provoked only in that way.
-- A hold that ends at the 960-sample limit, and a tag that reaches the reader's line too late to be
-  reported. Neither happens in the cases.
+- A tag that reaches the reader's line too late to be reported, which happens in no case. A hold that
+  ends at the 960-sample limit happens only at the tag that the chip_reset run makes branch 3 lose.
 - The internal effect of an overrun, of steering and of register writes with no visible outcome. At the
   chip they show only through the decisions and soft values. The partition's bit-exact segments pin
   `FREQ_INIT`, `PHASE_GAIN`, `WEIGHT_GAIN` and `CORR_CTRL` values other than the cases' own.
@@ -941,12 +1001,19 @@ What is not checked
   partition testbench).
 - `ctl_start` while `ctl_valid` is high. A FIFO that reloaded it in every cycle with a word waiting
   would load the flag of the word shown, because that word is popped only in the cycle after it is shown.
-- Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
-  synchronizer skipped, and registers whose every use is qualified by a valid bit from a reset register.
+- Faults that change only timing inside a restart and show at no pin, such as the core domain's or the
+  core datapath's reset synchronizer skipped, which releases logic that has nothing to do for many cycles
+  yet, and registers whose every use is qualified by a valid bit from a reset register. A clock gate that
+  stays open longer is seen only by the project's clock-gate check, which the sign-off's mutants do not
+  run.
+- A reader underflow. Slot control never fires a slot into a branch that has not reported `slot_ready`,
+  so the reader's own underflow restart cannot be reached from the pins, and the pacing run checks only
+  that the stream waits for a short branch.
 
 Both testbenches together reach 97.6% of the partition's lines and 97.3% of its branches (sign-off
 coverage, commit 101abbf). The chip testbench reaches 97.9% of the chip's lines and 96.9% of its branches
-(sign-off coverage, commit c1ca82a), and its twelve runs take 14.5 s of simulation together. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
+(sign-off coverage, commit c1ca82a). Its twelve runs, the sign-off's limit, take 22.5 s of simulation
+together (sign-off bench, commit 48078d4), so new checks go into the existing runs. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
 and both loop integrators), `CWIN` above 8, a `WEIGHT_INIT` of 0x8000 or more, and steering forward, which
 4 lags cannot ask for.
 
