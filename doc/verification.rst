@@ -1046,6 +1046,14 @@ change with these tests.
      - 24 of 30
      - 15 of 20
      - sign-off mutants, default draw, commit 3532b3f
+   * - Chip, default draw, before the reset, gate, packet and pause checks
+     - 24 of 30
+     - 15 of 20
+     - sign-off mutants, default draw, commit 2cdd280
+   * - Chip, default draw, with the reset, packet and pause checks
+     - 24 of 30
+     - 15 of 20
+     - sign-off mutants, default draw, commit c099426
    * - Chip, `--seed 2`, before
      - 20 of 30
      - 13 of 20
@@ -1104,8 +1112,14 @@ These mutants were first caught by the new tests of the chip:
   segment 1's compared soft values differ from the model. Lone control words on a late lane in the exact
   phases had not shown it.
 
-The chip's default draw (commit 3532b3f, the same six survivors of all modules as at commit c1ca82a) leaves
-these survivors:
+The fifth round of chip tests aimed at the survivors by class: the first transfer at each pin after
+`rst_n` and after a soft reset, packets to targets that name no register, short lane pauses that leave a
+branch without samples, and the clock gates. It caught no mutant of the default draw, whose survivors at
+commit c099426 are the same as at commits 2cdd280 and 3532b3f. The new checks do fail on faults of their
+own classes (section First transfer after reset), but the drawn mutants of these classes change no pin:
+the accepted unmapped target selects nothing, the underflow term is never reached, and the bypassed
+synchronizer is the correlator's. The clock-gate check runs beside the sign-off, so it cannot catch a
+mutant there. The chip's default draw leaves these survivors:
 
 .. list-table::
    :header-rows: 1
@@ -1114,20 +1128,27 @@ these survivors:
      - Reason it is left
    * - Parser, the target check's `header_ok = 0` inverted
      - A header with a target of 5 to 14 that is accepted selects no register, and its data words are
-       consumed either way, so no write differs
+       consumed either way, so no write differs. The packets run now drives such packets with zero data
+       and a packet right behind each, which shows a misrouted write or a lost next packet, not this one
    * - Branch 2 `dec_valid` port register stuck at 1
      - Every use is also qualified by the branch's own delayed `br_valid`, and the top always follows a
        `br_valid` with its decision
    * - Branch 2 correlator, unit 1 always counted
      - The extra terms fall in lags 0 and +1 alone, about two a window, from decisions of a window's drain
        or a start. They can only hold back a steer, and only in a window of a few decisions, after which a
-       later window steers. The correlator shows at the pins only through a steer
+       later window steers. The correlator shows at the pins only through a steer. A chip test needs the
+       specification to fix the peak of a tie and the decisions that a window counts. Lane 2 tagged late
+       with a short `CWIN` would then have to steer in a given window, seen in exact soft values
    * - Farrow saturation test, bit 9 of `y_4` stuck at 0
      - `y_4 > 32767` does not depend on bit 9 for any 19-bit value
    * - Reader `underflow`, `filled[3]` stuck
-     - Slot control never fires a slot into a line that has not reported `slot_ready`
+     - Slot control never fires a slot into a line that has not reported `slot_ready`. The pacing run's
+       16 short pauses leave branch 3 without samples at different slot phases, and the slots wait each
+       time, so the term is never needed
    * - Correlator reset synchronizer bypassed
-     - The correlator leaves reset two cycles earlier, with nothing to count yet
+     - The correlator leaves reset two cycles earlier, with nothing to count yet. The synchronizers whose
+       release shows at a pin (`out_clk`, lane 0's words, a restarted branch's first sample) are now
+       checked to the edge
    * - Branch 0 `win_ontime` loaded outside slots (control)
      - Equal to the loaded value while slots are at least two cycles apart, which slot control guarantees
    * - Branch 1 tag from the odd word at line position 9 (control)
