@@ -2,8 +2,8 @@ Vestry-MRC project checks
 =========================
 
 The sign-off command times each level on its own, with the partition as a Liberty view at the chip, and it
-does not measure several figures that the Vestry-MRC specification sets. Seven project checks cover them.
-Each one reads the current layout of both levels, prints a one-line verdict (PASS or FAIL with its worst
+does not measure several figures that the Vestry-MRC specification sets. Eight project checks cover them.
+Each one but the clock-gate check reads the current layout of both levels. Each prints a one-line verdict (PASS or FAIL with its worst
 figure) and exits non-zero on a failure. A check that cannot run, because a tool, a file or a session is
 missing or crashed, fails as well.
 
@@ -57,6 +57,10 @@ figure against its limit, failures first.
      - A pattern shifted through the partition's two chains and the chip's eight chains
      - every bit out after exactly the chain length
      - about 25 s
+   * - ``check-clock-gates``
+     - Edges that each clock gate passes in the chip testbench's idle and load windows, on the RTL
+     - none in idle, every edge at load
+     - about 10 s
 
 The limits are those of the Vestry-MRC specification, sections Clocks and clocking, Lane input timing,
 Budgets and Floorplan. The partition's own utilization and aspect are held by the floorplan check of CI.
@@ -154,6 +158,17 @@ the chain holds every scan flop of that clock. The testbench (``tb/scan_branch_t
 shifts a random pattern into each chain and requires it at the output after exactly that chain's length.
 The capture cycle and the functional paths in shift mode are not simulated.
 
+Clock gates
+-----------
+
+``tb/clock_gate_tb.sv`` instantiates the chip testbench and counts the rising edges at the input and the
+output of each `clock_gate` wrapper: the top's `u_clock_gate_combine` and `u_clock_gate_format` and the
+lane and core gates of the four partitions. The testbench marks its windows, idle (no branch enabled and
+the pipeline drained), four branches running, and branch 3 disabled, in its idle and enable runs. No gate
+may pass an edge in idle, `out_clk` must keep running there, and every gate of a running unit must pass
+every edge. The harness reaches into the design by name, which the sign-off's testbench may not do, so it
+runs here on the RTL alone. Gate names in a netlist differ, so it does not run on the netlists.
+
 Bad inputs
 ----------
 
@@ -180,3 +195,5 @@ in ``tests/cases/checks_bad/`` or are made from the good ones at run time.
        synchronizers settle)
    * - Scan shift
      - One flop of the partition's core chain bypassed in its netlist
+   * - Clock gates
+     - The top datapath gate's enable held high
