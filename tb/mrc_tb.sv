@@ -633,7 +633,7 @@ module mrc_tb;
              test_name, lane_fraction, core_phase, first_word);
   endtask
 
-  // Check that out_clk first rises with the third rising core_clk edge after the release
+  // Check out_clk's first rise
   task automatic check_out_clk_start();
     for (int edge_count = 1; edge_count <= 3; edge_count++) begin
       @(posedge core_clk);
@@ -984,14 +984,14 @@ module mrc_tb;
     int low;
     release_reset();
 
-    // First transfers after rst_n at three phases of lane_clk0, each against three phases of core_clk
+    // Release rst_n at nine phases
     for (int trial = 0; trial < 3; trial++) begin
       reset_trial(0.1 + 0.35 * trial, trial, 1'b1);
       reset_trial(0.1 + 0.35 * trial, (trial + 1) % 3, 1'b0);
       reset_trial(0.1 + 0.35 * trial, (trial + 2) % 3, 1'b0);
     end
 
-    // First lane sample after a soft reset of branch 3
+    // Restart branch 3 at its first sample
     tolerance = int'(params[6]);
     soft_reset_trial(P_CORE_RESET + 3, 3, 2, 0);
     soft_reset_trial(P_LANE_RESET + 3, 3, 3, 1);
