@@ -1046,7 +1046,7 @@ change with these tests.
      - 24 of 30
      - 15 of 20
      - sign-off mutants, default draw, commit 3532b3f
-   * - Chip, default draw, before the reset, gate, packet and pause checks
+   * - Chip, default draw, before the reset, packet and pause checks
      - 24 of 30
      - 15 of 20
      - sign-off mutants, default draw, commit 2cdd280
@@ -1062,6 +1062,14 @@ change with these tests.
      - 26 of 30
      - 14 of 20
      - sign-off mutants, `--seed 2`, commit c1ca82a
+   * - Chip, `--seed 2`, before the reset, packet and pause checks
+     - 26 of 30
+     - 14 of 20
+     - sign-off mutants, `--seed 2`, bench of commit 2cdd280
+   * - Chip, `--seed 2`, with the reset, packet and pause checks
+     - 26 of 30
+     - 14 of 20
+     - sign-off mutants, `--seed 2`, commit a91b51f
    * - Partition, default draw, before
      - 21 of 30
      - 12 of 20
@@ -1163,7 +1171,7 @@ mutant there. The chip's default draw leaves these survivors:
      - Needs a mu wrap during a steer. The exact phases and bit-exact segments hold mu at 0, and no
        run is known to wrap mu during a steer
 
-The chip's `--seed 2` draw (commit c1ca82a) leaves these survivors:
+The chip's `--seed 2` draw leaves the same survivors at commits c1ca82a, 2cdd280 and a91b51f:
 
 .. list-table::
    :header-rows: 1
@@ -1182,7 +1190,10 @@ The chip's `--seed 2` draw (commit c1ca82a) leaves these survivors:
        inside the tolerance
    * - Combiner clock enable without the combiner's own term
      - Matters only when a symbol enters the combiner after the last branch has left and no on-time slot
-       followed within 12 cycles, a window of about three cycles that the bench cannot aim a disable at
+       followed within 12 cycles, a window of about three cycles that the bench cannot aim a disable at.
+       It is not a power-only enable: the gate would close on the symbol, which would come out at the
+       start of the next stream. The clock-gate check does not see it, because slots keep the gate open
+       in its windows
    * - Branch 1 derotator flags loaded outside valid samples (control)
      - A sample's flags are the same in its I and Q cycles, and the register loads them in the I cycle
    * - Branch 3 weight, level power loaded in every cycle (control)
