@@ -87,6 +87,10 @@ module mrc_tb;
   real  soft_hold_until = 0.0;
   int   drop_time = 256;
 
+  // Windows in which the clock gates' state is known: 1 no branch enabled and the pipeline drained,
+  // 2 all four branches running, 3 all but branch 3 running
+  int   gate_window = 0;
+
   // Output tracking
   bit   tracking = 1'b0;
   int   pending_start = -1;
@@ -596,6 +600,118 @@ module mrc_tb;
     rst_n = 1'b1;
   endtask
 
+  // Assert rst_n in mid-traffic and forget the symbol stream
+  task automatic assert_reset();
+    @(negedge lane_clk[0]);
+    #3.0;
+    rst_n = 1'b0;
+    change_first = -1.0;
+    tracking = 1'b0;
+    pending_start = -1;
+    byte_phase = 1'b0;
+    out_rise_time = -1.0;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // Release rst_n at a fraction of the lane 0 word and inside a band of the core period
+  // Returns the position of the first lane 0 word whose rising half is sampled after the release.
+  // The core edges keep their period here, so the phase of the release is known in advance.
+  task automatic release_at_phase(real lane_fraction, int core_band, output int first_word);
+    real release_time;
+    real core_phase;
+    forever begin
+      @(posedge lane_clk[0]);
+      release_time = $realtime + (0.75 + lane_fraction) * lane_period[0];
+      core_phase = (release_time - core_rise_time) / core_period;
+      core_phase = core_phase - $floor(core_phase);
+      if (core_phase > core_band / 3.0 + 0.04 && core_phase < (core_band + 1) / 3.0 - 0.04) break;
+    end
+    first_word = lane_pos[0] + ((lane_fraction < 0.25) ? 0 : 1);
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    $display("[%0t] %s: rst_n released at %.2f of a lane 0 word and %.2f of a core period, first word %0d", $time,
+             test_name, lane_fraction, core_phase, first_word);
+  endtask
+
+  // Check out_clk's first rise
+  task automatic check_out_clk_start();
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge core_clk);
+      #0.5;
+      if (edge_count < 3 && out_clk !== 1'b0)
+        fail($sformatf("out_clk high after rising core_clk edge %0d after rst_n", edge_count));
+      if (edge_count == 3 && out_clk !== 1'b1) fail("out_clk not high after the third rising core_clk edge after rst_n");
+    end
+  endtask
+
+  // First transfers after rst_n, one trial
+  // Every lane is rewound to RESET_LEAD words before its tag of frame 1. In an early trial, lane 0's
+  // second word after the release is the header of an enable to every branch and its third word the
+  // data. Both must be dropped, so no symbol may follow. Otherwise the enable's header is the third
+  // word, which must be taken, and the stream must start at frame 1.
+  localparam int RESET_LEAD = 48;
+
+  task automatic reset_trial(real lane_fraction, int core_band, bit early);
+    int first_word;
+    assert_reset();
+    for (int lane = 0; lane < 4; lane++) lane_pos[lane] = tag_cycle(1, lane) - RESET_LEAD;
+    release_at_phase(lane_fraction, core_band, first_word);
+    ctl_delay[0] = first_word + (early ? 1 : 2) - lane_pos[0];
+    send_packet(P_ENABLE_ALL);
+    if (!early) configure();
+    check_out_clk_start();
+    drain();
+    if (early) begin
+      wait_lane(0, tag_cycle(1, 0) + 300);
+      return;
+    end
+    start_frame = 1;
+    pending_start = frame_symbol(1);
+    wait_symbols(130);
+  endtask
+
+  // Put a lane's tag of frame on the first sample that its restarted write side stores (offset 0), or
+  // on the sample before it (offset 1)
+  // Lane 0's FIFO stores the write's data word on the second rising lane_clk0 edge after the word's
+  // own, and the branch register takes it on the fifth rising core_clk edge after the first one that
+  // follows. The restart register then clears on the next core edge from a disabled branch. A running
+  // branch sets it there, sees its write side's reset through two lane edges and two core edges, and
+  // clears it on the third core edge. The write side stores as its first sample the lane word whose
+  // rising half is sampled on the third rising lane edge after that.
+  task automatic align_first_sample(int lane, int data_word, bit running, int frame, int offset);
+    while (lane_pos[0] != data_word + 3) @(posedge lane_clk[0]);
+    repeat (7) @(posedge core_clk);
+    if (running) begin
+      repeat (2) @(posedge lane_clk[lane]);
+      repeat (3) @(posedge core_clk);
+    end
+    @(posedge lane_clk[lane]);
+    lane_pos[lane] = tag_cycle(frame, lane) + offset - 1;
+  endtask
+
+  // Soft reset of a running branch with its lane's tag on the first sample stored, or on the one before
+  // On the first sample the branch holds the tag and rejoins there. On the one before it acquires only
+  // the next tag, so the running branches wait at this one until their write sides are 960 samples ahead.
+  task automatic soft_reset_trial(int index, int branch, int frame, int offset);
+    int data_word;
+    wait_lane(0, tag_cycle(frame, 0) - 200);
+    $display("[%0t] %s: packet %0d at symbol %0d, lane %0d's tag of frame %0d %0d samples before its first sample",
+             $time, test_name, index, expect_index, branch, frame, offset);
+    data_word = lane_pos[0] + 1;
+    send_packet(index);
+    align_first_sample(branch, data_word, 1'b1, frame, offset);
+    soft_hold_until = $realtime + 400.0;
+    for (int k = frame_symbol(frame) - 4; k <= frame_symbol(frame) + 12; k++) soft_hold[k] = 1'b1;
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_lane(0, tag_cycle(frame, 0) + 1100);
+    measure_gap = 1'b0;
+    $display("[%0t] %s: longest gap %.0f ns", $time, test_name, longest_gap);
+    if (offset == 0 && longest_gap > 100 * lane_period[0]) fail("restarted branch missed the tag on its first sample");
+    if (offset != 0 && (longest_gap < 850 * lane_period[0] || longest_gap > 1000 * lane_period[0]))
+      fail("restarted branch acquired the tag before its first sample, or the hold did not end at 960 samples");
+  endtask
+
   task automatic release_reset();
     repeat (4) @(posedge core_clk);
     rst_n = 1'b1;
@@ -807,10 +923,12 @@ module mrc_tb;
     idle_start = $realtime;
     rises = out_rises;
     $display("[%0t] idle: lanes running, every branch disabled", $time);
+    gate_window = 1;
     repeat (1200) begin
       @(posedge core_clk);
       if (out_valid !== 1'b0) fail("out_valid high in idle");
     end
+    gate_window = 0;
     if (out_rises - rises < 590)
       fail($sformatf("out_clk rose %0d times in 1,200 core cycles of idle", out_rises - rises));
     $display("FIGURE idle_start_ns %.1f", idle_start);
@@ -819,7 +937,10 @@ module mrc_tb;
     // Leave idle: samples flow again and branches are enabled
     for (int lane = 0; lane < 4; lane++) lane_pos[lane] = 0;
     start_at(0);
+    wait_symbols(100);
+    gate_window = 2;
     wait_symbols(800);
+    gate_window = 0;
 
     // Exact soft values in QPSK with the NCO turning a quarter cycle a slot, then in 64-QAM
     // with a half cycle
@@ -861,6 +982,24 @@ module mrc_tb;
 
   task automatic run_chip_reset();
     int low;
+    release_reset();
+
+    // Release rst_n at nine phases
+    for (int trial = 0; trial < 3; trial++) begin
+      reset_trial(0.1 + 0.35 * trial, trial, 1'b1);
+      reset_trial(0.1 + 0.35 * trial, (trial + 1) % 3, 1'b0);
+      reset_trial(0.1 + 0.35 * trial, (trial + 2) % 3, 1'b0);
+    end
+
+    // Restart branch 3 at its first sample
+    tolerance = int'(params[6]);
+    soft_reset_trial(P_CORE_RESET + 3, 3, 2, 0);
+    soft_reset_trial(P_LANE_RESET + 3, 3, 3, 1);
+
+    // Start the case over
+    tolerance = int'(params[5]);
+    assert_reset();
+    for (int lane = 0; lane < 4; lane++) lane_pos[lane] = 0;
     release_reset();
     start_at(0);
     wait_symbols(700);
@@ -973,7 +1112,10 @@ module mrc_tb;
     send_packet(P_DISABLE + 3);
     drain();
     soft_hold_until = $realtime + 400.0;
+    repeat (100) @(posedge core_clk);
+    gate_window = 3;
     wait_symbols(800);
+    gate_window = 0;
     $display("[%0t] enable: branch 3 enabled at symbol %0d", $time, expect_index);
     send_packet(P_ENABLE + 3);
     drain();
@@ -984,7 +1126,10 @@ module mrc_tb;
     send_packet(P_DISABLE_ALL);
     drain();
     expect_stop();
-    repeat (400) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    gate_window = 1;
+    repeat (200) @(posedge core_clk);
+    gate_window = 0;
     if (out_rises == 0) fail("out_clk stopped");
     start_at(2);
     wait_symbols(800);
@@ -1042,6 +1187,13 @@ module mrc_tb;
     send_packet(P_BEYOND_TOP);
     drain();
     wait_symbols(400);
+    // Packets to every target that names no register, each with eight zero data words from address 0.
+    // Any of them written to a branch would clear BR_CTRL and stop the stream, and written to the top
+    // it would set MODE to QPSK and break the 16-QAM decisions.
+    $display("[%0t] packets: packets to targets 5 to 14 at symbol %0d", $time, expect_index);
+    for (int target = 5; target < 15; target++) send_write(target, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
+    drain();
+    wait_symbols(300);
     $display("[%0t] packets: FIFO overflow on lane 1 at symbol %0d", $time, expect_index);
     send_packet(P_OVERFLOW, 1);
     drain(1);
@@ -1056,11 +1208,17 @@ module mrc_tb;
     drain(3);
     wait_symbols(800);
 
-    // Valid packets back to back, the last one disables every branch
+    // Valid packets back to back, the last one disables every branch. Each follows a packet to a target
+    // that names no register, with one or eight data words or with its one data word left out.
     $display("[%0t] packets: packets back to back at symbol %0d", $time, expect_index);
+    send_write(9, 0, '{0});
     send_packet(P_TIMING_GAIN);
+    send_write(5, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
     send_packet(P_PHASE_GAIN);
+    send_write(14, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
     send_packet(P_TOP);
+    send_write(7, 0, '{0});
+    void'(ctl_queue[0].pop_back());
     send_packet(P_DISABLE_ALL);
     drain();
     expect_stop();
@@ -1157,6 +1315,22 @@ module mrc_tb;
     if (rate < 500.0 * core_period / lane_period[3] * 0.995)
       fail("symbols leave slower than the slowest lane delivers them");
 
+    // Pause lane 3 briefly at many phases of its slots, so that branch 3 runs out of samples. Every
+    // symbol must still come in order, with a gap no longer than the pause and the latency.
+    $display("[%0t] pacing: lane 3 clock paused 16 times at symbol %0d", $time, expect_index);
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    for (int pause = 0; pause < 16; pause++) begin
+      repeat (80 + 7 * pause) @(posedge lane_clk[3]);
+      #(0.37 * pause * core_period);
+      lane_run[3] = 1'b0;
+      #(120.0 + 30.0 * pause);
+      lane_run[3] = 1'b1;
+    end
+    wait_symbols(expect_index - run_start + 100);
+    measure_gap = 1'b0;
+    $display("[%0t] pacing: longest gap %.0f ns with pauses of up to %.0f ns", $time, longest_gap, 120.0 + 30.0 * 15);
+    if (longest_gap > 120.0 + 30.0 * 15 + 40 * core_period) fail("a short lane pause held the stream beyond its length");
   endtask
 
   task automatic run_lane_stop();
