@@ -61,7 +61,6 @@
       "+test=overrun",
       "+test=control",
       "+test=test_mode",
-      "+test=weight_gaps",
       "+test=steer",
       "+test=fade",
       "+test=late",

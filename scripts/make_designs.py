@@ -27,7 +27,6 @@ BRANCH_RUNS = [
     "+test=overrun",
     "+test=control",
     "+test=test_mode",
-    "+test=weight_gaps",
     "+test=steer",
     "+test=fade",
     "+test=late",

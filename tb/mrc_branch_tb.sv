@@ -897,6 +897,17 @@ module mrc_branch_tb;
     end
   endtask
 
+  // A BR_CTRL write that restarts a live branch clears its outputs exactly from the third edge after the
+  // edge that takes it
+  task automatic restart_write(logic [15:0] value, string cause);
+    bit live = sts_live;
+    cfg_write(BR_CTRL, value);
+    @(negedge core_clk);
+    if (live && !sts_live) fail($sformatf("%s: sts_live low after the second edge", cause));
+    @(negedge core_clk);
+    if (sts_live || slot_ready) fail($sformatf("%s: branch outputs not cleared after the third edge", cause));
+  endtask
+
   // Restart through a trigger task, check the cleared outputs and rejoin
   task automatic restart_check(string cause);
     int position = lane_pos;
@@ -1040,18 +1051,18 @@ module mrc_branch_tb;
     first_start(weight_init);
     wait_outputs(300);
 
-    cfg_write(BR_CTRL, ENABLE | LANE_RESET);
+    restart_write(ENABLE | LANE_RESET, "LANE_RESET");
     restart_check("LANE_RESET");
     rejoin(weight_init);
     wait_outputs(300);
 
-    cfg_write(BR_CTRL, ENABLE | CORE_RESET);
+    restart_write(ENABLE | CORE_RESET, "CORE_RESET");
     restart_check("CORE_RESET");
     rejoin(weight_init);
     wait_outputs(300);
 
     // Disable, write registers while disabled, control words still pass
-    cfg_write(BR_CTRL, 16'h0000);
+    restart_write(16'h0000, "ENABLE low");
     restart_check("ENABLE low");
     repeat (400) @(posedge core_clk);
     if (sts_live || slot_ready || br_valid) fail("disabled branch came back");
@@ -1074,16 +1085,22 @@ module mrc_branch_tb;
     cfg_write(WEIGHT_INIT, 16'(weight_init));
 
     // Both soft resets at once, with a decision-free first cycle after it
-    cfg_write(BR_CTRL, ENABLE | LANE_RESET | CORE_RESET);
+    restart_write(ENABLE | LANE_RESET | CORE_RESET, "both soft resets");
     restart_check("both soft resets");
     rejoin(weight_init);
     wait_outputs(400);
+
+    // Weight that follows every sample, with slots at random gaps
+    weight_phase(4, 4);
   endtask
 
   // Stop the slots until the writer laps the reader
   task automatic run_overrun();
     int stopped_at;
     int fell_at;
+    int tag;
+    int limit;
+    bit valid_seen;
     first_start(weight_init);
     wait_outputs(400);
     for (int round = 0; round < 2; round++) begin
@@ -1113,6 +1130,141 @@ module mrc_branch_tb;
     slot_gap = 0;
     rejoin(weight_init);
     wait_outputs(300);
+
+    // Hold slot_go high from the enable on. The slot_go taken by the edge at which sts_live rises is
+    // the first that the branch takes, and with the window still short it underflows, which must
+    // restart the branch two edges later with no br_valid.
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    tag = lane_pos + 60;
+    lane_mem[tag][24] = 1'b1;
+    outputs_cleared = 1'b0;
+    expect_restart = 1'b1;
+    force_slot = 1'b1;
+    cfg_write(BR_CTRL, ENABLE);
+    limit = 4000;
+    while (!sts_live && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    force_slot = 1'b0;
+    if (limit == 0 || slot_ready) fail("no cycle with sts_live high and slot_ready low");
+    $display("[%0t] overrun: slot_go held high until sts_live rose on the tag written at lane cycle %0d", $time,
+             tag);
+    valid_seen = 1'b0;
+    for (int n = 1; n < 20; n++) begin
+      @(negedge core_clk);
+      if (br_valid) valid_seen = 1'b1;
+      if (n < 2 && !sts_live) fail($sformatf("sts_live low %0d edges after the slot_go that underflows", n));
+      if (n >= 2 && (sts_live || slot_ready))
+        fail($sformatf("branch still live %0d edges after the slot_go that underflows", n));
+    end
+    if (valid_seen) fail("br_valid from a slot that underflows");
+    rejoin(weight_init);
+    wait_outputs(100);
+  endtask
+
+  // Start on a frame tag that the bench writes into the lane, and check the first outputs only
+  task automatic start_planted(int tag, int weight);
+    int limit = 4000;
+    while (!(sts_live && slot_ready) && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      fail($sformatf("branch not live and ready for the tag written at lane cycle %0d", tag));
+      return;
+    end
+    @(posedge core_clk);
+    current_weight = weight;
+    run_tag = tag;
+    start_symbol = 0;
+    out_index <= 0;
+    ontime_next <= 1'b1;
+    ontime_cycles.delete();
+    expect_restart = 1'b0;
+    outputs_cleared = 1'b0;
+    slots_on = 1'b1;
+    starts++;
+    locked_from = 1 << 30;
+  endtask
+
+  // Core phase of a time, as a fraction of the period from a rising edge
+  function automatic real core_phase(real moment);
+    real position = (moment - 1.0 - core_period / 2.0) / core_period;
+    return position - $floor(position);
+  endfunction
+
+  // rst_n released at a chosen phase of each clock. A write of WEIGHT_INIT is held on the port
+  // through the first two core edges after the release and must be ignored, and a write of ENABLE at
+  // the third must be taken. Of four control words whose rising halves meet lane edges 1 to 4 after
+  // the release, the first two must be dropped and the last two shown.
+  int release_lane_bins [3] = '{0, 0, 0};
+  int release_core_bins [3] = '{0, 0, 0};
+
+  task automatic release_phase(int lane_third, int core_third, int index);
+    real edge_time;
+    real release_time;
+    real phase;
+    int  first;
+    int  checks;
+    logic [23:0] value;
+
+    // Assert rst_n in mid-traffic and hold a WEIGHT_INIT write on the port
+    expect_restart = 1'b1;
+    slots_on = 1'b0;
+    running <= 1'b0;
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    ctl_expect.delete();
+    overflow_expected = 1'b0;
+    repeat (6) @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_wr = 1'b1;
+    cfg_addr = WEIGHT_INIT;
+    cfg_wdata = 16'(weight_init * 2);
+
+    // Pick a lane edge from which the release lands in the chosen thirds of both periods
+    forever begin
+      @(posedge lane_clk);
+      edge_time = $realtime;
+      release_time = edge_time + (real'(lane_third) + 0.5) / 3.0 * lane_period;
+      phase = core_phase(release_time);
+      if (phase > real'(core_third) / 3.0 + 0.05 && phase < real'(core_third + 1) / 3.0 - 0.05
+          && !near_tag(lane_pos + 2))
+        break;
+    end
+    first = lane_pos;
+    for (int n = 0; n < 4; n++) begin
+      value = {8'(8'h90 + index), 4'(n), 12'(random_below(4096))};
+      lane_mem[first + n] = control_lane_word(value, n == 0 || n == 2);
+      if (n >= 2) ctl_expect.push_back({n == 2, value});
+    end
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    release_lane_bins[lane_third]++;
+    release_core_bins[core_third]++;
+    $display("[%0t] %s: rst_n released %.2f of a lane period and %.2f of a core period after their rising edges",
+             $time, test_name, (real'(lane_third) + 0.5) / 3.0, core_phase(release_time));
+
+    // Change the write to ENABLE for the third core edge
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_addr = BR_CTRL;
+    cfg_wdata = ENABLE;
+    @(negedge core_clk);
+    cfg_wr = 1'b0;
+
+    // Only the two later control words are shown
+    wait_fifo_empty();
+
+    // The branch starts on a tag written behind the release, with the reset WEIGHT_INIT
+    lane_mem[first + 40][24] = 1'b1;
+    checks = first_gain_checks;
+    start_planted(first + 40, 16'h0400);
+    wait_outputs(6);
+    if (first_gain_checks != checks + 1) fail("no first br_gain checked after the release");
   endtask
 
   // Control-word FIFO order, overflow and reset
@@ -1180,6 +1332,12 @@ module mrc_branch_tb;
     cfg_write(BR_CTRL, ENABLE);
     rejoin(weight_init);
     wait_outputs(400);
+
+    // rst_n released at three phases of each clock, in six pairs
+    for (int index = 0; index < 6; index++) release_phase(index % 3, (index + index / 3) % 3, index);
+    for (int third = 0; third < 3; third++)
+      if (release_lane_bins[third] == 0 || release_core_bins[third] == 0)
+        fail($sformatf("no release in third %0d of a clock period", third));
   endtask
 
   // Overflow that cuts a packet
