@@ -309,6 +309,15 @@ def soft_part(s, g):
     return max(-127, min(127, int(math.floor(16.0 * s / g + 0.5))))
 
 
+def peak_lag(sums):
+    """Lag of the largest correlation, sums[0] being lag -len(sums)/2. Of equal sums the lowest lag wins."""
+    best = 0
+    for position in range(1, len(sums)):
+        if sums[position] > sums[best]:
+            best = position
+    return best - len(sums) // 2
+
+
 def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8, known=None, standins=None):
     """Run the specified datapath in lockstep slots from the frame tags, with sliced or known decisions.
 
@@ -361,7 +370,7 @@ def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8, 
                         branch.corr[position] += zi * ci + zq * cq
                 branch.corr_count += 1
                 if branch.corr_count == window:
-                    peak = max(range(lags), key=lambda position: branch.corr[position]) - lags // 2
+                    peak = peak_lag(branch.corr)
                     if gains.csteer and abs(peak) >= 2:
                         step = 2 * int(math.floor(peak / 2.0 + 0.5))
                         branch.steer += step
@@ -433,7 +442,7 @@ def exact_branch(xi, xq, tag, gains, weight_init, decisions, lags=4, late_mid=Fa
                 ranked = sorted(sums, reverse=True)
                 if ranked[0] - ranked[1] <= 2 * BOUNDARY_DECISIONS * 2 * largest:
                     raise NotExact("correlator peak within the margin of a boundary decision: %s" % sums)
-                peak = sums.index(ranked[0]) - lags // 2
+                peak = peak_lag(sums)
                 peaks.append((len(outputs) - 1, peak))
                 if gains.csteer and abs(peak) >= 2:
                     raise NotExact("steer by %d after symbol %d" % (peak, len(outputs) - 1))
