@@ -298,10 +298,12 @@ module mrc_branch_tb;
   int       out_index = 0;
   int       start_symbol = 0;
   bit       steer_off = 1'b0;
+  bit       tie_on = 1'b0;
 
   always @(posedge core_clk) begin
     logic [7:0] code;
     code = bitexact_on ? exact_code_mem[bitexact_base + out_index] : expect_mem[start_symbol + out_index];
+    if (tie_on) code = 8'h44;
     dec_stage[0] <= br_valid && running;
     dec_code_stage[0] <= {code[6:4], 1'b0, code[2:0]};
     dec_stage[1] <= dec_stage[0];
@@ -462,6 +464,10 @@ module mrc_branch_tb;
 
     if (bitexact_on) begin
       check_bitexact(value_i, value_q, gain);
+      return;
+    end
+    if (tie_on) begin
+      check_tie(value_i, value_q, gain);
       return;
     end
     if (steer_exact) begin
@@ -1570,6 +1576,68 @@ module mrc_branch_tb;
     configure(weight_init);
   endtask
 
+  // Equal correlations at lags -2 and 0. The lane holds the same level at every on-time sample and 0 at
+  // every mid sample, and every decision is that level, so C(-2) = C(0) and C(-1) = C(+1) = 0 in a
+  // window that starts clear of a steer. The lowest lag is taken, so such a window must end in a steer
+  // with sts_locked low, where the highest lag would lock without steering. The window after a steer
+  // counts the skipped windows as zero at lag -2 and locks, and the next one ties again.
+  int  tie_runs = 0;
+  int  tie_first = -1;
+  int  tie_locked_first = -1;
+  int  tie_unlocked_after = -1;
+  bit  tie_zero_last = 1'b0;
+  bit  tie_locked_last = 1'b0;
+
+  function automatic void check_tie(longint value_i, longint value_q, longint gain);
+    bit zero = (value_i == 0 && value_q == 0 && gain == 0);
+    if (zero && !tie_zero_last) begin
+      tie_runs++;
+      if (tie_first < 0) tie_first = out_index;
+    end
+    if (sts_locked && tie_locked_first < 0) tie_locked_first = out_index;
+    if (!sts_locked && tie_locked_last && tie_unlocked_after < 0) tie_unlocked_after = out_index;
+    tie_zero_last = zero;
+    tie_locked_last = sts_locked;
+  endfunction
+
+  task automatic tie_phase();
+    int frame = 0;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    while (frame < frames && tag_position(frame) <= lane_pos + 24) frame++;
+    if (frame >= frames) begin
+      fail("no frame tag left for the tie");
+      return;
+    end
+    for (int n = lane_pos + 16; n < LANE_WORDS; n++) begin
+      int offset = n - tag_position(frame);
+      logic [11:0] level = (((offset % 2) + 2) % 2 == 0) ? 12'd1024 : 12'd0;
+      lane_mem[n] = {7'b0, lane_mem[n][24], level, level};
+    end
+    $display("[%0t] %s: lane of one level from lane cycle %0d, CWIN 4, start on the tag at %0d", $time, test_name,
+             lane_pos + 16, tag_position(frame));
+    cfg_write(WEIGHT_GAIN, 16'd15);
+    cfg_write(PHASE_GAIN, 16'h0000);
+    cfg_write(FREQ_INIT, 16'h0000);
+    cfg_write(WEIGHT_INIT, 16'(2047 * 4));
+    cfg_write(CORR_CTRL, 16'h0014);
+    cwin = 4;
+    cfg_write(BR_CTRL, ENABLE);
+    tie_on = 1'b1;
+    steer_off = 1'b1;
+    rejoin(2047 * 4);
+    wait_outputs(80);
+    tie_on = 1'b0;
+    $display("[%0t] %s: tie: %0d steers, the first at output %0d, sts_locked from output %0d to %0d", $time,
+             test_name, tie_runs, tie_first, tie_locked_first, tie_unlocked_after);
+    if (tie_first < (1 << cwin) || tie_first > (1 << cwin) + 10)
+      fail($sformatf("no steer after the first window of a tie (first zero output %0d)", tie_first));
+    if (tie_locked_first >= 0 && tie_locked_first <= tie_first)
+      fail($sformatf("sts_locked at output %0d, before the steer that a tie must give", tie_locked_first));
+    if (tie_runs < 2 || tie_locked_first < 0 || tie_unlocked_after < 0)
+      fail("a tie again in the third window did not unlock and steer");
+  endtask
+
   // The tag sits one symbol late, so the correlator steers once a start
   task automatic run_steer();
     first_start(weight_init);
@@ -1588,6 +1656,9 @@ module mrc_branch_tb;
     wait_outputs(300);
     if (late_matches < 48)
       fail($sformatf("only %0d of 60 outputs a symbol ahead with steering disabled", late_matches));
+
+    // Correlations tied between two lags
+    tie_phase();
   endtask
 
   // Gain steps that the weight must follow
