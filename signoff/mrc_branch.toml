@@ -192,3 +192,13 @@ plusargs = ["+test=workload",
             "+test=overrun",
             "+test=single",
             "+test=rejoin"]
+
+# The clock-gate checks reach the gate wrappers inside the partition, which the
+# partition's own bench may not, so they run around it as a bench of their own
+[[extra_bench]]
+top = "mrc_branch_gate_tb"
+files = ["tb/mrc_branch_tb.sv",
+         "tb/mrc_branch_gate_tb.sv"]
+plusargs = ["+test=restart",
+            "+test=control",
+            "+test=overrun"]
