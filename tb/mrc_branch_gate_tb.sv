@@ -17,7 +17,10 @@ module mrc_branch_gate_tb;
   wire [15:0] cfg_wdata = u_bench.cfg_wdata;
   wire        sts_live = u_bench.sts_live;
 
-  // Gated clocks at the clock-gate wrappers
+  // Gated clocks at the clock-gate wrappers, as the probes below report them
+  logic       core_gated_clk = 1'bx;
+  logic       lane_gated_clk = 1'bx;
+
   // Each expectation is 1 (the edge passes), 0 (it is held) or -1 (not checked). A change
   // takes effect from a given edge of its own clock, and a later cause drops any change still
   // pending from an edge at or after its own.
@@ -116,7 +119,7 @@ module mrc_branch_gate_tb;
     if (want >= 0) begin
       core_gate_checked++;
       if (want == 0) core_gate_held++;
-      if (u_bench.dut.u_datapath_clock_gate.gated_clk !== 1'(want))
+      if (core_gated_clk !== 1'(want))
         $error($sformatf("core gated clock %s at core edge %0d (%0d after the release, ENABLE %0d)",
                        want ? "held" : "running", core_edges, core_since_release, enable_shadow));
     end
@@ -158,7 +161,7 @@ module mrc_branch_gate_tb;
     if (want >= 0) begin
       lane_gate_checked++;
       if (want == 0) lane_gate_held++;
-      if (u_bench.dut.u_write_clock_gate.gated_clk !== 1'(want))
+      if (lane_gated_clk !== 1'(want))
         $error($sformatf("lane gated clock %s at lane edge %0d (ENABLE %0d, sts_live %0d)",
                        want ? "held" : "running", lane_edges, enable_shadow, sts_live));
     end
@@ -172,3 +175,28 @@ module mrc_branch_gate_tb;
                core_gate_checked, core_gate_held, lane_gate_checked, lane_gate_held);
 
 endmodule
+
+
+// Probe in every clock-gate cell of the partition. It is bound to the kit's cell, so that it finds both
+// gates by their instance names in the RTL and in a flattened netlist alike.
+module clock_gate_probe (
+  input logic GCLK
+);
+
+  function automatic bit path_has(string path, string part);
+    for (int n = 0; n + part.len() <= path.len(); n++)
+      if (path.substr(n, n + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  bit core_gate = path_has($sformatf("%m"), "u_datapath_clock_gate");
+  bit lane_gate = path_has($sformatf("%m"), "u_write_clock_gate");
+
+  always @(GCLK) begin
+    if (core_gate) mrc_branch_gate_tb.core_gated_clk = GCLK;
+    if (lane_gate) mrc_branch_gate_tb.lane_gated_clk = GCLK;
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 clock_gate_probe u_probe (.GCLK(GCLK));
