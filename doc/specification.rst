@@ -292,6 +292,11 @@ accumulator C(l), for l from -`LAGS`/2 to `LAGS`/2 - 1, over z of both on-time a
 and \|p\| of 2 or more, it steers the read offset by 2 x round(p/2) samples (whole symbols), one sample
 a slot. Smaller offsets are left to the timing loop.
 
+Where two or more lags share the largest C(l), the lowest of them is taken as p, and the steer follows
+from that p by the same rule. A window in which C(-2) equals the largest value therefore steers by -2
+whatever the other lags hold, and a window in which every C(l) is equal (all zero, for example) does
+too.
+
 Loop details
 ~~~~~~~~~~~~
 
@@ -481,19 +486,56 @@ it. In test mode `scan_en` enables every gate through its SCE pin.
      - Gates
      - Enable
      - Left ungated beside it
-   * - Lane gate, one a partition
+   * - Lane gate, one a partition (`u_write_clock_gate`, gated clock `write_clk`)
      - Word assembly, write pointer, arrival stamp, Gray write pointer, both SRAM write clocks
-     - `ENABLE`, synchronized into the lane domain
-     - Capture registers, FIFO write side, lane reset synchronizers
-   * - Core gate, one a partition
+     - Closed once the restart request, synchronized into the lane domain, has held for a lane edge
+     - Capture registers, FIFO write side, lane reset synchronizers, restart handshake
+   * - Core gate, one a partition (`u_datapath_clock_gate`, gated clock `datapath_clk`)
      - Reader, pointer synchronizer, Farrow, both loops, correlator, weight, output registers, both SRAM
        read clocks
-     - `ENABLE`
-     - Branch registers, FIFO read side, core reset synchronizers
+     - Closed one core edge after the branch is disabled and its restart register set
+     - Branch registers, FIFO read side, core reset synchronizers, restart sequencer
    * - Top datapath gate
      - Combiner, normalization, slicer, decision register, formatter datapath
      - Some branch enabled, or the pipeline not yet drained to a symbol boundary with `out_valid` low
      - Slot control, parser and top registers, `out_clk` divider, reset synchronizers
+
+The partition's idle power rests on its two gated subtrees. Both stop while the branch is disabled, the
+lane subtree also stops in every branch restart, and both run while the branch runs. Both also run while
+`rst_n` is low, so that a two-state simulator, which sees no edge on a reset that starts low, still loads
+their reset values. The gates open and close at fixed edges of their own clocks. Core edges are counted
+from the edge that takes a `BR_CTRL` write (C1), the restart register is set at C3, and lane edges are
+counted from the core edge named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core gated clock
+     - Lane gated clock
+   * - `rst_n` low
+     - Runs from the second core edge after `rst_n` falls
+     - Runs from the second lane edge after `rst_n` falls
+   * - `rst_n` released (`ENABLE` is 0)
+     - Passes core edges 1 to 3 after the release, held from edge 4
+     - Passes lane edges 1 to 5 after the release, held from edge 6
+   * - `ENABLE` written 1
+     - Held up to C3, runs from C4
+     - Runs from lane edge 3 after C3
+   * - `ENABLE` written 0
+     - Last edge C4 (C3 while the branch was already restarting), held from C5
+     - Last edge is lane edge 3 after C3, held from lane edge 4
+   * - Restart with `ENABLE` high (`LANE_RESET`, `CORE_RESET`, `slot_drop`, overrun, underflow)
+     - Runs throughout
+     - Passes lane edges 1 to 3 after the restart register is set, held at lane edge 4, runs again
+       before the write side leaves reset
+   * - Branch running (`sts_live` high)
+     - Runs
+     - Runs
+
+A later event overrides an earlier one from its own first edge, so an `ENABLE` written right after the
+release can keep the lane gate from closing at all. The core gate closes only with `ENABLE` low, so it
+stays open through a restart with `ENABLE` high.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
