@@ -431,6 +431,14 @@ all others at the south-east corner.
      - core, shift mode
      - Core chain
 
+The branch takes a `slot_go` when `sts_live` is high in the cycle after the one in which `slot_go` is
+high, and ignores it otherwise. A `slot_go` that the branch takes while its reader holds fewer than the
+four samples of a Farrow window is an underflow. The branch then restarts as after an overrun: `sts_live`
+and `slot_ready` go low two cycles after the cycle in which `slot_go` was high, the slot gives no
+`br_valid`, and the branch rejoins at a later frame tag (section Resets). A `slot_go` that slot control
+fires within the margin of `slot_ready` (section Slots and decisions) never underflows. One that it
+fires while `slot_ready` is low can, for example in the first cycles after `sts_live` rises.
+
 Slots and decisions
 -------------------
 
@@ -498,3 +506,77 @@ pointers inconsistent. In test mode no source starts a restart, so that shifting
 `BR_CTRL` or the restart logic resets nothing. No port accepts a transfer while the logic behind it is in reset:
 `slot_go` and `dec_valid` are ignored by a branch in restart, `ctl_ready` is ignored while `ctl_valid`
 is low, and `cfg_wr` is always accepted because the branch registers are reset only by `rst_n`.
+
+First transfer after a partition reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain of the partition counts its own rising clock edges from the moment that `rst_n` rises, the
+first being edge 1. Each reset synchronizer has two stages, so the registers of a domain leave reset
+after its edge 2 and take their first input at edge 3. A release that falls within a flip-flop's recovery
+time of an edge may count from the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - First transfer that the partition takes after `rst_n` rises
+   * - `cfg_wr`, `cfg_addr`, `cfg_wdata`
+     - core
+     - The write presented at core edge 3. Writes at edges 1 and 2 are ignored.
+   * - `ctl_ready`
+     - core
+     - Taken from core edge 3, like every core input. `ctl_valid` stays low until the first control word
+       below has crossed the FIFO.
+   * - `slot_drop`
+     - core
+     - Taken from core edge 3. Every branch is disabled then, so it has no effect.
+   * - `lane_data`, `lane_frame` (control words)
+     - lane
+     - The word whose rising half is sampled at lane edge 3. The words at lane edges 1 and 2 are dropped,
+       the second because its rising half met the release.
+   * - `lane_data`, `lane_frame` (samples)
+     - lane
+     - None until the branch is enabled and its restart ends (table below)
+   * - `slot_go`, `dec_valid`
+     - core
+     - None until the branch is enabled and `sts_live` rises
+
+A branch restart that a `BR_CTRL` write starts (`LANE_RESET`, `CORE_RESET` or `ENABLE` low) runs on the
+core edges counted from the edge that takes the write, edge C1. A restart from `slot_drop`, an overrun
+or an underflow follows the same steps from the edge at which its restart register is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+     - At the ports
+   * - Write taken
+     - core edge C1
+     - `cfg_wr` high in the cycle before C1
+   * - `LANE_RESET`, `CORE_RESET` or `ENABLE` registered
+     - core edge C2
+     - Nothing changes yet
+   * - Restart register set
+     - core edge C3
+     - `sts_live`, `slot_ready` and `sts_locked` are low from C3, and no `br_valid` follows
+   * - Write side held in reset
+     - lane edge 2 after C3
+     - The write pointer is clear
+   * - Restart register cleared
+     - core edge 3 after the lane edge that puts the write side in reset, and never while `ENABLE` is low
+     - Nothing visible
+   * - Write side released
+     - lane edge 4 after the restart register clears
+     - The lane word whose rising half is sampled at lane edge 3 after the clear is stored as sample 0
+   * - Reader released
+     - core edge 5 after the lane edge that follows the write side's release
+     - The reader scans for the first frame tag that it holds
+   * - Tag acquired
+     - a fixed pipeline after the tag's pair is read
+     - `sts_live` rises. The first `slot_go` taken is the one presented in the cycle before it rises.
+
+`cfg_wr` and `ctl_ready` are taken in every cycle of a branch restart, because the branch registers and
+the FIFO are reset by `rst_n` alone. The exact counts of the lane steps hold for a release at least a
+recovery time away from the edges of the other clock.
