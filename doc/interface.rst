@@ -505,7 +505,8 @@ The same restart follows both soft resets, because either one alone would leave 
 pointers inconsistent. In test mode no source starts a restart, so that shifting data through
 `BR_CTRL` or the restart logic resets nothing. No port accepts a transfer while the logic behind it is in reset:
 `slot_go` and `dec_valid` are ignored by a branch in restart, `ctl_ready` is ignored while `ctl_valid`
-is low, and `cfg_wr` is always accepted because the branch registers are reset only by `rst_n`.
+is low, and `cfg_wr` is accepted in every cycle from the third core edge after `rst_n` rises, because the
+branch registers are reset only by `rst_n`.
 
 First transfer after a partition reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
