@@ -536,8 +536,10 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about two seconds together (1.84 s at commit d761b3e), most of it in the bit-exact
-segments' slowed lane. A watchdog ends a run at 1.5 ms of simulated time.
+All twelve runs take about two seconds together (1.92 s in the sign-off bench check at commit 1397675),
+most of it in the bit-exact segments' slowed lane. Twelve is the most that the sign-off allows. A watchdog
+ends a run at 1.5 ms of simulated time. The clock-gate bench (section Clock gates) runs three of them
+again.
 
 How the testbench drives the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -629,19 +631,24 @@ Runs of the partition testbench
    * - `+test=restart`
      - branch_qpsk
      - `LANE_RESET`, `CORE_RESET`, `ENABLE` low, `slot_drop` and both soft resets at once, each in mid-traffic.
-       A slot and a decision are sent into each restart. While disabled, control words must still pass and a
-       new `WEIGHT_INIT` is written, which the first `br_gain` after the restart must show.
+       Each `BR_CTRL` write must clear `sts_live` and `slot_ready` at the third core edge after the edge that
+       takes it, and not at the second. A slot and a decision are sent into each restart. While disabled,
+       control words must still pass and a new `WEIGHT_INIT` is written, which the first `br_gain` after the
+       restart must show. Last, the exact lane of section Weight published whole with slots at random gaps
+       of 0 to 4 cycles.
    * - `+test=overrun`
      - branch_qpsk
      - Slots stop twice, and `sts_live` must fall between 1,000 and 1,060 lane cycles later. Slots at half
-       the lane rate must also end in an overrun. Each restart rejoins on the next tag.
+       the lane rate must also end in an overrun. Each restart rejoins on the next tag. Last, an underflow
+       (section Underflow).
    * - `+test=control`
      - branch_qpsk
      - Ten packets of 1 to 9 words, some without a first word, with `ctl_ready` random and also high while
        nothing is shown. Three overflows then cut a packet (section Packets cut by an overflow), the first
        of which sets `ctl_overflow`. After the first, sixteen words with `ctl_ready` low fill the FIFO, five
        more must be dropped, and `ctl_overflow` must stay set after the FIFO is emptied. `rst_n` in
-       mid-traffic must clear it and leave the branch disabled.
+       mid-traffic must clear it and leave the branch disabled. Last, six releases of `rst_n` at chosen
+       phases of both clocks (section Release of rst_n).
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
@@ -653,7 +660,8 @@ Runs of the partition testbench
    * - `+test=steer`
      - branch_steer
      - Every start is a symbol late and the correlator must steer it into place. After a restart with `CSTEER`
-       clear, at least 48 of the outputs 60 to 119 must match the following symbol instead.
+       clear, at least 48 of the outputs 60 to 119 must match the following symbol instead. Last, a lane
+       that ties two lags (section Correlations tied between lags).
    * - `+test=fade`
      - branch_fade
      - The weight must follow three gain steps, with `br_gain` within 10% of the path outside 384 symbols
@@ -669,13 +677,12 @@ Runs of the partition testbench
      - Every level code enters the weight, the phase detector and the timing detector.
    * - `+test=weight_gaps`
      - branch_qpsk
-     - Known failing run, left out of the sign-off runs until the RTL is corrected. After 300 outputs of
+     - Not in the sign-off list, because the restart run now ends with the same phase. After 300 outputs of
        the case, the exact lane of section Weight published whole runs with slots at random gaps of 0 to 4
        cycles instead of every third cycle (longer gaps can overrun the buffer). The gaps come from the
-       bench's fixed generator seed, so every run repeats exactly, and the same check applies to 400
-       outputs. On the current design (commit d761b3e) the run ends with `BENCH FAIL`, because one output
-       misses: symbol 1,515 with `br_gain` 9,071 where 8,184 is due (10.8% off). You run it with
-       `obj_dir/Vmrc_branch_tb +test=weight_gaps +period_ns=8.51`.
+       bench's fixed generator seed, so every run repeats exactly. At commit d761b3e it failed on symbol
+       1,515 (`br_gain` 9,071 where 8,184 was due, 10.8% off). It passes since the weight unit's change at
+       commit 2cdd280.
 
 Packets cut by an overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -896,11 +903,90 @@ from -20 to +20 degrees. With `WMU` 1 every update sets h to z conj(d) / 2, whos
 whatever the angle, so `br_gain` stays at W^2 >>> 13 (W = `WEIGHT_INIT`) whichever update a sample meets. A
 weight with one part from each of two updates has another size, up to 12% off for these angles. Slots
 come every third cycle, so each on-time sample reaches the weight six cycles after the one before, close
-behind the update. The weight_gaps run fires them at random gaps instead, so that some samples reach the
-weight between the updates of its two parts, and it fails on the current design.
+behind the update. The restart run then fires them at random gaps, so that some samples reach the
+weight between the updates of its two parts. At commit d761b3e that found a weight published half new,
+and both phases pass since commit 2cdd280, each with a worst deviation of 9 LSB over 400 outputs.
 
-A weight published in every free cycle (the `load` mutants of the weight's publication flag) fails here
-at once, with `br_gain` of 7,898 where 8,184 is due. The worst deviation of the design is 9 LSB.
+A weight published in every free cycle (the `load` mutants of the weight's publication flag at commit
+40bc182) failed here at once, with `br_gain` of 7,898 where 8,184 was due.
+
+Release of rst_n
+~~~~~~~~~~~~~~~~
+
+The interface guide fixes the first transfer that each port takes after `rst_n` rises (section First
+transfer after a partition reset). The control run ends with six releases. Each asserts `rst_n` in
+mid-traffic, holds a write of `WEIGHT_INIT` (twice its reset value) on the configuration port through the
+first two core edges after the release, and changes it to a write of `ENABLE` for the third. The lane
+carries control words at the first four lane edges after the release. The two later words must be shown
+in order and the two earlier ones never. The branch must then start on a frame tag that the bench writes
+40 lane cycles after the release, and its first `br_gain` must come from the reset `WEIGHT_INIT` of 0x0400.
+A synchronizer one stage short takes the second write, and a bypassed one also the first, so either
+changes the first `br_gain` and shows a dropped control word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Phase in the lane period
+     - Phase in the core period
+   * - 1
+     - 0.17
+     - 0.15
+   * - 2
+     - 0.50
+     - 0.50
+   * - 3
+     - 0.83
+     - 0.85
+   * - 4
+     - 0.17
+     - 0.49
+   * - 5
+     - 0.50
+     - 0.84
+   * - 6
+     - 0.83
+     - 0.19
+
+The phases are measured from each clock's rising edge, as the control run prints them at commit
+1397675. The run fails unless each third of both periods holds a release.
+
+Underflow
+~~~~~~~~~
+
+The overrun run disables the branch, writes a frame tag into the lane 60 cycles ahead, raises `slot_go` in
+every cycle and enables the branch. The `slot_go` that the edge at which `sts_live` rises takes is the
+first that the branch may take, and the window then holds fewer than four samples. `slot_ready` must be
+low in that cycle, `sts_live` must stay high one more cycle and be low with `slot_ready` from the second,
+and no `br_valid` may follow in 20 cycles. The branch must then rejoin on the next frame tag of the case.
+
+Correlations tied between lags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steer run ends with a lane of level (1, 1) at 4 x 256 at every on-time sample and 0 at every mid
+sample, `CWIN` 4, `PHASE_GAIN` 0 and `WMU` 15, and every decision is (1, 1). C(-1) and C(+1) are then 0
+and C(-2) equals C(0) in every window that starts clear of a steer. The specification takes the lowest of
+equal lags, so the first window must end in a steer by -2 with `sts_locked` low. The bench requires the
+first zero output (the steer) within 2^CWIN to 2^CWIN + 10 outputs, no `sts_locked` before it, and over 80
+outputs at least two steers with `sts_locked` rising and falling between them. The window after a steer
+counts the skipped windows as zero at lag -2, so it locks, and the next ties again. At commit 7059dcf the
+steers begin at outputs 24 and 65 and `sts_locked` is high from output 44 to 63. A peak search that took
+the highest of equal lags would lock at the first window and never steer.
+
+Clock gates
+~~~~~~~~~~~
+
+The specification fixes the edges at which each of the partition's two gated clocks stops and starts
+(section Clock gates). The partition's own bench may not reach inside the design, so a second bench,
+`mrc_branch_gate_tb`, instantiates it and binds a probe into the kit's clock-gate cell, which reports the
+gated clock of `u_write_clock_gate` and `u_datapath_clock_gate` by instance name. It follows `rst_n`, the
+`BR_CTRL` writes and `sts_live` at the ports, and half a nanosecond after every core and lane edge it
+checks that the gated clock passed the edge or held it as the specification's table says. Edges whose
+outcome depends on the phase of the two clocks are not checked. A wrong edge is reported with `$error`.
+The partition's sign-off runs it on the restart, control and overrun runs. You build it with
+`tb/mrc_branch_gate_tb.sv` added after `tb/mrc_branch_tb.sv` in the file list and `--top-module
+mrc_branch_gate_tb`. It prints its counts every 20,000 core edges, and by 170 us the restart run has
+checked 19,997 core edges (444 held) and 4,197 lane edges (190 held) (commit 44a3cd4).
 
 What is not checked
 -------------------
@@ -936,13 +1022,14 @@ What is not checked
   next sample that the reader fetches is not seen at the ports. An overrun test that missed the lag of
   1,025 would also let the reader fetch one overwritten word, but that word fails the stamp check and
   restarts the branch before any output uses it.
-- A weight published between the updates of its two parts, in the sign-off runs. Only the weight_gaps
-  run, which is not among them, fires the slots at the irregular gaps that show it (section Runs of the
-  partition testbench).
 - `ctl_start` while `ctl_valid` is high. A FIFO that reloaded it in every cycle with a word waiting
   would load the flag of the word shown, because that word is popped only in the cycle after it is shown.
-- Faults that change only power or timing inside a restart, such as a clock gate enabled longer or a reset
-  synchronizer skipped, and registers whose every use is qualified by a valid bit from a reset register.
+- The steps of a branch restart after its restart register is set. The interface guide gives the lane
+  word that becomes sample 0 and the core edge at which the reader leaves reset, but the bench checks
+  neither, so a datapath reset synchronizer skipped inside a restart stays unseen. A test would write a
+  frame tag on exactly the predicted sample 0 (the first output is then a stand-in) and one lane cycle
+  before it (the tag is then lost), from a model of the restart's two-clock handshake in the bench.
+- Registers whose every use is qualified by a valid bit from a reset register.
 
 Both testbenches together reach 97.6% of the partition's lines and 97.3% of its branches (sign-off
 coverage, commit 101abbf). The chip testbench reaches 97.9% of the chip's lines and 96.9% of its branches
@@ -1011,6 +1098,14 @@ change with these tests.
      - 28 of 30
      - 19 of 20
      - sign-off mutants, `--seed 2`, commit 40bc182
+   * - Partition, default draw, with the weight unit's change, before the fifth round
+     - 23 of 30
+     - 14 of 20
+     - sign-off mutants, default draw, commit 2cdd280
+   * - Partition, default draw, fifth round
+     - 24 of 30
+     - 16 of 20
+     - sign-off mutants, default draw, commit 44a3cd4 (23 and 14 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two. The partition's check that the weight is published whole (section Weight
@@ -1142,5 +1237,59 @@ On `--seed 2` (commit 40bc182) the partition's survivors are a bit of the Farrow
 sample in y, far inside the 2 LSB that the specification allows, the write clock gate enabled throughout,
 which changes power only, and the clear of a stored correlator decision's flag made unconditional, which
 clears only the entry that the next on-time sample overwrites.
+
+The partition's tests have come in five rounds: the exact phases, the late lanes, the bit-exact segments
+against the branch model, the whole weight, and a fifth round aimed at the classes of survivors that the
+specification had left open. For the fifth round the specification and the interface guide now fix the
+edges at which the gated clocks stop and start, the first transfer of each port after `rst_n` and the
+steps of a branch restart, the lag that a correlator tie picks, and what an underflow does at the ports.
+The round adds the clock-gate bench (section Clock gates), the releases of `rst_n` at six phases (section
+Release of rst_n), the underflow (section Underflow), the tie (section Correlations tied between lags)
+and the exact clear of the outputs at each `BR_CTRL` restart. The weight unit's change at commit 2cdd280
+moved the draw's survivors only in name. With thirteen runs the design check failed, so the random-gap
+weight phase moved into the restart run and the list is back to twelve.
+
+The clock-gate bench caught all three of the draw's clock-enable mutants: the datapath enable without its
+settling term, which stops the core gated clock while `rst_n` is low, and both forms of the write enable
+kept on, which leave the lane gated clock running while the branch is disabled. Each fails in the control
+run at the first edge that the specification's table fixes. The sign-off counts an extra bench only
+outside a release, so the partition's own bench alone still catches 23 and 14. The release, underflow
+and tie checks each failed on an altered copy of the RTL outside the project (a reset synchronizer of one
+stage, no underflow term, a peak search that keeps the highest of equal lags), and none of those faults
+is in the default draw. The survivors of the default draw at commit 44a3cd4 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason it is left
+   * - Control FIFO's read pointer synchronizer without reset
+     - The lane side's reset is released through its own two-stage synchronizer, and by then the stages
+       have taken the read pointer, which is held at 0. No port shows the stages before that.
+   * - `dec_q` port register, stored correlator decisions and the first weight update stage without reset
+       (one of them control)
+     - Every use is qualified by a valid bit that is reset (`dec_valid`, the stored decision's flag), and the
+       first clocked cycle loads the register from a reset source
+   * - The weight's publication request (named after the phase filter's `load` input that shares its
+       net) stuck at 1 or inverted (one of them control)
+     - Since commit 2cdd280 no weight is published in the cycle between its two updates, so a request held
+       in every cycle only publishes the same whole weight again in free cycles and no output differs. The
+       proof did not finish in the time that the sign-off allows.
+   * - Even SRAM written on the falling lane edge
+     - The word is written half a cycle earlier, and the reader takes a pair only after the write count
+       shows both words
+   * - Overrun one lane cycle late (`lag` bit 0)
+     - The restart moves by one sample (2.35 core cycles), and the 1,000 to 1,060 lane cycles allowed
+       cover it. A test would run an exact lane with mu at 0, so that the fetch index follows from the
+       slots, and require `sts_live` to fall at the core edge that the sample-0 rule and the count's
+       synchronizer predict, within one cycle.
+   * - Datapath reset synchronizer bypassed (control)
+     - The reader leaves reset two core edges early, but its first read waits for the write count. In
+       the restart run the reader left reset 3 ns before the count of the second sample was written, so
+       it is expected to acquire at the same edge either way. A test would predict the reader's release
+       edge from the restart's two-clock steps, write a tag on sample 0 and require `sts_live` no earlier
+       than the reader's pipeline allows, at a lane phase where the count comes first.
+   * - `ctl_start` reloaded while `ctl_valid` is high (control)
+     - It reloads the flag of the word shown, which is popped only in the cycle after it is shown
 
 
