@@ -299,6 +299,7 @@ module mrc_branch_tb;
   int       start_symbol = 0;
   bit       steer_off = 1'b0;
   bit       tie_on = 1'b0;
+  bit       first_zero = 1'b0;
 
   always @(posedge core_clk) begin
     logic [7:0] code;
@@ -462,6 +463,7 @@ module mrc_branch_tb;
     int distance;
     longint path_gain;
 
+    if (out_index == 0) first_zero = (br_i == 16'd0 && br_q == 16'd0 && br_gain == 16'd0);
     if (bitexact_on) begin
       check_bitexact(value_i, value_q, gain);
       return;
@@ -1124,6 +1126,70 @@ module mrc_branch_tb;
     if (first_gain_checks != checks + 1) fail("no first br_gain checked after the release");
   endtask
 
+  // Lane edges, counted for the restart steps
+  longint lane_edge_count = 0;
+  always @(posedge lane_clk) lane_edge_count++;
+
+  // Enable a disabled branch at a chosen phase of the two clocks, with a frame tag written on the lane
+  // word that the restart steps make sample 0. The first output must be a stand-in, and sts_live must
+  // rise exactly at the core edge that the steps and the reader's pipeline give.
+  int enable_offsets [6] = '{0, 1, 2, 3, 4, 5};
+
+  task automatic enable_phase(int offset, int index);
+    int  tag;
+    int  rise;
+    real settle_time;
+
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    repeat (100) @(posedge core_clk);
+    while (near_tag(lane_pos + 40)) @(posedge lane_clk);
+
+    // Present the write after a lane edge and a chosen share of a core period
+    @(posedge lane_clk);
+    settle_time = real'(offset) * core_period / 6.0 + 0.3;
+    #(settle_time);
+    @(negedge core_clk);
+    cfg_wr = 1'b1;
+    cfg_addr = BR_CTRL;
+    cfg_wdata = ENABLE;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_wr = 1'b0;
+    outputs_cleared = 1'b0;
+
+    // The restart register clears at C3, the write side leaves reset at lane edge 4 after it, and the
+    // word sampled at lane edge 3 becomes sample 0
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+    tag = lane_pos;
+    lane_mem[tag][24] = 1'b1;
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+
+    // The reader leaves reset at core edge 5 after the next lane edge, and acquires a tag in its first
+    // pair at the seventh edge after that. A reader released early waits for the same write count, but
+    // in some phases it sees the count one edge sooner.
+    @(posedge lane_clk);
+    repeat (5) @(posedge core_clk);
+    rise = 0;
+    while (!sts_live && rise < 40) begin
+      @(negedge core_clk);
+      rise++;
+    end
+    $display("[%0t] %s: enable %0d, %.2f ns after a lane edge, tag on sample 0 at lane cycle %0d, sts_live high after core edge %0d of the reader",
+             $time, test_name, index, settle_time, tag, rise - 1);
+    if (rise != 8) fail($sformatf("sts_live high %0d core edges after the reader's release, not after the seventh", rise - 1));
+
+    // The tag's symbol has no sample before it
+    first_zero = 1'b0;
+    start_planted(tag, 16'(weight_init));
+    wait_outputs(4);
+    if (!first_zero) fail("first output after a tag on sample 0 is not a stand-in");
+  endtask
+
   // Control-word FIFO order, overflow and reset
   task automatic run_control();
     ctl_ready_percent = 30;
@@ -1195,6 +1261,9 @@ module mrc_branch_tb;
     for (int third = 0; third < 3; third++)
       if (release_lane_bins[third] == 0 || release_core_bins[third] == 0)
         fail($sformatf("no release in third %0d of a clock period", third));
+
+    // Enables at six phases, each with a tag on sample 0
+    for (int index = 0; index < 6; index++) enable_phase(enable_offsets[index], index);
   endtask
 
   // Overflow that cuts a packet
