@@ -545,7 +545,9 @@ time of an edge may count from the next edge.
 
 A branch restart that a `BR_CTRL` write starts (`LANE_RESET`, `CORE_RESET` or `ENABLE` low) runs on the
 core edges counted from the edge that takes the write, edge C1. A restart from `slot_drop`, an overrun
-or an underflow follows the same steps from the edge at which its restart register is set.
+or an underflow follows the same steps from the edge at which its restart register is set. When `ENABLE`
+is written 1 to a branch that has been disabled for longer than the first steps take, the restart
+register clears at C3 of that write, and the table continues from there.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +577,10 @@ or an underflow follows the same steps from the edge at which its restart regist
      - core edge 5 after the lane edge that follows the write side's release
      - The reader scans for the first frame tag that it holds
    * - Tag acquired
-     - a fixed pipeline after the tag's pair is read
-     - `sts_live` rises. The first `slot_go` taken is the one presented in the cycle before it rises.
+     - core edge 7 after the reader's release for a tag on sample 0, later for a tag whose pair is
+       written later
+     - `sts_live` rises. The first `slot_go` taken is the one presented in the cycle before it rises. A tag
+       on sample 0 gives a stand-in as its first symbol.
 
 `cfg_wr` and `ctl_ready` are taken in every cycle of a branch restart, because the branch registers and
 the FIFO are reset by `rst_n` alone. The exact counts of the lane steps hold for a release at least a
