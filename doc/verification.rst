@@ -536,7 +536,7 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about two seconds together (1.92 s in the sign-off bench check at commit 1397675),
+All twelve runs take about two seconds together (1.91 s in the sign-off bench check at commit 4d1bba0),
 most of it in the bit-exact segments' slowed lane. Twelve is the most that the sign-off allows. A watchdog
 ends a run at 1.5 ms of simulated time. The clock-gate bench (section Clock gates) runs three of them
 again.
@@ -648,7 +648,8 @@ Runs of the partition testbench
        of which sets `ctl_overflow`. After the first, sixteen words with `ctl_ready` low fill the FIFO, five
        more must be dropped, and `ctl_overflow` must stay set after the FIFO is emptied. `rst_n` in
        mid-traffic must clear it and leave the branch disabled. Last, six releases of `rst_n` at chosen
-       phases of both clocks (section Release of rst_n).
+       phases of both clocks (section Release of rst_n) and six enables with a tag on sample 0 (section
+       Sample 0 after an enable).
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
@@ -951,6 +952,22 @@ changes the first `br_gain` and shows a dropped control word.
 The phases are measured from each clock's rising edge, as the control run prints them at commit
 1397675. The run fails unless each third of both periods holds a release.
 
+Sample 0 after an enable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface guide gives the steps of a branch restart with their edges (section First transfer after a
+partition reset). The control run then disables the branch six times and enables it again, each time at
+another phase of the core clock against the lane clock (the write is presented at the first falling
+core edge 0.3 to 7.4 ns after a lane edge). From the edge that takes the write the bench counts the
+steps itself: the restart register clears at C3, the word sampled at lane edge 3 after that becomes
+sample 0, the write side leaves reset at lane edge 4, and the reader at core edge 5 after lane edge 5.
+The bench writes a frame tag on that word. `sts_live` must rise exactly at the seventh core edge after
+the reader's release, and the first output must be a stand-in, because the tag has no sample before it.
+A tag one word late would give a normal first output, and one word early would be lost. At commit
+4d1bba0 all six enables acquire at that edge. With the datapath's reset synchronizer bypassed, in a trial
+on an altered copy of the RTL, two of the six acquired one edge early, because the reader then sees the
+write count of the first pair one edge sooner.
+
 Underflow
 ~~~~~~~~~
 
@@ -1024,11 +1041,9 @@ What is not checked
   restarts the branch before any output uses it.
 - `ctl_start` while `ctl_valid` is high. A FIFO that reloaded it in every cycle with a word waiting
   would load the flag of the word shown, because that word is popped only in the cycle after it is shown.
-- The steps of a branch restart after its restart register is set. The interface guide gives the lane
-  word that becomes sample 0 and the core edge at which the reader leaves reset, but the bench checks
-  neither, so a datapath reset synchronizer skipped inside a restart stays unseen. A test would write a
-  frame tag on exactly the predicted sample 0 (the first output is then a stand-in) and one lane cycle
-  before it (the tag is then lost), from a model of the restart's two-clock handshake in the bench.
+- The steps of a soft restart between the restart register's set and its clear, which pass the write
+  side's reset into the core domain and back. The bench checks the steps from the clear on only after an
+  enable, where the clear falls at a fixed edge.
 - Registers whose every use is qualified by a valid bit from a reset register.
 
 Both testbenches together reach 97.6% of the partition's lines and 97.3% of its branches (sign-off
@@ -1104,8 +1119,8 @@ change with these tests.
      - sign-off mutants, default draw, commit 2cdd280
    * - Partition, default draw, fifth round
      - 24 of 30
-     - 16 of 20
-     - sign-off mutants, default draw, commit 44a3cd4 (23 and 14 by the partition's own bench alone)
+     - 17 of 20
+     - sign-off mutants, default draw, commit 4d1bba0 (23 and 15 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two. The partition's check that the weight is published whole (section Weight
@@ -1244,8 +1259,9 @@ specification had left open. For the fifth round the specification and the inter
 edges at which the gated clocks stop and start, the first transfer of each port after `rst_n` and the
 steps of a branch restart, the lag that a correlator tie picks, and what an underflow does at the ports.
 The round adds the clock-gate bench (section Clock gates), the releases of `rst_n` at six phases (section
-Release of rst_n), the underflow (section Underflow), the tie (section Correlations tied between lags)
-and the exact clear of the outputs at each `BR_CTRL` restart. The weight unit's change at commit 2cdd280
+Release of rst_n), the enables with a tag on sample 0 (section Sample 0 after an enable), the underflow
+(section Underflow), the tie (section Correlations tied between lags) and the exact clear of the outputs
+at each `BR_CTRL` restart. The weight unit's change at commit 2cdd280
 moved the draw's survivors only in name. With thirteen runs the design check failed, so the random-gap
 weight phase moved into the restart run and the list is back to twelve.
 
@@ -1253,10 +1269,12 @@ The clock-gate bench caught all three of the draw's clock-enable mutants: the da
 settling term, which stops the core gated clock while `rst_n` is low, and both forms of the write enable
 kept on, which leave the lane gated clock running while the branch is disabled. Each fails in the control
 run at the first edge that the specification's table fixes. The sign-off counts an extra bench only
-outside a release, so the partition's own bench alone still catches 23 and 14. The release, underflow
-and tie checks each failed on an altered copy of the RTL outside the project (a reset synchronizer of one
-stage, no underflow term, a peak search that keeps the highest of equal lags), and none of those faults
-is in the default draw. The survivors of the default draw at commit 44a3cd4 are:
+outside a release. The enables with a tag on sample 0 caught the datapath's reset synchronizer bypassed
+inside the restart (control), which acquired one core edge early at two of the six phases, so the
+partition's own bench alone catches 23 and 15. The release, underflow and tie checks each failed on an
+altered copy of the RTL outside the project (a reset synchronizer of one stage, no underflow term, a
+peak search that keeps the highest of equal lags), and none of those faults is in the default draw. The
+survivors of the default draw at commit 4d1bba0 are:
 
 .. list-table::
    :header-rows: 1
@@ -1283,12 +1301,6 @@ is in the default draw. The survivors of the default draw at commit 44a3cd4 are:
        cover it. A test would run an exact lane with mu at 0, so that the fetch index follows from the
        slots, and require `sts_live` to fall at the core edge that the sample-0 rule and the count's
        synchronizer predict, within one cycle.
-   * - Datapath reset synchronizer bypassed (control)
-     - The reader leaves reset two core edges early, but its first read waits for the write count. In
-       the restart run the reader left reset 3 ns before the count of the second sample was written, so
-       it is expected to acquire at the same edge either way. A test would predict the reader's release
-       edge from the restart's two-clock steps, write a tag on sample 0 and require `sts_live` no earlier
-       than the reader's pipeline allows, at a lane phase where the count comes first.
    * - `ctl_start` reloaded while `ctl_valid` is high (control)
      - It reloads the flag of the word shown, which is popped only in the cycle after it is shown
 
