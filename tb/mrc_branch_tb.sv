@@ -1126,9 +1126,17 @@ module mrc_branch_tb;
     if (first_gain_checks != checks + 1) fail("no first br_gain checked after the release");
   endtask
 
-  // Lane edges, counted for the restart steps
+  // Lane edges, and the core edges before each, counted for the restart steps
   longint lane_edge_count = 0;
-  always @(posedge lane_clk) lane_edge_count++;
+  longint core_edge_count = 0;
+  longint core_at_lane [longint];
+
+  always @(posedge core_clk) core_edge_count++;
+
+  always @(posedge lane_clk) begin
+    lane_edge_count++;
+    core_at_lane[lane_edge_count] = core_edge_count;
+  end
 
   // Enable a disabled branch at a chosen phase of the two clocks, with a frame tag written on the lane
   // word that the restart steps make sample 0. The first output must be a stand-in, and sts_live must
@@ -1188,6 +1196,57 @@ module mrc_branch_tb;
     start_planted(tag, 16'(weight_init));
     wait_outputs(4);
     if (!first_zero) fail("first output after a tag on sample 0 is not a stand-in");
+  endtask
+
+  // Overrun at its exact edge. The branch starts on a tag written on sample 0 with the timing loop's
+  // gains at 15, so that no step moves the base, fires a given number of slots and stops. The reader
+  // then fills its line up to the first even index F at or above b + 7, and the branch must restart at
+  // the fifth core edge after the write side's lane edge F + 1,026, where its count exceeds F + 1,024.
+  task automatic overrun_exact(int offset, int slots);
+    int  tag;
+    longint release_edge;
+    longint fired;
+    longint predicted;
+    longint fell;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    cfg_write(TIMING_GAIN, 16'h00ff);
+    repeat (100) @(posedge core_clk);
+    while (near_tag(lane_pos + 40)) @(posedge lane_clk);
+    @(posedge lane_clk);
+    #(real'(offset) * core_period / 6.0 + 0.3);
+    @(negedge core_clk);
+    cfg_wr = 1'b1;
+    cfg_addr = BR_CTRL;
+    cfg_wdata = ENABLE;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_wr = 1'b0;
+    outputs_cleared = 1'b0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+    tag = lane_pos;
+    lane_mem[tag][24] = 1'b1;
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+    @(negedge lane_clk);
+    release_edge = lane_edge_count;
+    start_planted(tag, 16'(weight_init));
+    fired = slots_fired;
+    while (slots_fired - fired < slots) @(posedge core_clk);
+    slots_on = 1'b0;
+    expect_restart = 1'b1;
+    fired = slots_fired - fired;
+    while (sts_live) @(negedge core_clk);
+    fell = core_edge_count;
+    running <= 1'b0;
+    predicted = core_at_lane[release_edge + ((fired + 8) / 2) * 2 + 1026] + 5;
+    $display("[%0t] %s: overrun after %0d slots at core edge %0d, due at %0d", $time, test_name, fired, fell,
+             predicted);
+    if (fell != predicted)
+      fail($sformatf("overrun after %0d slots at core edge %0d, not %0d", fired, fell, predicted));
   endtask
 
   // Control-word FIFO order, overflow and reset
@@ -1264,6 +1323,10 @@ module mrc_branch_tb;
 
     // Enables at six phases, each with a tag on sample 0
     for (int index = 0; index < 6; index++) enable_phase(enable_offsets[index], index);
+
+    // Overruns at their exact edge, after 40 to 125 slots
+    for (int index = 0; index < 6; index++) overrun_exact(index, 40 + 17 * index);
+    cfg_write(TIMING_GAIN, 16'(params[9]));
   endtask
 
   // Overflow that cuts a packet
