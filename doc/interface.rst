@@ -439,6 +439,13 @@ and `slot_ready` go low two cycles after the cycle in which `slot_go` was high, 
 fires within the margin of `slot_ready` (section Slots and decisions) never underflows. One that it
 fires while `slot_ready` is low can, for example in the first cycles after `sts_live` rises.
 
+A branch whose slots stop overruns at a fixed edge. Let b be the index of the sample on which the next
+slot would be centred (the frame-tagged sample plus one for each slot, with a timing step adding or
+taking one). With no slots the reader reads ahead in pairs up to the first even index F at or above
+b + 7. The write side counts the samples that it has stored, and the count reaches c at lane edge c + 1
+after the write side's release (section Resets). Once that count exceeds F + 1,024, the branch restarts:
+`sts_live` and `slot_ready` go low at the fifth core edge after lane edge F + 1,026.
+
 Slots and decisions
 -------------------
 
