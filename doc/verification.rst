@@ -536,7 +536,7 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about two seconds together (1.91 s in the sign-off bench check at commit 4d1bba0),
+All twelve runs take about two seconds together (1.69 s in the sign-off bench check at commit 532dceb),
 most of it in the bit-exact segments' slowed lane. Twelve is the most that the sign-off allows. A watchdog
 ends a run at 1.5 ms of simulated time. The clock-gate bench (section Clock gates) runs three of them
 again.
@@ -648,8 +648,8 @@ Runs of the partition testbench
        of which sets `ctl_overflow`. After the first, sixteen words with `ctl_ready` low fill the FIFO, five
        more must be dropped, and `ctl_overflow` must stay set after the FIFO is emptied. `rst_n` in
        mid-traffic must clear it and leave the branch disabled. Last, six releases of `rst_n` at chosen
-       phases of both clocks (section Release of rst_n) and six enables with a tag on sample 0 (section
-       Sample 0 after an enable).
+       phases of both clocks (section Release of rst_n), six enables with a tag on sample 0 (section
+       Sample 0 after an enable) and six overruns at their exact edge (section Overrun at its edge).
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
@@ -968,6 +968,16 @@ A tag one word late would give a normal first output, and one word early would b
 on an altered copy of the RTL, two of the six acquired one edge early, because the reader then sees the
 write count of the first pair one edge sooner.
 
+Overrun at its edge
+~~~~~~~~~~~~~~~~~~~
+
+The interface guide gives the edge at which a branch whose slots stop overruns (section Branch partition
+ports). The control run ends with six more enables, again with a tag on sample 0, so that the base of
+every slot is known at the ports. `TIMING_GAIN` is 0xFF there, so that no timing step moves the base.
+The bench fires 40, 57, 74, 91, 108 and 125 slots, stops them, and requires `sts_live` to fall at the
+fifth core edge after the write side's lane edge F + 1,026, F being the first even index at or above
+b + 7. At commit 532dceb all six fall on that edge.
+
 Underflow
 ~~~~~~~~~
 
@@ -1035,10 +1045,9 @@ What is not checked
   in that window.
 - The first window with the base moved by a steer. The specification does not say whether the steer is
   still in progress for it, so the late-tag checks allow it either way.
-- The exact moment of an overrun. The testbench allows 1,000 to 1,060 lane cycles, because the index of the
-  next sample that the reader fetches is not seen at the ports. An overrun test that missed the lag of
-  1,025 would also let the reader fetch one overwritten word, but that word fails the stamp check and
-  restarts the branch before any output uses it.
+- The exact moment of an overrun in the case's own traffic, where timing steps move the base. The overrun
+  run allows 1,000 to 1,060 lane cycles there, and the control run pins the edge only with the timing
+  loop held still.
 - `ctl_start` while `ctl_valid` is high. A FIFO that reloaded it in every cycle with a word waiting
   would load the flag of the word shown, because that word is popped only in the cycle after it is shown.
 - The steps of a soft restart between the restart register's set and its clear, which pass the write
@@ -1118,9 +1127,9 @@ change with these tests.
      - 14 of 20
      - sign-off mutants, default draw, commit 2cdd280
    * - Partition, default draw, fifth round
-     - 24 of 30
+     - 25 of 30
      - 17 of 20
-     - sign-off mutants, default draw, commit 4d1bba0 (23 and 15 by the partition's own bench alone)
+     - sign-off mutants, default draw, commit 532dceb (24 and 15 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two. The partition's check that the weight is published whole (section Weight
@@ -1259,9 +1268,9 @@ specification had left open. For the fifth round the specification and the inter
 edges at which the gated clocks stop and start, the first transfer of each port after `rst_n` and the
 steps of a branch restart, the lag that a correlator tie picks, and what an underflow does at the ports.
 The round adds the clock-gate bench (section Clock gates), the releases of `rst_n` at six phases (section
-Release of rst_n), the enables with a tag on sample 0 (section Sample 0 after an enable), the underflow
-(section Underflow), the tie (section Correlations tied between lags) and the exact clear of the outputs
-at each `BR_CTRL` restart. The weight unit's change at commit 2cdd280
+Release of rst_n), the enables with a tag on sample 0 (section Sample 0 after an enable), the overruns
+at their exact edge (section Overrun at its edge), the underflow (section Underflow), the tie (section
+Correlations tied between lags) and the exact clear of the outputs at each `BR_CTRL` restart. The weight unit's change at commit 2cdd280
 moved the draw's survivors only in name. With thirteen runs the design check failed, so the random-gap
 weight phase moved into the restart run and the list is back to twelve.
 
@@ -1270,11 +1279,12 @@ settling term, which stops the core gated clock while `rst_n` is low, and both f
 kept on, which leave the lane gated clock running while the branch is disabled. Each fails in the control
 run at the first edge that the specification's table fixes. The sign-off counts an extra bench only
 outside a release. The enables with a tag on sample 0 caught the datapath's reset synchronizer bypassed
-inside the restart (control), which acquired one core edge early at two of the six phases, so the
-partition's own bench alone catches 23 and 15. The release, underflow and tie checks each failed on an
-altered copy of the RTL outside the project (a reset synchronizer of one stage, no underflow term, a
-peak search that keeps the highest of equal lags), and none of those faults is in the default draw. The
-survivors of the default draw at commit 4d1bba0 are:
+inside the restart (control), which acquired one core edge early at two of the six phases. The overruns
+at their exact edge caught the overrun one lane cycle late (`lag` bit 0), whose first overrun fell three
+core edges after the edge due. The partition's own bench alone therefore catches 24 and 15. The release,
+underflow and tie checks each failed on an altered copy of the RTL outside the project (a reset
+synchronizer of one stage, no underflow term, a peak search that keeps the highest of equal lags), and
+none of those faults is in the default draw. The survivors of the default draw at commit 532dceb are:
 
 .. list-table::
    :header-rows: 1
@@ -1296,11 +1306,6 @@ survivors of the default draw at commit 4d1bba0 are:
    * - Even SRAM written on the falling lane edge
      - The word is written half a cycle earlier, and the reader takes a pair only after the write count
        shows both words
-   * - Overrun one lane cycle late (`lag` bit 0)
-     - The restart moves by one sample (2.35 core cycles), and the 1,000 to 1,060 lane cycles allowed
-       cover it. A test would run an exact lane with mu at 0, so that the fetch index follows from the
-       slots, and require `sts_live` to fall at the core edge that the sample-0 rule and the count's
-       synchronizer predict, within one cycle.
    * - `ctl_start` reloaded while `ctl_valid` is high (control)
      - It reloads the flag of the word shown, which is popped only in the cycle after it is shown
 
