@@ -234,15 +234,17 @@ module mrc_branch_tb;
   endfunction
 
   // Configuration writes
+  // Drive the write port on falling edges, so that the rising edge which takes a write is never in
+  // doubt, whatever order the simulator resumes the bench's processes in
   task automatic cfg_write(logic [7:0] address, logic [15:0] value);
-    @(posedge core_clk);
-    cfg_wr <= 1'b1;
-    cfg_addr <= address;
-    cfg_wdata <= value;
-    @(posedge core_clk);
-    cfg_wr <= 1'b0;
-    cfg_addr <= 8'(random_below(256));
-    cfg_wdata <= 16'(random_below(65536));
+    @(negedge core_clk);
+    cfg_wr = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = value;
+    @(negedge core_clk);
+    cfg_wr = 1'b0;
+    cfg_addr = 8'(random_below(256));
+    cfg_wdata = 16'(random_below(65536));
   endtask
 
   task automatic configure(int weight);
@@ -296,10 +298,13 @@ module mrc_branch_tb;
   int       out_index = 0;
   int       start_symbol = 0;
   bit       steer_off = 1'b0;
+  bit       tie_on = 1'b0;
+  bit       first_zero = 1'b0;
 
   always @(posedge core_clk) begin
     logic [7:0] code;
     code = bitexact_on ? exact_code_mem[bitexact_base + out_index] : expect_mem[start_symbol + out_index];
+    if (tie_on) code = 8'h44;
     dec_stage[0] <= br_valid && running;
     dec_code_stage[0] <= {code[6:4], 1'b0, code[2:0]};
     dec_stage[1] <= dec_stage[0];
@@ -458,8 +463,13 @@ module mrc_branch_tb;
     int distance;
     longint path_gain;
 
+    if (out_index == 0) first_zero = (br_i == 16'd0 && br_q == 16'd0 && br_gain == 16'd0);
     if (bitexact_on) begin
       check_bitexact(value_i, value_q, gain);
+      return;
+    end
+    if (tie_on) begin
+      check_tie(value_i, value_q, gain);
       return;
     end
     if (steer_exact) begin
@@ -748,6 +758,17 @@ module mrc_branch_tb;
     end
   endtask
 
+  // A BR_CTRL write that restarts a live branch clears its outputs exactly from the third edge after the
+  // edge that takes it
+  task automatic restart_write(logic [15:0] value, string cause);
+    bit live = sts_live;
+    cfg_write(BR_CTRL, value);
+    @(negedge core_clk);
+    if (live && !sts_live) fail($sformatf("%s: sts_live low after the second edge", cause));
+    @(negedge core_clk);
+    if (sts_live || slot_ready) fail($sformatf("%s: branch outputs not cleared after the third edge", cause));
+  endtask
+
   // Restart through a trigger task, check the cleared outputs and rejoin
   task automatic restart_check(string cause);
     int position = lane_pos;
@@ -889,18 +910,18 @@ module mrc_branch_tb;
     first_start(weight_init);
     wait_outputs(300);
 
-    cfg_write(BR_CTRL, ENABLE | LANE_RESET);
+    restart_write(ENABLE | LANE_RESET, "LANE_RESET");
     restart_check("LANE_RESET");
     rejoin(weight_init);
     wait_outputs(300);
 
-    cfg_write(BR_CTRL, ENABLE | CORE_RESET);
+    restart_write(ENABLE | CORE_RESET, "CORE_RESET");
     restart_check("CORE_RESET");
     rejoin(weight_init);
     wait_outputs(300);
 
     // Disable, write registers while disabled, control words still pass
-    cfg_write(BR_CTRL, 16'h0000);
+    restart_write(16'h0000, "ENABLE low");
     restart_check("ENABLE low");
     repeat (400) @(posedge core_clk);
     if (sts_live || slot_ready || br_valid) fail("disabled branch came back");
@@ -923,16 +944,22 @@ module mrc_branch_tb;
     cfg_write(WEIGHT_INIT, 16'(weight_init));
 
     // Both soft resets at once, with a decision-free first cycle after it
-    cfg_write(BR_CTRL, ENABLE | LANE_RESET | CORE_RESET);
+    restart_write(ENABLE | LANE_RESET | CORE_RESET, "both soft resets");
     restart_check("both soft resets");
     rejoin(weight_init);
     wait_outputs(400);
+
+    // Weight that follows every sample, with slots at random gaps
+    weight_phase(4, 4);
   endtask
 
   // Stop the slots until the writer laps the reader
   task automatic run_overrun();
     int stopped_at;
     int fell_at;
+    int tag;
+    int limit;
+    bit valid_seen;
     first_start(weight_init);
     wait_outputs(400);
     for (int round = 0; round < 2; round++) begin
@@ -962,6 +989,264 @@ module mrc_branch_tb;
     slot_gap = 0;
     rejoin(weight_init);
     wait_outputs(300);
+
+    // Hold slot_go high from the enable on. The slot_go taken by the edge at which sts_live rises is
+    // the first that the branch takes, and with the window still short it underflows, which must
+    // restart the branch two edges later with no br_valid.
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    tag = lane_pos + 60;
+    lane_mem[tag][24] = 1'b1;
+    outputs_cleared = 1'b0;
+    expect_restart = 1'b1;
+    force_slot = 1'b1;
+    cfg_write(BR_CTRL, ENABLE);
+    limit = 4000;
+    while (!sts_live && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    force_slot = 1'b0;
+    if (limit == 0 || slot_ready) fail("no cycle with sts_live high and slot_ready low");
+    $display("[%0t] overrun: slot_go held high until sts_live rose on the tag written at lane cycle %0d", $time,
+             tag);
+    valid_seen = 1'b0;
+    for (int n = 1; n < 20; n++) begin
+      @(negedge core_clk);
+      if (br_valid) valid_seen = 1'b1;
+      if (n < 2 && !sts_live) fail($sformatf("sts_live low %0d edges after the slot_go that underflows", n));
+      if (n >= 2 && (sts_live || slot_ready))
+        fail($sformatf("branch still live %0d edges after the slot_go that underflows", n));
+    end
+    if (valid_seen) fail("br_valid from a slot that underflows");
+    rejoin(weight_init);
+    wait_outputs(100);
+  endtask
+
+  // Start on a frame tag that the bench writes into the lane, and check the first outputs only
+  task automatic start_planted(int tag, int weight);
+    int limit = 4000;
+    while (!(sts_live && slot_ready) && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      fail($sformatf("branch not live and ready for the tag written at lane cycle %0d", tag));
+      return;
+    end
+    @(posedge core_clk);
+    current_weight = weight;
+    run_tag = tag;
+    start_symbol = 0;
+    out_index <= 0;
+    ontime_next <= 1'b1;
+    ontime_cycles.delete();
+    expect_restart = 1'b0;
+    outputs_cleared = 1'b0;
+    slots_on = 1'b1;
+    starts++;
+    locked_from = 1 << 30;
+  endtask
+
+  // Core phase of a time, as a fraction of the period from a rising edge
+  function automatic real core_phase(real moment);
+    real position = (moment - 1.0 - core_period / 2.0) / core_period;
+    return position - $floor(position);
+  endfunction
+
+  // rst_n released at a chosen phase of each clock. A write of WEIGHT_INIT is held on the port
+  // through the first two core edges after the release and must be ignored, and a write of ENABLE at
+  // the third must be taken. Of four control words whose rising halves meet lane edges 1 to 4 after
+  // the release, the first two must be dropped and the last two shown.
+  int release_lane_bins [3] = '{0, 0, 0};
+  int release_core_bins [3] = '{0, 0, 0};
+
+  task automatic release_phase(int lane_third, int core_third, int index);
+    real edge_time;
+    real release_time;
+    real phase;
+    int  first;
+    int  checks;
+    logic [23:0] value;
+
+    // Assert rst_n in mid-traffic and hold a WEIGHT_INIT write on the port
+    expect_restart = 1'b1;
+    slots_on = 1'b0;
+    running <= 1'b0;
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    ctl_expect.delete();
+    overflow_expected = 1'b0;
+    repeat (6) @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_wr = 1'b1;
+    cfg_addr = WEIGHT_INIT;
+    cfg_wdata = 16'(weight_init * 2);
+
+    // Pick a lane edge from which the release lands in the chosen thirds of both periods
+    forever begin
+      @(posedge lane_clk);
+      edge_time = $realtime;
+      release_time = edge_time + (real'(lane_third) + 0.5) / 3.0 * lane_period;
+      phase = core_phase(release_time);
+      if (phase > real'(core_third) / 3.0 + 0.05 && phase < real'(core_third + 1) / 3.0 - 0.05
+          && !near_tag(lane_pos + 2))
+        break;
+    end
+    first = lane_pos;
+    for (int n = 0; n < 4; n++) begin
+      value = {8'(8'h90 + index), 4'(n), 12'(random_below(4096))};
+      lane_mem[first + n] = control_lane_word(value, n == 0 || n == 2);
+      if (n >= 2) ctl_expect.push_back({n == 2, value});
+    end
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    release_lane_bins[lane_third]++;
+    release_core_bins[core_third]++;
+    $display("[%0t] %s: rst_n released %.2f of a lane period and %.2f of a core period after their rising edges",
+             $time, test_name, (real'(lane_third) + 0.5) / 3.0, core_phase(release_time));
+
+    // Change the write to ENABLE for the third core edge
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_addr = BR_CTRL;
+    cfg_wdata = ENABLE;
+    @(negedge core_clk);
+    cfg_wr = 1'b0;
+
+    // Only the two later control words are shown
+    wait_fifo_empty();
+
+    // The branch starts on a tag written behind the release, with the reset WEIGHT_INIT
+    lane_mem[first + 40][24] = 1'b1;
+    checks = first_gain_checks;
+    start_planted(first + 40, 16'h0400);
+    wait_outputs(6);
+    if (first_gain_checks != checks + 1) fail("no first br_gain checked after the release");
+  endtask
+
+  // Lane edges, and the core edges before each, counted for the restart steps
+  longint lane_edge_count = 0;
+  longint core_edge_count = 0;
+  longint core_at_lane [longint];
+
+  always @(posedge core_clk) core_edge_count++;
+
+  always @(posedge lane_clk) begin
+    lane_edge_count++;
+    core_at_lane[lane_edge_count] = core_edge_count;
+  end
+
+  // Enable a disabled branch at a chosen phase of the two clocks, with a frame tag written on the lane
+  // word that the restart steps make sample 0. The first output must be a stand-in, and sts_live must
+  // rise exactly at the core edge that the steps and the reader's pipeline give.
+  int enable_offsets [6] = '{0, 1, 2, 3, 4, 5};
+
+  task automatic enable_phase(int offset, int index);
+    int  tag;
+    int  rise;
+    real settle_time;
+
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    repeat (100) @(posedge core_clk);
+    while (near_tag(lane_pos + 40)) @(posedge lane_clk);
+
+    // Present the write after a lane edge and a chosen share of a core period
+    @(posedge lane_clk);
+    settle_time = real'(offset) * core_period / 6.0 + 0.3;
+    #(settle_time);
+    @(negedge core_clk);
+    cfg_wr = 1'b1;
+    cfg_addr = BR_CTRL;
+    cfg_wdata = ENABLE;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_wr = 1'b0;
+    outputs_cleared = 1'b0;
+
+    // The restart register clears at C3, the write side leaves reset at lane edge 4 after it, and the
+    // word sampled at lane edge 3 becomes sample 0
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+    tag = lane_pos;
+    lane_mem[tag][24] = 1'b1;
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+
+    // The reader leaves reset at core edge 5 after the next lane edge, and acquires a tag in its first
+    // pair at the seventh edge after that. A reader released early waits for the same write count, but
+    // in some phases it sees the count one edge sooner.
+    @(posedge lane_clk);
+    repeat (5) @(posedge core_clk);
+    rise = 0;
+    while (!sts_live && rise < 40) begin
+      @(negedge core_clk);
+      rise++;
+    end
+    $display("[%0t] %s: enable %0d, %.2f ns after a lane edge, tag on sample 0 at lane cycle %0d, sts_live high after core edge %0d of the reader",
+             $time, test_name, index, settle_time, tag, rise - 1);
+    if (rise != 8) fail($sformatf("sts_live high %0d core edges after the reader's release, not after the seventh", rise - 1));
+
+    // The tag's symbol has no sample before it
+    first_zero = 1'b0;
+    start_planted(tag, 16'(weight_init));
+    wait_outputs(4);
+    if (!first_zero) fail("first output after a tag on sample 0 is not a stand-in");
+  endtask
+
+  // Overrun at its exact edge. The branch starts on a tag written on sample 0 with the timing loop's
+  // gains at 15, so that no step moves the base, fires a given number of slots and stops. The reader
+  // then fills its line up to the first even index F at or above b + 7, and the branch must restart at
+  // the fifth core edge after the write side's lane edge F + 1,026, where its count exceeds F + 1,024.
+  task automatic overrun_exact(int offset, int slots);
+    int  tag;
+    longint release_edge;
+    longint fired;
+    longint predicted;
+    longint fell;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    cfg_write(TIMING_GAIN, 16'h00ff);
+    repeat (100) @(posedge core_clk);
+    while (near_tag(lane_pos + 40)) @(posedge lane_clk);
+    @(posedge lane_clk);
+    #(real'(offset) * core_period / 6.0 + 0.3);
+    @(negedge core_clk);
+    cfg_wr = 1'b1;
+    cfg_addr = BR_CTRL;
+    cfg_wdata = ENABLE;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_wr = 1'b0;
+    outputs_cleared = 1'b0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+    tag = lane_pos;
+    lane_mem[tag][24] = 1'b1;
+    @(posedge lane_clk);
+    @(posedge lane_clk);
+    @(negedge lane_clk);
+    release_edge = lane_edge_count;
+    start_planted(tag, 16'(weight_init));
+    fired = slots_fired;
+    while (slots_fired - fired < slots) @(posedge core_clk);
+    slots_on = 1'b0;
+    expect_restart = 1'b1;
+    fired = slots_fired - fired;
+    while (sts_live) @(negedge core_clk);
+    fell = core_edge_count;
+    running <= 1'b0;
+    predicted = core_at_lane[release_edge + ((fired + 8) / 2) * 2 + 1026] + 5;
+    $display("[%0t] %s: overrun after %0d slots at core edge %0d, due at %0d", $time, test_name, fired, fell,
+             predicted);
+    if (fell != predicted)
+      fail($sformatf("overrun after %0d slots at core edge %0d, not %0d", fired, fell, predicted));
   endtask
 
   // Control-word FIFO order, overflow and reset
@@ -1030,9 +1315,18 @@ module mrc_branch_tb;
     rejoin(weight_init);
     wait_outputs(400);
 
-    // Weight that follows every sample, with slots at random gaps
-    ctl_ready_percent = 100;
-    weight_phase(4, 4);
+    // rst_n released at three phases of each clock, in six pairs
+    for (int index = 0; index < 6; index++) release_phase(index % 3, (index + index / 3) % 3, index);
+    for (int third = 0; third < 3; third++)
+      if (release_lane_bins[third] == 0 || release_core_bins[third] == 0)
+        fail($sformatf("no release in third %0d of a clock period", third));
+
+    // Enables at six phases, each with a tag on sample 0
+    for (int index = 0; index < 6; index++) enable_phase(enable_offsets[index], index);
+
+    // Overruns at their exact edge, after 40 to 125 slots
+    for (int index = 0; index < 6; index++) overrun_exact(index, 40 + 17 * index);
+    cfg_write(TIMING_GAIN, 16'(params[9]));
   endtask
 
   // Overflow that cuts a packet
@@ -1265,6 +1559,68 @@ module mrc_branch_tb;
     configure(weight_init);
   endtask
 
+  // Equal correlations at lags -2 and 0. The lane holds the same level at every on-time sample and 0 at
+  // every mid sample, and every decision is that level, so C(-2) = C(0) and C(-1) = C(+1) = 0 in a
+  // window that starts clear of a steer. The lowest lag is taken, so such a window must end in a steer
+  // with sts_locked low, where the highest lag would lock without steering. The window after a steer
+  // counts the skipped windows as zero at lag -2 and locks, and the next one ties again.
+  int  tie_runs = 0;
+  int  tie_first = -1;
+  int  tie_locked_first = -1;
+  int  tie_unlocked_after = -1;
+  bit  tie_zero_last = 1'b0;
+  bit  tie_locked_last = 1'b0;
+
+  function automatic void check_tie(longint value_i, longint value_q, longint gain);
+    bit zero = (value_i == 0 && value_q == 0 && gain == 0);
+    if (zero && !tie_zero_last) begin
+      tie_runs++;
+      if (tie_first < 0) tie_first = out_index;
+    end
+    if (sts_locked && tie_locked_first < 0) tie_locked_first = out_index;
+    if (!sts_locked && tie_locked_last && tie_unlocked_after < 0) tie_unlocked_after = out_index;
+    tie_zero_last = zero;
+    tie_locked_last = sts_locked;
+  endfunction
+
+  task automatic tie_phase();
+    int frame = 0;
+    cfg_write(BR_CTRL, 16'h0000);
+    restart_check("ENABLE low");
+    while (frame < frames && tag_position(frame) <= lane_pos + 24) frame++;
+    if (frame >= frames) begin
+      fail("no frame tag left for the tie");
+      return;
+    end
+    for (int n = lane_pos + 16; n < LANE_WORDS; n++) begin
+      int offset = n - tag_position(frame);
+      logic [11:0] level = (((offset % 2) + 2) % 2 == 0) ? 12'd1024 : 12'd0;
+      lane_mem[n] = {7'b0, lane_mem[n][24], level, level};
+    end
+    $display("[%0t] %s: lane of one level from lane cycle %0d, CWIN 4, start on the tag at %0d", $time, test_name,
+             lane_pos + 16, tag_position(frame));
+    cfg_write(WEIGHT_GAIN, 16'd15);
+    cfg_write(PHASE_GAIN, 16'h0000);
+    cfg_write(FREQ_INIT, 16'h0000);
+    cfg_write(WEIGHT_INIT, 16'(2047 * 4));
+    cfg_write(CORR_CTRL, 16'h0014);
+    cwin = 4;
+    cfg_write(BR_CTRL, ENABLE);
+    tie_on = 1'b1;
+    steer_off = 1'b1;
+    rejoin(2047 * 4);
+    wait_outputs(80);
+    tie_on = 1'b0;
+    $display("[%0t] %s: tie: %0d steers, the first at output %0d, sts_locked from output %0d to %0d", $time,
+             test_name, tie_runs, tie_first, tie_locked_first, tie_unlocked_after);
+    if (tie_first < (1 << cwin) || tie_first > (1 << cwin) + 10)
+      fail($sformatf("no steer after the first window of a tie (first zero output %0d)", tie_first));
+    if (tie_locked_first >= 0 && tie_locked_first <= tie_first)
+      fail($sformatf("sts_locked at output %0d, before the steer that a tie must give", tie_locked_first));
+    if (tie_runs < 2 || tie_locked_first < 0 || tie_unlocked_after < 0)
+      fail("a tie again in the third window did not unlock and steer");
+  endtask
+
   // The tag sits one symbol late, so the correlator steers once a start
   task automatic run_steer();
     first_start(weight_init);
@@ -1283,6 +1639,9 @@ module mrc_branch_tb;
     wait_outputs(300);
     if (late_matches < 48)
       fail($sformatf("only %0d of 60 outputs a symbol ahead with steering disabled", late_matches));
+
+    // Correlations tied between two lags
+    tie_phase();
   endtask
 
   // Gain steps that the weight must follow
