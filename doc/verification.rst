@@ -743,7 +743,8 @@ Runs of the partition testbench
        cycles instead of every third cycle (longer gaps can overrun the buffer). The gaps come from the
        bench's fixed generator seed, so every run repeats exactly. At commit d761b3e it failed on symbol
        1,515 (`br_gain` 9,071 where 8,184 was due, 10.8% off). It passes since the weight unit's change at
-       commit 2cdd280.
+       commit 2cdd280. With the weight unit from before that commit the restart run fails too, at symbol
+       6,390 (`br_gain` 7,955 where 8,184 is due).
 
 Packets cut by an overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
