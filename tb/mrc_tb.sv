@@ -118,6 +118,13 @@ module mrc_tb;
   int   exact_errors_shown = 0;
   int   prng = 32'h5eed_1234;
 
+  // Correlator tie
+  bit   tie_on = 1'b0;
+  int   tie_steers = 0;
+  int   tie_first = -1;
+  int   tie_second = -1;
+  bit   tie_zero_last = 1'b0;
+
   // Bit-exact segments
   localparam real SLOW_PERIOD = 360.0;
   logic [31:0] chip_lane [4096];
@@ -398,6 +405,7 @@ module mrc_tb;
       check_exact(si, sq, want_i, want_q);
     if (bit_exact_on && expect_index >= bit_exact_first && expect_index < bit_exact_first + bit_exact_count)
       check_bit_exact(si, sq, chip_soft[bit_exact_base + expect_index - bit_exact_first]);
+    if (tie_on) check_tie(si, sq, offset);
     if (offset >= soft_settle && !soft_hold[expect_index] && now > soft_hold_until) begin
       if (soft_distance(si, want_i) > worst_soft) worst_soft = soft_distance(si, want_i);
       if (soft_distance(sq, want_q) > worst_soft) worst_soft = soft_distance(sq, want_q);
@@ -488,6 +496,17 @@ module mrc_tb;
       exact_errors_shown++;
       fail("soft value differs from round(16 S / G)");
     end
+  endfunction
+
+  // Steers of a lone branch show as zero soft values, its outputs while the steer is in progress
+  function automatic void check_tie(logic signed [7:0] si, logic signed [7:0] sq, int index);
+    bit zero = (si == 8'sd0 && sq == 8'sd0);
+    if (zero && !tie_zero_last) begin
+      tie_steers++;
+      if (tie_first < 0) tie_first = index;
+      else if (tie_second < 0) tie_second = index;
+    end
+    tie_zero_last = zero;
   endfunction
 
   // Soft values of the bit-exact segments, from the datapath model's branch outputs for either order of
@@ -738,7 +757,7 @@ module mrc_tb;
     return 2 * int'(code) - 7;
   endfunction
 
-  function automatic void exact_stimulus(int frame, int exact_mode, int freq_init, int late);
+  function automatic void exact_stimulus(int frame, int exact_mode, int freq_init, int late, bit one_level);
     int limit = (exact_mode == 0) ? 1 : (exact_mode == 1) ? 3 : 7;
     int low_code = (7 - limit) / 2;
     int quarter_step = freq_init / 16384;
@@ -750,7 +769,8 @@ module mrc_tb;
       if (lane_pos[lane] - tag_cycle(0, lane) > ahead) ahead = lane_pos[lane] - tag_cycle(0, lane);
     first_symbol = lead_symbols + ahead / 2 + 4;
     for (int k = first_symbol; k < SYMBOLS; k++)
-      expect_mem[k] = {1'b0, 3'(low_code + random_below(limit + 1)), 1'b0, 3'(low_code + random_below(limit + 1))};
+      expect_mem[k] = one_level ? 8'h44
+                                : {1'b0, 3'(low_code + random_below(limit + 1)), 1'b0, 3'(low_code + random_below(limit + 1))};
 
     for (int lane = 0; lane < 4; lane++) begin
       int tag_zero = tag_cycle(0, lane);
@@ -784,7 +804,8 @@ module mrc_tb;
   // The sine table's rounding turns z by up to a fifth of a degree, which the phase loop and the
   // weight then follow, so in 64-QAM soft values of levels 3 to 7 may stray by a step. Those alone
   // are allowed one step.
-  task automatic exact_phase(int frame, int exact_mode, int freq_init, logic [3:0] set, int scale, int late = -1);
+  task automatic exact_phase(int frame, int exact_mode, int freq_init, logic [3:0] set, int scale, int late = -1,
+                             bit tie = 1'b0);
     exact_on = 1'b0;
     $display("[%0t] %s: exact phase, branches %b in mode %0d from frame %0d, FREQ_INIT %04x, lane %0d tagged late",
              $time, test_name, set, exact_mode, frame, freq_init, late);
@@ -792,11 +813,12 @@ module mrc_tb;
     drain();
     expect_stop();
     exact_scale = '{scale, scale, scale, scale};
-    exact_stimulus(frame, exact_mode, freq_init, late);
+    exact_stimulus(frame, exact_mode, freq_init, late, tie);
     wait_lane(0, tag_cycle(0, 0) + (frame - 1) * frame_samples + 40);
     send_write(0, 0, '{exact_mode});
     send_write(15, 3, '{15});
-    send_write(15, 5, '{freq_init, (late >= 0) ? 16'h0015 : 16'h0018});
+    send_write(15, 5, '{freq_init, tie ? 16'h0014 : (late >= 0) ? 16'h0015 : 16'h0018});
+    if (tie) send_write(15, 2, '{0});
     for (int b = 0; b < 4; b++) begin
       exact_weight[b] = 2047 * exact_scale[b];
       send_write(b + 1, 4, '{exact_weight[b]});
@@ -809,11 +831,39 @@ module mrc_tb;
     level_limit = (mode == 0) ? 1 : (mode == 1) ? 3 : 7;
     exact_slack = (mode == 0) ? 0 : 1;
     exact_set = set;
-    exact_on = 1'b1;
+    exact_on = !tie;
     start_frame = frame;
     pending_start = frame_symbol(frame);
     exact_from = frame_symbol(frame) + ((late >= 0) ? 300 : 12);
     settle = 0;
+  endtask
+
+  // Correlations tied between lags -2 and 0
+  // One branch runs alone on a lane of level (1, 1) at 1,024 at every on-time sample and 0 at every mid
+  // sample, with CWIN 4 and PHASE_GAIN 0, and every decision is (1, 1). C(-1) and C(+1) are then 0 and
+  // C(-2) equals C(0) in a window that starts clear of a steer. The lowest of equal lags is taken, so
+  // the first window must end in a steer by -2, whose outputs are zero. The window after a steer meets
+  // the steer's stand-ins at lag -2 and keeps p at 0, and the third ties and steers again.
+  localparam int TIE_WINDOW = 16;
+
+  task automatic tie_phase(int frame, int branch);
+    tie_steers = 0;
+    tie_first = -1;
+    tie_second = -1;
+    tie_zero_last = 1'b0;
+    exact_phase(frame, 0, 16'h0000, 4'(1 << branch), 4, -1, 1'b1);
+    soft_settle = 1 << 30;
+    tie_on = 1'b1;
+    wait_symbols(90);
+    tie_on = 1'b0;
+    $display("[%0t] %s: tie on branch %0d: %0d steers in 90 outputs, the first two at outputs %0d and %0d", $time,
+             test_name, branch, tie_steers, tie_first, tie_second);
+    if (tie_first < TIE_WINDOW || tie_first > TIE_WINDOW + 10)
+      fail($sformatf("branch %0d: no steer after the first window of a tie (first zero output %0d)", branch,
+                     tie_first));
+    if (tie_second < tie_first + 2 * TIE_WINDOW || tie_second > tie_first + 2 * TIE_WINDOW + 12)
+      fail($sformatf("branch %0d: no steer after the third window of a tie (second zero output %0d)", branch,
+                     tie_second));
   endtask
 
   // Bit-exact segment: one branch alone on slowed lanes from the tag of frame
@@ -1049,6 +1099,9 @@ module mrc_tb;
     end
     $display("[%0t] chip_reset: %0d soft values compared exactly", $time, exact_checked);
     if (exact_checked < 1500) fail("too few exact soft values");
+
+    // Branch 2 alone with the correlations of two lags tied
+    tie_phase(6, 2);
   endtask
 
   task automatic run_branch_reset();
