@@ -147,7 +147,8 @@ Runs
        The enable packet's header goes out in the first lane cycle after lane 0's synchronizer
        releases (the third rising edge after release), and the stream must restart at frame 1. Four
        exact phases follow, each with one lane tagged a symbol late, so that its correlator must steer
-       it into place, and with lone control words on that lane before the steer.
+       it into place, and with lone control words on that lane before the steer. Last, branch 2 runs
+       alone with the correlations of two lags tied (section Correlator tie at the chip).
    * - `+test=branch_reset`
      - qpsk
      - `CORE_RESET` of branch 1 about 600 samples before the tag of frame 1, later `LANE_RESET` of
@@ -425,6 +426,28 @@ bypassed, with the write side's synchronizer bypassed and with a third stage in 
 synchronizer. The packets to unmapped targets failed the packets run where the parser accepted targets 5
 to 14 and the bus decoded only three target bits.
 
+Correlator tie at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification takes the lowest of equal lags as the correlator's peak (section Delay correlator). The
+chip_reset run ends with branch 2 alone from the tag of frame 6 on a lane of level (1, 1), 1,024 at every
+on-time sample and 0 at every mid sample, with `CWIN` 4, `PHASE_GAIN` 0, `WMU` 15 and `FREQ_INIT` 0.
+Every decision is (1, 1), so C(-1) and C(+1) are 0 and C(-2) equals C(0) in every window that starts
+clear of a steer, and the first window must end in a steer by -2. The outputs of a lone branch are zero
+while its steer is in progress, which gives G = 0 and soft values (0, 0) at the pins, where every other
+symbol is near (16, 16). The window after a steer meets the steer's stand-ins at lag -2 and keeps p at 0,
+and the third window ties and steers again. The bench requires the first zero symbol 16 to 26 symbols
+after the start and the next 32 to 44 symbols after it, that is two windows of 16 decisions and the same
+latency as the first. At commit 0fe9d8d the steers begin at symbols 24 and 65, as in the partition's own
+tie.
+
+A zero output decodes to level 1, so the decisions are still compared there, and the soft values of the
+tie are not. On a copy of the RTL whose correlator always counts its unit 1 (lags 0 and +1), the run
+fails with one steer at symbol 24 and none after it. The decisions that such a unit counts from the last
+window's drain raise C(0) above C(-2), so every window from the third on locks. The same tie on branch 0
+did not fail with a correlator that accumulates the held sample in every cycle, because the held on-time
+sample adds alike to both tied lags.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -488,6 +511,9 @@ Checks at the pins
    * - First sample after a soft reset
      - A tag on the first sample is held and the branch rejoins at it (gap under 100 lane cycles). A tag
        on the sample before is lost, and the running branches wait 850 to 1,000 lane cycles
+   * - Correlator tie
+     - With branch 2 alone and C(-2) equal to C(0), the zero soft values of a steer begin 16 to 26 symbols
+       after the start and again 32 to 44 symbols after that
 
 Soft values are not compared for the symbols from 4 before to 12 after one whose samples were replaced
 by a control word, and for a short time after a branch leaves. Such a symbol, or a change in the set of
@@ -1125,8 +1151,8 @@ What is not checked
 
 Both testbenches together reach 97.6% of the partition's lines and 97.3% of its branches (sign-off
 coverage, commit 101abbf). The chip testbench reaches 97.9% of the chip's lines and 96.9% of its branches
-(sign-off coverage, commit c1ca82a). Its twelve runs, the sign-off's limit, take 22.5 s of simulation
-together (sign-off bench, commit 48078d4), so new checks go into the existing runs. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
+(sign-off coverage, commit c1ca82a). Its twelve runs, the sign-off's limit, take 18.4 s of simulation
+together (sign-off bench, commit 0fe9d8d), so new checks go into the existing runs. What stays unreached is mostly saturation (the Farrow output, the derotator, the weight
 and both loop integrators), `CWIN` above 8, a `WEIGHT_INIT` of 0x8000 or more, and steering forward, which
 4 lags cannot ask for.
 
@@ -1167,6 +1193,10 @@ change with these tests.
      - 24 of 30
      - 15 of 20
      - sign-off mutants, default draw, commit c099426
+   * - Chip, default draw, sixth round (correlator tie)
+     - 25 of 30
+     - 15 of 20
+     - sign-off mutants, default draw, commit 0fe9d8d
    * - Chip, `--seed 2`, before
      - 20 of 30
      - 13 of 20
@@ -1217,7 +1247,7 @@ change with these tests.
      - sign-off mutants, default draw, commit 532dceb (24 and 15 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
-the one for all modules by two. The partition's check that the weight is published whole (section Weight
+the one for all modules by one. The partition's check that the weight is published whole (section Weight
 published whole) catches both mutants of the weight's publication flag, which the sign-off names after
 the phase filter's `load` input that shares its net. With it the partition meets the bar for control
 logic on its default draw and misses the one for all modules by two. Every survivor of those draws is
@@ -1248,7 +1278,14 @@ commit c099426 are the same as at commits 2cdd280 and 3532b3f. The new checks do
 own classes (section First transfer after reset), but the drawn mutants of these classes change no pin:
 the accepted unmapped target selects nothing, the underflow term is never reached, and the bypassed
 synchronizer is the correlator's. The clock-gate check runs beside the sign-off, so it cannot catch a
-mutant there. The chip's default draw leaves these survivors:
+mutant there.
+
+The sixth round of chip tests takes up the correlator tie, which the specification now settles (section
+Delay correlator). The tie on branch 2 alone (section Correlator tie at the chip) catches the mutant that
+always counts unit 1 of branch 2's correlator, in the chip_reset run, so the default draw is caught 25 of
+30 and 15 of 20 at commit 0fe9d8d. The other five survivors of the draw were read again against the
+specification, and none of them changes a pin in any sequence that the documents allow. The chip's
+default draw leaves these survivors at commit 0fe9d8d:
 
 .. list-table::
    :header-rows: 1
@@ -1257,27 +1294,29 @@ mutant there. The chip's default draw leaves these survivors:
      - Reason it is left
    * - Parser, the target check's `header_ok = 0` inverted
      - A header with a target of 5 to 14 that is accepted selects no register, and its data words are
-       consumed either way, so no write differs. The packets run now drives such packets with zero data
-       and a packet right behind each, which shows a misrouted write or a lost next packet, not this one
+       consumed either way, so no write differs. The bus then raises no `cfg_wr` and changes only
+       `cfg_addr` and `cfg_wdata`, which no branch takes without it, and the parser treats continuing words
+       alike whether it discards the packet or has closed it. The packets run drives such packets with zero
+       data and a packet right behind each, which shows a misrouted write or a lost next packet, not this one
    * - Branch 2 `dec_valid` port register stuck at 1
-     - Every use is also qualified by the branch's own delayed `br_valid`, and the top always follows a
-       `br_valid` with its decision
-   * - Branch 2 correlator, unit 1 always counted
-     - The extra terms fall in lags 0 and +1 alone, about two a window, from decisions of a window's drain
-       or a start. They can only hold back a steer, and only in a window of a few decisions, after which a
-       later window steers. The correlator shows at the pins only through a steer. A chip test needs the
-       specification to fix the peak of a tie and the decisions that a window counts. Lane 2 tagged late
-       with a short `CWIN` would then have to steer in a given window, seen in exact soft values
+     - Every use is also qualified by the branch's own `br_valid` delayed to its decision. The combiner
+       returns a decision three cycles after every `br_valid` of a branch in the symbol's mask, and the top
+       asserts that no branch gives `br_valid` outside the mask, so the branch never has a symbol without
+       its decision
    * - Farrow saturation test, bit 9 of `y_4` stuck at 0
-     - `y_4 > 32767` does not depend on bit 9 for any 19-bit value
+     - `y_4 > 32767` does not depend on bit 9 for any 19-bit value (all 2^19 values were compared), so no
+       input, full scale on branch 1 included, can show it
    * - Reader `underflow`, `filled[3]` stuck
      - Slot control never fires a slot into a line that has not reported `slot_ready`. The pacing run's
        16 short pauses leave branch 3 without samples at different slot phases, and the slots wait each
        time, so the term is never needed
-   * - Correlator reset synchronizer bypassed
-     - The correlator leaves reset two cycles earlier, with nothing to count yet. The synchronizers whose
-       release shows at a pin (`out_clk`, lane 0's words, a restarted branch's first sample) are now
-       checked to the edge
+   * - Datapath reset synchronizer bypassed where it drives branch 2's correlator reset
+     - The logic behind it leaves a restart two core edges early, with nothing to count or read yet. Even
+       for the whole core datapath, a tag on sample 0 would be acquired at most one core edge early, as at
+       the partition ports (two of six phases there), and at the chip that shows only as a hold that ends
+       one core cycle early. The specification does not fix the latency from `sts_live` to the output
+       pins, so no pin check follows from it. The synchronizers whose release shows at a pin (`out_clk`,
+       lane 0's words, a restarted branch's first sample) are checked to the edge
    * - Branch 0 `win_ontime` loaded outside slots (control)
      - Equal to the loaded value while slots are at least two cycles apart, which slot control guarantees
    * - Branch 1 tag from the odd word at line position 9 (control)
@@ -1287,7 +1326,8 @@ mutant there. The chip's default draw leaves these survivors:
    * - Correlators of branch 0 accumulating in every cycle and of branch 3 shifting its I decisions on
        other cycles (control, two)
      - The peak does not move. A sample held for several cycles scales every lag alike, and the Q half of
-       the decisions still finds the peak
+       the decisions still finds the peak. The chip's tie, moved to branch 0 in a copy of the testbench,
+       still steered at symbols 24 and 65 with branch 0's fault
    * - Branch 2 timing filter step during a steer (control)
      - Needs a mu wrap during a steer. The exact phases and bit-exact segments hold mu at 0, and no
        run is known to wrap mu during a steer
