@@ -1213,6 +1213,10 @@ change with these tests.
      - 26 of 30
      - 14 of 20
      - sign-off mutants, `--seed 2`, commit a91b51f
+   * - Chip, `--seed 2`, sixth round (correlator tie)
+     - 26 of 30
+     - 14 of 20
+     - sign-off mutants, `--seed 2`, commit 0fe9d8d
    * - Partition, default draw, before
      - 21 of 30
      - 12 of 20
@@ -1332,7 +1336,7 @@ default draw leaves these survivors at commit 0fe9d8d:
      - Needs a mu wrap during a steer. The exact phases and bit-exact segments hold mu at 0, and no
        run is known to wrap mu during a steer
 
-The chip's `--seed 2` draw leaves the same survivors at commits c1ca82a, 2cdd280 and a91b51f:
+The chip's `--seed 2` draw leaves the same survivors at commits c1ca82a, 2cdd280, a91b51f and 0fe9d8d:
 
 .. list-table::
    :header-rows: 1
