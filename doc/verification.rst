@@ -1319,8 +1319,9 @@ default draw leaves these survivors at commit 0fe9d8d:
        for the whole core datapath, a tag on sample 0 would be acquired at most one core edge early, as at
        the partition ports (two of six phases there), and at the chip that shows only as a hold that ends
        one core cycle early. The specification does not fix the latency from `sts_live` to the output
-       pins, so no pin check follows from it. The synchronizers whose release shows at a pin (`out_clk`,
-       lane 0's words, a restarted branch's first sample) are checked to the edge
+       pins, so no pin check follows from it. On a copy of the RTL with the datapath synchronizer bypassed
+       in all four branches, the twelve runs of commit 0fe9d8d all pass. The synchronizers whose release
+       shows at a pin (`out_clk`, lane 0's words, a restarted branch's first sample) are checked to the edge
    * - Branch 0 `win_ontime` loaded outside slots (control)
      - Equal to the loaded value while slots are at least two cycles apart, which slot control guarantees
    * - Branch 1 tag from the odd word at line position 9 (control)
