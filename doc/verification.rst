@@ -1315,10 +1315,10 @@ default draw leaves these survivors at commit 0fe9d8d:
        16 short pauses leave branch 3 without samples at different slot phases, and the slots wait each
        time, so the term is never needed
    * - Datapath reset synchronizer bypassed where it drives branch 2's correlator reset
-     - The logic behind it leaves a restart two core edges early, with nothing to count or read yet. Even
-       for the whole core datapath, a tag on sample 0 would be acquired at most one core edge early, as at
-       the partition ports (two of six phases there), and at the chip that shows only as a hold that ends
-       one core cycle early. The specification does not fix the latency from `sts_live` to the output
+     - The logic behind it leaves a restart two core edges early, with nothing to count or read yet. At the
+       partition ports the same bypass moved the acquisition of a tag on sample 0 by one core edge at two
+       of six phases, and at the chip such a shift shows only as a hold that ends one core cycle early. The
+       specification does not fix the latency from `sts_live` to the output
        pins, so no pin check follows from it. On a copy of the RTL with the datapath synchronizer bypassed
        in all four branches, the twelve runs of commit 0fe9d8d all pass. The synchronizers whose release
        shows at a pin (`out_clk`, lane 0's words, a restarted branch's first sample) are checked to the edge
