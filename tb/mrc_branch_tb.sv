@@ -1202,10 +1202,15 @@ module mrc_branch_tb;
   // gains at 15, so that no step moves the base, fires a given number of slots and stops. The reader
   // then fills its line up to the first even index F at or above b + 7, and the branch must restart at
   // the fifth core edge after the write side's lane edge F + 1,026, where its count exceeds F + 1,024.
-  task automatic overrun_exact(int offset, int slots);
+  // With stop_lane the lane clock stops low after lane edge F + 1,025, where the count is F + 1,024,
+  // and two more slots make the reader fetch the pair at F. Sample F + 1,024 is not stored yet, so the
+  // word at F must still carry its own stamp and the branch must stay live until the lane runs again.
+  task automatic overrun_exact(int offset, int slots, bit stop_lane = 1'b0);
     int  tag;
     longint release_edge;
     longint fired;
+    longint more;
+    longint first_even;
     longint predicted;
     longint fell;
     cfg_write(BR_CTRL, 16'h0000);
@@ -1237,6 +1242,24 @@ module mrc_branch_tb;
     fired = slots_fired;
     while (slots_fired - fired < slots) @(posedge core_clk);
     slots_on = 1'b0;
+
+    // Stop the lane with the pair at F one lap behind the write side, then fetch it
+    if (stop_lane) begin
+      first_even = ((slots + 8) / 2) * 2;
+      wait (lane_edge_count >= release_edge + first_even + 1025);
+      lane_run = 1'b0;
+      repeat (30) @(posedge core_clk);
+      more = slots_fired;
+      slots_on = 1'b1;
+      while (slots_fired - more < 2) @(posedge core_clk);
+      slots_on = 1'b0;
+      repeat (40) @(posedge core_clk);
+      $display("[%0t] %s: lane stopped after lane edge F + 1,025 (F = %0d), pair at F fetched by two slots, sts_live %0b",
+               $time, test_name, first_even, sts_live);
+      if (!sts_live) fail("branch restarted on the pair at F with the lane stopped one lap ahead");
+      lane_run = 1'b1;
+    end
+
     expect_restart = 1'b1;
     fired = slots_fired - fired;
     while (sts_live) @(negedge core_clk);
@@ -1324,8 +1347,9 @@ module mrc_branch_tb;
     // Enables at six phases, each with a tag on sample 0
     for (int index = 0; index < 6; index++) enable_phase(enable_offsets[index], index);
 
-    // Overruns at their exact edge, after 40 to 125 slots
-    for (int index = 0; index < 6; index++) overrun_exact(index, 40 + 17 * index);
+    // Overruns at their exact edge, after 40 to 125 slots, the last three with the lane stopped one lap
+    // ahead of the pair at F
+    for (int index = 0; index < 6; index++) overrun_exact(index, 40 + 17 * index, index >= 3);
     cfg_write(TIMING_GAIN, 16'(params[9]));
   endtask
 
