@@ -596,7 +596,7 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about two seconds together (1.69 s in the sign-off bench check at commit 532dceb),
+All twelve runs take about two seconds together (1.98 s in the sign-off bench check at commit e8ca797),
 most of it in the bit-exact segments' slowed lane. Twelve is the most that the sign-off allows. A watchdog
 ends a run at 1.5 ms of simulated time. The clock-gate bench (section Clock gates) runs three of them
 again.
@@ -709,7 +709,8 @@ Runs of the partition testbench
        more must be dropped, and `ctl_overflow` must stay set after the FIFO is emptied. `rst_n` in
        mid-traffic must clear it and leave the branch disabled. Last, six releases of `rst_n` at chosen
        phases of both clocks (section Release of rst_n), six enables with a tag on sample 0 (section
-       Sample 0 after an enable) and six overruns at their exact edge (section Overrun at its edge).
+       Sample 0 after an enable) and six overruns at their exact edge, the last three with the lane stopped
+       one lap ahead of the reader (section Overrun at its edge).
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
@@ -1038,6 +1039,15 @@ every slot is known at the ports. `TIMING_GAIN` is 0xFF there, so that no timing
 The bench fires 40, 57, 74, 91, 108 and 125 slots, stops them, and requires `sts_live` to fall at the
 fifth core edge after the write side's lane edge F + 1,026, F being the first even index at or above
 b + 7. At commit 532dceb all six fall on that edge.
+
+The last three overruns stop the lane clock low after lane edge F + 1,025, where the write count is
+F + 1,024, and then fire two more slots. The reader must fetch the pair at F for them, and sample
+F + 1,024, which will overwrite the word of sample F, is not stored yet. That word must therefore still
+carry its own stamp, so the branch must stay live for 40 core cycles after the second slot, and with
+the lane running again it must overrun at the edge that the rule gives for b + 2 (F + 2). At commit
+e8ca797 all three stay live and then fall on that edge. An even SRAM written on the falling lane edge,
+in a trial on an altered copy of the RTL, stores sample F + 1,024 as the lane clock stops, and the
+branch restarts on the stamp of the pair at F in all three.
 
 Underflow
 ~~~~~~~~~
