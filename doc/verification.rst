@@ -1225,6 +1225,10 @@ change with these tests.
      - 25 of 30
      - 17 of 20
      - sign-off mutants, default draw, commit 532dceb (24 and 15 by the partition's own bench alone)
+   * - Partition, default draw, sixth round
+     - 26 of 30
+     - 17 of 20
+     - sign-off mutants, default draw, commit e8ca797 (25 and 15 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two. The partition's check that the weight is published whole (section Weight
@@ -1373,9 +1377,10 @@ sample in y, far inside the 2 LSB that the specification allows, the write clock
 which changes power only, and the clear of a stored correlator decision's flag made unconditional, which
 clears only the entry that the next on-time sample overwrites.
 
-The partition's tests have come in five rounds: the exact phases, the late lanes, the bit-exact segments
-against the branch model, the whole weight, and a fifth round aimed at the classes of survivors that the
-specification had left open. For the fifth round the specification and the interface guide now fix the
+The partition's tests have come in six rounds: the exact phases, the late lanes, the bit-exact segments
+against the branch model, the whole weight, a fifth round aimed at the classes of survivors that the
+specification had left open, and a sixth aimed at the mutants named after the phase filter's `load`
+input, which ended with the stopped lane at the overrun edge. For the fifth round the specification and the interface guide now fix the
 edges at which the gated clocks stop and start, the first transfer of each port after `rst_n` and the
 steps of a branch restart, the lag that a correlator tie picks, and what an underflow does at the ports.
 The round adds the clock-gate bench (section Clock gates), the releases of `rst_n` at six phases (section
@@ -1420,4 +1425,47 @@ none of those faults is in the default draw. The survivors of the default draw a
    * - `ctl_start` reloaded while `ctl_valid` is high (control)
      - It reloads the flag of the word shown, which is popped only in the cycle after it is shown
 
+The sixth round aimed at the two mutants that the sign-off names after the phase filter's `load` input,
+stuck at 1 and inverted. If that input alone were faulty, the frequency register would be reloaded with
+`FREQ_INIT` in every cycle and the phase loop would become first order. In the netlist that the sign-off's
+mutants check builds (commit 9d98270), however, the faulty term feeds only the set of the weight's
+publication request (`load || update_3` in the weight unit). The frequency register and the weight's
+accumulators read the load register itself. Neither mutant can therefore change the phase loop, and
+both stay for the reason in the table below. A first-order loop was tried on an altered copy of the RTL
+(the frequency register loaded from `FREQ_INIT` in every cycle). It fails the basic run from output 1
+of bit-exact segment 0 (1,180 errors) and the pullin run from symbol 278 (2,762 errors), which leaves
+the loop's integrator checked by the bit-exact segments and the pull-in case. The doppler run passes
+there, because its `FREQ_INIT` equals the Doppler. A weight held at `WEIGHT_INIT` in the same way fails
+the basic run at symbol 662 and the fade run at symbol 1,684.
 
+The round's new check stops the lane one lap ahead of the pair at F in three of the exact overruns
+(section Overrun at its edge). It catches the even SRAM written on the falling lane edge in the control
+run, so the partition's default draw now meets both bars (26 of 30 and 17 of 20 at commit e8ca797,
+against 25 and 17 at commit 9d98270). The partition's own bench alone catches 25 and 15, one short of
+the bar for all modules. Because a release run counts the own bench alone, the partition's mutants
+still fail at a release. Outside a release the check passes, and the sign-off requires a pending row
+under which nothing fails to be removed, so the pending list no longer holds the partition's mutants.
+The survivors of the default draw at commit e8ca797 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason it is left
+   * - Control FIFO's read pointer synchronizer without reset
+     - The stages shift in every lane cycle, also in reset, and the first control word reaches the FIFO
+       at lane edge 5 after the release (edge 3 in test mode). By then two edges have loaded the read
+       pointer, which is held at 0, so the stale stages never meet a write
+   * - `dec_q` port register, stored correlator decisions and the first weight update stage without reset
+       (one of them control)
+     - Every use is qualified by a valid bit that is reset (`dec_valid`, the stored decision's flag), and the
+       first clocked cycle loads the register from a reset source
+   * - The weight's publication request stuck at 1 or inverted (one of them control)
+     - A publication is blocked in the cycle of the imaginary update, in every cycle in which a sample
+       reaches the multipliers or is one cycle away, and in the gain turn after a publication. A request
+       held in every cycle therefore only publishes the same whole weight again in free cycles, and the
+       first publication after each update falls in the same cycle. The inverted form also misses the
+       request of the load cycle and publishes one cycle later, long before the first sample
+   * - `ctl_start` reloaded while `ctl_valid` is high (control)
+     - A word is popped only in the cycle after it is shown, so while `ctl_valid` is high the read pointer
+       stands still and the reload takes the flag of the word shown
