@@ -323,6 +323,7 @@ module mrc_branch_tb;
   int  locked_from = 1 << 30;
   bit  expect_restart = 1'b0;
   bit  outputs_cleared = 1'b0;
+  bit  frozen = 1'b0;
   int  first_gain_checks = 0;
   int  gain_tolerance_percent = 10;
   bit  gain_fixed = 1'b0;
@@ -409,7 +410,7 @@ module mrc_branch_tb;
 
   always @(posedge core_clk) begin
     longint delay;
-    if (rst_n) begin
+    if (rst_n && !frozen) begin
       // Zero outside br_valid, and nothing while cleared
       if (!br_valid && (br_i !== 16'd0 || br_q !== 16'd0 || br_gain !== 16'd0))
         fail($sformatf("br (%0d, %0d) gain %0d without br_valid", $signed(br_i), $signed(br_q), br_gain));
@@ -1431,6 +1432,61 @@ module mrc_branch_tb;
 
     // Weight that follows every sample
     weight_phase(4, 0);
+
+    // ENABLE low in test mode
+    frozen_enable_low();
+  endtask
+
+  // In test mode an ENABLE low write resets nothing, and the core gate passes C4 and holds the datapath
+  // from C5. An on-time slot whose br_valid is due at C4 therefore leaves br_valid high from C4 on. A
+  // gate that closed at C3 would hold it low.
+  task automatic frozen_enable_low();
+    int high;
+    int early;
+
+    @(posedge core_clk);
+    test_mode <= 1'b1;
+    repeat (4) @(posedge core_clk);
+
+    // Stop the slots after a mid slot, let the last br_valid pass, and fire one on-time slot by hand
+    // at edge k
+    do @(negedge core_clk); while (!ontime_next || slot_go);
+    slots_on = 1'b0;
+    repeat (latency + 4) @(negedge core_clk);
+    frozen = 1'b1;
+    expect_restart = 1'b1;
+    running <= 1'b0;
+    force_slot = 1'b1;
+    @(negedge core_clk);
+    force_slot = 1'b0;
+
+    // Take the write at C1 = k + BR_LATENCY - 3, so that C4 is the edge at which br_valid rises
+    early = 0;
+    repeat (latency - 5) begin
+      @(negedge core_clk);
+      if (br_valid) early++;
+    end
+    cfg_write(BR_CTRL, 16'h0000);
+    repeat (2) begin
+      if (br_valid) early++;
+      @(negedge core_clk);
+    end
+    if (br_valid) early++;
+    high = 0;
+    repeat (20) begin
+      @(negedge core_clk);
+      if (br_valid) high++;
+    end
+    $display("[%0t] %s: ENABLE low in test mode, br_valid high at %0d of 20 negedges from C4, %0d before",
+             $time, test_name, high, early);
+    if (early != 0) fail("br_valid high before C4");
+    if (high != 20) fail("br_valid not held from C4 with ENABLE low in test mode");
+
+    // Leaving test mode lets the restart reset the datapath
+    test_mode <= 1'b0;
+    repeat (10) @(posedge core_clk);
+    if (br_valid || sts_live || slot_ready) fail("outputs not cleared after test mode fell with ENABLE low");
+    frozen = 1'b0;
   endtask
 
   // Weight that follows every sample, with slots at random gaps
