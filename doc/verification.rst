@@ -596,7 +596,7 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about two seconds together (1.98 s in the sign-off bench check at commit e8ca797),
+All twelve runs take about two seconds together (2.13 s in the sign-off bench check at commit 5d40a90),
 most of it in the bit-exact segments' slowed lane. Twelve is the most that the sign-off allows. A watchdog
 ends a run at 1.5 ms of simulated time. The clock-gate bench (section Clock gates) runs three of them
 again.
@@ -717,8 +717,8 @@ Runs of the partition testbench
        stream must go on without a restart. After `test_mode` falls, `LANE_RESET` restarts the branch. Two
        exact phases follow, as in the chip's exact soft values: k = 4 with `FREQ_INIT` 0x4000, then k = 1 with
        0x8000, 600 outputs each. Then three exact lanes with the tag moved later (section Late tags on an
-       exact lane), and last an exact lane that the weight follows sample by sample (section Weight
-       published whole).
+       exact lane), an exact lane that the weight follows sample by sample (section Weight published
+       whole), and last `ENABLE` low in test mode (section ENABLE low in test mode).
    * - `+test=steer`
      - branch_steer
      - Every start is a symbol late and the correlator must steer it into place. After a restart with `CSTEER`
@@ -1071,6 +1071,20 @@ counts the skipped windows as zero at lag -2, so it locks, and the next ties aga
 steers begin at outputs 24 and 65 and `sts_locked` is high from output 44 to 63. A peak search that took
 the highest of equal lags would lock at the first window and never steer.
 
+ENABLE low in test mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In test mode no restart resets anything, but an `ENABLE` low write still sets the restart register, and
+the specification's table of gate edges (section Clock gates) lets the core gate pass C4 and hold from
+C5. The output registers are behind that gate, so the ports keep what edge C4 left in them. The
+test_mode run ends by raising `test_mode` again, stopping the slots after a mid slot, and firing one
+on-time slot by hand at core edge k once the last `br_valid` has passed. The `ENABLE` low write is taken
+at C1 = k + 8, so that with `BR_LATENCY` of 11 the slot's `br_valid` is due at C4. `br_valid` must be low
+at the falling edges before C4 and high at the 20 falling edges from C4 on. After `test_mode` falls, the
+restart register still set must clear `br_valid`, `sts_live` and `slot_ready` within 10 cycles. At commit
+5d40a90 `br_valid` is high at all 20. A core gate without its settling term, in a trial on an altered
+copy of the RTL, closes at C3 and leaves `br_valid` low at all 20.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -1089,7 +1103,8 @@ checked 19,997 core edges (444 held) and 4,197 lane edges (190 held) (commit 44a
 What is not checked
 -------------------
 
-- Scan shift and test mode. `test_mode`, `scan_en` and `scan_in` stay low in every run.
+- Scan shift. `scan_en` and `scan_in` stay low in every run, and `test_mode` is raised only in the
+  test_mode run, with functional traffic.
 - The 14-cycle bound of the phase loop, which the RTL asserts itself. The testbench sees only the pins.
 - Whether the parser writes the words queued ahead of an overflow's gap. The interface guide lets it
   discard them when `ctl_overflow` rises, so the packets cut on lane 0 carry their registers' own values
@@ -1229,6 +1244,10 @@ change with these tests.
      - 26 of 30
      - 17 of 20
      - sign-off mutants, default draw, commit e8ca797 (25 and 15 by the partition's own bench alone)
+   * - Partition, default draw, sixth round with `ENABLE` low in test mode
+     - 26 of 30
+     - 17 of 20
+     - sign-off mutants, default draw, commit 5d40a90 (26 and 15 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two. The partition's check that the weight is published whole (section Weight
@@ -1438,14 +1457,19 @@ the loop's integrator checked by the bit-exact segments and the pull-in case. Th
 there, because its `FREQ_INIT` equals the Doppler. A weight held at `WEIGHT_INIT` in the same way fails
 the basic run at symbol 662 and the fade run at symbol 1,684.
 
-The round's new check stops the lane one lap ahead of the pair at F in three of the exact overruns
-(section Overrun at its edge). It catches the even SRAM written on the falling lane edge in the control
-run, so the partition's default draw now meets both bars (26 of 30 and 17 of 20 at commit e8ca797,
-against 25 and 17 at commit 9d98270). The partition's own bench alone catches 25 and 15, one short of
-the bar for all modules. Because a release run counts the own bench alone, the partition's mutants
-still fail at a release. Outside a release the check passes, and the sign-off requires a pending row
-under which nothing fails to be removed, so the pending list no longer holds the partition's mutants.
-The survivors of the default draw at commit e8ca797 are:
+The round adds two checks. The first stops the lane one lap ahead of the pair at F in three of the
+exact overruns (section Overrun at its edge). It catches the even SRAM written on the falling lane edge
+in the control run, so the partition's default draw meets both bars (26 of 30 and 17 of 20 at commit
+e8ca797, against 25 and 17 at commit 9d98270). The partition's own bench alone then catches 25 and 15.
+The second writes `ENABLE` low in test mode (section ENABLE low in test mode) and catches the core gate
+without its settling term in the test_mode run, which before only the clock-gate bench caught. The own
+bench alone then catches 26 and 15 (commit 5d40a90), which meets both bars also at a release, where the
+sign-off counts the own bench alone. Outside a release the check passes from commit e8ca797 on, and the
+sign-off requires a pending row under which nothing fails to be removed, so the pending list no longer
+holds the partition's mutants. Both forms of the write gate kept on stay caught by the clock-gate bench
+alone. In test mode the write side is not reset, but the reader is held with the core gate, and leaving
+test mode restarts both, so no port shows the samples written meanwhile. The survivors of the default
+draw at commit 5d40a90 are:
 
 .. list-table::
    :header-rows: 1
