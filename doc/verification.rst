@@ -1248,6 +1248,10 @@ change with these tests.
      - 26 of 30
      - 17 of 20
      - sign-off mutants, default draw, commit 5d40a90 (26 and 15 by the partition's own bench alone)
+   * - Partition, `--seed 2`, sixth round
+     - 29 of 30
+     - 19 of 20
+     - sign-off mutants, `--seed 2`, commit 5d40a90 (28 and 18 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by two. The partition's check that the weight is published whole (section Weight
@@ -1399,7 +1403,8 @@ clears only the entry that the next on-time sample overwrites.
 The partition's tests have come in six rounds: the exact phases, the late lanes, the bit-exact segments
 against the branch model, the whole weight, a fifth round aimed at the classes of survivors that the
 specification had left open, and a sixth aimed at the mutants named after the phase filter's `load`
-input, which ended with the stopped lane at the overrun edge. For the fifth round the specification and the interface guide now fix the
+input, which ended with the stopped lane at the overrun edge and `ENABLE` low in test mode. For the
+fifth round the specification and the interface guide now fix the
 edges at which the gated clocks stop and start, the first transfer of each port after `rst_n` and the
 steps of a branch restart, the lag that a correlator tie picks, and what an underflow does at the ports.
 The round adds the clock-gate bench (section Clock gates), the releases of `rst_n` at six phases (section
@@ -1468,8 +1473,10 @@ sign-off counts the own bench alone. Outside a release the check passes from com
 sign-off requires a pending row under which nothing fails to be removed, so the pending list no longer
 holds the partition's mutants. Both forms of the write gate kept on stay caught by the clock-gate bench
 alone. In test mode the write side is not reset, but the reader is held with the core gate, and leaving
-test mode restarts both, so no port shows the samples written meanwhile. The survivors of the default
-draw at commit 5d40a90 are:
+test mode restarts both, so no port shows the samples written meanwhile. On `--seed 2` at commit
+5d40a90 the survivors are the Farrow's product bit and the unconditional clear of a stored correlator
+decision's flag, both for the reasons given for commit 40bc182. The survivors of the default draw at
+commit 5d40a90 are:
 
 .. list-table::
    :header-rows: 1
