@@ -622,7 +622,7 @@ You build and run it the same way as the chip testbench, from `tb/mrc_branch_fil
    verilator --binary --timing -Wno-fatal --top-module mrc_branch_tb -f tb/mrc_branch_files.f
    obj_dir/Vmrc_branch_tb +test=basic +period_ns=8.51
 
-All twelve runs take about two seconds together (1.69 s in the sign-off bench check at commit 532dceb),
+All twelve runs take about two seconds together (2.13 s in the sign-off bench check at commit 5d40a90),
 most of it in the bit-exact segments' slowed lane. Twelve is the most that the sign-off allows. A watchdog
 ends a run at 1.5 ms of simulated time. The clock-gate bench (section Clock gates) runs three of them
 again.
@@ -735,15 +735,16 @@ Runs of the partition testbench
        more must be dropped, and `ctl_overflow` must stay set after the FIFO is emptied. `rst_n` in
        mid-traffic must clear it and leave the branch disabled. Last, six releases of `rst_n` at chosen
        phases of both clocks (section Release of rst_n), six enables with a tag on sample 0 (section
-       Sample 0 after an enable) and six overruns at their exact edge (section Overrun at its edge).
+       Sample 0 after an enable) and six overruns at their exact edge, the last three with the lane stopped
+       one lap ahead of the reader (section Overrun at its edge).
    * - `+test=test_mode`
      - branch_qpsk
      - `test_mode` is raised in mid-traffic and `LANE_RESET`, `CORE_RESET` and both together are written. The
        stream must go on without a restart. After `test_mode` falls, `LANE_RESET` restarts the branch. Two
        exact phases follow, as in the chip's exact soft values: k = 4 with `FREQ_INIT` 0x4000, then k = 1 with
        0x8000, 600 outputs each. Then three exact lanes with the tag moved later (section Late tags on an
-       exact lane), and last an exact lane that the weight follows sample by sample (section Weight
-       published whole).
+       exact lane), an exact lane that the weight follows sample by sample (section Weight published
+       whole), and last `ENABLE` low in test mode (section ENABLE low in test mode).
    * - `+test=steer`
      - branch_steer
      - Every start is a symbol late and the correlator must steer it into place. After a restart with `CSTEER`
@@ -1065,6 +1066,15 @@ The bench fires 40, 57, 74, 91, 108 and 125 slots, stops them, and requires `sts
 fifth core edge after the write side's lane edge F + 1,026, F being the first even index at or above
 b + 7. At commit 532dceb all six fall on that edge.
 
+The last three overruns stop the lane clock low after lane edge F + 1,025, where the write count is
+F + 1,024, and then fire two more slots. The reader must fetch the pair at F for them, and sample
+F + 1,024, which will overwrite the word of sample F, is not stored yet. That word must therefore still
+carry its own stamp, so the branch must stay live for 40 core cycles after the second slot, and with
+the lane running again it must overrun at the edge that the rule gives for b + 2 (F + 2). At commit
+e8ca797 all three stay live and then fall on that edge. An even SRAM written on the falling lane edge,
+in a trial on an altered copy of the RTL, stores sample F + 1,024 as the lane clock stops, and the
+branch restarts on the stamp of the pair at F in all three.
+
 Underflow
 ~~~~~~~~~
 
@@ -1087,6 +1097,20 @@ counts the skipped windows as zero at lag -2, so it locks, and the next ties aga
 steers begin at outputs 24 and 65 and `sts_locked` is high from output 44 to 63. A peak search that took
 the highest of equal lags would lock at the first window and never steer.
 
+ENABLE low in test mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In test mode no restart resets anything, but an `ENABLE` low write still sets the restart register, and
+the specification's table of gate edges (section Clock gates) lets the core gate pass C4 and hold from
+C5. The output registers are behind that gate, so the ports keep what edge C4 left in them. The
+test_mode run ends by raising `test_mode` again, stopping the slots after a mid slot, and firing one
+on-time slot by hand at core edge k once the last `br_valid` has passed. The `ENABLE` low write is taken
+at C1 = k + 8, so that with `BR_LATENCY` of 11 the slot's `br_valid` is due at C4. `br_valid` must be low
+at the falling edges before C4 and high at the 20 falling edges from C4 on. After `test_mode` falls, the
+restart register still set must clear `br_valid`, `sts_live` and `slot_ready` within 10 cycles. At commit
+5d40a90 `br_valid` is high at all 20. A core gate without its settling term, in a trial on an altered
+copy of the RTL, closes at C3 and leaves `br_valid` low at all 20.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -1105,7 +1129,8 @@ checked 19,997 core edges (444 held) and 4,197 lane edges (190 held) (commit 44a
 What is not checked
 -------------------
 
-- Scan shift and test mode. `test_mode`, `scan_en` and `scan_in` stay low in every run.
+- Scan shift. `scan_en` and `scan_in` stay low in every run, and `test_mode` is raised only in the
+  test_mode run, with functional traffic.
 - The 14-cycle bound of the phase loop, which the RTL asserts itself. The testbench sees only the pins.
 - Whether the parser writes the words queued ahead of an overflow's gap. The interface guide lets it
   discard them when `ctl_overflow` rises, so the packets cut on lane 0 carry their registers' own values
@@ -1249,6 +1274,18 @@ change with these tests.
      - 25 of 30
      - 17 of 20
      - sign-off mutants, default draw, commit 532dceb (24 and 15 by the partition's own bench alone)
+   * - Partition, default draw, sixth round
+     - 26 of 30
+     - 17 of 20
+     - sign-off mutants, default draw, commit e8ca797 (25 and 15 by the partition's own bench alone)
+   * - Partition, default draw, sixth round with `ENABLE` low in test mode
+     - 26 of 30
+     - 17 of 20
+     - sign-off mutants, default draw, commit 5d40a90 (26 and 15 by the partition's own bench alone)
+   * - Partition, `--seed 2`, sixth round
+     - 29 of 30
+     - 19 of 20
+     - sign-off mutants, `--seed 2`, commit 5d40a90 (28 and 18 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by one. The partition's check that the weight is published whole (section Weight
@@ -1408,9 +1445,11 @@ sample in y, far inside the 2 LSB that the specification allows, the write clock
 which changes power only, and the clear of a stored correlator decision's flag made unconditional, which
 clears only the entry that the next on-time sample overwrites.
 
-The partition's tests have come in five rounds: the exact phases, the late lanes, the bit-exact segments
-against the branch model, the whole weight, and a fifth round aimed at the classes of survivors that the
-specification had left open. For the fifth round the specification and the interface guide now fix the
+The partition's tests have come in six rounds: the exact phases, the late lanes, the bit-exact segments
+against the branch model, the whole weight, a fifth round aimed at the classes of survivors that the
+specification had left open, and a sixth aimed at the mutants named after the phase filter's `load`
+input, which ended with the stopped lane at the overrun edge and `ENABLE` low in test mode. For the
+fifth round the specification and the interface guide now fix the
 edges at which the gated clocks stop and start, the first transfer of each port after `rst_n` and the
 steps of a branch restart, the lag that a correlator tie picks, and what an underflow does at the ports.
 The round adds the clock-gate bench (section Clock gates), the releases of `rst_n` at six phases (section
@@ -1455,4 +1494,54 @@ none of those faults is in the default draw. The survivors of the default draw a
    * - `ctl_start` reloaded while `ctl_valid` is high (control)
      - It reloads the flag of the word shown, which is popped only in the cycle after it is shown
 
+The sixth round aimed at the two mutants that the sign-off names after the phase filter's `load` input,
+stuck at 1 and inverted. If that input alone were faulty, the frequency register would be reloaded with
+`FREQ_INIT` in every cycle and the phase loop would become first order. In the netlist that the sign-off's
+mutants check builds (commit 9d98270), however, the faulty term feeds only the set of the weight's
+publication request (`load || update_3` in the weight unit). The frequency register and the weight's
+accumulators read the load register itself. Neither mutant can therefore change the phase loop, and
+both stay for the reason in the table below. A first-order loop was tried on an altered copy of the RTL
+(the frequency register loaded from `FREQ_INIT` in every cycle). It fails the basic run from output 1
+of bit-exact segment 0 (1,180 errors) and the pullin run from symbol 278 (2,762 errors), which leaves
+the loop's integrator checked by the bit-exact segments and the pull-in case. The doppler run passes
+there, because its `FREQ_INIT` equals the Doppler. A weight held at `WEIGHT_INIT` in the same way fails
+the basic run at symbol 662 and the fade run at symbol 1,684.
 
+The round adds two checks. The first stops the lane one lap ahead of the pair at F in three of the
+exact overruns (section Overrun at its edge). It catches the even SRAM written on the falling lane edge
+in the control run, so the partition's default draw meets both bars (26 of 30 and 17 of 20 at commit
+e8ca797, against 25 and 17 at commit 9d98270). The partition's own bench alone then catches 25 and 15.
+The second writes `ENABLE` low in test mode (section ENABLE low in test mode) and catches the core gate
+without its settling term in the test_mode run, which before only the clock-gate bench caught. The own
+bench alone then catches 26 and 15 (commit 5d40a90), which meets both bars also at a release, where the
+sign-off counts the own bench alone. Outside a release the check passes from commit e8ca797 on, and the
+sign-off requires a pending row under which nothing fails to be removed, so the pending list no longer
+holds the partition's mutants. Both forms of the write gate kept on stay caught by the clock-gate bench
+alone. In test mode the write side is not reset, but the reader is held with the core gate, and leaving
+test mode restarts both, so no port shows the samples written meanwhile. On `--seed 2` at commit
+5d40a90 the survivors are the Farrow's product bit and the unconditional clear of a stored correlator
+decision's flag, both for the reasons given for commit 40bc182. The survivors of the default draw at
+commit 5d40a90 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason it is left
+   * - Control FIFO's read pointer synchronizer without reset
+     - The stages shift in every lane cycle, also in reset, and the first control word reaches the FIFO
+       at lane edge 5 after the release (edge 3 in test mode). By then two edges have loaded the read
+       pointer, which is held at 0, so the stale stages never meet a write
+   * - `dec_q` port register, stored correlator decisions and the first weight update stage without reset
+       (one of them control)
+     - Every use is qualified by a valid bit that is reset (`dec_valid`, the stored decision's flag), and the
+       first clocked cycle loads the register from a reset source
+   * - The weight's publication request stuck at 1 or inverted (one of them control)
+     - A publication is blocked in the cycle of the imaginary update, in every cycle in which a sample
+       reaches the multipliers or is one cycle away, and in the gain turn after a publication. A request
+       held in every cycle therefore only publishes the same whole weight again in free cycles, and the
+       first publication after each update falls in the same cycle. The inverted form also misses the
+       request of the load cycle and publishes one cycle later, long before the first sample
+   * - `ctl_start` reloaded while `ctl_valid` is high (control)
+     - A word is popped only in the cycle after it is shown, so while `ctl_valid` is high the read pointer
+       stands still and the reload takes the flag of the word shown
