@@ -56,10 +56,11 @@ lef = "$branch_views/mrc_branch.lef"
 gds = "build/mrc_branch/final.gds"
 lib = { slow = "$branch_views/mrc_branch_slow.lib", typical = "$branch_views/mrc_branch_typ.lib", fast = "$branch_views/mrc_branch_fast.lib" }
 
-# Supplies enter at the bond pads of the core supply pads
+# Supplies enter at the bond pads of the core supply pads, at the centres that the routed
+# DEF gives on the 2,715 x 3,941 um die; they move with the die outline.
 [power]
-sources.VDD = [["TopMetal2", 105.0, 1740.0], ["TopMetal2", 105.0, 3407.0], ["TopMetal2", 1553.0, 105.0], ["TopMetal2", 2264.0, 3775.0], ["TopMetal2", 428.0, 3775.0], ["TopMetal2", 2571.0, 1740.0], ["TopMetal2", 2571.0, 3407.0]]
-sources.VSS = [["TopMetal2", 105.0, 471.0], ["TopMetal2", 105.0, 2138.0], ["TopMetal2", 1124.0, 105.0], ["TopMetal2", 2133.0, 3775.0], ["TopMetal2", 575.0, 3775.0], ["TopMetal2", 2571.0, 471.0], ["TopMetal2", 2571.0, 2138.0]]
+sources.VDD = [["TopMetal2", 105.0, 1762.0], ["TopMetal2", 105.0, 3461.0], ["TopMetal2", 1577.0, 105.0], ["TopMetal2", 2300.0, 3836.0], ["TopMetal2", 432.0, 3836.0], ["TopMetal2", 2610.0, 1762.0], ["TopMetal2", 2610.0, 3461.0]]
+sources.VSS = [["TopMetal2", 105.0, 481.0], ["TopMetal2", 105.0, 2181.0], ["TopMetal2", 1138.0, 105.0], ["TopMetal2", 2164.0, 3836.0], ["TopMetal2", 583.0, 3836.0], ["TopMetal2", 2610.0, 481.0], ["TopMetal2", 2610.0, 2181.0]]
 
 # The chip reset
 [[crossing]]
