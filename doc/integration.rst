@@ -1,7 +1,7 @@
 Vestry-MRC integration guide
 ============================
 
-Vestry-MRC is a 2,677 x 3,888 um die in IHP SG13G2 with 114 pads. Four lanes of DDR samples enter on
+Vestry-MRC is a 2,715 x 3,941 um die in IHP SG13G2 with 114 pads. Four lanes of DDR samples enter on
 the west and east edges, the soft-symbol link leaves on the north edge, and the core clock, reset and
 test pins sit on the south edge. Inside the pad ring, seal ring and fill, the chip `mrc_top` holds four
 instances of the hardened partition `mrc_branch`. This guide gives you what you need to place the die
@@ -9,18 +9,16 @@ in a package and on a board, to time and simulate it, and to test it. The pins' 
 word, the configuration packets and the registers are described in the Vestry-MRC interface, and the
 derivation of every budget in the Vestry-MRC specification.
 
-Every figure here names the run that made it. The layouts are those of run signoff-3, described in the run record
-Sign-off 3: both levels rebuilt with the control-word FIFO change. The project checks on these layouts
-ran with that sign-off and are recorded in the same record, section Project checks. Their per-lane and
-per-corner values below are read from the reports of that checks run.
+Every figure here names the run that made it. The layouts are those of run signoff-4, in which both
+levels were rebuilt and signed off again, and which is described in the run record of signoff-4. They
+carry the correction of the weight unit (commit 2cdd280). The project checks ran on these routed
+layouts, and their per-lane and per-corner values below are read from the reports of that checks run.
 
 .. note::
 
-   Both levels are **not signed off**. Run signoff-3 ended OPEN on mutants at both levels, and a
-   defect in the weight unit was found after it (section Open items). Its correction is in the RTL
-   but not in these layouts, so the views of signoff-3 still carry the defect. The views of the next
-   sign-off run replace them, and ``make handoff`` refuses to pair the old layouts with the new RTL
-   unless you allow it.
+   Both levels are **not signed off**. In run signoff-4 the partition ended OPEN on mutants alone.
+   The chip ended FAIL on its IR check alone (section Power), and OPEN on mutants and on the
+   partition's verdict. Section Open items gives each of them.
 
 Pinout
 ------
@@ -33,7 +31,7 @@ outputs switch together into 10 pF.
 
 The tables give the order along each edge. The same list with every bond pad's x and y is written by
 ``make handoff`` as ``pins/mrc_top_pins.csv``, read from the routed DEF, and the tables below come from
-that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
+that list for run signoff-4. Within a bus the pads are on an 80 um pitch.
 
 .. list-table:: Pads per edge
    :header-rows: 1
@@ -49,7 +47,7 @@ that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
    * - West
      - 28 (lanes 1 and 0)
      - 8 (two each)
-     - 36 of 40
+     - 36 of 41
    * - North
      - 10
      - 8 (two each)
@@ -57,7 +55,7 @@ that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
    * - East
      - 28 (lanes 3 and 2)
      - 8 (two each)
-     - 36 of 40
+     - 36 of 41
 
 .. list-table:: South edge, from west to east
    :header-rows: 1
@@ -67,76 +65,76 @@ that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
      - Bond pad centre along the edge (um)
    * - 1
      - `scan_in[1]`
-     - 375.0
+     - 379.0
    * - 2
      - `scan_out[1]`
-     - 455.0
+     - 459.0
    * - 3
      - `scan_in[5]`
-     - 535.0
+     - 539.0
    * - 4
      - `scan_out[5]`
-     - 615.0
+     - 619.0
    * - 5
      - `scan_in[0]`
-     - 695.0
+     - 699.0
    * - 6
      - `scan_out[0]`
-     - 775.0
+     - 779.0
    * - 7
      - `scan_in[4]`
-     - 855.0
+     - 859.0
    * - 8
      - `scan_out[4]`
-     - 935.0
+     - 939.0
    * - 9
      - `IOVDD`
-     - 1029.0
+     - 1039.0
    * - 10
      - `VSS`
-     - 1124.0
+     - 1138.0
    * - 11
      - `test_mode`
-     - 1219.0
+     - 1238.0
    * - 12
      - `rst_n`
-     - 1299.0
+     - 1318.0
    * - 13
      - `core_clk`
-     - 1379.0
+     - 1398.0
    * - 14
      - `scan_en`
-     - 1459.0
+     - 1478.0
    * - 15
      - `VDD`
-     - 1553.0
+     - 1577.0
    * - 16
      - `IOVSS`
-     - 1648.0
+     - 1676.0
    * - 17
      - `scan_in[6]`
-     - 1742.0
+     - 1776.0
    * - 18
      - `scan_out[6]`
-     - 1822.0
+     - 1856.0
    * - 19
      - `scan_in[2]`
-     - 1902.0
+     - 1936.0
    * - 20
      - `scan_out[2]`
-     - 1982.0
+     - 2016.0
    * - 21
      - `scan_in[7]`
-     - 2062.0
+     - 2096.0
    * - 22
      - `scan_out[7]`
-     - 2142.0
+     - 2176.0
    * - 23
      - `scan_in[3]`
-     - 2222.0
+     - 2256.0
    * - 24
      - `scan_out[3]`
-     - 2302.0
+     - 2336.0
 
 .. list-table:: West edge, from south to north
    :header-rows: 1
@@ -146,52 +144,52 @@ that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
      - Bond pad centre along the edge (um)
    * - 1
      - `IOVDD`
-     - 376.0
+     - 381.0
    * - 2
      - `VSS`
-     - 473.0
+     - 481.0
    * - 3
      - `lane_frame1`
-     - 569.0
+     - 582.0
    * - 4 to 9
      - `lane_data1[11]` to `lane_data1[6]`
-     - 649.0 to 1049.0
+     - 662.0 to 1062.0
    * - 10
      - `lane_clk1`
-     - 1129.0
+     - 1142.0
    * - 11 to 16
      - `lane_data1[5]` to `lane_data1[0]`
-     - 1209.0 to 1609.0
+     - 1222.0 to 1622.0
    * - 17
      - `VDD`
-     - 1743.0
+     - 1762.0
    * - 18
      - `IOVSS`
-     - 1878.0
+     - 1902.0
    * - 19
      - `IOVDD`
-     - 2012.0
+     - 2041.0
    * - 20
      - `VSS`
-     - 2147.0
+     - 2181.0
    * - 21 to 26
      - `lane_data0[0]` to `lane_data0[5]`
-     - 2281.0 to 2681.0
+     - 2321.0 to 2721.0
    * - 27
      - `lane_clk0`
-     - 2761.0
+     - 2801.0
    * - 28 to 33
      - `lane_data0[6]` to `lane_data0[11]`
-     - 2841.0 to 3241.0
+     - 2881.0 to 3281.0
    * - 34
      - `lane_frame0`
-     - 3321.0
+     - 3361.0
    * - 35
      - `VDD`
-     - 3417.0
+     - 3461.0
    * - 36
      - `IOVSS`
-     - 3512.0
+     - 3561.0
 
 .. list-table:: North edge, from west to east
    :header-rows: 1
@@ -201,40 +199,40 @@ that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
      - Bond pad centre along the edge (um)
    * - 1
      - `VDD`
-     - 428.0
+     - 432.0
    * - 2
      - `VSS`
-     - 576.0
+     - 583.0
    * - 3
      - `IOVDD`
-     - 723.0
+     - 735.0
    * - 4
      - `IOVSS`
-     - 871.0
+     - 886.0
    * - 5 to 8
      - `out_data[7]` to `out_data[4]`
-     - 1019.0 to 1259.0
+     - 1038.0 to 1278.0
    * - 9
      - `out_clk`
-     - 1339.0
+     - 1358.0
    * - 10
      - `out_valid`
-     - 1419.0
+     - 1438.0
    * - 11 to 14
      - `out_data[3]` to `out_data[0]`
-     - 1499.0 to 1739.0
+     - 1518.0 to 1758.0
    * - 15
      - `IOVSS`
-     - 1871.0
+     - 1893.0
    * - 16
      - `IOVDD`
-     - 2002.0
+     - 2029.0
    * - 17
      - `VSS`
-     - 2134.0
+     - 2164.0
    * - 18
      - `VDD`
-     - 2265.0
+     - 2300.0
 
 .. list-table:: East edge, from south to north
    :header-rows: 1
@@ -244,52 +242,52 @@ that list for run signoff-3. Within a bus the pads are on an 80 um pitch.
      - Bond pad centre along the edge (um)
    * - 1
      - `IOVDD`
-     - 376.0
+     - 381.0
    * - 2
      - `VSS`
-     - 473.0
+     - 481.0
    * - 3
      - `lane_frame3`
-     - 569.0
+     - 582.0
    * - 4 to 9
      - `lane_data3[11]` to `lane_data3[6]`
-     - 649.0 to 1049.0
+     - 662.0 to 1062.0
    * - 10
      - `lane_clk3`
-     - 1129.0
+     - 1142.0
    * - 11 to 16
      - `lane_data3[5]` to `lane_data3[0]`
-     - 1209.0 to 1609.0
+     - 1222.0 to 1622.0
    * - 17
      - `VDD`
-     - 1743.0
+     - 1762.0
    * - 18
      - `IOVSS`
-     - 1878.0
+     - 1902.0
    * - 19
      - `IOVDD`
-     - 2012.0
+     - 2041.0
    * - 20
      - `VSS`
-     - 2147.0
+     - 2181.0
    * - 21 to 26
      - `lane_data2[0]` to `lane_data2[5]`
-     - 2281.0 to 2681.0
+     - 2321.0 to 2721.0
    * - 27
      - `lane_clk2`
-     - 2761.0
+     - 2801.0
    * - 28 to 33
      - `lane_data2[6]` to `lane_data2[11]`
-     - 2841.0 to 3241.0
+     - 2881.0 to 3281.0
    * - 34
      - `lane_frame2`
-     - 3321.0
+     - 3361.0
    * - 35
      - `VDD`
-     - 3417.0
+     - 3461.0
    * - 36
      - `IOVSS`
-     - 3512.0
+     - 3561.0
 
 Clocks
 ------
@@ -320,7 +318,7 @@ Each lane clock feeds only its own partition. Every crossing between a lane cloc
 inside a partition, through Gray-coded pointers and two-stage synchronizers, so the board needs no
 phase relation between them. In shift mode every clock pin runs at 25 MHz, all in phase.
 
-The clock trees were measured from the pads in run signoff-3:
+The clock trees were measured from the pads on the layouts of run signoff-4 (check-clock-insertion):
 
 .. list-table::
    :header-rows: 1
@@ -330,20 +328,20 @@ The clock trees were measured from the pads in run signoff-3:
      - Fast
      - Limit
    * - `core_clk` insertion, pad to every core register
-     - 3.087 ns
-     - 1.298 ns
+     - 3.086 ns
+     - 1.286 ns
      - 5.9 ns
    * - `core_clk` skew, top and partitions together (9,087 registers)
-     - 0.220 ns
-     - 0.112 ns
+     - 0.285 ns
+     - 0.127 ns
      - 0.7 ns
    * - Lane clock insertion, worst lane
-     - 2.143 ns
-     - 0.890 ns
+     - 2.248 ns
+     - 0.933 ns
      - 3.5 ns
    * - Lane clock skew, 573 registers a lane, worst lane
-     - 0.321 ns
-     - 0.134 ns
+     - 0.292 ns
+     - 0.122 ns
      - 0.5 ns
 
 Lane inputs
@@ -362,7 +360,7 @@ The per-lane skew is the spread of the 26 data-minus-clock values, each the data
 to the capture register less the capture edge's delay from the clock pad. It is computed once with
 the latest arrivals and once with the earliest. The limit is 0.6 ns at both corners.
 
-.. list-table:: Per-lane skew, spread of the 26 values (run signoff-3, check-lane-skew)
+.. list-table:: Per-lane skew, spread of the 26 values (run signoff-4, check-lane-skew)
    :header-rows: 1
 
    * - Lane
@@ -371,30 +369,31 @@ the latest arrivals and once with the earliest. The limit is 0.6 ns at both corn
      - Fast, latest
      - Fast, earliest
    * - 0
-     - 0.221 ns
-     - 0.216 ns
-     - 0.096 ns
-     - 0.093 ns
+     - 0.297 ns
+     - 0.252 ns
+     - 0.117 ns
+     - 0.094 ns
    * - 1
-     - 0.175 ns
-     - 0.172 ns
-     - 0.075 ns
-     - 0.078 ns
+     - 0.272 ns
+     - 0.256 ns
+     - 0.113 ns
+     - 0.105 ns
    * - 2
-     - 0.184 ns
-     - 0.185 ns
-     - 0.082 ns
-     - 0.083 ns
+     - 0.242 ns
+     - 0.226 ns
+     - 0.102 ns
+     - 0.095 ns
    * - 3
-     - 0.185 ns
-     - 0.189 ns
-     - 0.082 ns
-     - 0.083 ns
+     - 0.269 ns
+     - 0.246 ns
+     - 0.110 ns
+     - 0.101 ns
 
-In the flat timing of the same run, the worst lane input setup slack against the window is 1.40 ns at
-the slow corner (lane 1) and 1.71 ns at the fast corner. The lane clocks' worst hold endpoints are SRAM
-write data inside the partitions (0.26 ns slow, 0.05 ns fast), so the hold margin of the inputs at the
-pins was not reported on its own.
+In the flat timing of the same layouts (check-flat-timing), the worst lane input setup slack against
+the window is 1.49 ns at the slow corner and 1.75 ns at the fast corner, both on `lane_frame0`. The
+lane clocks' worst hold endpoints lie inside the partitions, SRAM write data at the slow corner
+(0.45 ns) and the scan data input of a capture register at the fast corner (0.17 ns), so the hold
+margin of the inputs at the pins was not reported on its own.
 
 The front end must also keep the rules of the Vestry-MRC specification, section Rules the front end
 must follow: the same average rate on every lane, frame tags more than 2,048 samples apart, and a
@@ -407,7 +406,7 @@ Output link
 10 pF, so you sample them on the rising edge of `out_clk`. Each symbol is two bytes, soft I then soft
 Q (the Vestry-MRC interface, section Output link).
 
-.. list-table:: Output timing at the pins into 10 pF (run signoff-3)
+.. list-table:: Output timing at the pins into 10 pF (run signoff-4)
    :header-rows: 1
 
    * - Corner
@@ -415,13 +414,13 @@ Q (the Vestry-MRC interface, section Output link).
      - Setup slack
      - Hold slack
    * - Slow
-     - 0.71 ns before to 1.13 ns after
-     - +1.365 ns
-     - +1.793 ns
+     - 0.89 ns before to 1.08 ns after
+     - +1.421 ns
+     - +1.612 ns
    * - Fast
-     - 0.31 ns before to 1.04 ns after
-     - +1.458 ns
-     - +2.193 ns
+     - 0.38 ns before to 1.01 ns after
+     - +1.488 ns
+     - +2.124 ns
 
 The 10 pF board load lies above the output pad's capacitance limit of 2.6 pF in the kit's Liberty,
 but inside its delay tables, which reach 30 pF. The sign-off records this as an accepted exception.
@@ -478,7 +477,7 @@ to 7 each start with a segment of top core registers, pass a lockup latch and co
 core chain of one partition. Lengths are counted in shift cycles, which equal the scan flops of the
 chain, because no lockup latch holds a bit of its own.
 
-.. list-table:: Scan chains (run signoff-3, check-scan, and the same lengths on the hand-off netlists)
+.. list-table:: Scan chains (run signoff-4, check-scan)
    :header-rows: 1
 
    * - Chain
@@ -494,22 +493,22 @@ chain, because no lockup latch holds a bit of its own.
    * - 4
      - `scan_in[4]`, `scan_out[4]`
      - `core_clk`
-     - 2,292 (197 top and 2,095 of `u_branch0`)
+     - 2,288 (193 top and 2,095 of `u_branch0`)
      - one at the join
    * - 5
      - `scan_in[5]`, `scan_out[5]`
      - `core_clk`
-     - 2,292 (197 top and 2,095 of `u_branch1`)
+     - 2,287 (192 top and 2,095 of `u_branch1`)
      - one at the join
    * - 6
      - `scan_in[6]`, `scan_out[6]`
      - `core_clk`
-     - 2,252 (157 top and 2,095 of `u_branch2`)
+     - 2,256 (161 top and 2,095 of `u_branch2`)
      - one at the join
    * - 7
      - `scan_in[7]`, `scan_out[7]`
      - `core_clk`
-     - 2,251 (156 top and 2,095 of `u_branch3`)
+     - 2,256 (161 top and 2,095 of `u_branch3`)
      - one at the join
 
 Each lockup latch is a `sg13g2_dllrq_1`, open while its clock is low. At the join of chains 4 to 7 it
@@ -545,26 +544,31 @@ Power
 
 Each partition is supplied through its TopMetal1 straps from the top's TopMetal2 grid and core ring.
 
-.. list-table:: Power and static IR drop (run signoff-3)
+.. list-table:: Power and static IR drop (run signoff-4)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Chip power, workload run, typical corner
-     - 132.3 mW: 99.9 mW in the four partitions, 25.8 mW in the pads, 6.7 mW in the top's own cells
+     - 131.95 mW: 99.52 mW in the four partitions, 25.78 mW in the pads, 6.65 mW in the top's own
+       cells
      -
    * - Partition power, the basic run's full-rate traffic, typical corner
-     - 25.0 mW
+     - 24.88 mW
      -
    * - Chip static IR drop from the seven supply pads of each rail
-     - 0.45% on `VDD` (5.39 mV), 0.31% on `VSS` (3.75 mV)
+     - not measured by the sign-off run (see the run record of signoff-4)
      - 2%
    * - Partition static IR drop from its pins
-     - 0.060%
+     - 0.064% on `VDD` (0.763 mV), 0.053% on `VSS` (0.630 mV)
      - 1%
 
-The I/O rails were not analysed for IR drop.
+The chip's IR check of signoff-4 stopped with an error, because the IR source points of the chip's
+sign-off configuration still held the supply pad positions of the old die and touched no wire of the
+new die's grid. From commit 93935bf the sources sit on the supply bond pads of the new die, and the
+figure of the IR rerun on the signoff-4 layouts is given in the run record of signoff-4. The I/O rails
+were not analysed for IR drop.
 
 Idle power
 ~~~~~~~~~~
@@ -573,7 +577,7 @@ Idle is the chip with every lane clock running, every branch disabled and no sam
 standard-cell power, pads and SRAMs left out, must stay below 15% of the same power with four branches
 tracking. The figures come from the chip testbench's idle and workload runs.
 
-.. list-table:: Idle power against four-branch load, standard cells (run signoff-3, check-idle-power, an estimate)
+.. list-table:: Idle power against four-branch load, standard cells (run signoff-4, check-idle-power, an estimate)
    :header-rows: 1
 
    * - Corner
@@ -582,14 +586,14 @@ tracking. The figures come from the chip testbench's idle and workload runs.
      - Ratio
      - Limit
    * - Slow
-     - 7.505 mW
-     - 176.661 mW
-     - 4.2%
+     - 7.283 mW
+     - 177.877 mW
+     - 4.1%
      - 15%
    * - Fast
-     - 11.455 mW
-     - 261.996 mW
-     - 4.4%
+     - 11.114 mW
+     - 263.510 mW
+     - 4.2%
      - 15%
 
 These figures are estimates. The simulator ran the testbench on the RTL, so only register outputs,
@@ -606,7 +610,7 @@ the project root, after ``make signoff``::
 
     make handoff
 
-It takes about 30 seconds and writes ``build/handoff/``. Nothing in it is committed.
+It takes about 20 seconds and writes ``build/handoff/``. Nothing in it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -683,10 +687,11 @@ input path can be set on the command line (``HANDOFF_BRANCH_BUILD``, ``HANDOFF_T
 inputs (missing parasitics, a view without the tree, the wrong database, an edited view, the
 partition's DEF as the chip's) and fails unless each of them stops it.
 
-In its trial on copies of the signoff-3 layouts, the target wrote 25 views and the manifest. It
-stopped first because the partition's RTL had changed since that run (the weight unit correction), and
-passed with ``HANDOFF_ALLOW_CHANGED_SOURCES=1``. The project's scan check then shifted every chain of
-both hand-off netlists in the simulator with the lengths above.
+On the layouts of signoff-4 the target wrote 25 views and the manifest without
+``HANDOFF_ALLOW_CHANGED_SOURCES``, because the sources matched those that the sign-off command had
+recorded. The manifest gives the partition's sign-off as OPEN and the chip's as FAIL, as the run
+ended. The project's scan check shifted every chain with the lengths above in netlists written from
+the same routed databases. The hand-off netlists of signoff-4 were not shifted on their own.
 
 What was checked
 ----------------
@@ -699,36 +704,39 @@ What was checked
      - Run
    * - Sign-off of the partition
      - OPEN on mutants alone, every other check passed, DRC and LVS included
-     - signoff-3
+     - signoff-4
    * - Sign-off of the chip
-     - OPEN on mutants and on the partition's verdict, every other check passed
-     - signoff-3
+     - FAIL on the IR check alone (section Power), OPEN on mutants and on the partition's verdict,
+       every other check passed
+     - signoff-4
    * - Timing, modes func and shift, three corners, extracted
-     - met at both levels. Chip setup +1.114 ns slow, hold +0.159 ns fast. Partition setup +0.767 ns
-       slow, hold +0.029 ns fast
-     - signoff-3
+     - met at both levels. Chip setup +1.067 ns slow, hold +0.151 ns fast. Partition setup +0.748 ns
+       slow, hold +0.165 ns fast, and +0.184 ns over its 108 timed SRAM inputs after the hold repair
+       that follows routing (309 buffers added). Setup in mode shift reads 0 at the lane chain's
+       lockup latch, which borrows
+     - signoff-4
    * - DRC of the filled chip
      - no counted marker on any deck of the kit, density and extra rules included
-     - signoff-3
+     - signoff-4
    * - LVS of the chip
-     - 217,930 instances, 7,920 nets and 90 ports compared, no fault
-     - signoff-3
+     - 221,746 instances, 7,981 nets and 90 ports compared, no fault
+     - signoff-4
    * - Project checks: flat timing, clock insertion, per-lane skew, idle power, floorplan, known
        outputs after reset, scan shift
-     - all seven passed
-     - signoff-3
+     - all seven passed. The floorplan check found the routed partition at 52.1% utilization of its
+       944.64 x 1,417.50 um core (aspect 1.50) in a 952.32 x 1,425.06 um die
+     - signoff-4
    * - Gate-level simulation
-     - the sign-off testbench runs on the synthesized netlists of both levels
-     - signoff-3
+     - every sign-off testbench run passes on the synthesized and on the routed netlists of both
+       levels, without cell delays, from three random initial states and from all ones
+     - signoff-4
 
 The following were not checked:
 
 - Timing of the scan capture cycle. Only modes func and shift are constrained, and the capture cycle is
   not simulated. No ATPG patterns or fault coverage exist.
-- Simulation of the routed netlists beyond the scan shift and the known-outputs check, and any
-  simulation with back-annotated delays.
-- Simulation of the netlists with power pins. In the hand-off trial the router read the chip's back
-  and linked it with the kit's views and the partition's, and nothing more.
+- Any simulation with back-annotated delays.
+- Simulation of the netlists with power pins, which the hand-off writes and does not read back.
 - IR drop on the I/O rails, electromigration, ESD and the package.
 - The 1,370 Pad.fR markers of the chip's DRC where the kit's bond pad meets its I/O cell, which the
   sign-off command notes and does not count.
@@ -743,19 +751,16 @@ Open items
    * - Item
      - State
    * - Mutants of the partition
-     - 24 of 30 and 15 of 20 caught on the default draw against a bar of 26. The survivors change no
-       port that the specification fixes.
+     - 23 of 30 and 14 of 20 caught in signoff-4 against a bar of 26 of 30, the control bar met. The
+       rerun of the partition's sign-off with the partition tests added since is recorded in the run
+       record of signoff-4.
    * - Mutants of the chip
-     - 24 of 30 and 15 of 20 caught. The six survivors change no pin or need a correlator tie that the
-       specification leaves open.
+     - 24 of 30 and 15 of 20 caught in signoff-4, and 25 of 30 and 15 of 20 with the sixth round of
+       chip tests. The five survivors change no pin in any sequence that the documents allow.
    * - The chip's level check
      - Open while the partition's own sign-off is OPEN.
-   * - Weight unit
-     - A weight could be published between the updates of its real and imaginary parts, so 1 of 400
-       `br_gain` values came out 10.8% off at random slot gaps. The RTL is corrected, and both levels
-       must be rebuilt and signed off again. Until then these views carry the defect.
-   * - Partition hold at the fast corner
-     - +0.029 ns on an SRAM address pin, against the flow's 0.15 ns repair margin. A hold repair after
-       routing would restore it.
+   * - Chip IR drop
+     - Not measured in signoff-4 (section Power). The IR rerun on the signoff-4 layouts is recorded
+       in the run record of signoff-4.
 
-The sign-off pending list holds each item with its figures.
+The sign-off pending list holds the mutant and level items of the chip with their figures.
