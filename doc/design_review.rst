@@ -8,7 +8,7 @@ no requirement was eased. A second review of the plan, by reading alone, gave DR
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
 failed. DR-22 was not found by a review but by a partition testbench run written after the RTL freeze,
 and is kept here with the findings because it changed the RTL. The status column says whether the test or run that covers a finding has passed, on the routed
-layouts of run signoff-3 and the benches as committed.
+layouts of run signoff-4 and the benches as committed.
 
 .. list-table::
    :header-rows: 1

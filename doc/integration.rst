@@ -16,9 +16,11 @@ layouts, and their per-lane and per-corner values below are read from the report
 
 .. note::
 
-   Both levels are **not signed off**. In run signoff-4 the partition ended OPEN on mutants alone.
+   The chip is **not signed off**. In run signoff-4 the partition ended OPEN on mutants alone, and
+   its whole run again on the same layout with the tests added since (signoff-4b) ended SIGNOFF PASS.
    The chip ended FAIL on its IR check alone (section Power), and OPEN on mutants and on the
-   partition's verdict. Section Open items gives each of them.
+   partition's verdict. The IR and level checks pass when run alone since, and the chip's mutants
+   stay open. Section Open items gives each of them.
 
 Pinout
 ------
@@ -558,7 +560,7 @@ Each partition is supplied through its TopMetal1 straps from the top's TopMetal2
      - 24.88 mW
      -
    * - Chip static IR drop from the seven supply pads of each rail
-     - not measured by the sign-off run (see the run record of signoff-4)
+     - 0.152% on `VDD` (1.83 mV), 0.184% on `VSS` (2.21 mV), IR check run alone on the signoff-4 layout
      - 2%
    * - Partition static IR drop from its pins
      - 0.064% on `VDD` (0.763 mV), 0.053% on `VSS` (0.630 mV)
@@ -566,9 +568,9 @@ Each partition is supplied through its TopMetal1 straps from the top's TopMetal2
 
 The chip's IR check of signoff-4 stopped with an error, because the IR source points of the chip's
 sign-off configuration still held the supply pad positions of the old die and touched no wire of the
-new die's grid. From commit 93935bf the sources sit on the supply bond pads of the new die, and the
-figure of the IR rerun on the signoff-4 layouts is given in the run record of signoff-4. The I/O rails
-were not analysed for IR drop.
+new die's grid. From commit 93935bf the sources sit on the supply bond pads of the new die, and the IR
+check, run again alone on the same layout, gave the figures above. The I/O rails were not analysed for
+IR drop.
 
 Idle power
 ~~~~~~~~~~
@@ -703,8 +705,9 @@ What was checked
      - Result
      - Run
    * - Sign-off of the partition
-     - OPEN on mutants alone, every other check passed, DRC and LVS included
-     - signoff-4
+     - OPEN on mutants alone, every other check passed, DRC and LVS included; SIGNOFF PASS on the
+       same layout with the later tests
+     - signoff-4, signoff-4b
    * - Sign-off of the chip
      - FAIL on the IR check alone (section Power), OPEN on mutants and on the partition's verdict,
        every other check passed
@@ -751,16 +754,16 @@ Open items
    * - Item
      - State
    * - Mutants of the partition
-     - 23 of 30 and 14 of 20 caught in signoff-4 against a bar of 26 of 30, the control bar met. The
-       rerun of the partition's sign-off with the partition tests added since is recorded in the run
-       record of signoff-4.
+     - Closed. 23 of 30 and 14 of 20 caught in signoff-4, and 26 of 30 and 17 of 20 in signoff-4b
+       (26 and 15 by the partition's own bench), against bars of 26 of 30 and 14 of 20.
    * - Mutants of the chip
      - 24 of 30 and 15 of 20 caught in signoff-4, and 25 of 30 and 15 of 20 with the sixth round of
        chip tests. The five survivors change no pin in any sequence that the documents allow.
    * - The chip's level check
-     - Open while the partition's own sign-off is OPEN.
+     - Open in the chip's whole run of signoff-4, which read the partition's OPEN verdict. It passes
+       when run alone after signoff-4b, and awaits the chip's next whole run.
    * - Chip IR drop
-     - Not measured in signoff-4 (section Power). The IR rerun on the signoff-4 layouts is recorded
-       in the run record of signoff-4.
+     - The whole run of signoff-4 failed its IR check on stale source points. Run alone with the
+       corrected points on the same layout it passed at 0.184%, but no whole chip run has passed it yet.
 
-The sign-off pending list holds the mutant and level items of the chip with their figures.
+The sign-off pending list holds the chip's mutant item with its figures.

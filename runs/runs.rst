@@ -127,3 +127,33 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0 counted (see the record)
      - 111,201 placed
+   * - signoff-4
+     - ``e96b3ac``
+     - mrc_branch (`LAGS` 4)
+     - fixed outline, hold repair after routing, filled GDS, views, whole sign-off
+     - +0.748 (slow)
+     - 0
+     - +0.165 (fast)
+     - none
+     - 0
+     - 396,388
+   * - signoff-4
+     - ``e96b3ac``
+     - mrc_top
+     - filled GDS, whole sign-off (IR check failed on stale source points, then passed alone)
+     - +1.067 (slow)
+     - 0
+     - +0.151 (fast)
+     - none
+     - 0 counted (see the record)
+     - 111,959 placed
+   * - signoff-4b
+     - ``93935bf``
+     - mrc_branch (`LAGS` 4)
+     - whole sign-off again on the signoff-4 layout with the later tests: SIGNOFF PASS
+     - +0.748 (slow)
+     - 0
+     - +0.165 (fast)
+     - none
+     - 0
+     - 396,388
