@@ -256,7 +256,9 @@ all seven checks passed:
      - 60 um
 
 The four-state simulations and the scan flush through all ten chains passed as before. The flat shift
-setup reads 0 at the lane chains' lockup latches, which borrow.
+setup reads 0 at the lane chains' lockup latches, which borrow. The eighth check, ``check-clock-gates``,
+landed with the sixth round of tests after this run, and passed when run alone at ``6720f2b`` (every
+gate stops in idle and passes every edge at load, in 16 s).
 
 Tests after the whole runs
 --------------------------
