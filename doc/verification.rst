@@ -648,7 +648,7 @@ Partition cases
 ~~~~~~~~~~~~~~~
 
 The same command writes the partition cases into `tests/cases/branch_*`. Each holds one lane (`lane0.hex`),
-the transmitted symbols (`expect.hex`), the expected `br_gain` of every symbol (`gain.hex`, 128 |g|^2 for the
+the transmitted symbols (`expect.hex`), the expected `br_gain` of every symbol (`gain.hex`, 128 \|g\|^2 for the
 path gain g at its on-time sample) and `params.hex` with the register values, settling counts, tolerance,
 frame tags and gain steps. Frames are 2,050 samples long. The generator runs the datapath model with the
 known decisions from every start, and stops with an error if it does not settle or leaves the tolerance.
@@ -822,7 +822,7 @@ Checks at the partition ports
        allowed only within three symbols of a stand-in and before the settling count, and every stand-in
        must give one.
    * - Initial weight
-     - The first `br_gain` after every start equals `WEIGHT_INIT`^2 >>> 13.
+     - The first `br_gain` after every start equals `WEIGHT_INIT` ^ 2 >>> 13.
    * - Exact outputs
      - In the exact phases, `br_gain` equals `WEIGHT_INIT`^2 >>> 13 and `br` lies within 2 LSB plus 0.5% of
        `WEIGHT_INIT` 2,047 k d >>> 13 for every output, which leaves room for the sine table's rounding. No
@@ -836,10 +836,10 @@ Checks at the partition ports
      - From the settling count (128 symbols, 288 in the steer case), `br` sliced against `br_gain` gives the
        transmitted level.
    * - Soft values
-     - From 256 symbols (640 in the steer case), |br - br_gain d| is within the tolerance T below, in units
+     - From 256 symbols (640 in the steer case), \|br - br_gain d\| is within the tolerance T below, in units
        of `br_gain`.
    * - Gain
-     - From 512 symbols, `br_gain` is within 10% (plus 2) of 128 |g|^2, or within 5% of the initial weight's
+     - From 512 symbols, `br_gain` is within 10% (plus 2) of 128 \|g\|^2, or within 5% of the initial weight's
        gain where `WMU` is 15.
    * - Status
      - `sts_live` never falls without a cause, and falls with `slot_ready` and `br_valid` within five cycles
