@@ -22,6 +22,9 @@ pnr_cts_vars = PNR_CTS_ARGS="-max_skew $(1)"
 SIM_EXE ?= /usr/local/bin/poppy
 # Compile and run a testbench in four states; the caller adds files, top and plusargs
 SIM_RUN = $(SIM_EXE) sim -nospecify
+# Run to the end of a window and write one scope's activity in it as SAIF. The
+# caller adds the file, the scope and the window in ps, then files, top and plusargs.
+SIM_ACTIVITY_RUN = $(TOOLS_DIR)/sim_activity.sh $(SIM_EXE)
 
 # Pictures and database conversion stay with OpenROAD, which can't read the
 # router's databases: stages are handed over as DEF.
