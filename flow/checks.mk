@@ -163,14 +163,24 @@ check-lane-skew: $(CHECKS_LAYOUT)
 	  $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_LANE_SKEW)/$(corner).log)
 
 # 4. Idle power against full load, from the chip testbench's activity
-# The testbench runs on the RTL, so only the signals whose names the netlist
-# keeps (register outputs, ports, kept cells' pins) carry simulated activity.
+# By default the testbench runs on the routed netlists, so every net carries
+# simulated activity. CHECKS_POWER_ACTIVITY=rtl runs it on the RTL instead,
+# where only the signals whose names the netlist keeps (register outputs,
+# ports, kept cells' pins) carry simulated activity and the timer propagates
+# the rest, which makes the figure an estimate.
+CHECKS_POWER_ACTIVITY ?= gate
+ifeq ($(filter gate rtl,$(CHECKS_POWER_ACTIVITY)),)
+$(error CHECKS_POWER_ACTIVITY is gate or rtl, not '$(CHECKS_POWER_ACTIVITY)')
+endif
 CHECKS_POWER = $(CHECKS_BUILD)/idle_power
 CHECKS_SIM_FILES = $(CHECKS_CELL_MODELS) $(sort $(wildcard $(CHECKS_ROOT)/rtl/common/*.sv)) \
   $(sort $(wildcard $(CHECKS_ROOT)/rtl/branch/*.sv)) $(sort $(wildcard $(CHECKS_ROOT)/rtl/top/*.sv)) \
   $(CHECKS_ROOT)/tb/mrc_tb.sv
-CHECKS_IDLE_VCD ?= $(CHECKS_POWER)/idle_window.vcd
-CHECKS_LOAD_VCD ?= $(CHECKS_POWER)/load_window.vcd
+CHECKS_GATE_SIM_FILES = $(CHECKS_CELL_MODELS) $(CHECKS_BRANCH_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_ROOT)/tb/mrc_tb.sv
+CHECKS_POWER_DUMP = $(if $(filter rtl,$(CHECKS_POWER_ACTIVITY)),vcd,saif)
+CHECKS_IDLE_ACTIVITY ?= $(CHECKS_POWER)/idle_window.$(CHECKS_POWER_DUMP)
+CHECKS_LOAD_ACTIVITY ?= $(CHECKS_POWER)/load_window.$(CHECKS_POWER_DUMP)
+CHECKS_POWER_NOTE = $(if $(filter rtl,$(CHECKS_POWER_ACTIVITY)),estimate from RTL activity,gate-level activity of the routed netlists)
 
 $(CHECKS_POWER)/idle_window.vcd $(CHECKS_POWER)/load_window.vcd: $(CHECKS_ROOT)/tb/mrc_tb.sv $(wildcard $(CHECKS_ROOT)/rtl/*/*.sv)
 	@mkdir -p $(CHECKS_POWER)
@@ -188,12 +198,48 @@ $(CHECKS_POWER)/idle_window.vcd $(CHECKS_POWER)/load_window.vcd: $(CHECKS_ROOT)/
 	  --from-ns $(CHECKS_LOAD_FROM_NS) --to-ns $(CHECKS_LOAD_TO_NS)
 	@rm -f $(CHECKS_POWER)/idle.vcd $(CHECKS_POWER)/workload.vcd
 
-check-idle-power: $(CHECKS_LAYOUT) $(CHECKS_IDLE_VCD) $(CHECKS_LOAD_VCD)
-	@rm -f $(CHECKS_POWER)/*_power.*
+# Gate-level activity of one window
+# The run ends at the window's end, so it has no verdict of its own. It must
+# print what the whole run of its test printed up to there, so that both are
+# the same simulation, and its activity must span the window.
+# $(1) window, $(2) test, $(3) and $(4) window in ns
+checks_idle_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(CHECKS_POWER)/idle_sim.log)
+CHECKS_POWER_FAIL = rm -f $(CHECKS_POWER)/idle_window.saif $(CHECKS_POWER)/load_window.saif; exit 1
+define checks_gate_window
+	from_ns="$(3)"; to_ns="$(4)"; [ -n "$$from_ns" ] && [ -n "$$to_ns" ] \
+	  || { echo "check-idle-power: FAIL, no $(1) window in the $(2) run"; $(CHECKS_POWER_FAIL); }; \
+	from=$$(awk -v ns=$$from_ns 'BEGIN {printf "%.0f", ns * 1000}'); to=$$(awk -v ns=$$to_ns 'BEGIN {printf "%.0f", ns * 1000}'); \
+	cd $(CHECKS_ROOT) && $(SIM_ACTIVITY_RUN) $(CHECKS_POWER)/$(1)_window.saif mrc_tb.dut $$from $$to \
+	  $(CHECKS_GATE_SIM_FILES) --top mrc_tb +test=$(2) +period_ns=8.51 > $(CHECKS_POWER)/$(1)_window_sim.log 2>&1 \
+	  || { tail -3 $(CHECKS_POWER)/$(1)_window_sim.log; echo "check-idle-power: FAIL, no activity for the $(1) window"; $(CHECKS_POWER_FAIL); }; \
+	grep "^\[" $(CHECKS_POWER)/$(1)_window_sim.log > $(CHECKS_POWER)/$(1)_window_lines.txt; \
+	lines=$$(wc -l < $(CHECKS_POWER)/$(1)_window_lines.txt); \
+	grep "^\[" $(CHECKS_POWER)/$(2)_sim.log | head -n $$lines | cmp -s - $(CHECKS_POWER)/$(1)_window_lines.txt && [ $$lines -gt 0 ] \
+	  || { echo "check-idle-power: FAIL, the $(1) window's run departs from the whole $(2) run"; $(CHECKS_POWER_FAIL); }; \
+	awk -v span=$$((to - from)) '/^\(TIMESCALE 1 ps\)/ {ps = 1} /^\(DURATION / {duration = $$2 + 0} \
+	  END {exit !(ps && duration <= span && duration >= 0.99 * span)}' $(CHECKS_POWER)/$(1)_window.saif \
+	  || { echo "check-idle-power: FAIL, the $(1) window's activity does not span $$from to $$to ps"; $(CHECKS_POWER_FAIL); }; \
+	echo "  $(1) window: $$from to $$to ps of the $(2) run, $$(tail -1 $(CHECKS_POWER)/$(1)_window_sim.log)"
+endef
+
+$(CHECKS_POWER)/idle_window.saif $(CHECKS_POWER)/load_window.saif &: $(CHECKS_BRANCH_NETLIST) $(CHECKS_TOP_NETLIST) \
+  $(CHECKS_ROOT)/tb/mrc_tb.sv
+	@mkdir -p $(CHECKS_POWER) && rm -f $(CHECKS_POWER)/idle_window.saif $(CHECKS_POWER)/load_window.saif
+	@echo "check-idle-power: simulating the idle and workload runs on the routed netlists"
+	@for test in idle workload; do \
+	  cd $(CHECKS_ROOT) && $(SIM_RUN) $(CHECKS_GATE_SIM_FILES) --top mrc_tb +test=$$test +period_ns=8.51 \
+	    > $(CHECKS_POWER)/$${test}_sim.log 2>&1 || { tail -5 $(CHECKS_POWER)/$${test}_sim.log; echo "check-idle-power: FAIL, the $$test run on the netlists stopped"; exit 1; }; \
+	  grep -q "^BENCH PASS" $(CHECKS_POWER)/$${test}_sim.log || { echo "check-idle-power: FAIL, the $$test run on the netlists failed"; exit 1; }; \
+	done
+	@$(call checks_gate_window,idle,idle,$(call checks_idle_figure,idle_start_ns),$(call checks_idle_figure,idle_end_ns))
+	@$(call checks_gate_window,load,workload,$(CHECKS_LOAD_FROM_NS),$(CHECKS_LOAD_TO_NS))
+
+check-idle-power: $(CHECKS_LAYOUT) $(CHECKS_IDLE_ACTIVITY) $(CHECKS_LOAD_ACTIVITY)
+	@mkdir -p $(CHECKS_POWER) && rm -f $(CHECKS_POWER)/*_power.*
 	@$(foreach corner,$(CHECKS_CORNERS),\
-	  $(call checks_flat,idle_power.tcl,func,$(corner),$(CHECKS_POWER)/$(corner)_power,IDLE_VCD=$(CHECKS_IDLE_VCD) LOAD_VCD=$(CHECKS_LOAD_VCD) IDLE_POWER_LIMIT=$(CHECKS_IDLE_POWER_LIMIT));)
+	  $(call checks_flat,idle_power.tcl,func,$(corner),$(CHECKS_POWER)/$(corner)_power,IDLE_ACTIVITY=$(CHECKS_IDLE_ACTIVITY) LOAD_ACTIVITY=$(CHECKS_LOAD_ACTIVITY) IDLE_POWER_LIMIT=$(CHECKS_IDLE_POWER_LIMIT));)
 	@$(CHECKS_VERDICT) --name check-idle-power --summary $(CHECKS_POWER)/summary.txt \
-	  --note "estimate from RTL activity" $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_POWER)/$(corner)_power.log)
+	  --note "$(CHECKS_POWER_NOTE)" $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_POWER)/$(corner)_power.log)
 
 # 5. The chip's partitions, channels, die and pads
 CHECKS_FLOORPLAN = $(CHECKS_BUILD)/chip_floorplan
@@ -306,9 +352,9 @@ check-lane-skew-bad: $(CHECKS_LAYOUT)
 	$(call checks_expect_fail,check-lane-skew,EXTRA_SDC=$(CHECKS_BAD)/lane_skew_late_bit.sdc CHECKS_CORNERS=fast CHECKS_LANE_SKEW=$(CHECKS_BAD_BUILD)/lane_skew,^check-lane-skew: FAIL.*lane2/fast)
 
 # Idle measured on the workload's own activity
-check-idle-power-bad: $(CHECKS_LAYOUT) $(CHECKS_LOAD_VCD)
+check-idle-power-bad: $(CHECKS_LAYOUT) $(CHECKS_LOAD_ACTIVITY)
 	@mkdir -p $(CHECKS_BAD_BUILD)
-	$(call checks_expect_fail,check-idle-power,CHECKS_IDLE_VCD=$(CHECKS_LOAD_VCD) CHECKS_CORNERS=slow CHECKS_POWER=$(CHECKS_BAD_BUILD)/idle_power,FAIL.*idle_power/slow)
+	$(call checks_expect_fail,check-idle-power,CHECKS_IDLE_ACTIVITY=$(CHECKS_LOAD_ACTIVITY) CHECKS_LOAD_ACTIVITY=$(CHECKS_LOAD_ACTIVITY) CHECKS_CORNERS=slow CHECKS_POWER=$(CHECKS_BAD_BUILD)/idle_power,FAIL.*idle_power/slow)
 
 check-chip-floorplan-bad:
 	@mkdir -p $(CHECKS_BAD_BUILD)
