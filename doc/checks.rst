@@ -40,9 +40,10 @@ figure against its limit, failures first.
      - 0.6 ns
      - about 15 s
    * - ``check-idle-power``
-     - Idle standard-cell power over four-branch load, from the chip testbench's activity
+     - Idle standard-cell power over four-branch load, from the chip testbench's activity on the routed
+       netlists
      - 15%
-     - about 30 s
+     - about 2.5 min
    * - ``check-chip-floorplan``
      - Partition positions and orientations, channels between the partitions of each row, die size and
        area, pads on each edge, the routed partition's utilization and aspect
@@ -114,17 +115,33 @@ two delays behind each.
 Idle power
 ----------
 
-The chip testbench runs twice in the simulator with an activity dump, once as ``+test=idle`` and once as
-``+test=workload``. The idle window is the one that the idle run prints (`idle_start_ns` to
+The chip testbench runs in the simulator on the netlists of both levels with the kit's cell models,
+without cell delays, once as ``+test=idle`` and once as ``+test=workload``. Each run goes to its end and
+must print ``BENCH PASS``. The idle window is the one that the idle run prints (`idle_start_ns` to
 `idle_end_ns`). The load window is 30 to 40 us of the workload run, after every branch has settled, and
-you can move it with `CHECKS_LOAD_FROM_NS` and `CHECKS_LOAD_TO_NS`. ``scripts/vcd_to_netlist.py`` renames
-the dump's signals to the netlist's names, and the power report then counts the sequential,
+you can move it with `CHECKS_LOAD_FROM_NS` and `CHECKS_LOAD_TO_NS`.
+
+Each test then runs a second time up to the end of its window, and the simulator writes the activity of
+every net under the chip within the window as SAIF. The second run must print the same lines as the
+first up to that point, and its activity must span the window. The power session gives each net's toggle
+rate and time high to every pin on the net. It fails when a net of the file is missing from the netlist
+or a pin is left without activity, so the timer propagates nothing. The report counts the sequential,
 combinational and clock groups, without pads and SRAMs.
 
-The activity comes from the RTL, so the figure is an estimate. Register outputs, ports and the pins of
-cells that the RTL places (clock gates, the clock inverter, delay cells, pads) carry simulated activity.
-Every other net gets the activity that the timer propagates from these, and the clock pins behind a
-clock gate get the gate's propagated activity, not its simulated one.
+The cells switch without delay, so glitches are not simulated and the combinational power does not
+include them. A net that stays unknown through a window carries no activity there. These are the unused
+outputs of the SRAMs' write ports in both windows, and in the idle window also their read outputs and
+the buffers behind them, which no read has set since reset. The report gives the number of such nets.
+
+Activity from the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``make check-idle-power CHECKS_POWER_ACTIVITY=rtl`` the testbench runs on the RTL instead, which
+takes about a minute. ``scripts/vcd_to_netlist.py`` renames the dump's signals to the netlist's names,
+and only register outputs, ports and the pins of cells that the RTL places (clock gates, the clock
+inverter, delay cells, pads) carry simulated activity. Every other net gets the activity that the timer
+propagates from these, and the clock pins behind a clock gate get the gate's propagated activity, not its
+simulated one. The figure is then an estimate, and the verdict says so.
 
 Chip floorplan
 --------------
