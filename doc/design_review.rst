@@ -7,8 +7,9 @@ fault with the case that shows it. Every finding up to DR-16 changed the plan as
 no requirement was eased. A second review of the plan, by reading alone, gave DR-17 to DR-21. Each was
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
 failed. DR-22 was not found by a review but by a partition testbench run written after the RTL freeze,
-and is kept here with the findings because it changed the RTL. The status column says whether the test or run that covers a finding has passed, on the routed
-layouts of run signoff-4 and the benches as committed.
+and is kept here with the findings because it changed the RTL. The status column says whether the
+test or run that covers a finding has passed, on the routed layouts of release 1.0 (identical to those of
+run signoff-4) and the benches as committed.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +135,8 @@ layouts of run signoff-4 and the benches as committed.
      - minor
      - The gates are instantiated through a wrapper with dont_touch, and normalization is gated in idle.
      - Idle-power script at both corners
-     - passed (estimate from RTL activity)
+     - passed, 10.3% at slow and 10.4% at fast, from gate-level activity of the routed netlists
+       (release-1.0)
    * - DR-16
      - Choosing `LAGS` by cell count sizes logic to a number.
      - minor

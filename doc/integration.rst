@@ -9,18 +9,16 @@ in a package and on a board, to time and simulate it, and to test it. The pins' 
 word, the configuration packets and the registers are described in the Vestry-MRC interface, and the
 derivation of every budget in the Vestry-MRC specification.
 
-Every figure here names the run that made it. The layouts are those of run signoff-4, in which both
-levels were rebuilt and signed off again, and which is described in the run record of signoff-4. They
-carry the correction of the weight unit (commit 2cdd280). The project checks ran on these routed
+Every figure here names the run that made it. The layouts are those of release 1.0 (commit 1f9f0fa),
+built from a clean checkout by ``make signoff`` and described in the run record of release-1.0. Its
+routed DEFs are identical to those of the earlier run signoff-4. The project checks ran on these routed
 layouts, and their per-lane and per-corner values below are read from the reports of that checks run.
 
 .. note::
 
-   The chip is **not signed off**. In run signoff-4 the partition ended OPEN on mutants alone, and
-   its whole run again on the same layout with the tests added since (signoff-4b) ended SIGNOFF PASS.
-   The chip ended FAIL on its IR check alone (section Power), and OPEN on mutants and on the
-   partition's verdict. The IR and level checks pass when run alone since, and the chip's mutants
-   stay open. Section Open items gives each of them.
+   The chip is **not signed off**. In release 1.0 the partition ended SIGNOFF PASS. The chip passed
+   every check but one and ended OPEN on its mutants, 25 of 30 caught against a bar of 26, because the
+   five survivors change no pin. Section Open items gives the figures.
 
 Pinout
 ------
@@ -33,7 +31,7 @@ outputs switch together into 10 pF.
 
 The tables give the order along each edge. The same list with every bond pad's x and y is written by
 ``make handoff`` as ``pins/mrc_top_pins.csv``, read from the routed DEF, and the tables below come from
-that list for run signoff-4. Within a bus the pads are on an 80 um pitch.
+that list for run release-1.0. Within a bus the pads are on an 80 um pitch.
 
 .. list-table:: Pads per edge
    :header-rows: 1
@@ -320,7 +318,7 @@ Each lane clock feeds only its own partition. Every crossing between a lane cloc
 inside a partition, through Gray-coded pointers and two-stage synchronizers, so the board needs no
 phase relation between them. In shift mode every clock pin runs at 25 MHz, all in phase.
 
-The clock trees were measured from the pads on the layouts of run signoff-4 (check-clock-insertion):
+The clock trees were measured from the pads on the layouts of run release-1.0 (check-clock-insertion):
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +360,7 @@ The per-lane skew is the spread of the 26 data-minus-clock values, each the data
 to the capture register less the capture edge's delay from the clock pad. It is computed once with
 the latest arrivals and once with the earliest. The limit is 0.6 ns at both corners.
 
-.. list-table:: Per-lane skew, spread of the 26 values (run signoff-4, check-lane-skew)
+.. list-table:: Per-lane skew, spread of the 26 values (run release-1.0, check-lane-skew)
    :header-rows: 1
 
    * - Lane
@@ -408,7 +406,7 @@ Output link
 10 pF, so you sample them on the rising edge of `out_clk`. Each symbol is two bytes, soft I then soft
 Q (the Vestry-MRC interface, section Output link).
 
-.. list-table:: Output timing at the pins into 10 pF (run signoff-4)
+.. list-table:: Output timing at the pins into 10 pF (run release-1.0)
    :header-rows: 1
 
    * - Corner
@@ -479,7 +477,7 @@ to 7 each start with a segment of top core registers, pass a lockup latch and co
 core chain of one partition. Lengths are counted in shift cycles, which equal the scan flops of the
 chain, because no lockup latch holds a bit of its own.
 
-.. list-table:: Scan chains (run signoff-4, check-scan)
+.. list-table:: Scan chains (run release-1.0, check-scan)
    :header-rows: 1
 
    * - Chain
@@ -546,7 +544,7 @@ Power
 
 Each partition is supplied through its TopMetal1 straps from the top's TopMetal2 grid and core ring.
 
-.. list-table:: Power and static IR drop (run signoff-4)
+.. list-table:: Power and static IR drop (run release-1.0)
    :header-rows: 1
 
    * - Figure
@@ -560,26 +558,25 @@ Each partition is supplied through its TopMetal1 straps from the top's TopMetal2
      - 24.88 mW
      -
    * - Chip static IR drop from the seven supply pads of each rail
-     - 0.152% on `VDD` (1.83 mV), 0.184% on `VSS` (2.21 mV), IR check run alone on the signoff-4 layout
+     - 0.449% on `VDD` (5.39 mV), 0.415% on `VSS` (4.97 mV)
      - 2%
    * - Partition static IR drop from its pins
      - 0.064% on `VDD` (0.763 mV), 0.053% on `VSS` (0.630 mV)
      - 1%
 
-The chip's IR check of signoff-4 stopped with an error, because the IR source points of the chip's
-sign-off configuration still held the supply pad positions of the old die and touched no wire of the
-new die's grid. From commit 93935bf the sources sit on the supply bond pads of the new die, and the IR
-check, run again alone on the same layout, gave the figures above. The I/O rails were not analysed for
-IR drop.
+The IR check places the sources on the supply bond pads and takes each instance's power from the
+power check's workload run, with each partition at the power of its own run. The worst `VDD` drop lies
+at `u_branch1`. The I/O rails were not analysed for IR drop.
 
 Idle power
 ~~~~~~~~~~
 
 Idle is the chip with every lane clock running, every branch disabled and no samples. Its
 standard-cell power, pads and SRAMs left out, must stay below 15% of the same power with four branches
-tracking. The figures come from the chip testbench's idle and workload runs.
+tracking. The figures come from the chip testbench's idle and workload runs, simulated on the routed
+netlists of both levels, with every net's activity in each window taken from that simulation.
 
-.. list-table:: Idle power against four-branch load, standard cells (run signoff-4, check-idle-power, an estimate)
+.. list-table:: Idle power against four-branch load, standard cells (run release-1.0, check-idle-power)
    :header-rows: 1
 
    * - Corner
@@ -588,21 +585,25 @@ tracking. The figures come from the chip testbench's idle and workload runs.
      - Ratio
      - Limit
    * - Slow
-     - 7.283 mW
-     - 177.877 mW
-     - 4.1%
+     - 7.152 mW
+     - 69.773 mW
+     - 10.3%
      - 15%
    * - Fast
-     - 11.114 mW
-     - 263.510 mW
-     - 4.2%
+     - 10.943 mW
+     - 104.900 mW
+     - 10.4%
      - 15%
 
-These figures are estimates. The simulator ran the testbench on the RTL, so only register outputs,
-ports and the pins of cells that the RTL places (clock gates, the clock inverter, delay cells, pads)
-carry simulated activity. Every other net, and every clock pin behind a clock gate, gets the activity
-that the timer propagates from them. A gate-level run of the routed netlist would give the measured
-figure and has not been made.
+The load window is 30 to 40 us of the workload run, and the idle window is the one that the idle run
+prints. The simulation has no cell delays, so glitches are not counted. They would add mostly to the
+combinational power at load, so the ratio with glitches would be lower than the one above. In the idle
+window the SRAMs' read outputs, which no read has set since reset, stay unknown and carry no activity.
+
+The earlier figures of 4.1% and 4.2% (run signoff-4) were estimates from RTL activity, in which the timer
+propagated activity from the registers through the logic. That estimate put the load at 177.9 mW at the
+slow corner, 2.5 times the simulated 69.8 mW, and the idle power within 2% of the simulated one.
+``make check-idle-power CHECKS_POWER_ACTIVITY=rtl`` still gives it.
 
 Hand-off views
 --------------
@@ -612,7 +613,7 @@ the project root, after ``make signoff``::
 
     make handoff
 
-It takes about 20 seconds and writes ``build/handoff/``. Nothing in it is committed.
+It takes about 30 seconds and writes ``build/handoff/``. Nothing in it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -689,11 +690,11 @@ input path can be set on the command line (``HANDOFF_BRANCH_BUILD``, ``HANDOFF_T
 inputs (missing parasitics, a view without the tree, the wrong database, an edited view, the
 partition's DEF as the chip's) and fails unless each of them stops it.
 
-On the layouts of signoff-4 the target wrote 25 views and the manifest without
+In release 1.0 the target wrote 25 views and the manifest in 26 seconds without
 ``HANDOFF_ALLOW_CHANGED_SOURCES``, because the sources matched those that the sign-off command had
-recorded. The manifest gives the partition's sign-off as OPEN and the chip's as FAIL, as the run
+recorded. The manifest gives the partition's sign-off as PASS and the chip's as OPEN, as the runs
 ended. The project's scan check shifted every chain with the lengths above in netlists written from
-the same routed databases. The hand-off netlists of signoff-4 were not shifted on their own.
+the same routed databases. The hand-off netlists were not shifted on their own.
 
 What was checked
 ----------------
@@ -705,34 +706,32 @@ What was checked
      - Result
      - Run
    * - Sign-off of the partition
-     - OPEN on mutants alone, every other check passed, DRC and LVS included; SIGNOFF PASS on the
-       same layout with the later tests
-     - signoff-4, signoff-4b
+     - SIGNOFF PASS, every check passed, DRC and LVS included
+     - release-1.0
    * - Sign-off of the chip
-     - FAIL on the IR check alone (section Power), OPEN on mutants and on the partition's verdict,
-       every other check passed
-     - signoff-4
+     - SIGNOFF OPEN on mutants alone, every other check passed, IR drop and the level check included
+     - release-1.0
    * - Timing, modes func and shift, three corners, extracted
      - met at both levels. Chip setup +1.067 ns slow, hold +0.151 ns fast. Partition setup +0.748 ns
        slow, hold +0.165 ns fast, and +0.184 ns over its 108 timed SRAM inputs after the hold repair
        that follows routing (309 buffers added). Setup in mode shift reads 0 at the lane chain's
        lockup latch, which borrows
-     - signoff-4
+     - release-1.0 (the SRAM input figure from signoff-4, whose layout is identical)
    * - DRC of the filled chip
      - no counted marker on any deck of the kit, density and extra rules included
-     - signoff-4
+     - release-1.0
    * - LVS of the chip
      - 221,746 instances, 7,981 nets and 90 ports compared, no fault
-     - signoff-4
+     - release-1.0
    * - Project checks: flat timing, clock insertion, per-lane skew, idle power, floorplan, known
-       outputs after reset, scan shift
-     - all seven passed. The floorplan check found the routed partition at 52.1% utilization of its
+       outputs after reset, scan shift, clock gates
+     - all eight passed. The floorplan check found the routed partition at 52.1% utilization of its
        944.64 x 1,417.50 um core (aspect 1.50) in a 952.32 x 1,425.06 um die
-     - signoff-4
+     - release-1.0
    * - Gate-level simulation
      - every sign-off testbench run passes on the synthesized and on the routed netlists of both
        levels, without cell delays, from three random initial states and from all ones
-     - signoff-4
+     - release-1.0
 
 The following were not checked:
 
@@ -743,7 +742,8 @@ The following were not checked:
 - IR drop on the I/O rails, electromigration, ESD and the package.
 - The 1,370 Pad.fR markers of the chip's DRC where the kit's bond pad meets its I/O cell, which the
   sign-off command notes and does not count.
-- The idle power from gate-level activity (the figure above is an estimate).
+- Glitch power, since the activity for the idle-power figures comes from a simulation without cell
+  delays.
 
 Open items
 ----------
@@ -754,16 +754,10 @@ Open items
    * - Item
      - State
    * - Mutants of the partition
-     - Closed. 23 of 30 and 14 of 20 caught in signoff-4, and 26 of 30 and 17 of 20 in signoff-4b
-       (26 and 15 by the partition's own bench), against bars of 26 of 30 and 14 of 20.
+     - Closed. 26 of 30 and 15 of 20 caught by the partition's own bench in release 1.0, against bars
+       of 26 of 30 and 14 of 20.
    * - Mutants of the chip
-     - 24 of 30 and 15 of 20 caught in signoff-4, and 25 of 30 and 15 of 20 with the sixth round of
-       chip tests. The five survivors change no pin in any sequence that the documents allow.
-   * - The chip's level check
-     - Open in the chip's whole run of signoff-4, which read the partition's OPEN verdict. It passes
-       when run alone after signoff-4b, and awaits the chip's next whole run.
-   * - Chip IR drop
-     - The whole run of signoff-4 failed its IR check on stale source points. Run alone with the
-       corrected points on the same layout it passed at 0.184%, but no whole chip run has passed it yet.
+     - Open. 25 of 30 and 15 of 20 caught in release 1.0, the same as after the sixth round of chip
+       tests. The five survivors change no pin in any sequence that the documents allow.
 
 The sign-off pending list holds the chip's mutant item with its figures.

@@ -157,3 +157,26 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0
      - 396,388
+   * - release-1.0
+     - ``1f9f0fa``
+     - mrc_branch (`LAGS` 4)
+     - clean checkout, ``make signoff`` (layout identical to signoff-4), views, whole and release
+       sign-off: SIGNOFF PASS
+     - +0.748 (slow)
+     - 0
+     - +0.165 (fast)
+     - none
+     - 0
+     - 396,388
+   * - release-1.0
+     - ``1f9f0fa``
+     - mrc_top
+     - clean checkout, ``make signoff`` (layout identical to signoff-4), views, whole and release
+       sign-off: OPEN on mutants alone; release run FAIL on mutants, stopped before its
+       DRC ended
+     - +1.067 (slow)
+     - 0
+     - +0.151 (fast)
+     - none
+     - 0 counted (see the record)
+     - 111,959 placed
