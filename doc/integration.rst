@@ -596,9 +596,10 @@ netlists of both levels, with every net's activity in each window taken from tha
      - 15%
 
 The load window is 30 to 40 us of the workload run, and the idle window is the one that the idle run
-prints. The simulation has no cell delays, so glitches are not counted. They would add mostly to the
-combinational power at load, so the ratio with glitches would be lower than the one above. In the idle
-window the SRAMs' read outputs, which no read has set since reset, stay unknown and carry no activity.
+prints. The simulation has no cell delays, so glitches are not counted. Glitches are expected to add
+mostly to the combinational power at load, which would lower the ratio, but this was not measured. In
+the idle window the SRAMs' read outputs, which no read has set since reset, stay unknown and carry no
+activity.
 
 The earlier figures of 4.1% and 4.2% (run signoff-4) were estimates from RTL activity, in which the timer
 propagated activity from the registers through the logic. That estimate put the load at 177.9 mW at the
