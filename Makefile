@@ -9,6 +9,7 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/exceptions.mk
 include flow/handoff.mk
+include flow/proofs.mk
 
 .PHONY: all cases designs sim ci signoff signoff-build place pictures clean
 

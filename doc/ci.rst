@@ -64,6 +64,14 @@ under ``build/ci/``, so a CI run in your own checkout leaves ``build/mrc_branch`
    * - early-top
      - ``ci-early-top``
      - ``signoff run --early`` passes on the chip's synthesized netlist
+   * - proofs
+     - ``proofs``
+     - the project's two proofs that survivors 0 and 11 of the chip's default mutant draw change no
+       output pass (``flow/proofs.mk``, section Seventh round of ``doc/verification.rst``)
+   * - proofs-bad
+     - ``proofs-bad``
+     - the same proofs, run on changes that do alter the outputs, end with a counterexample or an
+       unproven cell
 
 The sign-off runs exit 0 for SIGNOFF PARTIAL and SIGNOFF OPEN. Misses that are known and accepted for
 now stand in ``signoff/pending`` and ``tb/pending``, and an early run takes only rows that start with

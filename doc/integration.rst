@@ -759,6 +759,8 @@ Open items
        of 26 of 30 and 14 of 20.
    * - Mutants of the chip
      - Open. 25 of 30 and 15 of 20 caught in release 1.0, the same as after the sixth round of chip
-       tests. The five survivors change no pin in any sequence that the documents allow.
+       tests. The five survivors change no pin in any sequence that the documents allow. A seventh
+       round found every pin of the twelve runs unchanged under four of them, and proves that two
+       change no output of their units.
 
 The sign-off pending list holds the chip's mutant item with its figures.

@@ -1374,6 +1374,35 @@ default draw leaves these survivors at commit 0fe9d8d:
      - Needs a mu wrap during a steer. The exact phases and bit-exact segments hold mu at 0, and no
        run is known to wrap mu during a steer
 
+The seventh round (commit 1f9f0fa's RTL and testbench, which release 1.0 signed off) asked whether any
+input at all shows the five survivors, and added the project's own proofs for two of them:
+
+- Pin traces. The sign-off's mutant bench of release 1.0 was rebuilt from the build command that the
+  sign-off command left beside it, with one change to a copy of the testbench: a line that prints
+  every change of `out_data` and `out_valid` with its time. All twelve runs were repeated with no mutant
+  and with each of survivors 0, 2, 12 and 15. Every run passed, and each survivor's trace equals the
+  trace without a mutant in every value and every time step. A probe run added to that copy restarted
+  branch 2 by `CORE_RESET` twice, with lane 2's tag of frames 1 and 2 on the first sample that its write
+  side stores, which is where survivor 15 moved the acquisition at the partition's ports. Its trace
+  also equals the one without a mutant. The copy of the testbench and these runs are not in the
+  repository, because they read the sign-off command's mutated netlist.
+- Proofs, ``make proofs`` (``flow/proofs.mk``, ``tests/formal``), in CI. For survivor 0 a miter holds
+  the packet parser and a copy with the survivor's change, each feeding the configuration bus and four
+  copies of the branch registers behind port registers, as in the partition. From a start of zeros,
+  under every sequence on the control-word inputs, the prover (SymbiYosys with ABC's PDR) shows that
+  `ctl_ready`, the top registers, the branch enables and every branch register output stay equal (57 s).
+  For survivor 11, Yosys's equivalence passes prove the interpolator with bit 9 of `y_4` stuck at 0 in
+  its upper clamp equal to the interpolator, register by register (2 s). The same proof also holds with
+  bit 15 in place of bit 9, so no input brings `y_4` between 32,768 and 65,535. ``make proofs-bad``
+  runs both proofs on changes that do alter the outputs, a parser that also rejects target 4 and a
+  clamp at 1,000, and passes only when the first ends with a counterexample and the second with
+  unproven cells. The times are those of ``make proofs`` on this machine at the round's commit.
+
+No proof was attempted for survivors 2, 12 and 15. Each rests on the top and a partition together:
+the combiner's answer to every `br_valid`, slot control's timing against the reader's line, and the
+restart's sequence against the lane's sample rate. Nothing in the seventh round catches a survivor, so
+the chip's default draw stays at 25 of 30.
+
 The chip's `--seed 2` draw leaves the same survivors at commits c1ca82a, 2cdd280, a91b51f and 0fe9d8d:
 
 .. list-table::

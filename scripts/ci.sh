@@ -77,6 +77,10 @@ else
   done
 fi
 
+# The project's proofs of two mutant survivors, and their runs on changes that alter the outputs
+step proofs 1800 "^proof-|^proofs:" proofs
+step proofs-bad 1800 "^proof-|^proofs_bad:" proofs-bad
+
 # Collect the function sign-off
 echo "ci: waiting for the function sign-off"
 wait $FUNCTION_PID
@@ -90,13 +94,13 @@ echo
 printf "%-18s %-8s %8s\n" step verdict seconds
 failed=0
 for name in signoff-branch signoff-top branch-flow flow-check flow-check-bad equiv early-branch \
-  branch-legalize floorplan floorplan-bad top-synth early-top; do
+  branch-legalize floorplan floorplan-bad top-synth early-top proofs proofs-bad; do
   read -r _ verdict seconds < "$LOGS/$name.result"
   printf "%-18s %-8s %8s\n" "$name" "$verdict" "$seconds"
   [ "$verdict" = passed ] || failed=$(( failed + 1 ))
 done
 echo "ci: $(( $(date +%s) - START )) s in all, logs in $LOGS"
-echo "$(( 12 - failed )) passed, $failed failed"
+echo "$(( 14 - failed )) passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "ci: FAILED, $failed steps failed"
   exit 1

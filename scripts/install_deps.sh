@@ -44,6 +44,7 @@ done
 need signoff
 need openroad
 need yosys yosys
+need sby
 need verilator verilator
 need make make
 need timeout coreutils
