@@ -680,6 +680,9 @@ Before it writes the manifest, the target checks every input and stops on the fi
   the file it read.
 - A routed database whose DEF differs from the DEF that sign-off read.
 - A partition view that has no `core_clk` tree delay, so was written before the clock tree.
+- A netlist with power pins that differs from the one without them in any instance, master or
+  signal connection, or that leaves a supply pin of the LEFs open or on the wrong net
+  (``scripts/check_pg_netlist.py``).
 - Sources (RTL, constraints, testbenches, design descriptions) that differ from those that the sign-off
   command recorded. ``HANDOFF_ALLOW_CHANGED_SOURCES=1`` accepts them, and the manifest then lists every
   changed file.
@@ -689,7 +692,8 @@ sign-off command read, and for the files that the hand-off writes, the commit th
 input path can be set on the command line (``HANDOFF_BRANCH_BUILD``, ``HANDOFF_TOP_BUILD``,
 ``HANDOFF_SIGNOFF``, the two databases, ``HANDOFF_OUT``). ``make handoff-bad`` runs the target on bad
 inputs (missing parasitics, a view without the tree, the wrong database, an edited view, the
-partition's DEF as the chip's) and fails unless each of them stops it.
+partition's DEF as the chip's, and netlists with power pins with a swapped or open supply pin or a
+signal pin moved onto VDD) and fails unless each of them stops it.
 
 In release 1.0 the target wrote 25 views and the manifest in 26 seconds without
 ``HANDOFF_ALLOW_CHANGED_SOURCES``, because the sources matched those that the sign-off command had
@@ -733,13 +737,19 @@ What was checked
      - every sign-off testbench run passes on the synthesized and on the routed netlists of both
        levels, without cell delays, from three random initial states and from all ones
      - release-1.0
+   * - Netlists with power pins
+     - each equals its netlist without power pins instance by instance and pin by pin, and every
+       supply pin that the LEFs give each master is on VDD or VSS (IOVDD or IOVSS in the pad ring):
+       27,201 instances and 54,404 supply pins in the partition, 8,128 and 16,484 in the chip
+     - ``make handoff`` on release 1.0's layouts, with the check that followed the release
 
 The following were not checked:
 
 - Timing of the scan capture cycle. Only modes func and shift are constrained, and the capture cycle is
   not simulated. No ATPG patterns or fault coverage exist.
 - Any simulation with back-annotated delays.
-- Simulation of the netlists with power pins, which the hand-off writes and does not read back.
+- Simulation of the netlists with power pins. The hand-off compares them with the netlists without
+  power pins, which the sign-off's gate-level runs simulate, but does not simulate them.
 - IR drop on the I/O rails, electromigration, ESD and the package.
 - The 1,370 Pad.fR markers of the chip's DRC where the kit's bond pad meets its I/O cell, which the
   sign-off command notes and does not count.

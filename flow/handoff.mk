@@ -64,7 +64,7 @@ define handoff_session
 endef
 
 HANDOFF_STAGES = handoff-inputs handoff-layouts handoff-abstract handoff-parasitics handoff-netlists \
-  handoff-constraints handoff-pins handoff-manifest
+  handoff-pg-netlists handoff-constraints handoff-pins handoff-manifest
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/Makefile
 
 .PHONY: handoff handoff-bad $(HANDOFF_STAGES)
@@ -115,6 +115,17 @@ handoff-netlists:
 	  echo "view $(HANDOFF_OUT)/verilog/mrc_branch.$$suffix handoff $(HANDOFF_BRANCH_DB)" >> $(HANDOFF_WORK)/rows.txt; \
 	  echo "view $(HANDOFF_OUT)/verilog/mrc_top.$$suffix handoff $(HANDOFF_TOP_DB)" >> $(HANDOFF_WORK)/rows.txt; \
 	done
+
+# The netlists with power pins against those without, pin by pin, with the supply pins from the LEFs
+HANDOFF_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+HANDOFF_PG_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/check_pg_netlist.py
+HANDOFF_PG_BRANCH = --lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF_SRAM_LEF) --power VDD --ground VSS
+HANDOFF_PG_TOP = --lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF_PLATFORM)/lef/sg13g2_io.lef \
+  $(HANDOFF_PLATFORM)/lef/bondpad_70x70.lef $(HANDOFF_OUT)/lef/mrc_branch.lef --power VDD IOVDD --ground VSS IOVSS
+
+handoff-pg-netlists:
+	$(HANDOFF_PG_CHECK) --netlist $(HANDOFF_OUT)/verilog/mrc_branch.v --pg $(HANDOFF_OUT)/verilog/mrc_branch.pg.v $(HANDOFF_PG_BRANCH)
+	$(HANDOFF_PG_CHECK) --netlist $(HANDOFF_OUT)/verilog/mrc_top.v --pg $(HANDOFF_OUT)/verilog/mrc_top.pg.v $(HANDOFF_PG_TOP)
 
 # Constraints resolved for each mode
 # The partition's port budgets refer to its mean clock arrival, which differs by corner, so it
@@ -168,6 +179,19 @@ handoff-bad:
 	$(call handoff_expect_fail,view_before_tree,HANDOFF_BRANCH_VIEWS=$(HANDOFF_BAD)/views_untimed,written without the clock tree)
 	$(call handoff_expect_fail,other_database,HANDOFF_BRANCH_DB=$(HANDOFF_TOP_DB),does not match)
 	$(call handoff_expect_fail,edited_view,HANDOFF_BRANCH_VIEWS=$(HANDOFF_BAD)/views_edited,mrc_branch.lef differs from)
+	@echo "handoff-bad: netlists with power pins, each with one fault"
+	@sed '0,/\.VDD(VDD)/s//.VDD(VSS)/' $(HANDOFF_OUT)/verilog/mrc_branch.pg.v > $(HANDOFF_BAD)/supply_swapped.pg.v
+	@sed '0,/^    \.VSS(VSS));/s//    );/' $(HANDOFF_OUT)/verilog/mrc_branch.pg.v > $(HANDOFF_BAD)/supply_open.pg.v
+	@sed '0,/\.A(_00007_)/s//.A(VDD)/' $(HANDOFF_OUT)/verilog/mrc_top.pg.v > $(HANDOFF_BAD)/signal_on_supply.pg.v
+	@for case in supply_swapped:mrc_branch:is.on.*VSS supply_open:mrc_branch:unconnected signal_on_supply:mrc_top:with.power.pins.and; do \
+	  name=$${case%%:*}; rest=$${case#*:}; level=$${rest%%:*}; expect=$${rest#*:}; \
+	  if [ $$level = mrc_top ]; then settings="$(HANDOFF_PG_TOP)"; else settings="$(HANDOFF_PG_BRANCH)"; fi; \
+	  if cmp -s $(HANDOFF_BAD)/$$name.pg.v $(HANDOFF_OUT)/verilog/$$level.pg.v; then echo "  MISSED: $$name left the netlist unchanged"; exit 1; fi; \
+	  $(HANDOFF_PG_CHECK) --netlist $(HANDOFF_OUT)/verilog/$$level.v --pg $(HANDOFF_BAD)/$$name.pg.v $$settings > $(HANDOFF_BAD)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL" $(HANDOFF_BAD)/$$name.log && grep -q "$$expect" $(HANDOFF_BAD)/$$name.log; then \
+	    echo "  $$name fails as required: $$(grep -m1 "$$expect" $(HANDOFF_BAD)/$$name.log)"; \
+	  else echo "  MISSED: $$name, exit $$status"; exit 1; fi; \
+	done
 	@echo "handoff-bad: the partition's DEF as the chip's pad list"
 	@$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff_pins.py $(HANDOFF_BRANCH_DEF) $(HANDOFF_BAD)/pins.csv > $(HANDOFF_BAD)/pins.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "handoff_pins: FAIL" $(HANDOFF_BAD)/pins.log; then \
