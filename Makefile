@@ -10,6 +10,7 @@ include flow/checks.mk
 include flow/exceptions.mk
 include flow/handoff.mk
 include flow/proofs.mk
+include flow/timing_sim.mk
 
 .PHONY: all cases designs sim ci signoff signoff-build place pictures clean
 

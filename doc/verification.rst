@@ -1126,6 +1126,44 @@ The partition's sign-off runs it on the restart, control and overrun runs. You b
 mrc_branch_gate_tb`. It prints its counts every 20,000 core edges, and by 170 us the restart run has
 checked 19,997 core edges (444 held) and 4,197 lane edges (190 held) (commit 44a3cd4).
 
+Simulation with back-annotated delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make timing-sim`` (``flow/timing_sim.mk``) runs the chip testbench on the hand-off netlists of the chip
+and its four partitions with the kit's cell, I/O and SRAM models, their specify blocks and timing
+checks. The delays come from SDF that the router writes from each routed database with the sign-off
+command's parasitics of the corner: the slow corner's maximum delays in one run and the fast corner's
+minimum delays in another, side by side. Each partition instance takes the partition's SDF at its own
+scope, and the chip's SDF the rest. Run ``make handoff`` first.
+
+The testbench's ``+timed`` switch changes what it holds the pins to. Without it, which is how the
+sign-off command runs it, every `out_clk` edge must fall on a rising `core_clk` edge and the high time
+must equal a core period. With it, each kind of `out_clk` edge must keep the delay after `core_clk` of
+its first occurrence after reset within 50 ps, the high time may differ from a core period by up to
+1 ns (the output pad's rise and fall differ by about 0.4 ns at the slow corner), the pins may lag
+`rst_n` by two core periods, and `out_data` and `out_valid` must change within 2.5 ns of the falling
+edge either way, as the specification states. The period of two core periods and every functional
+check stay as they are.
+
+``scripts/check_timing_sim.py`` passes a run when the testbench prints BENCH PASS, the simulator exits
+0, and every timing check that fired either came in the first 30 ns, while `rst_n` is still low and the
+registers settle from unknown values, or on the first stage of a synchronizer that takes an
+asynchronous clock's data (the partitions' write counts, control FIFO pointers and flags, restart
+handshake, and every reset synchronizer). ``make timing-sim-bad`` feeds it a violation on a datapath
+register, one on a synchronizer's second stage, a run whose testbench failed and a run output without
+its exit line, and fails unless each of them fails the verdict.
+
+Only the workload run is simulated so, because each timed run takes about six minutes. On release 1.0's
+layouts both corners pass with the largest soft error 13 against a tolerance of 22, as without delays.
+At the slow corner 565 checks fire in the first 30 ns and 265 on the first stages of the four write-count
+synchronizers; at the fast corner 30 and 91. A trial of the single run, which disables branches, also
+showed setup checks on datapath registers in the cycle after a branch's datapath reset is asserted:
+the reset changes their drivers mid-cycle while the registers themselves are already held, so those
+checks mean nothing, but the verdict would count them, and that run is not part of ``make timing-sim``.
+The simulator leaves 220 of the chip SDF's wires into partition pins unannotated; in that SDF such
+wires take at most 84 ps and 5 ps at the median. Those inputs then arrive early, so hold is judged
+pessimistically there and setup optimistically, against 1.067 ns of setup slack in sign-off.
+
 What is not checked
 -------------------
 

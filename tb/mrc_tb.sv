@@ -288,21 +288,44 @@ module mrc_tb;
   end
 
   // Divider edges follow rising core_clk edges, the same time step possibly seen first
+  // +timed runs a netlist with back-annotated delays, in which the clock tree and the output pad delay
+  // each out_clk edge. Each kind of edge must then keep the delay of its first occurrence after reset,
+  // and the high time may differ from a core period by the pad's rise and fall.
   real core_rise_time = -1.0;
   bit  reset_seen = 1'b0;
+  bit  timed = 1'b0;
+  real timed_delay [2] = '{-1.0, -1.0};
+  real rst_fall_time = -1.0;
+
+  initial timed = $test$plusargs("timed");
 
   always @(posedge core_clk) core_rise_time = $realtime;
 
-  function automatic void check_divider_edge();
+  function automatic void check_divider_edge(bit rising);
     real since = $realtime - core_rise_time;
-    if (reset_seen && rst_n && core_rise_time >= 0.0 && since > 1.0 && (since < core_period - 0.01 || since > core_period + 0.01))
+    if (!reset_seen || !rst_n || core_rise_time < 0.0) return;
+    if (timed) begin
+      if (timed_delay[rising] < 0.0) timed_delay[rising] = since;
+      else if (since < timed_delay[rising] - 0.05 || since > timed_delay[rising] + 0.05)
+        fail($sformatf("out_clk %s %.3f ns after a rising core_clk edge, first %.3f ns", rising ? "rise" : "fall", since,
+                       timed_delay[rising]));
+      return;
+    end
+    if (since > 1.0 && (since < core_period - 0.01 || since > core_period + 0.01))
       fail($sformatf("out_clk edge %.3f ns after a rising core_clk edge", since));
+  endfunction
+
+  // With delays, the pins follow rst_n within two core periods
+  function automatic bit settled_in_reset();
+    return !timed || (rst_fall_time >= 0.0 && $realtime - rst_fall_time > 2.0 * core_period);
   endfunction
 
   // Forget out_clk edges from before a reset, so that a divider that starts high counts no pulse
   // Nothing is judged before the first reset, while a netlist from a random start settles.
   always @(negedge rst_n) begin
     reset_seen = 1'b1;
+    rst_fall_time = $realtime;
+    timed_delay = '{-1.0, -1.0};
     out_rise_time = -1.0;
     out_fall_time = -1.0;
     change_first = -1.0;
@@ -310,20 +333,23 @@ module mrc_tb;
   end
 
   always @(negedge out_clk) begin
-    check_divider_edge();
-    if (reset_seen && rst_n && out_rise_time >= 0.0 && ($realtime - out_rise_time - core_period > 0.02
-        || $realtime - out_rise_time - core_period < -0.02))
+    real high_limit;
+    high_limit = timed ? 1.0 : 0.02;
+    check_divider_edge(1'b0);
+    if (reset_seen && rst_n && out_rise_time >= 0.0 && ($realtime - out_rise_time - core_period > high_limit
+        || $realtime - out_rise_time - core_period < -high_limit))
       fail($sformatf("out_clk high for %.3f ns, not one core period", $realtime - out_rise_time));
     out_fall_time = $realtime;
   end
 
   always @(posedge out_clk) begin
-    check_divider_edge();
-    if (!rst_n && $realtime > 20.0) fail("out_clk rises during rst_n");
+    check_divider_edge(1'b1);
+    if (!rst_n && $realtime > 20.0 && settled_in_reset()) fail("out_clk rises during rst_n");
     if (out_rise_time >= 0.0 && ($realtime - out_rise_time - 2.0 * core_period > 0.02
         || $realtime - out_rise_time - 2.0 * core_period < -0.02))
       fail($sformatf("out_clk period %.3f ns, not two core periods", $realtime - out_rise_time));
-    if (change_first >= 0.0 && (change_first < out_fall_time || change_last > out_fall_time + 2.5
+    // Without delays the pins change after the falling edge; with delays, within 2.5 ns of it either way
+    if (change_first >= 0.0 && (change_first < out_fall_time - (timed ? 2.5 : 0.0) || change_last > out_fall_time + 2.5
         || out_fall_time < out_rise_time))
       fail($sformatf("out_data or out_valid changed at %.3f ns, out_clk fell at %.3f ns", change_first, out_fall_time));
     change_first = -1.0;
@@ -336,7 +362,7 @@ module mrc_tb;
   int cycles_since_rise = 0;
 
   always @(posedge core_clk) begin
-    if (!rst_n && (out_clk !== 1'b0 || out_valid !== 1'b0) && $realtime > 20.0)
+    if (!rst_n && (out_clk !== 1'b0 || out_valid !== 1'b0) && $realtime > 20.0 && settled_in_reset())
       fail("out_clk or out_valid not low during rst_n");
     if (!rst_n || out_clk) cycles_since_rise = 0;
     else cycles_since_rise++;
@@ -659,7 +685,14 @@ module mrc_tb;
       #0.5;
       if (edge_count < 3 && out_clk !== 1'b0)
         fail($sformatf("out_clk high after rising core_clk edge %0d after rst_n", edge_count));
-      if (edge_count == 3 && out_clk !== 1'b1) fail("out_clk not high after the third rising core_clk edge after rst_n");
+      if (edge_count == 3 && !timed && out_clk !== 1'b1)
+        fail("out_clk not high after the third rising core_clk edge after rst_n");
+    end
+    // With delays, the rise follows the third edge within one core period
+    if (timed) begin
+      real limit = $realtime - 0.5 + core_period;
+      while (out_clk !== 1'b1 && $realtime < limit) #0.05;
+      if (out_clk !== 1'b1) fail("out_clk not high within a core period of the third rising core_clk edge after rst_n");
     end
   endtask
 

@@ -1,0 +1,120 @@
+# Simulation of the routed chip with back-annotated delays
+#
+# The chip testbench runs on the hand-off netlists of the chip and its four partitions, with
+# the kit's cell, I/O and SRAM models, their timing checks, and SDF written from the routed
+# databases and the sign-off command's parasitics: the slow corner with its maximum delays and
+# the fast corner with its minimum ones. The testbench's +timed switch holds the pins to the
+# specification's windows instead of the zero-delay edges. scripts/check_timing_sim.py judges
+# each run. Run make handoff first.
+
+TSIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(TSIM_ROOT)/tools/tools.mk
+
+TSIM_BUILD ?= $(TSIM_ROOT)/build/timing_sim
+TSIM_HANDOFF ?= $(TSIM_ROOT)/build/handoff
+TSIM_SIGNOFF ?= $(TSIM_ROOT)/build/signoff
+TSIM_BRANCH_DB ?= $(TSIM_ROOT)/build/mrc_branch/results/ihp-sg13g2/mrc_branch/base/6_final.odb
+TSIM_TOP_DB ?= $(TSIM_ROOT)/build/mrc_top/orfs/results/ihp-sg13g2/mrc_top/base/6_final.odb
+TSIM_RUNS ?= workload
+TSIM_CORNERS = slow fast
+TSIM_CORNER_slow = slow_1p08V_125C
+TSIM_CORNER_fast = fast_1p32V_m40C
+TSIM_DELAYS_slow = max
+TSIM_DELAYS_fast = min
+TSIM_IO_slow = slow_1p08V_3p0V_125C
+TSIM_IO_fast = fast_1p32V_3p6V_m40C
+TSIM_SRAM_slow = slow_1p08V_125C
+TSIM_SRAM_fast = fast_1p32V_m55C
+TSIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TSIM_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TSIM_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+TSIM_SCOPE = mrc_tb.dut
+TSIM_BRANCHES = 0 1 2 3
+# The workload run holds rst_n low for its first four core edges
+TSIM_SETTLE_NS = 30
+# Synchronizers whose first stage takes data from an asynchronous clock: each partition's write count,
+# control FIFO pointers and flags, restart handshake, and every reset synchronizer
+TSIM_FIRST_STAGES = u_reader.u_write_count_sync:11 u_ctl_fifo.u_write_gray_sync:5 u_ctl_fifo.u_read_gray_sync:5 \
+  u_ctl_fifo.u_overflow_sync:1 u_restart.u_request_sync:1 u_restart.u_write_active_sync:1 \
+  u_restart.u_write_reset:1 u_restart.u_datapath_reset:1 u_lane_reset:1 u_core_reset:1 \
+  u_core.u_reset_sync_core:1 u_core.u_reset_sync_out:1
+TSIM_CHECK = python3 $(TSIM_ROOT)/scripts/check_timing_sim.py --settle-ns $(TSIM_SETTLE_NS) \
+  $(foreach stage,$(TSIM_FIRST_STAGES),--first-stage $(stage))
+
+.PHONY: timing-sim timing-sim-sdf timing-sim-bad
+
+# SDF of both levels at both corners, each in a session of its own
+timing-sim-sdf:
+	@for file in $(TSIM_BRANCH_DB) $(TSIM_TOP_DB) $(TSIM_HANDOFF)/verilog/mrc_top.v $(TSIM_HANDOFF)/verilog/mrc_branch.v \
+	  $(TSIM_HANDOFF)/lib/mrc_branch_slow.lib; do \
+	  test -f $$file || { echo "timing-sim: FAIL, missing $$file (run make handoff)"; exit 1; }; done
+	@mkdir -p $(TSIM_BUILD)/sdf
+	@for corner in $(TSIM_CORNERS); do \
+	  case $$corner in slow) name=$(TSIM_CORNER_slow); io=$(TSIM_IO_slow); sram=$(TSIM_SRAM_slow);; \
+	    *) name=$(TSIM_CORNER_fast); io=$(TSIM_IO_fast); sram=$(TSIM_SRAM_fast);; esac; \
+	  LIB_FILES="$(TSIM_PLATFORM)/lib/sg13g2_stdcell_$$name.lib $(TSIM_KIT)/sg13g2_sram/lib/$(TSIM_SRAM)_$$sram.lib" \
+	  DB_IN=$(TSIM_BRANCH_DB) SPEF_IN=$(TSIM_SIGNOFF)/mrc_branch/parasitics/$$name.spef SIGNOFF_MODE=func \
+	  SDC_FILE=$(TSIM_ROOT)/constraints/mrc_branch.sdc SDF_OUT=$(TSIM_BUILD)/sdf/mrc_branch_$$corner.sdf \
+	  $(SDF_WRITE) > $(TSIM_BUILD)/sdf/mrc_branch_$$corner.log 2>&1 \
+	  || { tail -5 $(TSIM_BUILD)/sdf/mrc_branch_$$corner.log; exit 1; }; \
+	  LIB_FILES="$(TSIM_PLATFORM)/lib/sg13g2_stdcell_$$name.lib $(TSIM_KIT)/sg13g2_io/lib/sg13g2_io_$$io.lib \
+	    $(TSIM_ROOT)/flow/mrc_top/bondpad_70x70.lib $(TSIM_HANDOFF)/lib/mrc_branch_$$corner.lib" \
+	  DB_IN=$(TSIM_TOP_DB) SPEF_IN=$(TSIM_SIGNOFF)/mrc_top/parasitics/$$name.spef SIGNOFF_MODE=func \
+	  SDC_FILE=$(TSIM_ROOT)/constraints/mrc_top.sdc SDF_OUT=$(TSIM_BUILD)/sdf/mrc_top_$$corner.sdf \
+	  $(SDF_WRITE) > $(TSIM_BUILD)/sdf/mrc_top_$$corner.log 2>&1 \
+	  || { tail -5 $(TSIM_BUILD)/sdf/mrc_top_$$corner.log; exit 1; }; \
+	  echo "timing-sim: SDF of both levels at $$name"; \
+	done
+
+# The testbench's runs at both corners, side by side
+TSIM_FILES = $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(TSIM_KIT)/sg13g2_io/verilog/sg13g2_io.v $(TSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(TSIM_KIT)/sg13g2_sram/verilog/$(TSIM_SRAM).v $(TSIM_HANDOFF)/verilog/mrc_branch.v $(TSIM_HANDOFF)/verilog/mrc_top.v \
+  $(TSIM_ROOT)/tb/mrc_tb.sv
+tsim_sdf_args = $(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE),$(TSIM_BUILD)/sdf/mrc_top_$(1).sdf) \
+  $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_$(1).sdf))
+
+# $(1) run, $(2) corner
+define tsim_run
+	( $(SIM_TIMED_RUN) $(call tsim_sdf_args,$(2)) $(call sim_tchk_report,$(TSIM_BUILD)/$(1)_$(2).tchk) $(TSIM_FILES) \
+	  --top mrc_tb +test=$(1) +period_ns=8.51 +timed > $(TSIM_BUILD)/$(1)_$(2).log 2>&1; \
+	  echo "exit $$?" >> $(TSIM_BUILD)/$(1)_$(2).log ) &
+endef
+
+timing-sim: timing-sim-sdf
+	@rm -f $(TSIM_BUILD)/*.log $(TSIM_BUILD)/*.tsv $(TSIM_BUILD)/*.tchk
+	@echo "timing-sim: $(TSIM_RUNS) at $(TSIM_CORNERS)"
+	@cd $(TSIM_ROOT) && $(foreach run,$(TSIM_RUNS),$(foreach corner,$(TSIM_CORNERS),$(call tsim_run,$(run),$(corner)))) wait
+	@failed=0; for run in $(TSIM_RUNS); do for corner in $(TSIM_CORNERS); do \
+	  $(call sim_tchk_table,$(TSIM_BUILD)/$${run}_$$corner.log,$(TSIM_BUILD)/$${run}_$$corner.tchk,$(TSIM_BUILD)/$${run}_$$corner.tsv) \
+	    > $(TSIM_BUILD)/$${run}_$$corner.table.log 2>&1 || { cat $(TSIM_BUILD)/$${run}_$$corner.table.log; failed=1; continue; }; \
+	  $(TSIM_CHECK) --name $${run}_$$corner --log $(TSIM_BUILD)/$${run}_$$corner.log --table $(TSIM_BUILD)/$${run}_$$corner.tsv || failed=1; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "timing-sim: FAIL"; exit 1; fi; echo "timing-sim: PASS, $(TSIM_RUNS) at both corners"
+
+# The verdict on bad inputs made from the last timed run: a violation on a datapath register, one on a
+# synchronizer's second stage, a run that failed, and a run output cut before its exit line
+TSIM_BAD = $(TSIM_BUILD)/bad
+# $(1) name, $(2) run output, $(3) table, $(4) text that the failure prints
+define tsim_expect_fail
+	@$(TSIM_CHECK) --name $(1) --log $(2) --table $(3) > $(TSIM_BAD)/$(1).out 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(4)" $(TSIM_BAD)/$(1).out; then \
+	  echo "timing-sim-bad: $(1) fails as required: $$(grep -m1 "$(4)" $(TSIM_BAD)/$(1).out)"; \
+	else echo "timing-sim-bad: MISSED $(1), exit $$status"; exit 1; fi
+
+endef
+
+timing-sim-bad:
+	@test -f $(TSIM_BUILD)/workload_slow.tsv || { echo "timing-sim-bad: FAIL, run make timing-sim first"; exit 1; }
+	@rm -rf $(TSIM_BAD) && mkdir -p $(TSIM_BAD)
+	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/datapath.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_branch1.u_dsp.u_farrow.y_4[7]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\n' >> $(TSIM_BAD)/datapath.tsv
+	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/second_stage.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_branch2.u_reader.u_write_count_sync.stage[11]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\n' >> $(TSIM_BAD)/second_stage.tsv
+	@sed 's/^BENCH PASS$$/BENCH FAIL/' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/failed.log
+	@grep -v '^exit ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/cut.log
+	$(call tsim_expect_fail,datapath,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/datapath.tsv,outside the)
+	$(call tsim_expect_fail,second_stage,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/second_stage.tsv,outside the)
+	$(call tsim_expect_fail,failed,$(TSIM_BAD)/failed.log,$(TSIM_BUILD)/workload_slow.tsv,BENCH FAIL)
+	$(call tsim_expect_fail,cut,$(TSIM_BAD)/cut.log,$(TSIM_BUILD)/workload_slow.tsv,no exit line)
+	@echo "timing-sim-bad: every bad input fails the verdict"
