@@ -738,10 +738,10 @@ What was checked
        levels, without cell delays, from three random initial states and from all ones
      - release-1.0
    * - Simulation with back-annotated delays
-     - the testbench's workload run passes on the routed netlists of the chip and its partitions with
-       SDF at the slow corner (maximum delays) and at the fast corner (minimum delays); timing checks
-       fire only while `rst_n` is low at the start and on the first stages of the write-count
-       synchronizers
+     - the testbench's workload and single runs pass on the routed netlists of the chip and its
+       partitions with SDF at the slow corner (maximum delays) and at the fast corner (minimum delays);
+       timing checks fire only while `rst_n` is low at the start, on the first stages of synchronizers
+       and on registers that their reset holds
      - ``make timing-sim`` on release 1.0's layouts, after the release
    * - Netlists with power pins
      - each equals its netlist without power pins instance by instance and pin by pin, and every
@@ -753,8 +753,8 @@ The following were not checked:
 
 - Timing of the scan capture cycle. Only modes func and shift are constrained, and the capture cycle is
   not simulated. No ATPG patterns or fault coverage exist.
-- Simulation with back-annotated delays of any run but the workload, of scan shift and of the scan
-  capture cycle. The wires from top drivers into the partitions' pins have no delay in that
+- Simulation with back-annotated delays of any run but the workload and single runs, of scan shift and
+  of the scan capture cycle. The wires from top drivers into the partitions' pins have no delay in that
   simulation.
 - Simulation of the netlists with power pins. The hand-off compares them with the netlists without
   power pins, which the sign-off's gate-level runs simulate, but does not simulate them.

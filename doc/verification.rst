@@ -1146,20 +1146,52 @@ edge either way, as the specification states. The period of two core periods and
 check stay as they are.
 
 ``scripts/check_timing_sim.py`` passes a run when the testbench prints BENCH PASS, the simulator exits
-0, and every timing check that fired either came in the first 30 ns, while `rst_n` is still low and the
-registers settle from unknown values, or on the first stage of a synchronizer that takes an
-asynchronous clock's data (the partitions' write counts, control FIFO pointers and flags, restart
-handshake, and every reset synchronizer). ``make timing-sim-bad`` feeds it a violation on a datapath
-register, one on a synchronizer's second stage, a run whose testbench failed and a run output without
-its exit line, and fails unless each of them fails the verdict.
+0, and every timing check that fired is of one of three kinds. It came in the first 30 ns, while
+`rst_n` is still low and the registers settle from unknown values. Or it is on the first stage of a
+synchronizer that takes an asynchronous clock's data (the partitions' write counts, control FIFO
+pointers and flags, restart handshake, and every reset synchronizer). Or it is on a register that its
+reset holds at that time, or released at most 2 ns before: when a branch is disabled or restarts, its
+reset asserts at once, the drivers of its registers change in mid-cycle, and the cell models check
+their data pins although the registers are held. A second top, ``tb/timing_probe.sv``, records every
+reset synchronizer's output as VCD, and the script traces each register's reset pin back through the
+netlist's buffers, inverters and multiplexers to those outputs. ``make timing-sim-bad`` feeds it a
+violation on a running datapath register, one on a synchronizer's second stage, a run whose testbench
+failed, a run output without its exit line and a probe that recorded no reset, and fails unless each
+of them fails the verdict.
 
-Only the workload run is simulated so, because each timed run takes about six minutes. On release 1.0's
-layouts both corners pass with the largest soft error 13 against a tolerance of 22, as without delays.
-At the slow corner 565 checks fire in the first 30 ns and 265 on the first stages of the four write-count
-synchronizers; at the fast corner 30 and 91. A trial of the single run, which disables branches, also
-showed setup checks on datapath registers in the cycle after a branch's datapath reset is asserted:
-the reset changes their drivers mid-cycle while the registers themselves are already held, so those
-checks mean nothing, but the verdict would count them, and that run is not part of ``make timing-sim``.
+The workload and single runs are simulated so, the second because it disables a branch and enables
+another three times. The four runs take 8.5 minutes side by side. On release 1.0's layouts all four
+pass (``make timing-sim`` after the release), with the largest soft error 13 against a tolerance of 22 in
+the workload run and 4 against 7 in the single run, as without delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and corner
+     - In the first 30 ns
+     - On first synchronizer stages
+     - On registers held in reset
+     - Others
+   * - workload, slow
+     - 565
+     - 265 (write counts)
+     - 0
+     - 0
+   * - workload, fast
+     - 30
+     - 91 (write counts)
+     - 0
+     - 0
+   * - single, slow
+     - 566
+     - 103 (91 write counts, 11 control FIFO pointers, 1 write-active flag)
+     - 29
+     - 0
+   * - single, fast
+     - 30
+     - 36 (31 write counts, 5 control FIFO pointers)
+     - 0
+     - 0
 The simulator leaves 220 of the chip SDF's wires into partition pins unannotated; in that SDF such
 wires take at most 84 ps and 5 ps at the median. Those inputs then arrive early, so hold is judged
 pessimistically there and setup optimistically, against 1.067 ns of setup slack in sign-off.

@@ -15,7 +15,7 @@ TSIM_HANDOFF ?= $(TSIM_ROOT)/build/handoff
 TSIM_SIGNOFF ?= $(TSIM_ROOT)/build/signoff
 TSIM_BRANCH_DB ?= $(TSIM_ROOT)/build/mrc_branch/results/ihp-sg13g2/mrc_branch/base/6_final.odb
 TSIM_TOP_DB ?= $(TSIM_ROOT)/build/mrc_top/orfs/results/ihp-sg13g2/mrc_top/base/6_final.odb
-TSIM_RUNS ?= workload
+TSIM_RUNS ?= workload single
 TSIM_CORNERS = slow fast
 TSIM_CORNER_slow = slow_1p08V_125C
 TSIM_CORNER_fast = fast_1p32V_m40C
@@ -38,6 +38,10 @@ TSIM_FIRST_STAGES = u_reader.u_write_count_sync:11 u_ctl_fifo.u_write_gray_sync:
   u_ctl_fifo.u_overflow_sync:1 u_restart.u_request_sync:1 u_restart.u_write_active_sync:1 \
   u_restart.u_write_reset:1 u_restart.u_datapath_reset:1 u_lane_reset:1 u_core_reset:1 \
   u_core.u_reset_sync_core:1 u_core.u_reset_sync_out:1
+# The reset probe prints every change of each reset synchronizer's output, and each level's netlist
+# tells which of them hold a register
+TSIM_NETLISTS = --netlist $(TSIM_SCOPE)=$(TSIM_HANDOFF)/verilog/mrc_top.v \
+  $(foreach b,$(TSIM_BRANCHES),--netlist $(TSIM_SCOPE).u_core.u_branch$(b)=$(TSIM_HANDOFF)/verilog/mrc_branch.v)
 TSIM_CHECK = python3 $(TSIM_ROOT)/scripts/check_timing_sim.py --settle-ns $(TSIM_SETTLE_NS) \
   $(foreach stage,$(TSIM_FIRST_STAGES),--first-stage $(stage))
 
@@ -70,14 +74,15 @@ timing-sim-sdf:
 TSIM_FILES = $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(TSIM_KIT)/sg13g2_io/verilog/sg13g2_io.v $(TSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(TSIM_KIT)/sg13g2_sram/verilog/$(TSIM_SRAM).v $(TSIM_HANDOFF)/verilog/mrc_branch.v $(TSIM_HANDOFF)/verilog/mrc_top.v \
-  $(TSIM_ROOT)/tb/mrc_tb.sv
+  $(TSIM_ROOT)/tb/mrc_tb.sv $(TSIM_ROOT)/tb/timing_probe.sv
 tsim_sdf_args = $(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE),$(TSIM_BUILD)/sdf/mrc_top_$(1).sdf) \
   $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_$(1).sdf))
 
 # $(1) run, $(2) corner
 define tsim_run
 	( $(SIM_TIMED_RUN) $(call tsim_sdf_args,$(2)) $(call sim_tchk_report,$(TSIM_BUILD)/$(1)_$(2).tchk) $(TSIM_FILES) \
-	  --top mrc_tb +test=$(1) +period_ns=8.51 +timed > $(TSIM_BUILD)/$(1)_$(2).log 2>&1; \
+	  --top mrc_tb --top timing_probe +test=$(1) +period_ns=8.51 +timed +reset_probe \
+	  > $(TSIM_BUILD)/$(1)_$(2).log 2>&1; \
 	  echo "exit $$?" >> $(TSIM_BUILD)/$(1)_$(2).log ) &
 endef
 
@@ -88,16 +93,18 @@ timing-sim: timing-sim-sdf
 	@failed=0; for run in $(TSIM_RUNS); do for corner in $(TSIM_CORNERS); do \
 	  $(call sim_tchk_table,$(TSIM_BUILD)/$${run}_$$corner.log,$(TSIM_BUILD)/$${run}_$$corner.tchk,$(TSIM_BUILD)/$${run}_$$corner.tsv) \
 	    > $(TSIM_BUILD)/$${run}_$$corner.table.log 2>&1 || { cat $(TSIM_BUILD)/$${run}_$$corner.table.log; failed=1; continue; }; \
-	  $(TSIM_CHECK) --name $${run}_$$corner --log $(TSIM_BUILD)/$${run}_$$corner.log --table $(TSIM_BUILD)/$${run}_$$corner.tsv || failed=1; \
+	  $(TSIM_CHECK) $(TSIM_NETLISTS) --name $${run}_$$corner \
+	    --log $(TSIM_BUILD)/$${run}_$$corner.log --table $(TSIM_BUILD)/$${run}_$$corner.tsv || failed=1; \
 	done; done; \
 	if [ $$failed -ne 0 ]; then echo "timing-sim: FAIL"; exit 1; fi; echo "timing-sim: PASS, $(TSIM_RUNS) at both corners"
 
-# The verdict on bad inputs made from the last timed run: a violation on a datapath register, one on a
-# synchronizer's second stage, a run that failed, and a run output cut before its exit line
+# The verdict on bad inputs made from the last timed run: a violation on a running datapath register,
+# one on a synchronizer's second stage, a run that failed, a run output cut before its exit line, and
+# a probe that recorded no reset
 TSIM_BAD = $(TSIM_BUILD)/bad
 # $(1) name, $(2) run output, $(3) table, $(4) text that the failure prints
 define tsim_expect_fail
-	@$(TSIM_CHECK) --name $(1) --log $(2) --table $(3) > $(TSIM_BAD)/$(1).out 2>&1; status=$$?; \
+	@$(TSIM_CHECK) $(TSIM_NETLISTS) --name $(1) --log $(2) --table $(3) > $(TSIM_BAD)/$(1).out 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "$(4)" $(TSIM_BAD)/$(1).out; then \
 	  echo "timing-sim-bad: $(1) fails as required: $$(grep -m1 "$(4)" $(TSIM_BAD)/$(1).out)"; \
 	else echo "timing-sim-bad: MISSED $(1), exit $$status"; exit 1; fi
@@ -113,8 +120,10 @@ timing-sim-bad:
 	@printf '50000000\tmrc_tb.dut.u_core.u_branch2.u_reader.u_write_count_sync.stage[11]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\n' >> $(TSIM_BAD)/second_stage.tsv
 	@sed 's/^BENCH PASS$$/BENCH FAIL/' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/failed.log
 	@grep -v '^exit ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/cut.log
+	@grep -v '^reset_probe ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/no_probe.log
 	$(call tsim_expect_fail,datapath,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/datapath.tsv,outside the)
 	$(call tsim_expect_fail,second_stage,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/second_stage.tsv,outside the)
 	$(call tsim_expect_fail,failed,$(TSIM_BAD)/failed.log,$(TSIM_BUILD)/workload_slow.tsv,BENCH FAIL)
 	$(call tsim_expect_fail,cut,$(TSIM_BAD)/cut.log,$(TSIM_BUILD)/workload_slow.tsv,no exit line)
+	$(call tsim_expect_fail,no_probe,$(TSIM_BAD)/no_probe.log,$(TSIM_BUILD)/workload_slow.tsv,cannot trace the resets)
 	@echo "timing-sim-bad: every bad input fails the verdict"

@@ -9,7 +9,12 @@ simulator exited 0, and every timing check that fired is one of these:
 - on the first stage of a synchronizer named by --first-stage NAME:WIDTH, whose
   data comes from an asynchronous clock and which the constraints leave untimed
   for that reason. NAME ends the instance path before '.stage[', and the first
-  stage holds the flattened bits 0 to WIDTH - 1.
+  stage holds the flattened bits 0 to WIDTH - 1,
+- with --netlist, on a register whose reset pin a reset synchronizer holds low
+  at that time, or did up to --release-ns before, as the reset probe's lines in
+  the run output tell. The register's reset sources are found by tracing its
+  reset pin back through the netlist's buffers, inverters and multiplexers to
+  the outputs that the probe prints.
 
 Any other violation, a violation table that can't be read, or a run output
 without the simulator's exit line fails the run.
@@ -20,6 +25,85 @@ import re
 import sys
 from collections import Counter
 
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c"}
+
+
+def read_instances(path):
+    """Master and pin connections of every instance of a flat structural netlist"""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    body = text[text.index(";") + 1:]
+    instances = {}
+    for statement in body.split(";"):
+        words = statement.split()
+        if not words or words[0] in ("input", "output", "inout", "wire", "assign", "endmodule"):
+            continue
+        match = re.match(r"\s*(\S+)\s+(\\\S+|\S+?)\s*\((.*)\)\s*$", statement, flags=re.S)
+        if not match:
+            raise ValueError(f"{path}: cannot read '{statement.strip()[:80]}'")
+        master, name, pins = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)", pins):
+            connections[pin] = net.lstrip("\\")
+        instances[name] = (master, connections)
+    return instances
+
+
+def reset_sources(instances, sources):
+    """For each register with a reset pin, the recorded reset outputs that reach it"""
+    driver = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                driver[net] = name
+    found = {}
+    for name, (master, pins) in instances.items():
+        net = pins.get("RESET_B")
+        if not net or "CLK" not in pins:
+            continue
+        reached = set()
+        seen = set()
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in sources:
+                reached.add(current)
+                continue
+            source = driver.get(current)
+            if source is None:
+                continue
+            cell_master, cell_pins = instances[source]
+            if "CLK" in cell_pins:
+                continue
+            queue.extend(net for pin, net in cell_pins.items() if pin not in OUTPUT_PINS and pin != "S" and net)
+        found[name] = reached
+    return found
+
+
+def reset_windows(lines):
+    """Low intervals of each probed reset output, in ps, keyed by (scope, net), from the run's
+    'reset_probe TIME_PS SCOPE NET VALUE' lines"""
+    windows = {}
+    low_since = {}
+    for line in lines:
+        if not line.startswith("reset_probe "):
+            continue
+        words = line.split()
+        if len(words) != 5 or not re.fullmatch(r"\d+", words[1]):
+            raise ValueError(f"unreadable probe line '{line[:80]}'")
+        time, key, value = int(words[1]), (words[2], words[3]), words[4]
+        windows.setdefault(key, [])
+        if value == "1":
+            if key in low_since:
+                windows[key].append((low_since.pop(key), time))
+        elif key not in low_since:
+            low_since[key] = time
+    for key, start in low_since.items():
+        windows[key].append((start, float("inf")))
+    return windows
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -28,6 +112,8 @@ def main():
     parser.add_argument("--table", required=True, help="violations: time_ps, instance, cell, check")
     parser.add_argument("--settle-ns", type=float, required=True)
     parser.add_argument("--first-stage", action="append", default=[], help="NAME:WIDTH")
+    parser.add_argument("--netlist", action="append", default=[], help="SCOPE=FILE, the netlist of that scope")
+    parser.add_argument("--release-ns", type=float, default=2.0)
     args = parser.parse_args()
 
     faults = []
@@ -49,12 +135,44 @@ def main():
         if " ERROR " in line and len(faults) < 8:
             faults.append(f"testbench: {line.strip()[:160]}")
 
+    # Registers held in reset, from the netlists and the probe
+    held = []
+    if args.netlist:
+        try:
+            windows = reset_windows(lines)
+            recorded = {}
+            for scope, net in windows:
+                recorded.setdefault(scope, set()).add(net)
+            for item in args.netlist:
+                scope, _, path = item.partition("=")
+                sources = reset_sources(read_instances(path), recorded.get(scope, set()))
+                held.append((scope, sources))
+            if not windows or not any(windows.values()):
+                raise ValueError("the probe recorded no reset")
+        except (OSError, ValueError, IndexError) as error:
+            print(f"check_timing_sim: {args.name}: FAIL, cannot trace the resets: {error}")
+            return 1
+        held.sort(key=lambda entry: -len(entry[0]))
+
+    def held_in_reset(instance, time_ps):
+        for scope, sources in held:
+            if not instance.startswith(scope + "."):
+                continue
+            register = instance[len(scope) + 1:]
+            for net in sources.get(register, ()):
+                for low, high in windows[(scope, net)]:
+                    if low <= time_ps <= high + args.release_ns * 1000.0:
+                        return f"{scope}.{net}"
+            return None
+        return None
+
     stages = []
     for item in args.first_stage:
         name, _, width = item.rpartition(":")
         stages.append((name, int(width)))
     settled = Counter()
     crossing = Counter()
+    in_reset = Counter()
     others = []
     try:
         rows = open(args.table).read().splitlines()
@@ -82,6 +200,10 @@ def main():
                     break
         if allowed:
             crossing[f"{allowed} {check}"] += 1
+            continue
+        reset = held_in_reset(instance, time_ps) if held else None
+        if reset:
+            in_reset[check] += 1
         else:
             others.append(f"{time_ps / 1000.0:.3f} ns {check} at {instance} ({cell})")
 
@@ -91,7 +213,7 @@ def main():
             faults.append(f"also: {other}")
     crossing_text = ", ".join(f"{key} {count}" for key, count in sorted(crossing.items())) or "none"
     print(f"check_timing_sim: {args.name}: {sum(settled.values())} violations before {args.settle_ns} ns; "
-          f"on first synchronizer stages: {crossing_text}")
+          f"on first synchronizer stages: {crossing_text}; on registers held in reset: {sum(in_reset.values())}")
     if faults:
         for fault in faults:
             print(f"check_timing_sim: {args.name}: {fault}")
