@@ -716,6 +716,10 @@ What was checked
    * - Sign-off of the chip
      - SIGNOFF OPEN on mutants alone, every other check passed, IR drop and the level check included
      - release-1.0
+   * - Release run of the chip (``--release``)
+     - SIGNOFF FAIL on mutants alone, the other 30 checks passed, DRC with the kit's extra rules
+       included
+     - release-1.0, run in full after the release on the same build
    * - Timing, modes func and shift, three corners, extracted
      - met at both levels. Chip setup +1.067 ns slow, hold +0.151 ns fast. Partition setup +0.748 ns
        slow, hold +0.165 ns fast, and +0.184 ns over its 108 timed SRAM inputs after the hold repair
@@ -738,7 +742,7 @@ What was checked
        levels, without cell delays, from three random initial states and from all ones
      - release-1.0
    * - Simulation with back-annotated delays
-     - the testbench's workload and single runs pass on the routed netlists of the chip and its
+     - the testbench's workload, single and idle runs pass on the routed netlists of the chip and its
        partitions with SDF at the slow corner (maximum delays) and at the fast corner (minimum delays);
        timing checks fire only while `rst_n` is low at the start, on the first stages of synchronizers
        and on registers that their reset holds
@@ -753,9 +757,9 @@ The following were not checked:
 
 - Timing of the scan capture cycle. Only modes func and shift are constrained, and the capture cycle is
   not simulated. No ATPG patterns or fault coverage exist.
-- Simulation with back-annotated delays of any run but the workload and single runs, of scan shift and
-  of the scan capture cycle. The wires from top drivers into the partitions' pins have no delay in that
-  simulation.
+- Simulation with back-annotated delays of any run but the workload, single and idle runs, of scan
+  shift and of the scan capture cycle. The wires from top drivers into the partitions' pins have no
+  delay in that simulation.
 - Simulation of the netlists with power pins. The hand-off compares them with the netlists without
   power pins, which the sign-off's gate-level runs simulate, but does not simulate them.
 - IR drop on the I/O rails, electromigration, ESD and the package.

@@ -1159,10 +1159,11 @@ violation on a running datapath register, one on a synchronizer's second stage, 
 failed, a run output without its exit line and a probe that recorded no reset, and fails unless each
 of them fails the verdict.
 
-The workload and single runs are simulated so, the second because it disables a branch and enables
-another three times. The four runs take 8.5 minutes side by side. On release 1.0's layouts all four
-pass (``make timing-sim`` after the release), with the largest soft error 13 against a tolerance of 22 in
-the workload run and 4 against 7 in the single run, as without delays:
+The workload, single and idle runs are simulated so: the single run disables a branch and enables
+another three times, and the idle run stops every clock gate and starts the branches again. The six
+runs take 7.6 minutes side by side. On release 1.0's layouts all six pass (``make timing-sim`` after the
+release), with the largest soft error 13 against a tolerance of 22 in the workload run, 4 against 7 in
+the single run and 7 against 10 in the idle run, as without delays:
 
 .. list-table::
    :header-rows: 1
@@ -1192,6 +1193,21 @@ the workload run and 4 against 7 in the single run, as without delays:
      - 36 (31 write counts, 5 control FIFO pointers)
      - 0
      - 0
+   * - idle, slow
+     - 566
+     - 439 (434 write counts, 4 control FIFO pointers, 1 write-active flag)
+     - 83
+     - 0
+   * - idle, fast
+     - 30
+     - 163 (162 write counts, 1 control FIFO pointer)
+     - 0
+     - 0
+
+Glitch power stays unmeasured. A trial took the idle-power windows' activity from runs with these
+delays: the idle window (0.58 to 10.79 us) took 7 minutes at each corner, but with activity recorded
+the workload run had reached only 6.4 us of the load window's 30 to 40 us after 14 minutes, so the
+trial was stopped.
 The simulator leaves 220 of the chip SDF's wires into partition pins unannotated; in that SDF such
 wires take at most 84 ps and 5 ps at the median. Those inputs then arrive early, so hold is judged
 pessimistically there and setup optimistically, against 1.067 ns of setup slack in sign-off.

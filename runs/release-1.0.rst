@@ -8,8 +8,9 @@ with ``--release`` on both levels, each into a folder of its own.
 
 The design is **not signed off**. The partition ends ``SIGNOFF PASS``. The chip passes 30 checks,
 DRC, LVS, IR drop, timing and the level check among them, and ends ``SIGNOFF OPEN`` on its mutants
-alone, 25 of 30 caught against a bar of 26. Its release run was stopped before its DRC ended, after it
-had failed on the same mutants. The project's eight checks pass.
+alone, 25 of 30 caught against a bar of 26. Its release run ends ``SIGNOFF FAIL`` on the same mutants
+alone, with the other 30 checks passed, DRC with the kit's extra rules among them. The project's eight
+checks pass.
 
 Build
 -----
@@ -143,25 +144,27 @@ rules are not run on a level of over 10,000 cells.
 The mutants check caught 26 of 30 on the full draw and 15 of 20 on the control-logic draw, against 85%
 and 70%.
 
-The chip's release run started at 10:03 and was stopped at 10:49, before its DRC check had ended, so
-it has no verdict. By then 27 checks had reported and two were not applicable. All 27 passed but
-mutants, which fails at a release, where the pending list no longer holds it open. The checks drc,
-levels, goals and record had not reported:
+The chip's release run was first started at 10:03 and stopped at 10:49, before its DRC check had
+ended, because the kit's extra DRC rules, which the chip's run starts since its size check counts 6,281
+cells of its own outside the partitions, run on one core each and take nearly three hours. It was run
+again in full on the same clone and build, from 11:36 to 14:30 UTC the same day (173 minutes),
+into the same folder. It ends ``SIGNOFF FAIL`` on mutants alone, which fails at a release, where the
+pending list no longer holds it open. The other 30 checks passed, DRC with every deck, extra rules and
+density included:
 
 .. code-block:: text
 
-   PASS  slack        45 of 45 items passed, 143 s
-   PASS  ir           2 of 2 items passed, 371 s
-   FAIL  mutants      1 of 2 items passed, 1188 s
+   PASS  slack        45 of 45 items passed, 112 s
+   PASS  ir           2 of 2 items passed, 296 s
+   PASS  lvs          24 of 24 items passed, 998 s
+   FAIL  mutants      1 of 2 items passed, 1076 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-   PASS  lvs          24 of 24 items passed, 1312 s
-
-Unlike the partition's, the chip's release run started the kit's extra DRC rules. The partition's run
-skipped them as a release of over 10,000 cells, and the chip's size check counts 6,281 cells of its own,
-outside the partitions. Those decks run on one core each and took 163 minutes in the chip's whole run
-on the same GDS, so the release run could not end before the release had to be recorded. The chip's DRC
-result stands on the whole run, which passed every deck, extra rules and density included, on the same
-file. With mutants failed, the chip's release verdict could not have been a pass.
+   PASS  drc          3 of 3 items passed, 10357 s
+           note: not counted: 1370 markers inside black boxes, where a bond pad meets its I/O cell
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL mrc_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
 Figures
 -------
@@ -210,7 +213,26 @@ Not run or not met
 ------------------
 
 - The chip's mutants, 25 of 30 against 26, stay open in ``signoff/pending``.
-- No simulation with back-annotated delays was run, and the hand-off netlists with power pins were not
-  read back.
+- No simulation with back-annotated delays was run for the release, and the hand-off netlists with
+  power pins were not read back (both were done after it, below).
 - The idle-power figures have no glitch power, because the simulation has no cell delays.
 - The partition's DRC does not check density, which the chip's DRC checks on the filled chip.
+
+After the release
+-----------------
+
+These runs came after the release, on its layouts (the build in the clean clone of ``1f9f0fa``), with
+the scripts of later commits. They change no layout, no view and no sign-off figure:
+
+- The chip's release run in full, as above: ``SIGNOFF FAIL`` on mutants alone.
+- ``make handoff`` with the check of the netlists with power pins against those without them and the
+  LEFs' supply pins (commit ``bd29dc1``): 27,201 instances and 54,404 supply pins in the partition,
+  8,128 and 16,484 in the chip, no fault. ``make handoff-bad`` stops on each of its bad inputs, three new
+  ones among them. The target ran with ``HANDOFF_ALLOW_CHANGED_SOURCES=1``, since ``signoff/pending``
+  had changed since the sign-off.
+- ``make timing-sim``: the chip testbench's workload, single and idle runs on the routed netlists with
+  SDF at the slow corner (maximum delays) and the fast corner (minimum delays), all six passing, with
+  timing checks only in the first 30 ns, on synchronizers' first stages and on registers held in reset
+  (``doc/verification.rst``, section Simulation with back-annotated delays). ``make timing-sim-bad``
+  fails each of its five bad inputs.
+- ``make proofs``: survivors 0 and 11 of the chip's mutant draw change no output of their units.
