@@ -596,10 +596,12 @@ netlists of both levels, with every net's activity in each window taken from tha
      - 15%
 
 The load window is 30 to 40 us of the workload run, and the idle window is the one that the idle run
-prints. The simulation has no cell delays, so glitches are not counted. Glitches are expected to add
-mostly to the combinational power at load, which would lower the ratio, but this was not measured. In
-the idle window the SRAMs' read outputs, which no read has set since reset, stay unknown and carry no
-activity.
+prints. The simulation has no cell delays, so glitches are not counted. An estimate after the release,
+with activity from simulations with back-annotated delays and a 1 us load window, gave 7.80% at the
+slow corner and 7.89% at the fast one: glitches add about 31% to the load and nothing measurable in
+idle, so the figures above are the higher ones (``doc/verification.rst``, section Simulation with
+back-annotated delays). In the idle window the SRAMs' read outputs, which no read has set since reset,
+stay unknown and carry no activity.
 
 The earlier figures of 4.1% and 4.2% (run signoff-4) were estimates from RTL activity, in which the timer
 propagated activity from the registers through the logic. That estimate put the load at 177.9 mW at the
@@ -765,8 +767,8 @@ The following were not checked:
 - IR drop on the I/O rails, electromigration, ESD and the package.
 - The 1,370 Pad.fR markers of the chip's DRC where the kit's bond pad meets its I/O cell, which the
   sign-off command notes and does not count.
-- Glitch power, since the activity for the idle-power figures comes from a simulation without cell
-  delays.
+- Glitch power as a check: the idle-power figures come from a simulation without cell delays, and the
+  estimate with delays, from a 1 us load window, was run once outside the make targets.
 
 Open items
 ----------

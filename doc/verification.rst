@@ -1204,10 +1204,36 @@ the single run and 7 against 10 in the idle run, as without delays:
      - 0
      - 0
 
-Glitch power stays unmeasured. A trial took the idle-power windows' activity from runs with these
-delays: the idle window (0.58 to 10.79 us) took 7 minutes at each corner, but with activity recorded
-the workload run had reached only 6.4 us of the load window's 30 to 40 us after 14 minutes, so the
-trial was stopped.
+Glitch power was estimated once, outside ``make timing-sim``, on release 1.0's layouts. The activity of
+the idle-power check's idle window (0.58 to 10.79 us of the idle run) and of a 1 us load window (30 to
+31 us of the workload run) was taken from runs with these delays, each corner with its own SDF, and
+the check's power script read it. With activity recorded, these runs are slow: the idle windows took 7
+minutes, and the load window 70 minutes at the fast corner and 111 at the slow one, so the check's
+10 us load window was not run so. The same 1 us window without delays gives a load within 0.4% of the
+check's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Idle
+     - Load without delays
+     - Load with delays
+     - Ratio without and with delays
+   * - slow
+     - 7.152 mW
+     - 70.023 mW
+     - 91.677 mW
+     - 10.21% and 7.80%
+   * - fast
+     - 10.943 mW
+     - 105.262 mW
+     - 138.654 mW
+     - 10.40% and 7.89%
+
+Glitches add about 31% to the load's standard-cell power and nothing measurable in idle, where only
+clocks toggle, so the check's figures without delays are the higher ratios. This estimate is not a
+check of its own: its runs are not in any make target.
 The simulator leaves 220 of the chip SDF's wires into partition pins unannotated; in that SDF such
 wires take at most 84 ps and 5 ps at the median. Those inputs then arrive early, so hold is judged
 pessimistically there and setup optimistically, against 1.067 ns of setup slack in sign-off.

@@ -215,7 +215,8 @@ Not run or not met
 - The chip's mutants, 25 of 30 against 26, stay open in ``signoff/pending``.
 - No simulation with back-annotated delays was run for the release, and the hand-off netlists with
   power pins were not read back (both were done after it, below).
-- The idle-power figures have no glitch power, because the simulation has no cell delays.
+- The idle-power figures have no glitch power, because the simulation has no cell delays (an estimate
+  with delays followed, below).
 - The partition's DRC does not check density, which the chip's DRC checks on the filled chip.
 
 After the release
@@ -236,3 +237,7 @@ the scripts of later commits. They change no layout, no view and no sign-off fig
   (``doc/verification.rst``, section Simulation with back-annotated delays). ``make timing-sim-bad``
   fails each of its five bad inputs.
 - ``make proofs``: survivors 0 and 11 of the chip's mutant draw change no output of their units.
+- A glitch-power estimate, run once outside the make targets: activity from simulations with
+  back-annotated delays gives an idle ratio of 7.80% at the slow corner and 7.89% at the fast one, with
+  a 1 us load window, against 10.21% and 10.40% without delays in the same window
+  (``doc/verification.rst``, section Simulation with back-annotated delays).
