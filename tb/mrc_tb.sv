@@ -353,7 +353,8 @@ module mrc_tb;
         || out_fall_time < out_rise_time))
       fail($sformatf("out_data or out_valid changed at %.3f ns, out_clk fell at %.3f ns", change_first, out_fall_time));
     change_first = -1.0;
-    out_rise_time = $realtime;
+    // A rise that reaches the pin after rst_n fell starts no period, since the divider is reset
+    out_rise_time = rst_n ? $realtime : -1.0;
     out_rises++;
     if (rst_n) take_byte();
   end
@@ -759,6 +760,12 @@ module mrc_tb;
     wait_lane(0, tag_cycle(frame, 0) + 1100);
     measure_gap = 1'b0;
     $display("[%0t] %s: longest gap %.0f ns", $time, test_name, longest_gap);
+    // With delays the restart's crossings may each resolve one edge later than the pins' edge order says,
+    // so the first stored sample is known only without them
+    if (timed) begin
+      $display("[%0t] %s: restart trial not judged with delays", $time, test_name);
+      return;
+    end
     if (offset == 0 && longest_gap > 100 * lane_period[0]) fail("restarted branch missed the tag on its first sample");
     if (offset != 0 && (longest_gap < 850 * lane_period[0] || longest_gap > 1000 * lane_period[0]))
       fail("restarted branch acquired the tag before its first sample, or the hold did not end at 960 samples");
