@@ -15,7 +15,7 @@ TSIM_HANDOFF ?= $(TSIM_ROOT)/build/handoff
 TSIM_SIGNOFF ?= $(TSIM_ROOT)/build/signoff
 TSIM_BRANCH_DB ?= $(TSIM_ROOT)/build/mrc_branch/results/ihp-sg13g2/mrc_branch/base/6_final.odb
 TSIM_TOP_DB ?= $(TSIM_ROOT)/build/mrc_top/orfs/results/ihp-sg13g2/mrc_top/base/6_final.odb
-TSIM_RUNS ?= workload single idle
+TSIM_RUNS ?= workload idle chip_reset branch_reset enable packets delay pacing lane_stop overrun single rejoin
 TSIM_CORNERS = slow fast
 TSIM_CORNER_slow = slow_1p08V_125C
 TSIM_CORNER_fast = fast_1p32V_m40C
@@ -78,18 +78,21 @@ TSIM_FILES = $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TSIM_KIT)/sg13g2_
 tsim_sdf_args = $(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE),$(TSIM_BUILD)/sdf/mrc_top_$(1).sdf) \
   $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_$(1).sdf))
 
-# $(1) run, $(2) corner
-define tsim_run
-	( $(SIM_TIMED_RUN) $(call tsim_sdf_args,$(2)) $(call sim_tchk_report,$(TSIM_BUILD)/$(1)_$(2).tchk) $(TSIM_FILES) \
-	  --top mrc_tb --top timing_probe +test=$(1) +period_ns=8.51 +timed +reset_probe \
-	  > $(TSIM_BUILD)/$(1)_$(2).log 2>&1; \
-	  echo "exit $$?" >> $(TSIM_BUILD)/$(1)_$(2).log ) &
-endef
+# One run at one corner: the run and the corner follow as $$0 and $$1 of sh -c
+tsim_command = $(SIM_TIMED_RUN) $(call tsim_sdf_args,$(1)) $(call sim_tchk_report,$(TSIM_BUILD)/$$0_$(1).tchk) \
+  $(TSIM_FILES) --top mrc_tb --top timing_probe +test=$$0 +period_ns=8.51 +timed +reset_probe \
+  > $(TSIM_BUILD)/$$0_$(1).log 2>&1; echo "exit $$?" >> $(TSIM_BUILD)/$$0_$(1).log
+
+# Each run uses four threads: three at a time keep twelve cores busy
+TSIM_JOBS ?= 3
 
 timing-sim: timing-sim-sdf
 	@rm -f $(TSIM_BUILD)/*.log $(TSIM_BUILD)/*.tsv $(TSIM_BUILD)/*.tchk
-	@echo "timing-sim: $(TSIM_RUNS) at $(TSIM_CORNERS)"
-	@cd $(TSIM_ROOT) && $(foreach run,$(TSIM_RUNS),$(foreach corner,$(TSIM_CORNERS),$(call tsim_run,$(run),$(corner)))) wait
+	@echo "timing-sim: $(TSIM_RUNS) at $(TSIM_CORNERS), $(TSIM_JOBS) at a time"
+	@cd $(TSIM_ROOT) && for run in $(TSIM_RUNS); do for corner in $(TSIM_CORNERS); do echo "$$run $$corner"; done; done \
+	  | xargs -P $(TSIM_JOBS) -L 1 sh -c 'case $$1 in \
+	      slow) $(call tsim_command,slow);; \
+	      fast) $(call tsim_command,fast);; esac; echo "timing-sim: $$0 at $$1 ended"'
 	@failed=0; for run in $(TSIM_RUNS); do for corner in $(TSIM_CORNERS); do \
 	  $(call sim_tchk_table,$(TSIM_BUILD)/$${run}_$$corner.log,$(TSIM_BUILD)/$${run}_$$corner.tchk,$(TSIM_BUILD)/$${run}_$$corner.tsv) \
 	    > $(TSIM_BUILD)/$${run}_$$corner.table.log 2>&1 || { cat $(TSIM_BUILD)/$${run}_$$corner.table.log; failed=1; continue; }; \
@@ -99,8 +102,8 @@ timing-sim: timing-sim-sdf
 	if [ $$failed -ne 0 ]; then echo "timing-sim: FAIL"; exit 1; fi; echo "timing-sim: PASS, $(TSIM_RUNS) at both corners"
 
 # The verdict on bad inputs made from the last timed run: a violation on a running datapath register,
-# one on a synchronizer's second stage, a run that failed, a run output cut before its exit line, and
-# a probe that recorded no reset
+# one on a synchronizer's second stage, one on a clock gate while its enable registers run, a run that
+# failed, a run output cut before its exit line, and a probe that recorded no reset
 TSIM_BAD = $(TSIM_BUILD)/bad
 # $(1) name, $(2) run output, $(3) table, $(4) text that the failure prints
 define tsim_expect_fail
@@ -118,11 +121,14 @@ timing-sim-bad:
 	@printf '50000000\tmrc_tb.dut.u_core.u_branch1.u_dsp.u_farrow.y_4[7]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\n' >> $(TSIM_BAD)/datapath.tsv
 	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/second_stage.tsv
 	@printf '50000000\tmrc_tb.dut.u_core.u_branch2.u_reader.u_write_count_sync.stage[11]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\n' >> $(TSIM_BAD)/second_stage.tsv
+	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/clock_gate.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_clock_gate_combine.u_cell\tsg13g2_slgcp_1\tsetup\n' >> $(TSIM_BAD)/clock_gate.tsv
 	@sed 's/^BENCH PASS$$/BENCH FAIL/' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/failed.log
 	@grep -v '^exit ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/cut.log
 	@grep -v '^reset_probe ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/no_probe.log
 	$(call tsim_expect_fail,datapath,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/datapath.tsv,outside the)
 	$(call tsim_expect_fail,second_stage,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/second_stage.tsv,outside the)
+	$(call tsim_expect_fail,clock_gate,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/clock_gate.tsv,outside the)
 	$(call tsim_expect_fail,failed,$(TSIM_BAD)/failed.log,$(TSIM_BUILD)/workload_slow.tsv,BENCH FAIL)
 	$(call tsim_expect_fail,cut,$(TSIM_BAD)/cut.log,$(TSIM_BUILD)/workload_slow.tsv,no exit line)
 	$(call tsim_expect_fail,no_probe,$(TSIM_BAD)/no_probe.log,$(TSIM_BUILD)/workload_slow.tsv,cannot trace the resets)

@@ -14,7 +14,11 @@ simulator exited 0, and every timing check that fired is one of these:
   at that time, or did up to --release-ns before, as the reset probe's lines in
   the run output tell. The register's reset sources are found by tracing its
   reset pin back through the netlist's buffers, inverters and multiplexers to
-  the outputs that the probe prints.
+  the outputs that the probe prints,
+- with --netlist, on a clock gate whose enable comes only from such registers,
+  all held at that time: an asynchronous reset changes the enable in
+  mid-cycle as it asserts. The registers are found by tracing the gate's
+  GATE pin back through combinational cells.
 
 Any other violation, a violation table that can't be read, or a run output
 without the simulator's exit line fails the run.
@@ -82,6 +86,38 @@ def reset_sources(instances, sources):
     return found
 
 
+def gate_sources(instances):
+    """For each clock gate, the registers whose outputs reach its GATE pin through combinational cells"""
+    driver = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                driver[net] = name
+    found = {}
+    for name, (master, pins) in instances.items():
+        if "GCLK" not in pins or "GATE" not in pins:
+            continue
+        registers = set()
+        seen = set()
+        queue = [pins["GATE"]]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = driver.get(current)
+            if source is None:
+                registers.add(None)
+                continue
+            cell_master, cell_pins = instances[source]
+            if "CLK" in cell_pins:
+                registers.add(source)
+                continue
+            queue.extend(net for pin, net in cell_pins.items() if pin not in OUTPUT_PINS and net)
+        found[name] = registers
+    return found
+
+
 def reset_windows(lines):
     """Low intervals of each probed reset output, in ps, keyed by (scope, net), from the run's
     'reset_probe TIME_PS SCOPE NET VALUE' lines"""
@@ -137,6 +173,7 @@ def main():
 
     # Registers held in reset, from the netlists and the probe
     held = []
+    gates = []
     if args.netlist:
         try:
             windows = reset_windows(lines)
@@ -145,14 +182,17 @@ def main():
                 recorded.setdefault(scope, set()).add(net)
             for item in args.netlist:
                 scope, _, path = item.partition("=")
-                sources = reset_sources(read_instances(path), recorded.get(scope, set()))
+                instances = read_instances(path)
+                sources = reset_sources(instances, recorded.get(scope, set()))
                 held.append((scope, sources))
+                gates.append((scope, gate_sources(instances)))
             if not windows or not any(windows.values()):
                 raise ValueError("the probe recorded no reset")
         except (OSError, ValueError, IndexError) as error:
             print(f"check_timing_sim: {args.name}: FAIL, cannot trace the resets: {error}")
             return 1
         held.sort(key=lambda entry: -len(entry[0]))
+        gates.sort(key=lambda entry: -len(entry[0]))
 
     def held_in_reset(instance, time_ps):
         for scope, sources in held:
@@ -166,6 +206,17 @@ def main():
             return None
         return None
 
+    # A clock gate whose enable registers are all held in reset, undriven inputs excluded
+    def gate_held_in_reset(instance, time_ps):
+        for scope, sources in gates:
+            if not instance.startswith(scope + "."):
+                continue
+            registers = sources.get(instance[len(scope) + 1:])
+            if not registers or None in registers:
+                return False
+            return all(held_in_reset(f"{scope}.{register}", time_ps) for register in registers)
+        return False
+
     stages = []
     for item in args.first_stage:
         name, _, width = item.rpartition(":")
@@ -173,6 +224,7 @@ def main():
     settled = Counter()
     crossing = Counter()
     in_reset = Counter()
+    gate_in_reset = Counter()
     others = []
     try:
         rows = open(args.table).read().splitlines()
@@ -204,6 +256,8 @@ def main():
         reset = held_in_reset(instance, time_ps) if held else None
         if reset:
             in_reset[check] += 1
+        elif held and gate_held_in_reset(instance, time_ps):
+            gate_in_reset[check] += 1
         else:
             others.append(f"{time_ps / 1000.0:.3f} ns {check} at {instance} ({cell})")
 
@@ -213,7 +267,8 @@ def main():
             faults.append(f"also: {other}")
     crossing_text = ", ".join(f"{key} {count}" for key, count in sorted(crossing.items())) or "none"
     print(f"check_timing_sim: {args.name}: {sum(settled.values())} violations before {args.settle_ns} ns; "
-          f"on first synchronizer stages: {crossing_text}; on registers held in reset: {sum(in_reset.values())}")
+          f"on first synchronizer stages: {crossing_text}; on registers held in reset: {sum(in_reset.values())}; "
+          f"on clock gates whose enable registers are held in reset: {sum(gate_in_reset.values())}")
     if faults:
         for fault in faults:
             print(f"check_timing_sim: {args.name}: {fault}")
