@@ -658,6 +658,16 @@ the edges of both clocks, counted from the lane 0 word that carries the write's 
    * - The write side stores its first sample
      - The lane word whose rising half is sampled on rising edge 3 of the branch's lane clock after R
 
+Each edge is counted in the order in which the clocks reach the registers. Where the edge that
+launches a crossing and the edge that first samples it come less than about 1 ns apart at the pins,
+the clock trees' insertion delays and the launching register's clock-to-output decide that order, so
+the step can come one edge later than the pins' order says, and the first sample one lane word later.
+The routed chip does so at both corners in one restart of the testbench's chip_reset run, where the
+core edge that samples the write side's reset comes 0.56 ns after the lane edge that asserts it
+(Vestry-MRC verification, section Simulation with back-annotated delays). Since the clocks are
+asynchronous, a frame tag placed on the expected first sample can be lost in this way, and the branch
+then rejoins at the next tag, as for a tag on the word before.
+
 The same steps hold for `LANE_RESET` and for `CORE_RESET`. A frame tag on that first sample is held and
 the branch rejoins at it, with a stand-in as its first symbol. A tag on the word before is lost, and the
 running branches wait at it until their write sides are 960 samples ahead, then go on to the next tag.

@@ -1152,57 +1152,87 @@ synchronizer that takes an asynchronous clock's data (the partitions' write coun
 pointers and flags, restart handshake, and every reset synchronizer). Or it is on a register that its
 reset holds at that time, or released at most 2 ns before: when a branch is disabled or restarts, its
 reset asserts at once, the drivers of its registers change in mid-cycle, and the cell models check
-their data pins although the registers are held. A second top, ``tb/timing_probe.sv``, records every
+their data pins although the registers are held. Or it is on a clock gate whose enable comes only from
+registers that are held in that way, found by tracing the gate's enable back through the netlist's
+combinational cells: `rst_n` then changes the enable in mid-cycle as it asserts. A second top, ``tb/timing_probe.sv``, records every
 reset synchronizer's output as VCD, and the script traces each register's reset pin back through the
 netlist's buffers, inverters and multiplexers to those outputs. ``make timing-sim-bad`` feeds it a
-violation on a running datapath register, one on a synchronizer's second stage, a run whose testbench
-failed, a run output without its exit line and a probe that recorded no reset, and fails unless each
+violation on a running datapath register, one on a synchronizer's second stage, one on the combiner's
+clock gate in mid-workload, a run whose testbench failed, a run output without its exit line and a probe that recorded no reset, and fails unless each
 of them fails the verdict.
 
-The workload, single and idle runs are simulated so: the single run disables a branch and enables
-another three times, and the idle run stops every clock gate and starts the branches again. The six
-runs take 7.6 minutes side by side. On release 1.0's layouts all six pass (``make timing-sim`` after the
-release), with the largest soft error 13 against a tolerance of 22 in the workload run, 4 against 7 in
-the single run and 7 against 10 in the idle run, as without delays:
+``make timing-sim`` runs every one of the testbench's twelve runs at both corners, three at a time with
+four threads each, and took 50 minutes on this machine. On release 1.0's layouts all 24 pass (commit
+``a8f09d8``'s testbench, after the release). The largest soft errors equal those without delays, such
+as 13 against a tolerance of 22 in the workload run, 8 against 19 in chip_reset and 15 against 101 in
+rejoin. The verdict allowed these violations:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run and corner
-     - In the first 30 ns
-     - On first synchronizer stages
-     - On registers held in reset
-     - Others
-   * - workload, slow
-     - 565
-     - 265 (write counts)
-     - 0
-     - 0
-   * - workload, fast
-     - 30
-     - 91 (write counts)
-     - 0
-     - 0
-   * - single, slow
-     - 566
-     - 103 (91 write counts, 11 control FIFO pointers, 1 write-active flag)
-     - 29
-     - 0
-   * - single, fast
-     - 30
-     - 36 (31 write counts, 5 control FIFO pointers)
-     - 0
-     - 0
-   * - idle, slow
-     - 566
-     - 439 (434 write counts, 4 control FIFO pointers, 1 write-active flag)
-     - 83
-     - 0
-   * - idle, fast
-     - 30
-     - 163 (162 write counts, 1 control FIFO pointer)
-     - 0
-     - 0
+   * - Run
+     - Slow corner: in the first 30 ns, on first synchronizer stages, on registers held in reset
+     - Fast corner: the same, and on clock gates
+   * - workload
+     - 565, 265, 0
+     - 30, 91, 0, 0
+   * - idle
+     - 566, 439, 83
+     - 30, 163, 0, 0
+   * - chip_reset
+     - 566, 930, 639
+     - 30, 317, 757, 1
+   * - branch_reset
+     - 566, 279, 30
+     - 30, 96, 0, 0
+   * - enable
+     - 566, 363, 101
+     - 30, 134, 0, 0
+   * - packets
+     - 565, 295, 105
+     - 30, 107, 0, 0
+   * - delay
+     - 565, 256, 0
+     - 30, 89, 0, 0
+   * - pacing
+     - 566, 337, 0
+     - 30, 123, 0, 0
+   * - lane_stop
+     - 566, 334, 12
+     - 30, 116, 0, 0
+   * - overrun
+     - 566, 310, 11
+     - 30, 107, 0, 0
+   * - single
+     - 566, 103, 29
+     - 30, 36, 0, 0
+   * - rejoin
+     - 565, 356, 321
+     - 30, 124, 0, 0
+
+No clock gate fired at the slow corner. Nearly all first-stage violations are on the write counts'
+synchronizers (912 of 930 in chip_reset at the slow corner), and the rest on the control FIFO's
+pointers and the restart handshake.
+
+The first timed runs of the other nine, with the testbench and verdict of commit ``1e7a60d``, failed
+chip_reset at both corners and rejoin at the slow one, for three causes:
+
+- The testbench measured an `out_clk` period from a rise that reached the pin after `rst_n` had
+  fallen, which the output pad's delay allows, and failed the first period after the release (212.75 to
+  365.93 ns). Such a rise now starts no period. Without delays a rise during `rst_n` still fails.
+- At the fast corner the combiner's clock gate had a setup violation 3 ns after `rst_n` fell. All 65
+  registers that drive its enable are reset from `rst_n` through the core and output reset
+  synchronizers, so the verdict now allows it, as described above.
+- chip_reset's first restart trial (`CORE_RESET` of branch 3 with lane 3's tag on the first sample)
+  lost the tag, and the second trial's hold then ended after 7.2 us instead of about 19.2. The reset
+  probe, in these runs and in a run of the same netlists without delays, shows why. Without delays the
+  write side's reset asserts on a lane edge 0.56 ns before the core edge that samples it. With delays,
+  at both corners, that core edge reaches its register too early, so the handshake moves by one core
+  edge, the write side's release by one lane edge (100,502.7 ns without delays, 100,525.0 ns at the slow
+  corner and 100,523.6 ns at the fast one) and the first stored sample by one word. The interface guide
+  now says that its restart steps count edges at the registers (Vestry-MRC interface, section First
+  transfer after reset at the pins). With ``+timed`` the two trials print their gaps without a
+  verdict. Without delays, where the testbench's edge order is exact, they still decide.
 
 Glitch power was estimated once, outside ``make timing-sim``, on release 1.0's layouts. The activity of
 the idle-power check's idle window (0.58 to 10.79 us of the idle run) and of a 1 us load window (30 to
