@@ -4,7 +4,7 @@
 Poppy prints one summary line of its timing checks at the end of a run with
 -tchk_report, and writes the report only when a check fired. This script reads
 both and writes a table with a header row and the columns time_ps, instance,
-cell and check, one row a violation. It fails when the summary line is missing,
+cell, check and limit_ps, one row a violation. It fails when the summary line is missing,
 when the report is missing or has a row it cannot read, or when the report's
 rows do not number what the summary says.
 """
@@ -38,13 +38,13 @@ def main():
             sys.exit(f"sim_timing_checks: FAIL, {args.report} does not start with the expected header")
         for number, line in enumerate(lines[1:], start=2):
             fields = line.split("\t")
-            if len(fields) != len(HEADER) or not fields[0].isdigit():
+            if len(fields) != len(HEADER) or not fields[0].isdigit() or not re.fullmatch(r"-?\d+", fields[6]):
                 sys.exit(f"sim_timing_checks: FAIL, line {number} of {args.report} is not a violation: {line[:120]}")
-            rows.append((fields[0], fields[1], fields[2], fields[3].lstrip("$")))
+            rows.append((fields[0], fields[1], fields[2], fields[3].lstrip("$"), fields[6]))
     if len(rows) != counts[0]:
         sys.exit(f"sim_timing_checks: FAIL, the summary gives {counts[0]} violations and the report {len(rows)}")
     with open(args.out, "w") as out:
-        out.write("time_ps\tinstance\tcell\tcheck\n")
+        out.write("time_ps\tinstance\tcell\tcheck\tlimit_ps\n")
         for row in rows:
             out.write("\t".join(row) + "\n")
     print(f"sim_timing_checks: {len(rows)} violations in {args.out}")
