@@ -47,28 +47,32 @@ TSIM_CHECK = python3 $(TSIM_ROOT)/scripts/check_timing_sim.py --settle-ns $(TSIM
 
 .PHONY: timing-sim timing-sim-sdf timing-sim-bad
 
-# SDF of both levels at both corners, each in a session of its own
+# SDF of both levels at both corners in both modes, each in a session of its own; the shift mode's
+# files are named with _shift
+TSIM_TOP_SDC_func = $(TSIM_ROOT)/constraints/mrc_top.sdc
+TSIM_TOP_SDC_shift = $(TSIM_ROOT)/constraints/mrc_top_shift.sdc
 timing-sim-sdf:
 	@for file in $(TSIM_BRANCH_DB) $(TSIM_TOP_DB) $(TSIM_HANDOFF)/verilog/mrc_top.v $(TSIM_HANDOFF)/verilog/mrc_branch.v \
 	  $(TSIM_HANDOFF)/lib/mrc_branch_slow.lib; do \
 	  test -f $$file || { echo "timing-sim: FAIL, missing $$file (run make handoff)"; exit 1; }; done
 	@mkdir -p $(TSIM_BUILD)/sdf
-	@for corner in $(TSIM_CORNERS); do \
+	@for corner in $(TSIM_CORNERS); do for mode in func shift; do \
 	  case $$corner in slow) name=$(TSIM_CORNER_slow); io=$(TSIM_IO_slow); sram=$(TSIM_SRAM_slow);; \
 	    *) name=$(TSIM_CORNER_fast); io=$(TSIM_IO_fast); sram=$(TSIM_SRAM_fast);; esac; \
+	  case $$mode in func) suffix=$$corner; sdc=$(TSIM_TOP_SDC_func);; *) suffix=shift_$$corner; sdc=$(TSIM_TOP_SDC_shift);; esac; \
 	  LIB_FILES="$(TSIM_PLATFORM)/lib/sg13g2_stdcell_$$name.lib $(TSIM_KIT)/sg13g2_sram/lib/$(TSIM_SRAM)_$$sram.lib" \
-	  DB_IN=$(TSIM_BRANCH_DB) SPEF_IN=$(TSIM_SIGNOFF)/mrc_branch/parasitics/$$name.spef SIGNOFF_MODE=func \
-	  SDC_FILE=$(TSIM_ROOT)/constraints/mrc_branch.sdc SDF_OUT=$(TSIM_BUILD)/sdf/mrc_branch_$$corner.sdf \
-	  $(SDF_WRITE) > $(TSIM_BUILD)/sdf/mrc_branch_$$corner.log 2>&1 \
-	  || { tail -5 $(TSIM_BUILD)/sdf/mrc_branch_$$corner.log; exit 1; }; \
+	  DB_IN=$(TSIM_BRANCH_DB) SPEF_IN=$(TSIM_SIGNOFF)/mrc_branch/parasitics/$$name.spef SIGNOFF_MODE=$$mode \
+	  SDC_FILE=$(TSIM_ROOT)/constraints/mrc_branch.sdc SDF_OUT=$(TSIM_BUILD)/sdf/mrc_branch_$$suffix.sdf \
+	  $(SDF_WRITE) > $(TSIM_BUILD)/sdf/mrc_branch_$$suffix.log 2>&1 \
+	  || { tail -5 $(TSIM_BUILD)/sdf/mrc_branch_$$suffix.log; exit 1; }; \
 	  LIB_FILES="$(TSIM_PLATFORM)/lib/sg13g2_stdcell_$$name.lib $(TSIM_KIT)/sg13g2_io/lib/sg13g2_io_$$io.lib \
 	    $(TSIM_ROOT)/flow/mrc_top/bondpad_70x70.lib $(TSIM_HANDOFF)/lib/mrc_branch_$$corner.lib" \
-	  DB_IN=$(TSIM_TOP_DB) SPEF_IN=$(TSIM_SIGNOFF)/mrc_top/parasitics/$$name.spef SIGNOFF_MODE=func \
-	  SDC_FILE=$(TSIM_ROOT)/constraints/mrc_top.sdc SDF_OUT=$(TSIM_BUILD)/sdf/mrc_top_$$corner.sdf \
-	  $(SDF_WRITE) > $(TSIM_BUILD)/sdf/mrc_top_$$corner.log 2>&1 \
-	  || { tail -5 $(TSIM_BUILD)/sdf/mrc_top_$$corner.log; exit 1; }; \
-	  echo "timing-sim: SDF of both levels at $$name"; \
-	done
+	  DB_IN=$(TSIM_TOP_DB) SPEF_IN=$(TSIM_SIGNOFF)/mrc_top/parasitics/$$name.spef SIGNOFF_MODE=$$mode \
+	  SDC_FILE=$$sdc SDF_OUT=$(TSIM_BUILD)/sdf/mrc_top_$$suffix.sdf \
+	  $(SDF_WRITE) > $(TSIM_BUILD)/sdf/mrc_top_$$suffix.log 2>&1 \
+	  || { tail -5 $(TSIM_BUILD)/sdf/mrc_top_$$suffix.log; exit 1; }; \
+	  echo "timing-sim: SDF of both levels at $$name, mode $$mode"; \
+	done; done
 
 # The testbench's runs at both corners, side by side
 TSIM_FILES = $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -83,27 +87,54 @@ tsim_command = $(SIM_TIMED_RUN) $(call tsim_sdf_args,$(1)) $(call sim_tchk_repor
   $(TSIM_FILES) --top mrc_tb --top timing_probe +test=$$0 +period_ns=8.51 +timed +reset_probe \
   > $(TSIM_BUILD)/$$0_$(1).log 2>&1; echo "exit $$?" >> $(TSIM_BUILD)/$$0_$(1).log
 
+# Scan shift through the chip's eight chains with the shift mode's SDF, as run scan
+TSIM_SCAN_SCOPE = scan_chip_tb.dut
+TSIM_SCAN_FILES = $(filter-out %/mrc_tb.sv %/timing_probe.sv,$(TSIM_FILES)) $(TSIM_ROOT)/tb/scan_chip_tb.sv
+TSIM_SCAN_CHAINS = $(foreach chain,0 1 2 3,--chain scan_in[$(chain)] scan_out[$(chain)] lane_clk$(chain)) \
+  $(foreach chain,4 5 6 7,--chain scan_in[$(chain)] scan_out[$(chain)] core_clk)
+tsim_scan_sdf = $(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCAN_SCOPE),$(TSIM_BUILD)/sdf/mrc_top_shift_$(1).sdf) \
+  $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCAN_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_shift_$(1).sdf))
+tsim_scan_command = $(SIM_TIMED_RUN) $(call tsim_scan_sdf,$(1)) $(call sim_tchk_report,$(TSIM_BUILD)/scan_$(1).tchk) \
+  -I $(TSIM_ROOT)/tb $(TSIM_SCAN_FILES) --top scan_chip_tb $$(cat $(TSIM_BUILD)/scan.args) \
+  > $(TSIM_BUILD)/scan_$(1).log 2>&1; echo "exit $$?" >> $(TSIM_BUILD)/scan_$(1).log
+# The control FIFO's read registers take the lane domain's FIFO words at D, which shift mode deselects
+TSIM_SCAN_CROSSINGS = u_ctl_fifo.read_word u_ctl_fifo.read_start
+tsim_scan_check = $(TSIM_CHECK) --verdict SCAN $(foreach name,$(TSIM_SCAN_CROSSINGS),--shift-crossing $(name)) \
+  --shift-sdf $(TSIM_SCAN_SCOPE)=$(TSIM_BUILD)/sdf/mrc_top_shift_$(1).sdf \
+  $(foreach b,$(TSIM_BRANCHES),--shift-sdf $(TSIM_SCAN_SCOPE).u_core.u_branch$(b)=$(TSIM_BUILD)/sdf/mrc_branch_shift_$(1).sdf)
+
 # Each run uses four threads: three at a time keep twelve cores busy
 TSIM_JOBS ?= 3
 
 timing-sim: timing-sim-sdf
 	@rm -f $(TSIM_BUILD)/*.log $(TSIM_BUILD)/*.tsv $(TSIM_BUILD)/*.tchk
-	@echo "timing-sim: $(TSIM_RUNS) at $(TSIM_CORNERS), $(TSIM_JOBS) at a time"
-	@cd $(TSIM_ROOT) && for run in $(TSIM_RUNS); do for corner in $(TSIM_CORNERS); do echo "$$run $$corner"; done; done \
-	  | xargs -P $(TSIM_JOBS) -L 1 sh -c 'case $$1 in \
-	      slow) $(call tsim_command,slow);; \
-	      fast) $(call tsim_command,fast);; esac; echo "timing-sim: $$0 at $$1 ended"'
-	@failed=0; for run in $(TSIM_RUNS); do for corner in $(TSIM_CORNERS); do \
+	@python3 $(TSIM_ROOT)/scripts/scan_chains.py $(TSIM_HANDOFF)/verilog/mrc_branch.v $(TSIM_HANDOFF)/verilog/mrc_top.v \
+	  --top mrc_top $(TSIM_SCAN_CHAINS) --plusargs $(TSIM_BUILD)/scan.args --report $(TSIM_BUILD)/scan_chains.txt \
+	  > $(TSIM_BUILD)/scan_chains.log 2>&1 || { cat $(TSIM_BUILD)/scan_chains.log; exit 1; }
+	@echo "timing-sim: $(TSIM_RUNS) and scan at $(TSIM_CORNERS), $(TSIM_JOBS) at a time"
+	@cd $(TSIM_ROOT) && for run in $(TSIM_RUNS) scan; do for corner in $(TSIM_CORNERS); do echo "$$run $$corner"; done; done \
+	  | xargs -P $(TSIM_JOBS) -L 1 sh -c 'case $$0:$$1 in \
+	      scan:slow) $(call tsim_scan_command,slow);; \
+	      scan:fast) $(call tsim_scan_command,fast);; \
+	      *:slow) $(call tsim_command,slow);; \
+	      *:fast) $(call tsim_command,fast);; esac; echo "timing-sim: $$0 at $$1 ended"'
+	@failed=0; for run in $(TSIM_RUNS) scan; do for corner in $(TSIM_CORNERS); do \
 	  $(call sim_tchk_table,$(TSIM_BUILD)/$${run}_$$corner.log,$(TSIM_BUILD)/$${run}_$$corner.tchk,$(TSIM_BUILD)/$${run}_$$corner.tsv) \
 	    > $(TSIM_BUILD)/$${run}_$$corner.table.log 2>&1 || { cat $(TSIM_BUILD)/$${run}_$$corner.table.log; failed=1; continue; }; \
-	  $(TSIM_CHECK) $(TSIM_NETLISTS) --name $${run}_$$corner \
+	  case $$run:$$corner in \
+	    scan:slow) check="$(call tsim_scan_check,slow)";; \
+	    scan:fast) check="$(call tsim_scan_check,fast)";; \
+	    *) check="$(TSIM_CHECK) $(TSIM_NETLISTS)";; esac; \
+	  $$check --name $${run}_$$corner \
 	    --log $(TSIM_BUILD)/$${run}_$$corner.log --table $(TSIM_BUILD)/$${run}_$$corner.tsv || failed=1; \
 	done; done; \
-	if [ $$failed -ne 0 ]; then echo "timing-sim: FAIL"; exit 1; fi; echo "timing-sim: PASS, $(TSIM_RUNS) at both corners"
+	if [ $$failed -ne 0 ]; then echo "timing-sim: FAIL"; exit 1; fi; \
+	echo "timing-sim: PASS, $(TSIM_RUNS) and scan at both corners"
 
-# The verdict on bad inputs made from the last timed run: a violation on a running datapath register,
+# The verdict on bad inputs made from the last timed runs: a violation on a running datapath register,
 # one on a synchronizer's second stage, one on a clock gate while its enable registers run, a run that
-# failed, a run output cut before its exit line, and a probe that recorded no reset
+# failed, a run output cut before its exit line, a probe that recorded no reset, and in the scan run a
+# violation whose limit is not that of the flop's D pin
 TSIM_BAD = $(TSIM_BUILD)/bad
 # $(1) name, $(2) run output, $(3) table, $(4) text that the failure prints
 define tsim_expect_fail
@@ -115,14 +146,18 @@ define tsim_expect_fail
 endef
 
 timing-sim-bad:
-	@test -f $(TSIM_BUILD)/workload_slow.tsv || { echo "timing-sim-bad: FAIL, run make timing-sim first"; exit 1; }
+	@test -f $(TSIM_BUILD)/workload_slow.tsv -a -f $(TSIM_BUILD)/scan_slow.tsv \
+	  || { echo "timing-sim-bad: FAIL, run make timing-sim first"; exit 1; }
 	@rm -rf $(TSIM_BAD) && mkdir -p $(TSIM_BAD)
 	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/datapath.tsv
-	@printf '50000000\tmrc_tb.dut.u_core.u_branch1.u_dsp.u_farrow.y_4[7]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\n' >> $(TSIM_BAD)/datapath.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_branch1.u_dsp.u_farrow.y_4[7]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\t300\n' >> $(TSIM_BAD)/datapath.tsv
 	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/second_stage.tsv
-	@printf '50000000\tmrc_tb.dut.u_core.u_branch2.u_reader.u_write_count_sync.stage[11]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\n' >> $(TSIM_BAD)/second_stage.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_branch2.u_reader.u_write_count_sync.stage[11]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\t300\n' >> $(TSIM_BAD)/second_stage.tsv
 	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/clock_gate.tsv
-	@printf '50000000\tmrc_tb.dut.u_core.u_clock_gate_combine.u_cell\tsg13g2_slgcp_1\tsetup\n' >> $(TSIM_BAD)/clock_gate.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_clock_gate_combine.u_cell\tsg13g2_slgcp_1\tsetup\t300\n' >> $(TSIM_BAD)/clock_gate.tsv
+	@cp $(TSIM_BUILD)/scan_slow.tsv $(TSIM_BAD)/scan_data.tsv
+	@printf '50000000\t$(TSIM_SCAN_SCOPE).u_core.u_branch3.u_ctl_fifo.read_word[16]$$_DFFE_PP0P_\tsg13g2_sdfrbpq_1\tsetup\t999\n' \
+	  >> $(TSIM_BAD)/scan_data.tsv
 	@sed 's/^BENCH PASS$$/BENCH FAIL/' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/failed.log
 	@grep -v '^exit ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/cut.log
 	@grep -v '^reset_probe ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/no_probe.log
@@ -132,4 +167,9 @@ timing-sim-bad:
 	$(call tsim_expect_fail,failed,$(TSIM_BAD)/failed.log,$(TSIM_BUILD)/workload_slow.tsv,BENCH FAIL)
 	$(call tsim_expect_fail,cut,$(TSIM_BAD)/cut.log,$(TSIM_BUILD)/workload_slow.tsv,no exit line)
 	$(call tsim_expect_fail,no_probe,$(TSIM_BAD)/no_probe.log,$(TSIM_BUILD)/workload_slow.tsv,cannot trace the resets)
+	@$(call tsim_scan_check,slow) --name scan_data --log $(TSIM_BUILD)/scan_slow.log --table $(TSIM_BAD)/scan_data.tsv \
+	  > $(TSIM_BAD)/scan_data.out 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "outside the" $(TSIM_BAD)/scan_data.out; then \
+	  echo "timing-sim-bad: scan_data fails as required: $$(grep -m1 "outside the" $(TSIM_BAD)/scan_data.out)"; \
+	else echo "timing-sim-bad: MISSED scan_data, exit $$status"; exit 1; fi
 	@echo "timing-sim-bad: every bad input fails the verdict"

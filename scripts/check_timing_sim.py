@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Verdict of one chip testbench run on the routed netlists with back-annotated delays
 
-The run passes when the testbench ended with BENCH PASS and no BENCH FAIL, the
-simulator exited 0, and every timing check that fired is one of these:
+The run passes when the testbench ended with BENCH PASS and no BENCH FAIL (with
+--verdict SCAN, SCAN PASS and no SCAN FAIL), the simulator exited 0, and every
+timing check that fired is one of these:
 
 - before --settle-ns, while rst_n is still low at the start and the registers
   settle from unknown values,
@@ -18,7 +19,14 @@ simulator exited 0, and every timing check that fired is one of these:
 - with --netlist, on a clock gate whose enable comes only from such registers,
   all held at that time: an asynchronous reset changes the enable in
   mid-cycle as it asserts. The registers are found by tracing the gate's
-  GATE pin back through combinational cells.
+  GATE pin back through combinational cells,
+- with --shift-sdf, in a scan shift run, a setup or hold check on the D pin of
+  a scan flop, whose scan enable deselects D while the chains shift. The pin is
+  told by the check's limit, which the simulator gives rounded to 1 ps. It must
+  equal the SDF's limit for D of that instance, so rounded, and no other pin's
+  but SCE's: the run holds scan_en at 1, so SCE never changes. On a register
+  named by --shift-crossing NAME, whose D takes another clock's data, a limit
+  that SCD's equals too is allowed and counted apart.
 
 Any other violation, a violation table that can't be read, or a run output
 without the simulator's exit line fails the run.
@@ -118,6 +126,31 @@ def gate_sources(instances):
     return found
 
 
+def data_pin_limits(path):
+    """For each scan flop of one SDF, the setup and hold limits of its D pin and those of its other
+    pins but SCE, in ps"""
+    limits = {}
+    instance = None
+    pattern = re.compile(r"\((SETUP|HOLD) \((?:posedge|negedge) (\w+)\) \([^)]*\) \(([-\d.]*):[-\d.]*:([-\d.]*)\)\)")
+    for line in open(path):
+        match = re.match(r"\s*\(INSTANCE (.*)\)\s*$", line)
+        if match:
+            instance = re.sub(r"\\(.)", r"\1", match.group(1))
+            continue
+        match = pattern.search(line)
+        if not match or instance is None:
+            continue
+        kind, pin = match.group(1).lower(), match.group(2)
+        entry = limits.setdefault(instance, {"data": set(), "other": set(), "scan": False})
+        if pin == "SCE":
+            entry["scan"] = True
+            continue
+        for value in match.group(3, 4):
+            if value:
+                entry["data" if pin == "D" else "other"].add((kind, float(value) * 1000.0))
+    return {name: entry for name, entry in limits.items() if entry["scan"]}
+
+
 def reset_windows(lines):
     """Low intervals of each probed reset output, in ps, keyed by (scope, net), from the run's
     'reset_probe TIME_PS SCOPE NET VALUE' lines"""
@@ -150,6 +183,11 @@ def main():
     parser.add_argument("--first-stage", action="append", default=[], help="NAME:WIDTH")
     parser.add_argument("--netlist", action="append", default=[], help="SCOPE=FILE, the netlist of that scope")
     parser.add_argument("--release-ns", type=float, default=2.0)
+    parser.add_argument("--verdict", default="BENCH", help="the word of the testbench's PASS and FAIL lines")
+    parser.add_argument("--shift-sdf", action="append", default=[], help="SCOPE=FILE, the SDF of that scope in "
+                        "a scan shift run")
+    parser.add_argument("--shift-crossing", action="append", default=[], help="NAME, registers whose D takes "
+                        "another clock's data; NAME ends the instance path before '[' or '$'")
     args = parser.parse_args()
 
     faults = []
@@ -163,10 +201,10 @@ def main():
         faults.append("the run output has no exit line")
     elif exits[0] != "exit 0":
         faults.append(f"the simulator ended with {exits[0]}")
-    if "BENCH PASS" not in lines:
-        faults.append("the testbench did not print BENCH PASS")
-    if any(line.startswith("BENCH FAIL") for line in lines):
-        faults.append("the testbench printed BENCH FAIL")
+    if not any(line.startswith(f"{args.verdict} PASS") for line in lines):
+        faults.append(f"the testbench did not print {args.verdict} PASS")
+    if any(line.startswith(f"{args.verdict} FAIL") for line in lines):
+        faults.append(f"the testbench printed {args.verdict} FAIL")
     for line in lines:
         if " ERROR " in line and len(faults) < 8:
             faults.append(f"testbench: {line.strip()[:160]}")
@@ -217,6 +255,33 @@ def main():
             return all(held_in_reset(f"{scope}.{register}", time_ps) for register in registers)
         return False
 
+    # D of a scan flop, told by the limit: equal to D's rounded to 1 ps, and to no other pin's but SCE's
+    shift = []
+    for item in args.shift_sdf:
+        scope, _, path = item.partition("=")
+        try:
+            shift.append((scope, data_pin_limits(path)))
+        except OSError as error:
+            print(f"check_timing_sim: {args.name}: FAIL, cannot read {path}: {error}")
+            return 1
+    shift.sort(key=lambda entry: -len(entry[0]))
+
+    def unselected_data(instance, check, limit):
+        for scope, limits in shift:
+            if not instance.startswith(scope + "."):
+                continue
+            entry = limits.get(instance[len(scope) + 1:])
+            if entry is None:
+                return None
+            near = lambda values: any(kind == check and abs(value - limit) <= 0.5 + 1e-6 for kind, value in values)
+            if not near(entry["data"]):
+                return None
+            if not near(entry["other"]):
+                return "D"
+            base = re.split(r"[\[$]", instance, maxsplit=1)[0]
+            return "D or SCD" if any(base.endswith(name) for name in args.shift_crossing) else None
+        return None
+
     stages = []
     for item in args.first_stage:
         name, _, width = item.rpartition(":")
@@ -225,21 +290,22 @@ def main():
     crossing = Counter()
     in_reset = Counter()
     gate_in_reset = Counter()
+    data_pin = Counter()
     others = []
     try:
         rows = open(args.table).read().splitlines()
     except OSError as error:
         print(f"check_timing_sim: {args.name}: FAIL, no violation table: {error}")
         return 1
-    if not rows or rows[0].split("\t") != ["time_ps", "instance", "cell", "check"]:
+    if not rows or rows[0].split("\t") != ["time_ps", "instance", "cell", "check", "limit_ps"]:
         print(f"check_timing_sim: {args.name}: FAIL, {args.table} has no header")
         return 1
     for row in rows[1:]:
         fields = row.split("\t")
-        if len(fields) != 4 or not fields[0].isdigit():
+        if len(fields) != 5 or not fields[0].isdigit() or not re.fullmatch(r"-?\d+", fields[4]):
             print(f"check_timing_sim: {args.name}: FAIL, unreadable row in {args.table}: {row[:120]}")
             return 1
-        time_ps, instance, cell, check = int(fields[0]), fields[1], fields[2], fields[3]
+        time_ps, instance, cell, check, limit = int(fields[0]), fields[1], fields[2], fields[3], int(fields[4])
         if time_ps < args.settle_ns * 1000.0:
             settled[check] += 1
             continue
@@ -258,6 +324,8 @@ def main():
             in_reset[check] += 1
         elif held and gate_held_in_reset(instance, time_ps):
             gate_in_reset[check] += 1
+        elif shift and unselected_data(instance, check, limit):
+            data_pin[unselected_data(instance, check, limit)] += 1
         else:
             others.append(f"{time_ps / 1000.0:.3f} ns {check} at {instance} ({cell})")
 
@@ -268,13 +336,15 @@ def main():
     crossing_text = ", ".join(f"{key} {count}" for key, count in sorted(crossing.items())) or "none"
     print(f"check_timing_sim: {args.name}: {sum(settled.values())} violations before {args.settle_ns} ns; "
           f"on first synchronizer stages: {crossing_text}; on registers held in reset: {sum(in_reset.values())}; "
-          f"on clock gates whose enable registers are held in reset: {sum(gate_in_reset.values())}")
+          f"on clock gates whose enable registers are held in reset: {sum(gate_in_reset.values())}"
+          + (f"; on D pins of shifting scan flops: {data_pin['D']}, and on D or SCD of crossing registers: "
+             f"{data_pin['D or SCD']}" if shift else ""))
     if faults:
         for fault in faults:
             print(f"check_timing_sim: {args.name}: {fault}")
         print(f"check_timing_sim: {args.name}: FAIL")
         return 1
-    print(f"check_timing_sim: {args.name}: PASS, BENCH PASS and no other timing violation")
+    print(f"check_timing_sim: {args.name}: PASS, {args.verdict} PASS and no other timing violation")
     return 0
 
 
