@@ -48,7 +48,9 @@ TSIM_CHECK = python3 $(TSIM_ROOT)/scripts/check_timing_sim.py --settle-ns $(TSIM
 .PHONY: timing-sim timing-sim-sdf timing-sim-bad
 
 # SDF of both levels at both corners in both modes, each in a session of its own; the shift mode's
-# files are named with _shift
+# files are named with _shift. The chip's wires into each partition instance's pins are folded into
+# a copy of the partition's SDF for that instance, since the simulator can't apply them at a port.
+TSIM_FOLD = python3 $(TSIM_ROOT)/scripts/fold_port_wires.py
 TSIM_TOP_SDC_func = $(TSIM_ROOT)/constraints/mrc_top.sdc
 TSIM_TOP_SDC_shift = $(TSIM_ROOT)/constraints/mrc_top_shift.sdc
 timing-sim-sdf:
@@ -71,7 +73,13 @@ timing-sim-sdf:
 	  SDC_FILE=$$sdc SDF_OUT=$(TSIM_BUILD)/sdf/mrc_top_$$suffix.sdf \
 	  $(SDF_WRITE) > $(TSIM_BUILD)/sdf/mrc_top_$$suffix.log 2>&1 \
 	  || { tail -5 $(TSIM_BUILD)/sdf/mrc_top_$$suffix.log; exit 1; }; \
-	  echo "timing-sim: SDF of both levels at $$name, mode $$mode"; \
+	  for b in $(TSIM_BRANCHES); do \
+	    $(TSIM_FOLD) --top-sdf $(TSIM_BUILD)/sdf/mrc_top_$$suffix.sdf --branch-sdf $(TSIM_BUILD)/sdf/mrc_branch_$$suffix.sdf \
+	      --instance u_core.u_branch$$b --out $(TSIM_BUILD)/sdf/mrc_branch_$${suffix}_u_branch$$b.sdf \
+	      > $(TSIM_BUILD)/sdf/fold_$${suffix}_u_branch$$b.log 2>&1 || { cat $(TSIM_BUILD)/sdf/fold_$${suffix}_u_branch$$b.log; exit 1; }; \
+	  done; \
+	  echo "timing-sim: SDF of both levels at $$name, mode $$mode, $$(grep -h -o '[0-9]* chip wires' \
+	    $(TSIM_BUILD)/sdf/fold_$${suffix}_u_branch*.log | awk '{n += $$1} END {print n}') chip wires folded into the partitions"; \
 	done; done
 
 # The testbench's runs at both corners, side by side
@@ -80,7 +88,7 @@ TSIM_FILES = $(TSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TSIM_KIT)/sg13g2_
   $(TSIM_KIT)/sg13g2_sram/verilog/$(TSIM_SRAM).v $(TSIM_HANDOFF)/verilog/mrc_branch.v $(TSIM_HANDOFF)/verilog/mrc_top.v \
   $(TSIM_ROOT)/tb/mrc_tb.sv $(TSIM_ROOT)/tb/timing_probe.sv
 tsim_sdf_args = $(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE),$(TSIM_BUILD)/sdf/mrc_top_$(1).sdf) \
-  $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_$(1).sdf))
+  $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_$(1)_u_branch$(b).sdf))
 
 # One run at one corner: the run and the corner follow as $$0 and $$1 of sh -c
 tsim_command = $(SIM_TIMED_RUN) $(call tsim_sdf_args,$(1)) $(call sim_tchk_report,$(TSIM_BUILD)/$$0_$(1).tchk) \
@@ -93,7 +101,7 @@ TSIM_SCAN_FILES = $(filter-out %/mrc_tb.sv %/timing_probe.sv,$(TSIM_FILES)) $(TS
 TSIM_SCAN_CHAINS = $(foreach chain,0 1 2 3,--chain scan_in[$(chain)] scan_out[$(chain)] lane_clk$(chain)) \
   $(foreach chain,4 5 6 7,--chain scan_in[$(chain)] scan_out[$(chain)] core_clk)
 tsim_scan_sdf = $(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCAN_SCOPE),$(TSIM_BUILD)/sdf/mrc_top_shift_$(1).sdf) \
-  $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCAN_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_shift_$(1).sdf))
+  $(foreach b,$(TSIM_BRANCHES),$(call sim_sdf,$(TSIM_DELAYS_$(1)),$(TSIM_SCAN_SCOPE).u_core.u_branch$(b),$(TSIM_BUILD)/sdf/mrc_branch_shift_$(1)_u_branch$(b).sdf))
 tsim_scan_command = $(SIM_TIMED_RUN) $(call tsim_scan_sdf,$(1)) $(call sim_tchk_report,$(TSIM_BUILD)/scan_$(1).tchk) \
   -I $(TSIM_ROOT)/tb $(TSIM_SCAN_FILES) --top scan_chip_tb $$(cat $(TSIM_BUILD)/scan.args) \
   > $(TSIM_BUILD)/scan_$(1).log 2>&1; echo "exit $$?" >> $(TSIM_BUILD)/scan_$(1).log
@@ -101,7 +109,7 @@ tsim_scan_command = $(SIM_TIMED_RUN) $(call tsim_scan_sdf,$(1)) $(call sim_tchk_
 TSIM_SCAN_CROSSINGS = u_ctl_fifo.read_word u_ctl_fifo.read_start
 tsim_scan_check = $(TSIM_CHECK) --verdict SCAN $(foreach name,$(TSIM_SCAN_CROSSINGS),--shift-crossing $(name)) \
   --shift-sdf $(TSIM_SCAN_SCOPE)=$(TSIM_BUILD)/sdf/mrc_top_shift_$(1).sdf \
-  $(foreach b,$(TSIM_BRANCHES),--shift-sdf $(TSIM_SCAN_SCOPE).u_core.u_branch$(b)=$(TSIM_BUILD)/sdf/mrc_branch_shift_$(1).sdf)
+  $(foreach b,$(TSIM_BRANCHES),--shift-sdf $(TSIM_SCAN_SCOPE).u_core.u_branch$(b)=$(TSIM_BUILD)/sdf/mrc_branch_shift_$(1)_u_branch$(b).sdf)
 
 # Each run uses four threads: three at a time keep twelve cores busy
 TSIM_JOBS ?= 3
@@ -133,8 +141,9 @@ timing-sim: timing-sim-sdf
 
 # The verdict on bad inputs made from the last timed runs: a violation on a running datapath register,
 # one on a synchronizer's second stage, one on a clock gate while its enable registers run, a run that
-# failed, a run output cut before its exit line, a probe that recorded no reset, and in the scan run a
-# violation whose limit is not that of the flop's D pin
+# failed, a run output cut before its exit line, a probe that recorded no reset, in the scan run a
+# violation whose limit is not that of the flop's D pin, and a chip wire into a partition pin that the
+# partition's SDF doesn't start from
 TSIM_BAD = $(TSIM_BUILD)/bad
 # $(1) name, $(2) run output, $(3) table, $(4) text that the failure prints
 define tsim_expect_fail
@@ -172,4 +181,12 @@ timing-sim-bad:
 	if [ $$status -ne 0 ] && grep -q "outside the" $(TSIM_BAD)/scan_data.out; then \
 	  echo "timing-sim-bad: scan_data fails as required: $$(grep -m1 "outside the" $(TSIM_BAD)/scan_data.out)"; \
 	else echo "timing-sim-bad: MISSED scan_data, exit $$status"; exit 1; fi
+	@cp $(TSIM_BUILD)/sdf/mrc_top_slow.sdf $(TSIM_BAD)/unfolded.sdf
+	@printf '    (INTERCONNECT _bad_driver_/X u_core\\.u_branch0/no_such_port (0.01::0.01) (0.01::0.01))\n' \
+	  >> $(TSIM_BAD)/unfolded.sdf
+	@$(TSIM_FOLD) --top-sdf $(TSIM_BAD)/unfolded.sdf --branch-sdf $(TSIM_BUILD)/sdf/mrc_branch_slow.sdf \
+	  --instance u_core.u_branch0 --out $(TSIM_BAD)/unfolded_u_branch0.sdf > $(TSIM_BAD)/unfolded.out 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "have no partition wire" $(TSIM_BAD)/unfolded.out; then \
+	  echo "timing-sim-bad: unfolded fails as required: $$(cat $(TSIM_BAD)/unfolded.out)"; \
+	else echo "timing-sim-bad: MISSED unfolded, exit $$status"; exit 1; fi
 	@echo "timing-sim-bad: every bad input fails the verdict"
