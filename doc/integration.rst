@@ -744,14 +744,15 @@ What was checked
        levels, without cell delays, from three random initial states and from all ones
      - release-1.0
    * - Simulation with back-annotated delays
-     - all twelve testbench runs pass on the routed netlists of the chip and its partitions with SDF at
-       the slow corner (maximum delays) and at the fast corner (minimum delays); timing checks fire only
-       while `rst_n` is low at the start, on the first stages of synchronizers, on registers that their
-       reset holds and, once, on a clock gate whose enable registers `rst_n` holds. The two restart
-       trials of the chip_reset run print their gaps without a verdict there, because the first stored
-       sample is known only without delays
-     - ``make timing-sim`` on release 1.0's layouts, after the release (testbench of commit
-       ``a8f09d8``)
+     - all twelve testbench runs and the scan shift through the eight chains pass on the routed
+       netlists of the chip and its partitions with SDF at the slow corner (maximum delays) and at the
+       fast corner (minimum delays), the chip's wires into the partitions' pins included; timing checks
+       fire only while `rst_n` is low at the start, on the first stages of synchronizers, on registers
+       that their reset holds, once on a clock gate whose enable registers `rst_n` holds, and in the
+       scan shift on scan flops' D pins, which `scan_en` deselects. The two restart trials of the
+       chip_reset run print their gaps without a verdict there, because the first stored sample is
+       known only without delays
+     - ``make timing-sim`` on release 1.0's layouts, after the release (commit ``5965b4e``)
    * - Netlists with power pins
      - each equals its netlist without power pins instance by instance and pin by pin, and every
        supply pin that the LEFs give each master is on VDD or VSS (IOVDD or IOVSS in the pad ring):
@@ -762,9 +763,8 @@ The following were not checked:
 
 - Timing of the scan capture cycle. Only modes func and shift are constrained, and the capture cycle is
   not simulated. No ATPG patterns or fault coverage exist.
-- Simulation with back-annotated delays of scan shift and of the scan capture cycle, and the exact
-  first sample of a restart with delays. The wires from top drivers into the partitions' pins have no
-  delay in that simulation.
+- Simulation with back-annotated delays of the scan capture cycle, and the exact first sample of a
+  restart with delays.
 - Simulation of the netlists with power pins. The hand-off compares them with the netlists without
   power pins, which the sign-off's gate-level runs simulate, but does not simulate them.
 - IR drop on the I/O rails, electromigration, ESD and the package.

@@ -1133,8 +1133,11 @@ Simulation with back-annotated delays
 and its four partitions with the kit's cell, I/O and SRAM models, their specify blocks and timing
 checks. The delays come from SDF that the router writes from each routed database with the sign-off
 command's parasitics of the corner: the slow corner's maximum delays in one run and the fast corner's
-minimum delays in another, side by side. Each partition instance takes the partition's SDF at its own
-scope, and the chip's SDF the rest. Run ``make handoff`` first.
+minimum delays in another. Each partition instance takes the partition's SDF at its own scope, and
+the chip's SDF the rest. The simulator can't apply the chip's wires into a partition instance's pins
+(220 of them, up to 84 ps at the slow corner), so ``scripts/fold_port_wires.py`` adds each one's delay
+to the partition's own wires from that port, in a copy of the partition's SDF for that instance, and
+fails if one finds no such wire. Run ``make handoff`` first.
 
 The testbench's ``+timed`` switch changes what it holds the pins to. Without it, which is how the
 sign-off command runs it, every `out_clk` edge must fall on a rising `core_clk` edge and the high time
@@ -1158,14 +1161,15 @@ combinational cells: `rst_n` then changes the enable in mid-cycle as it asserts.
 reset synchronizer's output as VCD, and the script traces each register's reset pin back through the
 netlist's buffers, inverters and multiplexers to those outputs. ``make timing-sim-bad`` feeds it a
 violation on a running datapath register, one on a synchronizer's second stage, one on the combiner's
-clock gate in mid-workload, a run whose testbench failed, a run output without its exit line and a probe that recorded no reset, and fails unless each
-of them fails the verdict.
+clock gate in mid-workload, a run whose testbench failed, a run output without its exit line, a probe
+that recorded no reset and a scan check whose limit is not D's, and feeds the folding a chip wire into
+a partition pin that the partition's SDF has no wire from. It fails unless each of them fails.
 
-``make timing-sim`` runs every one of the testbench's twelve runs at both corners, three at a time with
-four threads each, and took 50 minutes on this machine. On release 1.0's layouts all 24 pass (commit
-``a8f09d8``'s testbench, after the release). The largest soft errors equal those without delays, such
-as 13 against a tolerance of 22 in the workload run, 8 against 19 in chip_reset and 15 against 101 in
-rejoin. The verdict allowed these violations:
+``make timing-sim`` runs every one of the testbench's twelve runs and the scan shift at both corners,
+three at a time with four threads each. On release 1.0's layouts all 26 pass (commit ``5965b4e``, after
+the release), in 54 minutes on this machine. The largest soft
+errors equal those without delays, such as 13 against a tolerance of 22 in the workload run, 8 against
+19 in chip_reset and 15 against 101 in rejoin. The verdict allowed these violations:
 
 .. list-table::
    :header-rows: 1
@@ -1174,48 +1178,63 @@ rejoin. The verdict allowed these violations:
      - Slow corner: in the first 30 ns, on first synchronizer stages, on registers held in reset
      - Fast corner: the same, and on clock gates
    * - workload
-     - 565, 265, 0
-     - 30, 91, 0, 0
+     - 546, 269, 0
+     - 29, 91, 0, 0
    * - idle
-     - 566, 439, 83
-     - 30, 163, 0, 0
+     - 547, 446, 83
+     - 29, 158, 0, 0
    * - chip_reset
-     - 566, 930, 639
-     - 30, 317, 757, 1
+     - 547, 937, 643
+     - 29, 315, 809, 1
    * - branch_reset
-     - 566, 279, 30
-     - 30, 96, 0, 0
+     - 547, 284, 30
+     - 29, 95, 0, 0
    * - enable
-     - 566, 363, 101
-     - 30, 134, 0, 0
+     - 547, 364, 101
+     - 29, 130, 0, 0
    * - packets
-     - 565, 295, 105
-     - 30, 107, 0, 0
+     - 546, 301, 105
+     - 29, 104, 0, 0
    * - delay
-     - 565, 256, 0
-     - 30, 89, 0, 0
+     - 546, 260, 0
+     - 29, 88, 0, 0
    * - pacing
-     - 566, 337, 0
-     - 30, 123, 0, 0
+     - 547, 338, 0
+     - 29, 122, 0, 0
    * - lane_stop
-     - 566, 334, 12
-     - 30, 116, 0, 0
+     - 547, 341, 12
+     - 29, 115, 0, 0
    * - overrun
-     - 566, 310, 11
-     - 30, 107, 0, 0
+     - 547, 314, 11
+     - 29, 106, 0, 0
    * - single
-     - 566, 103, 29
-     - 30, 36, 0, 0
+     - 547, 105, 29
+     - 29, 36, 0, 0
    * - rejoin
-     - 565, 356, 321
-     - 30, 124, 0, 0
+     - 546, 359, 279
+     - 29, 122, 0, 0
 
 No clock gate fired at the slow corner. Nearly all first-stage violations are on the write counts'
-synchronizers (912 of 930 in chip_reset at the slow corner), and the rest on the control FIFO's
-pointers and the restart handshake.
+synchronizers (919 of 937 in chip_reset at the slow corner), and the rest on the control FIFO's
+pointers, the restart handshake and, once, a reset synchronizer.
 
-The first timed runs of the other nine, with the testbench and verdict of commit ``1e7a60d``, failed
-chip_reset at both corners and rejoin at the slow one, for three causes:
+The scan shift runs the scan testbench of the project's scan check (Vestry-MRC project checks, section
+Scan shift) on the same netlists, with SDF written in mode shift, every clock pin at 25 MHz in phase,
+and `scan_en` and `test_mode` at 1. The chains' lengths come from the hand-off netlists. Its verdict
+needs SCAN PASS, so that every chain shifts its length unchanged, and allows past the first 30 ns only
+checks on a scan flop's D pin, which `scan_en` deselects. The kit's scan flop model checks D's setup
+and hold whatever SCE is, and the simulator's report names no pin, so the verdict tells D by the
+check's limit, which must match D's limit in the SDF and no other pin's. All eight chains pass at both
+corners. Past 30 ns, 1,637 checks fired on D at the slow corner and 3,654 at the fast one, all on the
+partitions' control FIFO read registers, which take the lane domain's FIFO words at D while the lane
+chains shift. At the fast corner another 98 on those registers have a limit that SCD's matches too.
+These are allowed on such crossing registers and counted apart, because their data events come 1.05 to
+1.09 ns after the tester's edge, when the lane-domain words change, while SCD changes only after the
+core clock has reached the chain's previous flop, 1.18 ns or more after the edge.
+
+The first timed runs of the other nine, with the testbench and verdict of commit ``1e7a60d`` and without
+the chip's wires into the partitions, failed chip_reset at both corners and rejoin at the slow one, for
+three causes:
 
 - The testbench measured an `out_clk` period from a rise that reached the pin after `rst_n` had
   fallen, which the output pad's delay allows, and failed the first period after the release (212.75 to
@@ -1232,7 +1251,8 @@ chip_reset at both corners and rejoin at the slow one, for three causes:
   corner and 100,523.6 ns at the fast one) and the first stored sample by one word. The interface guide
   now says that its restart steps count edges at the registers (Vestry-MRC interface, section First
   transfer after reset at the pins). With ``+timed`` the two trials print their gaps without a
-  verdict. Without delays, where the testbench's edge order is exact, they still decide.
+  verdict, and they still give 19,267 ns and 7,199 ns. Without delays, where the testbench's edge order
+  is exact, they still decide.
 
 Glitch power was estimated once, outside ``make timing-sim``, on release 1.0's layouts. The activity of
 the idle-power check's idle window (0.58 to 10.79 us of the idle run) and of a 1 us load window (30 to
@@ -1264,9 +1284,8 @@ check's.
 Glitches add about 31% to the load's standard-cell power and nothing measurable in idle, where only
 clocks toggle, so the check's figures without delays are the higher ratios. This estimate is not a
 check of its own: its runs are not in any make target.
-The simulator leaves 220 of the chip SDF's wires into partition pins unannotated; in that SDF such
-wires take at most 84 ps and 5 ps at the median. Those inputs then arrive early, so hold is judged
-pessimistically there and setup optimistically, against 1.067 ns of setup slack in sign-off.
+The glitch-power runs and the first timed runs above came before the chip's wires into the partition
+pins were folded in, so those wires had no delay there (at most 84 ps, 5 ps at the median).
 
 What is not checked
 -------------------

@@ -233,14 +233,16 @@ the scripts of later commits. They change no layout, no view and no sign-off fig
   had changed since the sign-off.
 - ``make timing-sim``: the chip testbench's runs on the routed netlists with SDF at the slow corner
   (maximum delays) and the fast corner (minimum delays). First the workload, single and idle runs, all
-  six passing (commit ``b11d69d``). Then all twelve runs (commit ``a8f09d8``'s testbench), all 24
-  passing in 50 minutes, with timing checks only in the first 30 ns, on synchronizers' first stages, on
-  registers held in reset and on one clock gate whose enable registers `rst_n` held. Their first try
-  failed chip_reset and rejoin on an `out_clk` period measured across `rst_n` and on chip_reset's
-  restart trials, whose first stored sample moves by one word with delays; the testbench and the
+  six passing (commit ``b11d69d``). Then all twelve runs and the scan shift through the eight chains,
+  with the chip's wires into the partitions' pins folded into the partitions' SDF (commit ``5965b4e``):
+  all 26 pass, in 54 minutes, with timing checks only in the first 30 ns, on synchronizers' first
+  stages, on registers held in reset, on one clock gate whose enable registers `rst_n` held and, in
+  the scan shift, on scan flops' D pins, which `scan_en` deselects. The first try of the other nine
+  runs failed chip_reset and rejoin on an `out_clk` period measured across `rst_n` and on chip_reset's
+  restart trials, whose first stored sample moves by one word with delays. The testbench and the
   interface guide were corrected, and the restart trials are judged only without delays
   (``doc/verification.rst``, section Simulation with back-annotated delays). ``make timing-sim-bad``
-  fails each of its six bad inputs.
+  fails each of its eight bad inputs.
 - ``make proofs``: survivors 0 and 11 of the chip's mutant draw change no output of their units.
 - A glitch-power estimate, run once outside the make targets: activity from simulations with
   back-annotated delays gives an idle ratio of 7.80% at the slow corner and 7.89% at the fast one, with
