@@ -67,6 +67,8 @@ CHECKS_CLOCK_LIMITS = core_clk 5.9 0.7 lane_clk0 3.5 0.5 lane_clk1 3.5 0.5 lane_
 CHECKS_LANE_SKEW_LIMIT = 0.6
 CHECKS_IDLE_POWER_LIMIT = 15
 CHECKS_CHANNEL_UM = 60
+# The chip's share of the 3% static drop, which the I/O rails take whole since no partition has them
+CHECKS_IO_IR_LIMIT = 2.0
 
 # Full-load window of the workload run, after every branch has settled
 CHECKS_LOAD_FROM_NS ?= 30000
@@ -75,10 +77,10 @@ CHECKS_LOAD_TO_NS ?= 40000
 .PHONY: checks checks-bad checks-extract check-flat-timing check-clock-insertion check-lane-skew \
   check-idle-power check-chip-floorplan check-xprop check-scan check-clock-gates check-flat-timing-bad \
   check-clock-insertion-bad check-lane-skew-bad check-idle-power-bad check-chip-floorplan-bad \
-  check-xprop-bad check-scan-bad check-clock-gates-bad
+  check-xprop-bad check-scan-bad check-clock-gates-bad check-io-ir check-io-ir-bad
 
 CHECKS_ALL = check-flat-timing check-clock-insertion check-lane-skew check-idle-power check-chip-floorplan \
-  check-xprop check-scan check-clock-gates
+  check-xprop check-scan check-clock-gates check-io-ir
 
 # Every check, each reported even when an earlier one fails
 checks:
@@ -328,6 +330,21 @@ check-clock-gates: $(CHECKS_ROOT)/tb/clock_gate_tb.sv $(CHECKS_ROOT)/tb/mrc_tb.s
 	if [ -n "$$failed" ]; then echo "check-clock-gates: FAIL in$$failed (logs in $(CHECKS_GATES))"; exit 1; fi; \
 	echo "check-clock-gates: PASS, every gate stops in idle and passes every edge at load"
 
+# 9. Static drop on the pad ring's I/O rails, which sign-off's drop analysis leaves out
+# Every output pad draws the current that charges its 10 pF at 58.75 MHz of rising edges, the most
+# that a register on core_clk can give. The I/O rails are at 3.3 V.
+CHECKS_IO_IR = $(CHECKS_BUILD)/io_ir
+CHECKS_IO_IR_RUN = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_io_ir.py \
+  --tech-lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef --io-lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef \
+  --rail iovdd:sg13g2_IOPadIOVdd --rail iovss:sg13g2_IOPadIOVss --volts 3.3 --load-pf 10 --rise-mhz 58.75 \
+  --limit-pct $(CHECKS_IO_IR_LIMIT)
+
+check-io-ir:
+	@mkdir -p $(CHECKS_IO_IR)
+	@$(CHECKS_IO_IR_RUN) --def $(CHECKS_TOP_DEF) --report $(CHECKS_IO_IR)/report.txt > $(CHECKS_IO_IR)/check.log 2>&1; \
+	  grep -h "^check-item\|^check_io_ir" $(CHECKS_IO_IR)/check.log | sed 's/^check-item/  /'
+	@$(CHECKS_VERDICT) --name check-io-ir --key "^io_ir/io" --summary $(CHECKS_IO_IR)/summary.txt $(CHECKS_IO_IR)/check.log
+
 # Bad inputs, each of which must fail its check
 # $(1) check, $(2) settings, $(3) text that its failure prints
 CHECKS_BAD_BUILD = $(CHECKS_BUILD)/bad
@@ -380,6 +397,11 @@ check-scan-bad: $(CHECKS_SCAN_NETLIST)
 check-clock-gates-bad:
 	@mkdir -p $(CHECKS_BAD_BUILD)
 	$(call checks_expect_fail,check-clock-gates,GATE_ARGS=+gate_always_on CHECKS_GATES=$(CHECKS_BAD_BUILD)/clock_gates,^check-clock-gates: FAIL in idle enable)
+
+check-io-ir-bad:
+	@mkdir -p $(CHECKS_BAD_BUILD)
+	$(CHECKS_PYTHON) $(CHECKS_BAD)/open_io_ring.py $(CHECKS_TOP_DEF) $(CHECKS_BAD_BUILD)/open_io_ring.def
+	$(call checks_expect_fail,check-io-ir,CHECKS_TOP_DEF=$(CHECKS_BAD_BUILD)/open_io_ring.def CHECKS_IO_IR=$(CHECKS_BAD_BUILD)/io_ir,FAIL.*io_ir/ring_faults)
 
 checks-bad:
 	@rm -rf $(CHECKS_BAD_BUILD)
