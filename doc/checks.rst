@@ -2,8 +2,8 @@ Vestry-MRC project checks
 =========================
 
 The sign-off command times each level on its own, with the partition as a Liberty view at the chip, and it
-does not measure several figures that the Vestry-MRC specification sets. Eight project checks cover them.
-Each one but the clock-gate check reads the current layout of both levels. Each prints a one-line verdict (PASS or FAIL with its worst
+does not measure several figures that the Vestry-MRC specification sets. Nine project checks cover them.
+Each one but the clock-gate and I/O-rail checks reads the current layout of both levels, and the I/O-rail check reads the chip's. Each prints a one-line verdict (PASS or FAIL with its worst
 figure) and exits non-zero on a failure. A check that cannot run, because a tool, a file or a session is
 missing or crashed, fails as well.
 
@@ -62,6 +62,10 @@ figure against its limit, failures first.
      - Edges that each clock gate passes in the chip testbench's idle and load windows, on the RTL
      - none in idle, every edge at load
      - about 10 s
+   * - ``check-io-ir``
+     - Static drop on the pad ring's IOVDD and IOVSS rails, and that each rail closes round the die
+     - 2.0% of 3.3 V, the chip's share of the 3% drop
+     - about 2 s
 
 The limits are those of the Vestry-MRC specification, sections Clocks and clocking, Lane input timing,
 Budgets and Floorplan. The partition's utilization and aspect are held on the placement by the
@@ -189,8 +193,20 @@ may pass an edge in idle, `out_clk` must keep running there, and every gate of a
 every edge. The harness reaches into the design by name, which the sign-off's testbench may not do, so it
 runs here on the RTL alone. Gate names in a netlist differ, so it does not run on the netlists.
 
-Bad inputs
-----------
+I/O rails
+---------
+
+Sign-off's drop analysis covers `VDD` and `VSS`. ``scripts/check_io_ir.py`` covers the pad ring's 3.3 V
+rails, which only the chip has, against the chip's 2% share. It places every I/O cell, filler and corner
+of the chip's DEF on the ring and checks that each edge is closed from corner to corner. Each cell is a
+resistor along the ring, from the rectangles of its `iovdd` or `iovss` pin that span its whole width on
+every metal layer of the kit's I/O LEF, with the sheet resistances of the technology LEF. A cell without
+such a rectangle opens the rail. The corner's LEF gives only stubs at its two inner edges, so the corner
+is taken as an L through the middle of the stubs' bands with their cross-section. Each supply pad holds
+its rail at its centre, and each output pad draws the average current that charges its 10 pF at 58.75 MHz
+of rising edges, the most that any register of the chip can give (1.94 mA). Input pads draw nothing in
+this model, and the bond pads, bond wires and package are not included.
+
 
 ``make checks-bad`` runs each check on a bad input and fails unless every one of them fails. The inputs are
 in ``tests/cases/checks_bad/`` or are made from the good ones at run time.
@@ -218,6 +234,8 @@ in ``tests/cases/checks_bad/`` or are made from the good ones at run time.
      - One flop of the partition's core chain bypassed in its netlist
    * - Clock gates
      - The top datapath gate's enable held high
+   * - I/O rails
+     - The chip's DEF without the north edge's first I/O filler, which leaves a 50 um gap in the ring
 
 Timing exceptions
 -----------------

@@ -563,10 +563,16 @@ Each partition is supplied through its TopMetal1 straps from the top's TopMetal2
    * - Partition static IR drop from its pins
      - 0.064% on `VDD` (0.763 mV), 0.053% on `VSS` (0.630 mV)
      - 1%
+   * - I/O rails' static drop along the pad ring, from the seven supply pads of each rail
+     - 0.019% on `IOVDD` (0.618 mV), 0.020% on `IOVSS` (0.659 mV)
+     - 2%
 
 The IR check places the sources on the supply bond pads and takes each instance's power from the
 power check's workload run, with each partition at the power of its own run. The worst `VDD` drop lies
-at `u_branch1`. The I/O rails were not analysed for IR drop.
+at `u_branch1`. The I/O rails' figures come from the project's check ``check-io-ir`` (commit
+``ce5a288``), run on release 1.0's layout after the release. It models the ring's rails from the kit's I/O LEF, with every output pad
+drawing 1.94 mA, the average current into 10 pF at 58.75 MHz of rising edges. It leaves out the
+input pads' own supply current, the bond wires and the package.
 
 Idle power
 ~~~~~~~~~~
@@ -767,7 +773,8 @@ The following were not checked:
   restart with delays.
 - Simulation of the netlists with power pins. The hand-off compares them with the netlists without
   power pins, which the sign-off's gate-level runs simulate, but does not simulate them.
-- IR drop on the I/O rails, electromigration, ESD and the package.
+- Electromigration, ESD and the package. The I/O rails' drop is known only along the ring, from the
+  project's model (section Power).
 - The 1,370 Pad.fR markers of the chip's DRC where the kit's bond pad meets its I/O cell, which the
   sign-off command notes and does not count.
 - Glitch power as a check: the idle-power figures come from a simulation without cell delays, and the

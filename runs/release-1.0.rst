@@ -244,6 +244,10 @@ the scripts of later commits. They change no layout, no view and no sign-off fig
   (``doc/verification.rst``, section Simulation with back-annotated delays). ``make timing-sim-bad``
   fails each of its eight bad inputs.
 - ``make proofs``: survivors 0 and 11 of the chip's mutant draw change no output of their units.
+- ``make check-io-ir CHECKS_STAGE=final`` (commit ``ce5a288``), the project's ninth check: the static drop
+  along the pad ring's I/O rails, 0.019% on `IOVDD` (0.618 mV, at `out_clk`'s pad) and 0.020% on
+  `IOVSS` (0.659 mV) against the chip's 2% share, with every output pad drawing 1.94 mA. Both rings are
+  closed from corner to corner. ``make check-io-ir-bad`` fails on a DEF with an I/O filler removed.
 - A glitch-power estimate, run once outside the make targets: activity from simulations with
   back-annotated delays gives an idle ratio of 7.80% at the slow corner and 7.89% at the fast one, with
   a 1 us load window, against 10.21% and 10.40% without delays in the same window
