@@ -1564,6 +1564,13 @@ the combiner's answer to every `br_valid`, slot control's timing against the rea
 restart's sequence against the lane's sample rate. Nothing in the seventh round catches a survivor, so
 the chip's default draw stays at 25 of 30.
 
+The sign-off command's own proof, which would replace a mutant that changes no output, runs on the whole
+flattened chip with a limit of 20 s of processor time a mutant. In release 1.0's run the proofs of all
+five survivors left empty logs, which is how a proof stopped by that limit ends, while the one that
+replaced mutant 9 printed its verdict. A probe run of the chip's mutant check with the configuration's `patience` raised to 10
+(commit ``1e7a60d``, stopped once the proofs had started) showed the same 20 s limit on every proof, so
+that setting does not give them more time, and it was not kept.
+
 The chip's `--seed 2` draw leaves the same survivors at commits c1ca82a, 2cdd280, a91b51f and 0fe9d8d:
 
 .. list-table::
