@@ -564,11 +564,9 @@ def chip_exact_lane(rng, segment, count):
     return xi, xq, levels, weight
 
 
-def soft_value(s, g, level, limit):
-    """round(16 S / G) half up, held inside the decision's interval and to +-127."""
-    low = -127 if level == -limit else 16 * level - 16
-    high = 127 if level == limit else 16 * level + 16
-    return max(-127, min(127, max(low, min(high, math.floor(16 * s / g + 0.5)))))
+def soft_value(s, g, level):
+    """round(16 S / G) half up, held inside the decision's interval 16 L - 15 to 16 L + 15."""
+    return max(16 * level - 15, min(16 * level + 15, math.floor(16 * s / g + 0.5)))
 
 
 def at_interval_end(s, g, level, limit):
@@ -602,8 +600,8 @@ def chip_exact_softs(result, levels, limit):
                 values.append(0)
                 same = True
             else:
-                values.append(soft_value(s, gain, int(d), limit))
-                same = 0 not in gains and all(soft_value(s, other, int(d), limit) == values[-1] for other in gains)
+                values.append(soft_value(s, gain, int(d)))
+                same = 0 not in gains and all(soft_value(s, other, int(d)) == values[-1] for other in gains)
                 same = same and not any(at_interval_end(s, other, int(d), limit) for other in gains)
             if 2 <= k < CHIP_EXACT_SYMBOLS and same and not any(other and near_tie(s, other) for other in gains):
                 flags |= 1 << part

@@ -303,10 +303,12 @@ def slice_part(s, g, limit):
     return max(-limit, min(limit, level))
 
 
-def soft_part(s, g):
+def soft_part(s, g, limit):
+    """round(16 S / G) half up, held inside the interval 16 L - 15 to 16 L + 15 of the decision L."""
     if g == 0:
         return 0
-    return max(-127, min(127, int(math.floor(16.0 * s / g + 0.5))))
+    level = slice_part(s, g, limit)
+    return max(16 * level - 15, min(16 * level + 15, int(math.floor(16.0 * s / g + 0.5))))
 
 
 def peak_lag(sums):
@@ -354,7 +356,7 @@ def receive(lanes, tags, weight_init, gains, mode, count, loop_delay=6, lags=8, 
         decisions.append((di, dq))
         if known is not None:
             di, dq = int(known[slot // 2].real), int(known[slot // 2].imag)
-        softs.append((soft_part(si, g), soft_part(sq, g)))
+        softs.append((soft_part(si, g, limit), soft_part(sq, g, limit)))
         pending.append((slot + loop_delay, slot, di, dq))
 
         # Correlate once the later lags exist

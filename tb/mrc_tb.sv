@@ -118,6 +118,11 @@ module mrc_tb;
   int   exact_errors_shown = 0;
   int   prng = 32'h5eed_1234;
 
+  // Soft values held inside their decision's interval
+  int   interval_errors_shown = 0;
+  bit   count_outer = 1'b0;
+  int   outer_parts = 0;
+
   // Correlator tie
   bit   tie_on = 1'b0;
   int   tie_steers = 0;
@@ -428,6 +433,7 @@ module mrc_tb;
     offset = expect_index - run_start;
     if (offset >= settle && (level_of(si) != want_i || level_of(sq) != want_q))
       fail($sformatf("symbol %0d: soft (%0d, %0d), expected level (%0d, %0d)", expect_index, si, sq, want_i, want_q));
+    if (offset >= settle) check_interval(si, sq, want_i, want_q);
     if (exact_on && expect_index >= exact_from && !soft_hold[expect_index] && now > soft_hold_until)
       check_exact(si, sq, want_i, want_q);
     if (bit_exact_on && expect_index >= bit_exact_first && expect_index < bit_exact_first + bit_exact_count)
@@ -459,6 +465,24 @@ module mrc_tb;
     received++;
     if (received % 500 == 0)
       $display("[%0t] %s: %0d symbols, at %0d, %0d errors", $time, test_name, received, expect_index, errors);
+  endfunction
+
+  // A soft value of 0 is the one that G = 0 gives, and every other value must decode to its level
+  function automatic bit in_interval(logic signed [7:0] value, int level);
+    return value == 8'sd0 || (int'(value) >= 16 * level - 15 && int'(value) <= 16 * level + 15);
+  endfunction
+
+  function automatic void check_interval(logic signed [7:0] si, logic signed [7:0] sq, int want_i, int want_q);
+    if (count_outer) begin
+      if (int'(si) >= 16 * level_limit + 15 || int'(si) <= -16 * level_limit - 15) outer_parts++;
+      if (int'(sq) >= 16 * level_limit + 15 || int'(sq) <= -16 * level_limit - 15) outer_parts++;
+    end
+    if (in_interval(si, want_i) && in_interval(sq, want_q)) return;
+    if (interval_errors_shown < 4)
+      $display("[%0t] %s: symbol %0d soft (%0d, %0d) outside the intervals of levels (%0d, %0d)", $time, test_name,
+               expect_index, si, sq, want_i, want_q);
+    interval_errors_shown++;
+    fail("soft value outside its decision's interval");
   endfunction
 
   function automatic int soft_distance(logic signed [7:0] value, int level);
@@ -500,12 +524,10 @@ module mrc_tb;
     end
     if (gain == 0) return 0;
     rounded = floor_div(32 * sum + gain, 2 * gain);
-    low = (level == -level_limit) ? -127 : 16 * level - 16;
-    high = (level == level_limit) ? 127 : 16 * level + 16;
+    low = 16 * level - 15;
+    high = 16 * level + 15;
     if (rounded < low) rounded = low;
     if (rounded > high) rounded = high;
-    if (rounded < -127) rounded = -127;
-    if (rounded > 127) rounded = 127;
     return int'(rounded);
   endfunction
 
@@ -845,7 +867,7 @@ module mrc_tb;
   // weight then follow, so in 64-QAM soft values of levels 3 to 7 may stray by a step. Those alone
   // are allowed one step.
   task automatic exact_phase(int frame, int exact_mode, int freq_init, logic [3:0] set, int scale, int late = -1,
-                             bit tie = 1'b0);
+                             bit tie = 1'b0, int weight = 0);
     exact_on = 1'b0;
     $display("[%0t] %s: exact phase, branches %b in mode %0d from frame %0d, FREQ_INIT %04x, lane %0d tagged late",
              $time, test_name, set, exact_mode, frame, freq_init, late);
@@ -860,7 +882,7 @@ module mrc_tb;
     send_write(15, 5, '{freq_init, tie ? 16'h0014 : (late >= 0) ? 16'h0015 : 16'h0018});
     if (tie) send_write(15, 2, '{0});
     for (int b = 0; b < 4; b++) begin
-      exact_weight[b] = 2047 * exact_scale[b];
+      exact_weight[b] = (weight > 0) ? weight : 2047 * exact_scale[b];
       send_write(b + 1, 4, '{exact_weight[b]});
       send_write(b + 1, 0, '{int'(set[b])});
     end
@@ -876,6 +898,27 @@ module mrc_tb;
     pending_start = frame_symbol(frame);
     exact_from = frame_symbol(frame) + ((late >= 0) ? 300 : 12);
     settle = 0;
+  endtask
+
+  // Every branch on the exact stimulus with WEIGHT_INIT below the lanes' gain
+  // S / G is then about ratio_pct / 100 times the level, so each symbol of the top level passes the top
+  // threshold. The weight grows toward the lanes' gain by a few percent in the phase, which the ratio
+  // leaves room for. In QPSK every soft value is then at an end of its interval, so the exact
+  // comparison stays on, and in 16-QAM the inner levels drift with the weight and are checked by their
+  // intervals alone.
+  task automatic overdrive_phase(int frame, int exact_mode, logic [3:0] set, int scale, int ratio_pct);
+    $display("[%0t] %s: lane cycles %0d %0d %0d %0d", $time, test_name, lane_pos[0], lane_pos[1], lane_pos[2],
+             lane_pos[3]);
+    exact_phase(frame, exact_mode, 16'h4000, set, scale, -1, 1'b0, 2047 * scale * 100 / ratio_pct);
+    exact_on = (exact_mode == 0);
+    soft_settle = 1 << 30;
+    outer_parts = 0;
+    count_outer = 1'b1;
+    wait_symbols(600);
+    count_outer = 1'b0;
+    $display("[%0t] %s: mode %0d at %0d%% of the level, %0d parts at the top level's interval end", $time,
+             test_name, exact_mode, ratio_pct, outer_parts);
+    if (outer_parts < 200) fail("too few soft values beyond the top level's threshold");
   endtask
 
   // Correlations tied between lags -2 and 0
@@ -1469,6 +1512,10 @@ module mrc_tb;
     check_drop_gap(1);
     lane_run[1] = 1'b1;
     wait_lane(0, tag_cycle(3, 0) + 500);
+
+    // Sums beyond the top threshold in QPSK and in 16-QAM
+    overdrive_phase(4, 0, 4'b1101, 4, 300);
+    overdrive_phase(5, 1, 4'b1101, 2, 160);
   endtask
 
   // A stopped lane holds the others for DROP_TIME, then its branch is dropped

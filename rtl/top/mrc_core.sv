@@ -189,7 +189,6 @@ module mrc_core #(
     .gain_sum        (gain_sum),
     .gain_reciprocal (gain_reciprocal),
     .gain_shift      (gain_shift),
-    .mode            (mode),
     .dec_i           (dec_i),
     .dec_q           (dec_q),
     .soft_valid      (soft_valid),

@@ -9,7 +9,6 @@ module normalizer (
   input  logic [17:0]        gain_sum,
   input  logic [12:0]        gain_reciprocal,
   input  logic [4:0]         gain_shift,
-  input  logic [1:0]         mode,
   input  logic [2:0]         dec_i,
   input  logic [2:0]         dec_q,
   output logic               soft_valid,
@@ -26,12 +25,10 @@ module normalizer (
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
   logic [4:0]         product_shift;
-  logic [1:0]         product_mode;
   logic               scaled_valid;
   logic               scaled_zero;
   logic signed [23:0] scaled_i;
   logic signed [23:0] scaled_q;
-  logic [1:0]         scaled_mode;
   logic [2:0]         scaled_code_i;
   logic [2:0]         scaled_code_q;
 
@@ -43,7 +40,6 @@ module normalizer (
       product_i <= '0;
       product_q <= '0;
       product_shift <= '0;
-      product_mode <= '0;
     end else begin
       product_valid <= sum_valid;
       if (sum_valid) begin
@@ -51,7 +47,6 @@ module normalizer (
         product_i <= 32'(sum_i) * signed'({19'd0, gain_reciprocal});
         product_q <= 32'(sum_q) * signed'({19'd0, gain_reciprocal});
         product_shift <= 5'(SCALE_SHIFT - 1) - gain_shift;
-        product_mode <= mode;
       end
     end
   end
@@ -63,7 +58,6 @@ module normalizer (
       scaled_zero <= 1'b0;
       scaled_i <= '0;
       scaled_q <= '0;
-      scaled_mode <= '0;
       scaled_code_i <= '0;
       scaled_code_q <= '0;
     end else begin
@@ -72,7 +66,6 @@ module normalizer (
         scaled_zero <= product_zero;
         scaled_i <= 24'(product_i >>> product_shift);
         scaled_q <= 24'(product_q >>> product_shift);
-        scaled_mode <= product_mode;
         scaled_code_i <= dec_i;
         scaled_code_q <= dec_q;
       end
@@ -82,25 +75,15 @@ module normalizer (
   // Round half up and limit to the decision's interval
   // Hold the soft value inside the interval of its decision, because a reciprocal that lags a
   // step of G can move it past a threshold that the decision, made with G itself, did not
-  // cross. The limits also saturate it to +-127.
-  function automatic logic [7:0] round_limit(input logic signed [23:0] scaled, input logic [2:0] code,
-                                             input logic [1:0] limit_mode);
+  // cross. Code c is level 2c - 7, so its interval is 32c - 127 to 32c - 97, which also keeps
+  // the value within +-127.
+  function automatic logic [7:0] round_limit(input logic signed [23:0] scaled, input logic [2:0] code);
     logic signed [23:0] rounded;
     logic signed [9:0]  low;
     logic signed [9:0]  high;
-    logic [2:0]         lowest;
-    logic [2:0]         highest;
     rounded = (scaled + 24'sd1) >>> 1;
-    lowest = (limit_mode == 2'd0) ? 3'd3 : (limit_mode == 2'd1) ? 3'd2 : 3'd0;
-    highest = (limit_mode == 2'd0) ? 3'd4 : (limit_mode == 2'd1) ? 3'd5 : 3'd7;
-    low = -10'sd127;
-    high = 10'sd127;
-    if (code > lowest) begin
-      low = signed'({2'b00, code, 5'd0}) - 10'sd127;
-    end
-    if (code < highest) begin
-      high = signed'({2'b00, code, 5'd0}) - 10'sd97;
-    end
+    low = signed'({2'b00, code, 5'd0}) - 10'sd127;
+    high = signed'({2'b00, code, 5'd0}) - 10'sd97;
     if (rounded > 24'(high)) begin
       return high[7:0];
     end else if (rounded < 24'(low)) begin
@@ -110,8 +93,8 @@ module normalizer (
   endfunction
 
   assign soft_valid = scaled_valid;
-  assign soft_i = scaled_zero ? 8'd0 : round_limit(scaled_i, scaled_code_i, scaled_mode);
-  assign soft_q = scaled_zero ? 8'd0 : round_limit(scaled_q, scaled_code_q, scaled_mode);
+  assign soft_i = scaled_zero ? 8'd0 : round_limit(scaled_i, scaled_code_i);
+  assign soft_q = scaled_zero ? 8'd0 : round_limit(scaled_q, scaled_code_q);
   assign busy = product_valid || scaled_valid;
 
 endmodule
