@@ -446,7 +446,9 @@ once. Each clock domain then leaves reset on its own clock, through its own two-
    * - Lane domain of each partition
      - Two edges of that lane's clock
      - The first whole lane word after the release is accepted. A lane whose clock is not running
-       stays in reset until it runs, and the rest of the chip is not held by it.
+       stays in reset until it runs. An enabled branch whose lane clock does not run is waited for at
+       each frame tag of the running branches, up to the 960-sample limit. Only a branch that slot
+       control dropped is not waited for.
    * - Core domain of each partition
      - Two `core_clk` edges
      - The branch is disabled and waits for `ENABLE`

@@ -204,6 +204,9 @@ Top registers (target 0):
      - 256
      - Core cycles that a running branch may stay unready before it is dropped. Values below 16 act as 16.
 
+The loops follow the decisions, so while `MODE` differs from the transmitted constellation the weights
+drift, and they need not recover when it is corrected. Restart the running branches after such a period.
+
 Branch registers (targets 1 to 4 and 4'hF):
 
 .. list-table::
@@ -266,7 +269,10 @@ Output link
 -----------
 
 Each symbol leaves as two bytes, soft I and then soft Q, each a two's-complement value of 16 steps
-for each decision level, saturated to -127 and 127 (a level of 7 gives 112). `out_clk` runs at all
+for each decision level (a level of 7 gives 112). Each byte is held inside its decision's interval,
+16 L - 15 to 16 L + 15 for level L, so 2 floor(soft / 32) + 1 is always the decision. The outer levels
+of QPSK and 16-QAM therefore end at +-31 and +-63, and those of 64-QAM at +-127. A byte of 0 marks a
+symbol with a gain sum of 0. `out_clk` runs at all
 times after reset, and a byte is valid in each `out_clk` cycle in which `out_valid` is high. Data and
 `out_valid` change within 2.5 ns of the falling edge of `out_clk`, so you sample them on the rising
 edge. A symbol is never split: the first byte after `out_valid` was low is always an I byte. At full
@@ -368,7 +374,8 @@ all others at the south-east corner.
      - out
      - 1
      - core
-     - Enough samples for two more slots, the Farrow window and the pointer lag
+     - The reader holds or has requested the samples b - 1 to b + 6 around the next slot's centre b
+       (below)
    * - `slot_tag`
      - out
      - 2
@@ -445,17 +452,26 @@ all others at the south-east corner.
 The branch takes a `slot_go` when `sts_live` is high in the cycle after the one in which `slot_go` is
 high, and ignores it otherwise. A `slot_go` that the branch takes while its reader holds fewer than the
 four samples of a Farrow window is an underflow. The branch then restarts as after an overrun: `sts_live`
-and `slot_ready` go low two cycles after the cycle in which `slot_go` was high, the slot gives no
+and `slot_ready` go low three cycles after the cycle in which `slot_go` was high, the slot gives no
 `br_valid`, and the branch rejoins at a later frame tag (section Resets). A `slot_go` that slot control
 fires within the margin of `slot_ready` (section Slots and decisions) never underflows. One that it
 fires while `slot_ready` is low can, for example in the first cycles after `sts_live` rises.
 
 A branch whose slots stop overruns at a fixed edge. Let b be the index of the sample on which the next
 slot would be centred (the frame-tagged sample plus one for each slot, with a timing step adding or
-taking one). With no slots the reader reads ahead in pairs up to the first even index F at or above
-b + 7. The write side counts the samples that it has stored, and the count reaches c at lane edge c + 1
-after the write side's release (section Resets). Once that count exceeds F + 1,024, the branch restarts:
-`sts_live` and `slot_ready` go low at the fifth core edge after lane edge F + 1,026.
+taking one). With no slots the reader reads ahead in pairs until its line holds x[b - 1] and up to nine
+more samples, so its next pair starts at the first even index F at or above b + 8. The write side counts
+the samples that it has stored, and the count reaches c at lane edge c + 1 after the write side's release
+(section Resets). Once that count exceeds F + 1,024, the branch restarts: `sts_live` and `slot_ready` go
+low at the fifth core edge after lane edge F + 1,026.
+
+`slot_ready` is high after each core edge at which the reader holds or has requested the samples b - 1
+to b + 6, with b as above. While the reader waits for the write side, it requests the pair that
+completes them, and `slot_ready` rises, at the fourth core edge after lane edge G + 1, G being the first
+even index at or above b + 7. `slot_ready` falls two cycles after a `slot_go` that leaves fewer samples,
+and with `sts_live` at a restart. The slots in flight when `slot_go` fires move b by at most four, so
+the window of every slot that slot control fires within the margin of section Slots and decisions is
+held.
 
 Slots and decisions
 -------------------
@@ -563,9 +579,19 @@ time of an edge may count from the next edge.
 
 A branch restart that a `BR_CTRL` write starts (`LANE_RESET`, `CORE_RESET` or `ENABLE` low) runs on the
 core edges counted from the edge that takes the write, edge C1. A restart from `slot_drop`, an overrun
-or an underflow follows the same steps from the edge at which its restart register is set. When `ENABLE`
-is written 1 to a branch that has been disabled for longer than the first steps take, the restart
-register clears at C3 of that write, and the table continues from there.
+or an underflow follows the same steps from the edge at which its restart register is set, which for
+`slot_drop` is core edge 2 after the edge that takes it.
+
+A `LANE_RESET`, `CORE_RESET` or `slot_drop` that would set the restart register after a restart has set
+it, and before core edge 3 after the lane edge that follows the write side's release, starts no restart
+of its own. The branch restarts once, on the earlier restart's edges. Only one that would set the
+register on the edge at which the register clears has an effect, which is to delay the clear by one
+edge, and the later steps then count from the delayed clear. One that would set the register at core
+edge 3 after that lane edge or later starts a new restart. No overrun or underflow can arise in this
+time, because the reader is held in reset.
+
+When `ENABLE` is written 1 to a branch that has been disabled for longer than the first steps take, the
+restart register clears at C3 of that write, and the table continues from there.
 
 .. list-table::
    :header-rows: 1

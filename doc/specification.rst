@@ -289,8 +289,11 @@ Delay correlator
 For each decision d(k) of on-time sample n(k), the correlator adds Re{ z[n(k) + l] * conj(d(k)) } into
 accumulator C(l), for l from -`LAGS`/2 to `LAGS`/2 - 1, over z of both on-time and mid samples. After
 2^CWIN decisions it finds the lag p of the largest C(l) and clears the accumulators. With CSTEER set
-and \|p\| of 2 or more, it steers the read offset by 2 x round(p/2) samples (whole symbols), one sample
-a slot. Smaller offsets are left to the timing loop.
+and \|p\| of 2 or more, it steers the read offset by 2 x round(p/2) samples (whole symbols), one sample a
+step, by the step rules of section Loop details, so that each sample takes at least two slots. Smaller
+offsets are left to the timing loop. The windows from the one that takes up the steer's first step to
+the last one before the first window on the last step's base are stand-ins. Whether that first window
+on the moved base is a stand-in too is free.
 
 Where two or more lags share the largest C(l), the lowest of them is taken as p, and the steer follows
 from that p by the same rule. A window in which C(-2) equals the largest value therefore steers by -2
@@ -313,19 +316,34 @@ These rules fix what the equations above leave open.
   of the 1,024 phase steps is sampled at its middle, and sine is 6, not 0, at a phase of 0.
 - In each slot the NCO first steps theta by freq, and the slot's own sample is derotated with the
   stepped theta.
-- h and freq take WEIGHT_INIT and FREQ_INIT x 2^8 in the first cycle after the branch leaves reset.
-  WEIGHT_INIT of 0x8000 or more acts as 0x7FFF.
-- The weight and the timing loop update at a fixed cycle delay after their decision, like the phase
-  loop, so all three depend on the slot schedule. br and br_gain of one symbol always come from the
-  same h.
+- h and freq take WEIGHT_INIT and FREQ_INIT x 2^8 in the first cycle after the branch leaves reset, and
+  mu, acc_t, theta and every other loop register, the correlator's sums and window count among them,
+  start at 0. WEIGHT_INIT of 0x8000 or more acts as 0x7FFF.
+- The timing loop updates mu four core cycles after the partition registers the decision, one cycle
+  after the phase loop's NCO register, so both loops depend on the slot schedule. h is updated at the
+  same fixed delay, the real part one cycle before the imaginary part, but the branch multiplies by a
+  published copy of h. Each new h is published whole in the first cycle after its imaginary part is
+  written in which no on-time sample starts its weight multiply and no sample leaves the derotator in
+  the next cycle. An update that a later one overtakes before such a cycle is published with it. The
+  symbol at which a new h first acts therefore depends on the slot schedule. br and br_gain of one
+  symbol always come from the same published h.
 - The correlator takes z shifted right by 8 (one bit more for each step of CWIN above 8) into 20-bit
-  sums. Decisions that arrive while a finished window is being searched are not counted. An odd peak
-  p is rounded away from zero. While a steer is in progress, windows are treated as stand-ins: their
-  outputs are zero and they change no loop, weight or correlator state.
+  sums. A window holds 2^CWIN decisions of symbols that were not skipped. Decision j enters the sums
+  when the on-time sample of symbol j + 2 reaches the correlator. The first ceil(`LAGS`/4) decisions
+  after a restart never enter, so at `LAGS` = 4 the first window starts with decision 1.
+  After a window's last decision k, the next `LAGS`/2 decisions are not counted, and the sums are then
+  searched for `LAGS` cycles, during which entering decisions are not counted either. Between windows
+  2 or 3 decisions are therefore left out at `LAGS` = 4 (3 when slots come every second cycle), and at
+  most `LAGS`/2 + floor((`LAGS` + 1)/4) in general. The peak is registered for the steer `LAGS` + 2
+  cycles after the correlator takes the on-time sample of symbol k + `LAGS`/2 + 2, and `sts_locked`
+  follows one cycle later. An odd peak p is rounded away from zero. While a steer is in progress,
+  windows are treated as stand-ins: their outputs are zero and they change no loop, weight or
+  correlator state.
 - The integrators shift with rounding toward minus infinity, so acc_t settles where the mean of e_t
   is about 2^(TKI - 1). The timing point then sits up to 0.14 sample early. The reset gains suit
   64-QAM near 100 to 160 lane units a level. For QPSK, TKP 3, TKI 9, PKP 13 and PKI 7 worked in
-  simulation, and for 64-QAM TKP 5, TKI 10, PKP 10 and PKI 3.
+  simulation, for 16-QAM TKP 5 and TKI 9 with the reset phase gains (PKP 9, PKI 3), and for 64-QAM
+  TKP 5, TKI 10, PKP 10 and PKI 3.
 
 Combiner and slicer
 ~~~~~~~~~~~~~~~~~~~
@@ -345,10 +363,11 @@ neighbouring level) and to -127 to 127. It is computed with a truncated 13-bit r
 updated in the background and may lag G by up to 32 cycles. The truncation makes the quotient up to
 0.33% small, so a quotient that lies exactly halfway between two integers can round down.
 
-Because of that lag, the first one or two symbols after the running branches start can use the previous
-stream's reciprocal when their first slots come back to back. Their decisions are exact, but their soft
-values are scaled by the old gain sum (one run saw -7 where -13 was due). A decoder that weights soft
-values should treat the first two symbols of a stream as erasures.
+Because of that lag, the symbols of the first 32 core cycles of a stream (up to eight) can use the
+previous stream's reciprocal. Their decisions are exact, but their soft values are scaled by the old gain
+sum. After `rst_n` that reciprocal is 0, so the first symbols of the first stream leave at the inner edge
+of their intervals (33 for a level of 3, -1 for a level of -1). A decoder that weights soft values should
+treat the first eight symbols of a stream as erasures.
 
 Soft value tolerance
 ~~~~~~~~~~~~~~~~~~~~
@@ -765,7 +784,9 @@ A lane reset or a core reset alone would break the buffer. After a lane reset al
 would jump to 0 while the reader went on, and the reader would read up to a lap of old samples again.
 After a core reset alone the reader would restart at an arbitrary fill. Both therefore restart the whole
 branch. After `rst_n` every branch is disabled. A lane domain whose clock is not running stays in reset
-until its clock runs, and the rest of the chip is not affected by it.
+until its clock runs. An enabled branch whose lane clock does not run is waited for at each frame tag of
+the running branches, up to the 960-sample limit. Only a branch that slot control dropped is not waited
+for.
 
 A branch restart runs as follows:
 
@@ -791,8 +812,9 @@ asserts from a register on the lane clock, so they change only just after lane c
 timer checks their setup and hold at the SRAM pins. Only `rst_n` changes them at an arbitrary moment,
 and no word written before `rst_n` is ever read.
 
-A branch whose lane clock has stopped stays in step 4 with `sts_live` low, and slot control ignores it
-until its lane clock returns. A running branch whose lane clock stops becomes unready, and slot control
+A branch whose lane clock has stopped stays in step 4 with `sts_live` low. Unless slot control dropped
+it, the running branches wait for it at each of their frame tags, up to the 960-sample limit (section
+Joining running branches). A running branch whose lane clock stops becomes unready, and slot control
 drops it after `DROP_TIME` cycles.
 
 Joining running branches

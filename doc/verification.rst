@@ -192,7 +192,10 @@ Runs
        `DROP_TIME`. Branch 0 then lags by 400 samples. It acquires the tag of frame 1 after the others
        have passed it, overruns while it waits and acquires the tag of frame 2, where the others must
        hold for it: the longest gap there must lie between 6 and 10 us. Lane 1's clock then stops until
-       after the tag of frame 3, with the same `DROP_TIME` check, and restarts.
+       after the tag of frame 3, with the same `DROP_TIME` check, and restarts. Two exact phases with
+       `WEIGHT_INIT` below the lanes' gain follow on branches 0, 2 and 3 (section Exact soft values),
+       600 symbols of QPSK at frame 4 and 600 of 16-QAM at frame 5, so that the sum passes the top
+       level's threshold.
    * - `+test=single`
      - single
      - Each branch alone carries the stream for one frame (branches 1, 2, 3 and 0 in turn), each
@@ -288,6 +291,14 @@ long phase, so those alone are allowed one step, and level 1 stays exact. A slot
 by the angle after that slot's step, so the first on-time sample after a start is turned by
 `FREQ_INIT`. The interpolant is exact only at mu = 0, so the lanes have no differential delay and the
 QPSK case, whose tags are evenly spaced, serves as the base.
+
+The lane_stop run has two exact phases with `WEIGHT_INIT` below the lanes' gain, so that S / G is about
+three times the level in QPSK (k = 4) and 1.6 times the level in 16-QAM (k = 2). The weight then grows
+toward the lanes' gain by a few percent in each phase, which leaves every QPSK soft value at an end of
+its interval, so those are compared exactly (+-31). In 16-QAM the inner levels move with the weight, so
+the phase compares decisions and intervals and counts the parts at the top level's interval end
+(+-63), which must be at least 200. Branch 1 takes no part, because its lane runs 1,800 samples behind
+the others after its stop.
 
 A single branch alone puts a fault of its own straight into the soft value, where four branches would
 dilute it four times. A lane tagged two samples late must be steered by its correlator, and the soft
@@ -486,6 +497,9 @@ Checks at the pins
    * - Soft values
      - Each part lies within the tolerance T of 16 times the transmitted level, from 256 symbols after
        each start (384 in the single case)
+   * - Soft-value interval
+     - Wherever decisions are compared, each part is 0 or lies in 16 L - 15 to 16 L + 15 for its
+       transmitted level L
    * - Order
      - Symbols match the transmitted sequence one by one, so a lost or repeated symbol fails at once.
        A restart is accepted only after at least 48 `out_clk` cycles without a byte
@@ -963,9 +977,10 @@ segment:
 The basic run writes each segment around the next frame tag, enables the branch one lane cycle later for
 each segment than for the one before (so the tag falls on samples of both parities), and slows the lane to
 360 ns a word from 24 words before the tag. Slots are then at least 40 core cycles apart. The phase loop's
-correction arrives within 21 cycles of `slot_go`, and the bench takes the weight and the timing loop to
-update within the same 40 cycles, which the specification leaves to the fixed cycle delay. At full rate
-the symbol at which each update first acts depends on that delay, so no bit-exact result is defined there.
+correction arrives within 21 cycles of `slot_go`, and the bench takes the timing loop's update and the
+weight's publication to land within the same 40 cycles, which the specification's rules for them allow.
+At full rate the symbol at which each update first acts depends on the slot schedule, so no bit-exact
+result is defined there.
 
 Late tags on an exact lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1061,10 +1076,11 @@ Overrun at its edge
 
 The interface guide gives the edge at which a branch whose slots stop overruns (section Branch partition
 ports). The control run ends with six more enables, again with a tag on sample 0, so that the base of
-every slot is known at the ports. `TIMING_GAIN` is 0xFF there, so that no timing step moves the base.
-The bench fires 40, 57, 74, 91, 108 and 125 slots, stops them, and requires `sts_live` to fall at the
-fifth core edge after the write side's lane edge F + 1,026, F being the first even index at or above
-b + 7. At commit 532dceb all six fall on that edge.
+every slot is known at the ports. `TIMING_GAIN` is 0xFF there, so that the timing loop takes a single
+step, one sample back, early in each run. The bench fires 40, 57, 74, 91, 108 and 125 slots, stops
+them, and requires `sts_live` to fall at the fifth core edge after the write side's lane edge F + 1,026,
+F being the first even index at or above b + 8. With that step, b is s - 1 for s slots fired, so the
+bench takes F as the first even index at or above s + 7. At commit 532dceb all six fall on that edge.
 
 The last three overruns stop the lane clock low after lane edge F + 1,025, where the write count is
 F + 1,024, and then fire two more slots. The reader must fetch the pair at F for them, and sample
@@ -1309,15 +1325,17 @@ What is not checked
   one that moves an update by a cycle, stays unseen. The bit-exact segments of both testbenches pin the
   rest of the datapath at mu = 0 on slowed slots, and the chip's exact phases only at the four quadrant
   angles.
-- A soft value at an end of its decision's interval. The specification and the normalizer hold the soft
-  value inside 16 L - 15 to 16 L + 15 for level L, which keeps 2 floor(soft / 32) + 1 equal to the
-  decision, but the bit-exact segments skip every value that reaches 16 L - 16 or 16 L + 16 before the
-  limit, so the limit itself is not compared.
+- The exact value of an inner level at an end of its decision's interval. The specification and the
+  normalizer hold the soft value inside 16 L - 15 to 16 L + 15 for level L, which keeps
+  2 floor(soft / 32) + 1 equal to the decision. The bench checks that interval wherever it compares
+  decisions, and the lane_stop run compares the outer QPSK limit exactly and the outer 16-QAM limit by
+  count, but the bit-exact segments skip every value that reaches 16 L - 16 or 16 L + 16 before the
+  limit.
 - The combiner's clock enable term, which matters only when a symbol enters the combiner after the last
   branch has left and no on-time slot followed it within 12 cycles. The bench cannot place the disable
   in that window.
-- The first window with the base moved by a steer. The specification does not say whether the steer is
-  still in progress for it, so the late-tag checks allow it either way.
+- The first window with the base moved by a steer. The specification leaves free whether it is a
+  stand-in, so the late-tag checks allow it either way.
 - The exact moment of an overrun in the case's own traffic, where timing steps move the base. The overrun
   run allows 1,000 to 1,060 lane cycles there, and the control run pins the edge only with the timing
   loop held still.

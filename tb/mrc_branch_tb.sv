@@ -1200,9 +1200,10 @@ module mrc_branch_tb;
   endtask
 
   // Overrun at its exact edge. The branch starts on a tag written on sample 0 with the timing loop's
-  // gains at 15, so that no step moves the base, fires a given number of slots and stops. The reader
-  // then fills its line up to the first even index F at or above b + 7, and the branch must restart at
-  // the fifth core edge after the write side's lane edge F + 1,026, where its count exceeds F + 1,024.
+  // gains at 15, so that a single step takes the base one sample back, fires a given number of slots
+  // and stops. The reader then fills its line until its next pair starts at the first even index F at
+  // or above b + 8, with b = slots - 1, and the branch must restart at the fifth core edge after the
+  // write side's lane edge F + 1,026, where its count exceeds F + 1,024.
   // With stop_lane the lane clock stops low after lane edge F + 1,025, where the count is F + 1,024,
   // and two more slots make the reader fetch the pair at F. Sample F + 1,024 is not stored yet, so the
   // word at F must still carry its own stamp and the branch must stay live until the lane runs again.
