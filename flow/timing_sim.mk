@@ -42,8 +42,11 @@ TSIM_FIRST_STAGES = u_reader.u_write_count_sync:11 u_ctl_fifo.u_write_gray_sync:
 # tells which of them hold a register
 TSIM_NETLISTS = --netlist $(TSIM_SCOPE)=$(TSIM_HANDOFF)/verilog/mrc_top.v \
   $(foreach b,$(TSIM_BRANCHES),--netlist $(TSIM_SCOPE).u_core.u_branch$(b)=$(TSIM_HANDOFF)/verilog/mrc_branch.v)
+# Reset synchronizers, whose stages all see the asynchronous release of their reset at once
+TSIM_RESET_SYNCS = u_restart.u_write_reset u_restart.u_datapath_reset u_lane_reset u_core_reset \
+  u_core.u_reset_sync_core u_core.u_reset_sync_out
 TSIM_CHECK = python3 $(TSIM_ROOT)/scripts/check_timing_sim.py --settle-ns $(TSIM_SETTLE_NS) \
-  $(foreach stage,$(TSIM_FIRST_STAGES),--first-stage $(stage))
+  $(foreach stage,$(TSIM_FIRST_STAGES),--first-stage $(stage)) $(foreach name,$(TSIM_RESET_SYNCS),--reset-sync $(name))
 
 .PHONY: timing-sim timing-sim-sdf timing-sim-bad
 
@@ -140,7 +143,8 @@ timing-sim: timing-sim-sdf
 	echo "timing-sim: PASS, $(TSIM_RUNS) and scan at both corners"
 
 # The verdict on bad inputs made from the last timed runs: a violation on a running datapath register,
-# one on a synchronizer's second stage, one on a clock gate while its enable registers run, a run that
+# one on a synchronizer's second stage, a setup check on a reset synchronizer's second stage, a recovery
+# check on a running datapath register, one on a clock gate while its enable registers run, a run that
 # failed, a run output cut before its exit line, a probe that recorded no reset, in the scan run a
 # violation whose limit is not that of the flop's D pin, and a chip wire into a partition pin that the
 # partition's SDF doesn't start from
@@ -162,6 +166,10 @@ timing-sim-bad:
 	@printf '50000000\tmrc_tb.dut.u_core.u_branch1.u_dsp.u_farrow.y_4[7]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\t300\n' >> $(TSIM_BAD)/datapath.tsv
 	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/second_stage.tsv
 	@printf '50000000\tmrc_tb.dut.u_core.u_branch2.u_reader.u_write_count_sync.stage[11]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\tsetup\t300\n' >> $(TSIM_BAD)/second_stage.tsv
+	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/reset_sync_setup.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_branch1.u_lane_reset.stage[1]$$_DFF_PN0_\tsg13g2_sdfrbpq_1\tsetup\t300\n' >> $(TSIM_BAD)/reset_sync_setup.tsv
+	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/recovery_datapath.tsv
+	@printf '50000000\tmrc_tb.dut.u_core.u_branch1.u_dsp.u_farrow.y_4[7]$$_DFF_PP0_\tsg13g2_sdfrbpq_1\trecovery\t80\n' >> $(TSIM_BAD)/recovery_datapath.tsv
 	@cp $(TSIM_BUILD)/workload_slow.tsv $(TSIM_BAD)/clock_gate.tsv
 	@printf '50000000\tmrc_tb.dut.u_core.u_clock_gate_combine.u_cell\tsg13g2_slgcp_1\tsetup\t300\n' >> $(TSIM_BAD)/clock_gate.tsv
 	@cp $(TSIM_BUILD)/scan_slow.tsv $(TSIM_BAD)/scan_data.tsv
@@ -172,6 +180,8 @@ timing-sim-bad:
 	@grep -v '^reset_probe ' $(TSIM_BUILD)/workload_slow.log > $(TSIM_BAD)/no_probe.log
 	$(call tsim_expect_fail,datapath,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/datapath.tsv,outside the)
 	$(call tsim_expect_fail,second_stage,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/second_stage.tsv,outside the)
+	$(call tsim_expect_fail,reset_sync_setup,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/reset_sync_setup.tsv,outside the)
+	$(call tsim_expect_fail,recovery_datapath,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/recovery_datapath.tsv,outside the)
 	$(call tsim_expect_fail,clock_gate,$(TSIM_BUILD)/workload_slow.log,$(TSIM_BAD)/clock_gate.tsv,outside the)
 	$(call tsim_expect_fail,failed,$(TSIM_BAD)/failed.log,$(TSIM_BUILD)/workload_slow.tsv,BENCH FAIL)
 	$(call tsim_expect_fail,cut,$(TSIM_BAD)/cut.log,$(TSIM_BUILD)/workload_slow.tsv,no exit line)

@@ -11,6 +11,14 @@ timing check that fired is one of these:
   data comes from an asynchronous clock and which the constraints leave untimed
   for that reason. NAME ends the instance path before '.stage[', and the first
   stage holds the flattened bits 0 to WIDTH - 1,
+- on either stage of a reset synchronizer named by --reset-sync NAME, whose
+  asynchronous reset reaches both stages at once: a recovery or removal check,
+  because at the release the second stage takes the first stage's output,
+  which still holds the reset value, and settles the first stage's outcome;
+  and with --netlist, any check within --release-ns of the fall of the
+  synchronizer's output that the reset probe prints, because as the reset
+  asserts the first stage can clear just before the second stage's edge and
+  the second stage clears at once after it,
 - with --netlist, on a register whose reset pin a reset synchronizer holds low
   at that time, or did up to --release-ns before, as the reset probe's lines in
   the run output tell. The register's reset sources are found by tracing its
@@ -181,6 +189,8 @@ def main():
     parser.add_argument("--table", required=True, help="violations: time_ps, instance, cell, check")
     parser.add_argument("--settle-ns", type=float, required=True)
     parser.add_argument("--first-stage", action="append", default=[], help="NAME:WIDTH")
+    parser.add_argument("--reset-sync", action="append", default=[], help="NAME, a reset synchronizer; NAME "
+                        "ends the instance path before '.stage['")
     parser.add_argument("--netlist", action="append", default=[], help="SCOPE=FILE, the netlist of that scope")
     parser.add_argument("--release-ns", type=float, default=2.0)
     parser.add_argument("--verdict", default="BENCH", help="the word of the testbench's PASS and FAIL lines")
@@ -244,6 +254,15 @@ def main():
             return None
         return None
 
+    # A reset synchronizer whose output the probe shows falling near that time
+    def reset_asserting(path, time_ps):
+        for (scope, net), spans in windows.items():
+            if scope + "." + net.rsplit(".stage[", 1)[0] != path:
+                continue
+            if any(abs(time_ps - low) <= args.release_ns * 1000.0 for low, _ in spans):
+                return True
+        return False
+
     # A clock gate whose enable registers are all held in reset, undriven inputs excluded
     def gate_held_in_reset(instance, time_ps):
         for scope, sources in gates:
@@ -288,6 +307,8 @@ def main():
         stages.append((name, int(width)))
     settled = Counter()
     crossing = Counter()
+    reset_release = Counter()
+    reset_assert = Counter()
     in_reset = Counter()
     gate_in_reset = Counter()
     data_pin = Counter()
@@ -319,6 +340,13 @@ def main():
         if allowed:
             crossing[f"{allowed} {check}"] += 1
             continue
+        if match and int(match.group(2)) < 2 and any(match.group(1).endswith(name) for name in args.reset_sync):
+            if check in ("recovery", "removal"):
+                reset_release[check] += 1
+                continue
+            if held and reset_asserting(match.group(1), time_ps):
+                reset_assert[check] += 1
+                continue
         reset = held_in_reset(instance, time_ps) if held else None
         if reset:
             in_reset[check] += 1
@@ -335,7 +363,10 @@ def main():
             faults.append(f"also: {other}")
     crossing_text = ", ".join(f"{key} {count}" for key, count in sorted(crossing.items())) or "none"
     print(f"check_timing_sim: {args.name}: {sum(settled.values())} violations before {args.settle_ns} ns; "
-          f"on first synchronizer stages: {crossing_text}; on registers held in reset: {sum(in_reset.values())}; "
+          f"on first synchronizer stages: {crossing_text}; "
+          f"on reset synchronizers at their release: {sum(reset_release.values())} "
+          f"and as they assert: {sum(reset_assert.values())}; "
+          f"on registers held in reset: {sum(in_reset.values())}; "
           f"on clock gates whose enable registers are held in reset: {sum(gate_in_reset.values())}"
           + (f"; on D pins of shifting scan flops: {data_pin['D']}, and on D or SCD of crossing registers: "
              f"{data_pin['D or SCD']}" if shift else ""))
