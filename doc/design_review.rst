@@ -7,9 +7,11 @@ fault with the case that shows it. Every finding up to DR-16 changed the plan as
 no requirement was eased. A second review of the plan, by reading alone, gave DR-17 to DR-21. Each was
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
 failed. DR-22 was not found by a review but by a partition testbench run written after the RTL freeze,
-and is kept here with the findings because it changed the RTL. The status column says whether the
-test or run that covers a finding has passed, on the routed layouts of release 1.0 (identical to those of
-run signoff-4) and the benches as committed.
+and DR-26 by a chip input after release 1.0. Both are kept here with the findings because they changed
+the RTL. DR-23 to DR-25 belong to the plan of a later release, which is deferred, and are not listed.
+The status column says whether the test or run that covers a finding has passed, on the routed layouts
+of run signoff-5 (whose partition is identical to that of release 1.0 and run signoff-4) and the
+benches as committed.
 
 .. list-table::
    :header-rows: 1
@@ -204,4 +206,15 @@ run signoff-4) and the benches as committed.
      - Publication is blocked in the cycle between the two updates (commit ``2cdd280``), so every
        published weight is one whole update.
      - Partition weight_gaps run, and the same segment at the end of the restart run
+     - passed
+   * - DR-26
+     - A QPSK stream whose combined sum passes 2G now and then leaves soft bytes such as -34 for a
+       decision of -1, and 16-QAM leaves +-64 for +-3. The normalizer held the outermost decision of QPSK
+       and 16-QAM to -127 and 127 alone, so a decoder that reads levels from the bytes gets levels that
+       the mode does not have.
+     - serious
+     - Both limits of the decision's interval apply to every code (commit ``18517a0``). The reference
+       model and the testbench's exact values take the same interval.
+     - Chip lane_stop run (two phases with the sum beyond the top threshold) and the interval check in
+       every chip run
      - passed

@@ -9,14 +9,16 @@ in a package and on a board, to time and simulate it, and to test it. The pins' 
 word, the configuration packets and the registers are described in the Vestry-MRC interface, and the
 derivation of every budget in the Vestry-MRC specification.
 
-Every figure here names the run that made it. The layouts are those of release 1.0 (commit 1f9f0fa),
-built from a clean checkout by ``make signoff`` and described in the run record of release-1.0. Its
-routed DEFs are identical to those of the earlier run signoff-4. The project checks ran on these routed
-layouts, and their per-lane and per-corner values below are read from the reports of that checks run.
+Every figure here names the run that made it. The layouts are those of run signoff-5 (commit
+49656ef, whose design sources are those of 18517a0), built from a clean checkout by ``make signoff``
+and described in its run record. The
+partition's routed DEF is identical to that of release 1.0 (commit 1f9f0fa), and only the chip's top
+logic differs from release 1.0. The project checks ran on these routed layouts, and their per-lane and
+per-corner values below are read from the reports of that checks run.
 
 .. note::
 
-   The chip is **not signed off**. In release 1.0 the partition ended SIGNOFF PASS. The chip passed
+   The chip is **not signed off**. In run signoff-5 the partition ended SIGNOFF PASS. The chip passed
    every check but one and ended OPEN on its mutants, 25 of 30 caught against a bar of 26, because the
    five survivors change no pin. Section Open items gives the figures.
 
@@ -31,7 +33,7 @@ outputs switch together into 10 pF.
 
 The tables give the order along each edge. The same list with every bond pad's x and y is written by
 ``make handoff`` as ``pins/mrc_top_pins.csv``, read from the routed DEF, and the tables below come from
-that list for run release-1.0. Within a bus the pads are on an 80 um pitch.
+that list for run signoff-5. Within a bus the pads are on an 80 um pitch.
 
 .. list-table:: Pads per edge
    :header-rows: 1
@@ -318,7 +320,7 @@ Each lane clock feeds only its own partition. Every crossing between a lane cloc
 inside a partition, through Gray-coded pointers and two-stage synchronizers, so the board needs no
 phase relation between them. In shift mode every clock pin runs at 25 MHz, all in phase.
 
-The clock trees were measured from the pads on the layouts of run release-1.0 (check-clock-insertion):
+The clock trees were measured from the pads on the layouts of run signoff-5 (check-clock-insertion):
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +330,12 @@ The clock trees were measured from the pads on the layouts of run release-1.0 (c
      - Fast
      - Limit
    * - `core_clk` insertion, pad to every core register
-     - 3.086 ns
-     - 1.286 ns
+     - 3.138 ns
+     - 1.283 ns
      - 5.9 ns
-   * - `core_clk` skew, top and partitions together (9,087 registers)
-     - 0.285 ns
-     - 0.127 ns
+   * - `core_clk` skew, top and partitions together (9,083 registers)
+     - 0.305 ns
+     - 0.121 ns
      - 0.7 ns
    * - Lane clock insertion, worst lane
      - 2.248 ns
@@ -360,7 +362,7 @@ The per-lane skew is the spread of the 26 data-minus-clock values, each the data
 to the capture register less the capture edge's delay from the clock pad. It is computed once with
 the latest arrivals and once with the earliest. The limit is 0.6 ns at both corners.
 
-.. list-table:: Per-lane skew, spread of the 26 values (run release-1.0, check-lane-skew)
+.. list-table:: Per-lane skew, spread of the 26 values (run signoff-5, check-lane-skew)
    :header-rows: 1
 
    * - Lane
@@ -369,28 +371,28 @@ the latest arrivals and once with the earliest. The limit is 0.6 ns at both corn
      - Fast, latest
      - Fast, earliest
    * - 0
-     - 0.297 ns
-     - 0.252 ns
-     - 0.117 ns
-     - 0.094 ns
+     - 0.293 ns
+     - 0.249 ns
+     - 0.116 ns
+     - 0.093 ns
    * - 1
-     - 0.272 ns
-     - 0.256 ns
-     - 0.113 ns
-     - 0.105 ns
-   * - 2
-     - 0.242 ns
-     - 0.226 ns
-     - 0.102 ns
-     - 0.095 ns
-   * - 3
      - 0.269 ns
-     - 0.246 ns
-     - 0.110 ns
-     - 0.101 ns
+     - 0.254 ns
+     - 0.112 ns
+     - 0.104 ns
+   * - 2
+     - 0.237 ns
+     - 0.219 ns
+     - 0.099 ns
+     - 0.093 ns
+   * - 3
+     - 0.263 ns
+     - 0.240 ns
+     - 0.108 ns
+     - 0.099 ns
 
 In the flat timing of the same layouts (check-flat-timing), the worst lane input setup slack against
-the window is 1.49 ns at the slow corner and 1.75 ns at the fast corner, both on `lane_frame0`. The
+the window is 1.50 ns at the slow corner and 1.76 ns at the fast corner, both on `lane_frame0`. The
 lane clocks' worst hold endpoints lie inside the partitions, SRAM write data at the slow corner
 (0.45 ns) and the scan data input of a capture register at the fast corner (0.17 ns), so the hold
 margin of the inputs at the pins was not reported on its own.
@@ -406,7 +408,7 @@ Output link
 10 pF, so you sample them on the rising edge of `out_clk`. Each symbol is two bytes, soft I then soft
 Q (the Vestry-MRC interface, section Output link).
 
-.. list-table:: Output timing at the pins into 10 pF (run release-1.0)
+.. list-table:: Output timing at the pins into 10 pF (run signoff-5)
    :header-rows: 1
 
    * - Corner
@@ -414,13 +416,13 @@ Q (the Vestry-MRC interface, section Output link).
      - Setup slack
      - Hold slack
    * - Slow
-     - 0.89 ns before to 1.08 ns after
-     - +1.421 ns
-     - +1.612 ns
+     - 0.69 ns before to 1.18 ns after
+     - +1.316 ns
+     - +1.813 ns
    * - Fast
-     - 0.38 ns before to 1.01 ns after
-     - +1.488 ns
-     - +2.124 ns
+     - 0.30 ns before to 1.06 ns after
+     - +1.444 ns
+     - +2.196 ns
 
 The 10 pF board load lies above the output pad's capacitance limit of 2.6 pF in the kit's Liberty,
 but inside its delay tables, which reach 30 pF. The sign-off records this as an accepted exception.
@@ -479,7 +481,7 @@ to 7 each start with a segment of top core registers, pass a lockup latch and co
 core chain of one partition. Lengths are counted in shift cycles, which equal the scan flops of the
 chain, because no lockup latch holds a bit of its own.
 
-.. list-table:: Scan chains (run release-1.0, check-scan)
+.. list-table:: Scan chains (run signoff-5, check-scan)
    :header-rows: 1
 
    * - Chain
@@ -495,22 +497,22 @@ chain, because no lockup latch holds a bit of its own.
    * - 4
      - `scan_in[4]`, `scan_out[4]`
      - `core_clk`
-     - 2,288 (193 top and 2,095 of `u_branch0`)
+     - 2,294 (199 top and 2,095 of `u_branch0`)
      - one at the join
    * - 5
      - `scan_in[5]`, `scan_out[5]`
      - `core_clk`
-     - 2,287 (192 top and 2,095 of `u_branch1`)
+     - 2,294 (199 top and 2,095 of `u_branch1`)
      - one at the join
    * - 6
      - `scan_in[6]`, `scan_out[6]`
      - `core_clk`
-     - 2,256 (161 top and 2,095 of `u_branch2`)
+     - 2,248 (153 top and 2,095 of `u_branch2`)
      - one at the join
    * - 7
      - `scan_in[7]`, `scan_out[7]`
      - `core_clk`
-     - 2,256 (161 top and 2,095 of `u_branch3`)
+     - 2,247 (152 top and 2,095 of `u_branch3`)
      - one at the join
 
 Each lockup latch is a `sg13g2_dllrq_1`, open while its clock is low. At the join of chains 4 to 7 it
@@ -546,21 +548,21 @@ Power
 
 Each partition is supplied through its TopMetal1 straps from the top's TopMetal2 grid and core ring.
 
-.. list-table:: Power and static IR drop (run release-1.0)
+.. list-table:: Power and static IR drop (run signoff-5)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Chip power, workload run, typical corner
-     - 131.95 mW: 99.52 mW in the four partitions, 25.78 mW in the pads, 6.65 mW in the top's own
+     - 131.95 mW: 99.52 mW in the four partitions, 25.78 mW in the pads, 6.64 mW in the top's own
        cells
      -
    * - Partition power, the basic run's full-rate traffic, typical corner
      - 24.88 mW
      -
    * - Chip static IR drop from the seven supply pads of each rail
-     - 0.449% on `VDD` (5.39 mV), 0.415% on `VSS` (4.97 mV)
+     - 0.449% on `VDD` (5.39 mV), 0.420% on `VSS` (5.04 mV)
      - 2%
    * - Partition static IR drop from its pins
      - 0.064% on `VDD` (0.763 mV), 0.053% on `VSS` (0.630 mV)
@@ -571,8 +573,8 @@ Each partition is supplied through its TopMetal1 straps from the top's TopMetal2
 
 The IR check places the sources on the supply bond pads and takes each instance's power from the
 power check's workload run, with each partition at the power of its own run. The worst `VDD` drop lies
-at `u_branch1`. The I/O rails' figures come from the project's check ``check-io-ir`` (commit
-``ce5a288``), run on release 1.0's layout after the release. It models the ring's rails from the kit's I/O LEF, with every output pad
+at `u_branch1`. The I/O rails' figures come from the project's check ``check-io-ir``. It models the
+ring's rails from the kit's I/O LEF, with every output pad
 drawing 1.94 mA, the average current into 10 pF at 58.75 MHz of rising edges. It leaves out the
 input pads' own supply current, the bond wires and the package.
 
@@ -584,7 +586,7 @@ standard-cell power, pads and SRAMs left out, must stay below 15% of the same po
 tracking. The figures come from the chip testbench's idle and workload runs, simulated on the routed
 netlists of both levels, with every net's activity in each window taken from that simulation.
 
-.. list-table:: Idle power against four-branch load, standard cells (run release-1.0, check-idle-power)
+.. list-table:: Idle power against four-branch load, standard cells (run signoff-5, check-idle-power)
    :header-rows: 1
 
    * - Corner
@@ -593,22 +595,22 @@ netlists of both levels, with every net's activity in each window taken from tha
      - Ratio
      - Limit
    * - Slow
-     - 7.152 mW
-     - 69.773 mW
+     - 7.169 mW
+     - 69.763 mW
      - 10.3%
      - 15%
    * - Fast
-     - 10.943 mW
-     - 104.900 mW
-     - 10.4%
+     - 10.970 mW
+     - 104.904 mW
+     - 10.5%
      - 15%
 
 The load window is 30 to 40 us of the workload run, and the idle window is the one that the idle run
-prints. The simulation has no cell delays, so glitches are not counted. An estimate after the release,
-with activity from simulations with back-annotated delays and a 1 us load window, gave 7.80% at the
-slow corner and 7.89% at the fast one: glitches add about 31% to the load and nothing measurable in
-idle, so the figures above are the higher ones (``doc/verification.rst``, section Simulation with
-back-annotated delays). In the idle window the SRAMs' read outputs, which no read has set since reset,
+prints. The simulation has no cell delays, so glitches are not counted. An estimate on release 1.0's
+layouts, with activity from simulations with back-annotated delays and a 1 us load window, gave 7.80%
+at the slow corner and 7.89% at the fast one. Glitches add about 31% to the load and nothing
+measurable in idle, so the figures above are the higher ones (``doc/verification.rst``, section
+Simulation with back-annotated delays). In the idle window the SRAMs' read outputs, which no read has set since reset,
 stay unknown and carry no activity.
 
 The earlier figures of 4.1% and 4.2% (run signoff-4) were estimates from RTL activity, in which the timer
@@ -705,11 +707,11 @@ inputs (missing parasitics, a view without the tree, the wrong database, an edit
 partition's DEF as the chip's, and netlists with power pins with a swapped or open supply pin or a
 signal pin moved onto VDD) and fails unless each of them stops it.
 
-In release 1.0 the target wrote 25 views and the manifest in 26 seconds without
+On the layouts of signoff-5 the target wrote 25 views and the manifest in 13 seconds without
 ``HANDOFF_ALLOW_CHANGED_SOURCES``, because the sources matched those that the sign-off command had
 recorded. The manifest gives the partition's sign-off as PASS and the chip's as OPEN, as the runs
-ended. The project's scan check shifted every chain with the lengths above in netlists written from
-the same routed databases. The hand-off netlists were not shifted on their own.
+ended. The timed simulation's scan shift ran through every chain with the lengths above on netlists
+equal to the hand-off's.
 
 What was checked
 ----------------
@@ -722,53 +724,52 @@ What was checked
      - Run
    * - Sign-off of the partition
      - SIGNOFF PASS, every check passed, DRC and LVS included
-     - release-1.0
+     - signoff-5
    * - Sign-off of the chip
-     - SIGNOFF OPEN on mutants alone, every other check passed, IR drop and the level check included
-     - release-1.0
-   * - Release run of the chip (``--release``)
-     - SIGNOFF FAIL on mutants alone, the other 30 checks passed, DRC with the kit's extra rules
-       included
-     - release-1.0, run in full after the release on the same build
+     - SIGNOFF OPEN on mutants alone, every other check passed, DRC with the kit's extra rules, IR drop
+       and the level check included
+     - signoff-5
    * - Timing, modes func and shift, three corners, extracted
-     - met at both levels. Chip setup +1.067 ns slow, hold +0.151 ns fast. Partition setup +0.748 ns
+     - met at both levels. Chip setup +1.177 ns slow, hold +0.107 ns fast. Partition setup +0.748 ns
        slow, hold +0.165 ns fast, and +0.184 ns over its 108 timed SRAM inputs after the hold repair
        that follows routing (309 buffers added). Setup in mode shift reads 0 at the lane chain's
        lockup latch, which borrows
-     - release-1.0 (the SRAM input figure from signoff-4, whose layout is identical)
+     - signoff-5 (the SRAM input figure from signoff-4, whose partition layout is identical)
    * - DRC of the filled chip
      - no counted marker on any deck of the kit, density and extra rules included
-     - release-1.0
+     - signoff-5
    * - LVS of the chip
-     - 221,746 instances, 7,981 nets and 90 ports compared, no fault
-     - release-1.0
+     - 222,047 instances, 7,886 nets and 90 ports compared, no fault
+     - signoff-5
    * - Project checks: flat timing, clock insertion, per-lane skew, idle power, floorplan, known
-       outputs after reset, scan shift, clock gates
-     - all eight passed. The floorplan check found the routed partition at 52.1% utilization of its
+       outputs after reset, scan shift, clock gates, I/O rails' drop
+     - all nine passed. The floorplan check found the routed partition at 52.1% utilization of its
        944.64 x 1,417.50 um core (aspect 1.50) in a 952.32 x 1,425.06 um die
-     - release-1.0
+     - signoff-5
    * - Gate-level simulation
      - every sign-off testbench run passes on the synthesized and on the routed netlists of both
        levels, without cell delays, from three random initial states and from all ones
-     - release-1.0
+     - signoff-5
    * - Simulation with back-annotated delays
      - all twelve testbench runs and the scan shift through the eight chains pass on the routed
        netlists of the chip and its partitions with SDF at the slow corner (maximum delays) and at the
        fast corner (minimum delays), the chip's wires into the partitions' pins included; timing checks
-       fire only while `rst_n` is low at the start, on the first stages of synchronizers, on registers
-       that their reset holds, once on a clock gate whose enable registers `rst_n` holds, and in the
-       scan shift on scan flops' D pins, which `scan_en` deselects. The two restart trials of the
+       fire only while `rst_n` is low at the start, on the first stages of synchronizers, on reset
+       synchronizers at their own reset's edges, on registers that their reset holds, and in the scan
+       shift on scan flops' D pins, which `scan_en` deselects. The two restart trials of the
        chip_reset run print their gaps without a verdict there, because the first stored sample is
        known only without delays
-     - ``make timing-sim`` on release 1.0's layouts, after the release (commit ``5965b4e``)
+     - ``make timing-sim`` on the layouts of signoff-5 (commit ``948ce2d``)
    * - Netlists with power pins
      - each equals its netlist without power pins instance by instance and pin by pin, and every
        supply pin that the LEFs give each master is on VDD or VSS (IOVDD or IOVSS in the pad ring):
-       27,201 instances and 54,404 supply pins in the partition, 8,128 and 16,484 in the chip
-     - ``make handoff`` on release 1.0's layouts, with the check that followed the release
+       27,201 instances and 54,404 supply pins in the partition, 8,038 and 16,304 in the chip
+     - ``make handoff`` on the layouts of signoff-5
 
 The following were not checked:
 
+- A sign-off run with ``--release`` on these layouts. Release 1.0's layouts passed it at the partition
+  and failed it on the chip's mutants alone.
 - Timing of the scan capture cycle. Only modes func and shift are constrained, and the capture cycle is
   not simulated. No ATPG patterns or fault coverage exist.
 - Simulation with back-annotated delays of the scan capture cycle, and the exact first sample of a
@@ -791,11 +792,11 @@ Open items
    * - Item
      - State
    * - Mutants of the partition
-     - Closed. 26 of 30 and 15 of 20 caught by the partition's own bench in release 1.0, against bars
+     - Closed. 27 of 30 and 15 of 20 caught by the partition's own bench in signoff-5, against bars
        of 26 of 30 and 14 of 20.
    * - Mutants of the chip
-     - Open. 25 of 30 and 15 of 20 caught in release 1.0, the same as after the sixth round of chip
-       tests. The five survivors change no pin in any sequence that the documents allow. A seventh
+     - Open. 25 of 30 and 15 of 20 caught in signoff-5, the same as in release 1.0 and after the sixth
+       round of chip tests. The five survivors change no pin in any sequence that the documents allow. A seventh
        round found every pin of the twelve runs unchanged under four of them, and proves that two
        change no output of their units.
 

@@ -1165,10 +1165,14 @@ edge either way, as the specification states. The period of two core periods and
 check stay as they are.
 
 ``scripts/check_timing_sim.py`` passes a run when the testbench prints BENCH PASS, the simulator exits
-0, and every timing check that fired is of one of three kinds. It came in the first 30 ns, while
+0, and every timing check that fired is of one of these kinds. It came in the first 30 ns, while
 `rst_n` is still low and the registers settle from unknown values. Or it is on the first stage of a
 synchronizer that takes an asynchronous clock's data (the partitions' write counts, control FIFO
-pointers and flags, restart handshake, and every reset synchronizer). Or it is on a register that its
+pointers and flags, restart handshake, and every reset synchronizer). Or it is on either stage of a
+reset synchronizer at its own reset's edges: a recovery or removal check as the reset releases, when
+the second stage takes the first stage's output, which still holds the reset value, or any check
+within 2 ns of the synchronizer's output falling as the reset asserts, when the second stage clears
+just after its clock edge. Or it is on a register that its
 reset holds at that time, or released at most 2 ns before: when a branch is disabled or restarts, its
 reset asserts at once, the drivers of its registers change in mid-cycle, and the cell models check
 their data pins although the registers are held. Or it is on a clock gate whose enable comes only from
@@ -1176,63 +1180,69 @@ registers that are held in that way, found by tracing the gate's enable back thr
 combinational cells: `rst_n` then changes the enable in mid-cycle as it asserts. A second top, ``tb/timing_probe.sv``, records every
 reset synchronizer's output as VCD, and the script traces each register's reset pin back through the
 netlist's buffers, inverters and multiplexers to those outputs. ``make timing-sim-bad`` feeds it a
-violation on a running datapath register, one on a synchronizer's second stage, one on the combiner's
+violation on a running datapath register, one on a synchronizer's second stage, a setup check on a
+reset synchronizer's second stage away from its reset, a recovery check on a running datapath
+register, one on the combiner's
 clock gate in mid-workload, a run whose testbench failed, a run output without its exit line, a probe
 that recorded no reset and a scan check whose limit is not D's, and feeds the folding a chip wire into
 a partition pin that the partition's SDF has no wire from. It fails unless each of them fails.
 
 ``make timing-sim`` runs every one of the testbench's twelve runs and the scan shift at both corners,
-three at a time with four threads each. On release 1.0's layouts all 26 pass (commit ``5965b4e``, after
-the release), in 54 minutes on this machine. The largest soft
-errors equal those without delays, such as 13 against a tolerance of 22 in the workload run, 8 against
-19 in chip_reset and 15 against 101 in rejoin. The verdict allowed these violations:
+three at a time with four threads each. On the layouts of run signoff-5 all 26 pass (commit
+``948ce2d``), in 30 minutes on this machine. The largest soft errors equal those without delays, such
+as 13 against a tolerance of 22 in the workload run, 8 against 19 in chip_reset, 11 against 19 in
+lane_stop and 15 against 101 in rejoin. The verdict allowed these violations:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Slow corner: in the first 30 ns, on first synchronizer stages, on registers held in reset
+     - Slow corner: in the first 30 ns, on first synchronizer stages, on reset synchronizers, on
+       registers held in reset
      - Fast corner: the same, and on clock gates
    * - workload
-     - 546, 269, 0
-     - 29, 91, 0, 0
+     - 593, 269, 0, 0
+     - 30, 91, 1, 0, 0
    * - idle
-     - 547, 446, 83
-     - 29, 158, 0, 0
+     - 594, 450, 0, 82
+     - 30, 157, 1, 0, 0
    * - chip_reset
-     - 547, 937, 643
-     - 29, 315, 809, 1
+     - 594, 950, 4, 477
+     - 30, 322, 1, 833, 0
    * - branch_reset
-     - 547, 284, 30
-     - 29, 95, 0, 0
+     - 594, 285, 0, 30
+     - 30, 95, 1, 0, 0
    * - enable
-     - 547, 364, 101
-     - 29, 130, 0, 0
+     - 594, 364, 0, 101
+     - 30, 137, 1, 0, 0
    * - packets
-     - 546, 301, 105
-     - 29, 104, 0, 0
+     - 593, 306, 0, 105
+     - 30, 104, 1, 0, 0
    * - delay
-     - 546, 260, 0
-     - 29, 88, 0, 0
+     - 593, 260, 0, 0
+     - 30, 88, 1, 0, 0
    * - pacing
-     - 547, 338, 0
-     - 29, 122, 0, 0
+     - 594, 356, 0, 0
+     - 30, 123, 1, 0, 0
    * - lane_stop
-     - 547, 341, 12
-     - 29, 115, 0, 0
+     - 594, 518, 0, 57
+     - 30, 178, 1, 0, 0
    * - overrun
-     - 547, 314, 11
-     - 29, 106, 0, 0
+     - 594, 316, 0, 11
+     - 30, 107, 1, 0, 0
    * - single
-     - 547, 105, 29
-     - 29, 36, 0, 0
+     - 594, 108, 0, 29
+     - 30, 36, 1, 0, 0
    * - rejoin
-     - 546, 359, 279
-     - 29, 122, 0, 0
+     - 593, 358, 0, 219
+     - 30, 123, 1, 0, 0
 
-No clock gate fired at the slow corner. Nearly all first-stage violations are on the write counts'
-synchronizers (919 of 937 in chip_reset at the slow corner), and the rest on the control FIFO's
-pointers, the restart handshake and, once, a reset synchronizer.
+No clock gate fired. Nearly all first-stage violations are on the write counts' synchronizers, and the
+rest on the control FIFO's pointers, the restart handshake and the first stages of reset synchronizers. At the fast corner `rst_n`'s release
+reaches the second stage of `u_branch1`'s lane reset synchronizer at a lane clock edge, 32.1 ns into
+every run, as a recovery violation. In chip_reset at the slow corner, as `rst_n` asserts, the second
+stages of three partitions' datapath reset synchronizers and of the top's core reset synchronizer see
+setup violations within 0.22 ns of the probe showing their outputs fall.
 
 The scan shift runs the scan testbench of the project's scan check (Vestry-MRC project checks, section
 Scan shift) on the same netlists, with SDF written in mode shift, every clock pin at 25 MHz in phase,
@@ -1241,9 +1251,9 @@ needs SCAN PASS, so that every chain shifts its length unchanged, and allows pas
 checks on a scan flop's D pin, which `scan_en` deselects. The kit's scan flop model checks D's setup
 and hold whatever SCE is, and the simulator's report names no pin, so the verdict tells D by the
 check's limit, which must match D's limit in the SDF and no other pin's. All eight chains pass at both
-corners. Past 30 ns, 1,637 checks fired on D at the slow corner and 3,654 at the fast one, all on the
+corners. Past 30 ns, 1,480 checks fired on D at the slow corner and 3,587 at the fast one, all on the
 partitions' control FIFO read registers, which take the lane domain's FIFO words at D while the lane
-chains shift. At the fast corner another 98 on those registers have a limit that SCD's matches too.
+chains shift. At the fast corner another 94 on those registers have a limit that SCD's matches too.
 These are allowed on such crossing registers and counted apart, because their data events come 1.05 to
 1.09 ns after the tester's edge, when the lane-domain words change, while SCD changes only after the
 core clock has reached the chain's previous flop, 1.18 ns or more after the edge.
@@ -1306,6 +1316,17 @@ pins were folded in, so those wires had no delay there (at most 84 ps, 5 ps at t
 What is not checked
 -------------------
 
+- The partition testbench under a simulator that follows the standard's scheduling. Its tasks
+  start_run and start_planted clear `out_index` with a non-blocking assignment, and wait_outputs reads
+  it in the same time step. Verilator, which the sign-off command runs, executes that assignment as a
+  blocking one, so every run waits for the outputs it means to. A simulator that lets the new value land
+  after the time step reads the old count, and six of the thirteen runs (basic, restart, control,
+  overrun, steer and test_mode) then fail. Probe runs on a copy of the bench at commit 7d6e002 showed
+  that a blocking assignment on those two lines makes all thirteen pass under both simulators, with the
+  partition's port traces unchanged under Verilator. The bench is not changed yet.
+- The partition testbench with generator seeds other than its own. In the same probe, 47 of 48 seeded
+  Verilator runs (six tests, eight seeds) passed, and the test_mode run with seed 0x55555555 missed its
+  tolerance (186/256 of a level against 169). That miss was not traced.
 - Scan shift. `scan_en` and `scan_in` stay low in every run, and `test_mode` is raised only in the
   test_mode run, with functional traffic.
 - The 14-cycle bound of the phase loop, which the RTL asserts itself. The testbench sees only the pins.

@@ -180,3 +180,24 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0 counted (see the record)
      - 111,959 placed
+   * - signoff-5
+     - ``18517a0``
+     - mrc_branch (`LAGS` 4)
+     - clean checkout, ``make signoff`` (layout identical to release-1.0), whole sign-off: SIGNOFF PASS
+     - +0.748 (slow)
+     - 0
+     - +0.165 (fast)
+     - none
+     - 0
+     - 396,388
+   * - signoff-5
+     - ``18517a0``
+     - mrc_top
+     - clean checkout, ``make signoff`` (normalizer's interval limits): FAIL on the record at
+       ``18517a0``, then OPEN on mutants alone at ``49656ef``; timed simulation passes at ``948ce2d``
+     - +1.177 (slow)
+     - 0
+     - +0.107 (fast)
+     - none
+     - 0 counted (see the record)
+     - 110,626 placed
