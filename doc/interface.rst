@@ -181,7 +181,9 @@ Registers
 Registers are 16 bits wide and write-only. A field not listed reads as 0 and is ignored on write.
 Branch registers are reset by `rst_n` alone, so a write to a branch that is held in reset (disabled, or in
 a soft reset) is accepted and takes effect when the branch restarts. A write in the same cycle as a slot
-takes effect from the next slot, and the order of a write and a slot is free.
+takes effect from the next slot, and the order of a write and a slot is free. The real part of a weight
+update reads `WMU` one cycle before its imaginary part, so a `WEIGHT_GAIN` write can apply to the
+imaginary part of one update alone.
 
 Top registers (target 0):
 

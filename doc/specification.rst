@@ -321,12 +321,14 @@ These rules fix what the equations above leave open.
   start at 0. WEIGHT_INIT of 0x8000 or more acts as 0x7FFF.
 - The timing loop updates mu four core cycles after the partition registers the decision, one cycle
   after the phase loop's NCO register, so both loops depend on the slot schedule. h is updated at the
-  same fixed delay, the real part one cycle before the imaginary part, but the branch multiplies by a
-  published copy of h. Each new h is published whole in the first cycle after its imaginary part is
-  written in which no on-time sample starts its weight multiply and no sample leaves the derotator in
-  the next cycle. An update that a later one overtakes before such a cycle is published with it. The
-  symbol at which a new h first acts therefore depends on the slot schedule. br and br_gain of one
-  symbol always come from the same published h.
+  same fixed delay, the real part one cycle before the imaginary part, and each part reads `WMU` in its
+  own cycle. A `WEIGHT_GAIN` write can therefore apply to the imaginary part of one update alone. The
+  branch multiplies by a published copy of h. Each new h is published whole in the first cycle after
+  its imaginary part is written in which no on-time sample starts its weight multiply, no sample leaves
+  the derotator in the next cycle, and no later update has its real part written but not its imaginary
+  part. An update that a later one overtakes before such a cycle is published with it. The symbol at
+  which a new h first acts therefore depends on the slot schedule. br and br_gain of one symbol always
+  come from the same published h.
 - The correlator takes z shifted right by 8 (one bit more for each step of CWIN above 8) into 20-bit
   sums. A window holds 2^CWIN decisions of symbols that were not skipped. Decision j enters the sums
   when the on-time sample of symbol j + 2 reaches the correlator. The first ceil(`LAGS`/4) decisions

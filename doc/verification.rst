@@ -1339,7 +1339,8 @@ What is not checked
 - The internal effect of an overrun, of steering and of register writes with no visible outcome. At the
   chip they show only through the decisions and soft values. The partition's bit-exact segments pin
   `FREQ_INIT`, `PHASE_GAIN`, `WEIGHT_GAIN` and `CORR_CTRL` values other than the cases' own.
-- `DROP_TIME` below 16, and writes in the same cycle as a slot.
+- `DROP_TIME` below 16, writes in the same cycle as a slot, and a `WEIGHT_GAIN` write between the real and
+  imaginary parts of a weight update.
 - The exact arithmetic of the partition at mu other than 0 and at full slot rate. The specification fixes
   the interpolant only within 2 LSB of y there, and the symbol at which each loop update first acts
   depends on the RTL's own cycle delays. A fault of a few LSB in the Farrow filter at mu other than 0, or
