@@ -1230,6 +1230,9 @@ module mrc_tb;
     wait_lane(0, tag_cycle(3, 0) + 200);
     check_rejoin_gap();
     wait_symbols(expect_index - run_start + 20);
+
+    // Start over with lanes of unequal delay, and restart branch 1 after its tag
+    hold_phase();
   endtask
 
   // Lanes of equal delay rejoin with a short hold at the next tag
@@ -1237,6 +1240,97 @@ module mrc_tb;
     measure_gap = 1'b0;
     $display("[%0t] %s: longest gap %.0f ns while the branch rejoined", $time, test_name, longest_gap);
     if (longest_gap > 100 * lane_period[0]) fail("restarted branch held the others longer than 100 lane cycles");
+  endtask
+
+  // Running branches of unequal backlog hold for a branch that missed their tag
+  // rst_n restarts the chip, and lane 1 runs 600 samples ahead of lanes 2 and 3 and lane 0 300 samples ahead, all on the exact
+  // stimulus in QPSK. Lane 3 is tagged a symbol late, so once its correlator has steered it, branch 3
+  // marks each tag one on-time slot after the others. Branch 1 restarts just after its lane's tag of
+  // frame 2 and acquires the tag of frame 3. The others hold at frame 2 until branch 0, which holds 300
+  // samples more than branches 2 and 3, is 960 samples ahead, hold no more at branch 3's slot, and
+  // branch 1 joins at frame 3.
+  // Branch 1's WEIGHT_INIT is 0.8 of its lane's gain, so the exact soft values show whether it takes part.
+  // WEIGHT_INIT of the others is halved once they run, so a running branch that overran and rejoined
+  // would change them too, and one that never rejoined would be waited for at frame 3 or 4.
+  localparam int HOLD_LEAD [4] = '{300, 600, 0, 0};
+
+  task automatic hold_phase();
+    real hold_gap;
+    real hold_limit;
+    int  checked_before;
+
+    // Place the lanes and start every branch at frame 1
+    $display("[%0t] %s: rst_n asserted at symbol %0d for the hold phase", $time, test_name, expect_index);
+    assert_reset();
+    for (int lane = 0; lane < 4; lane++) lane_pos[lane] = tag_cycle(0, lane) + 40 + HOLD_LEAD[lane];
+    lane_run[1] = 1'b1;
+    foreach (soft_hold[k]) soft_hold[k] = 1'b0;
+    checked_before = exact_checked;
+    release_reset();
+    exact_scale = '{4, 4, 4, 4};
+    exact_stimulus(1, 0, 16'h8000, 3, 1'b0);
+    send_write(0, 0, '{0});
+    send_write(15, 3, '{15});
+    send_write(15, 5, '{16'h8000, 16'h0015});
+    for (int b = 0; b < 4; b++) begin
+      exact_weight[b] = (b == 1) ? 2047 * exact_scale[b] * 4 / 5 : 2047 * exact_scale[b];
+      send_write(b + 1, 4, '{exact_weight[b]});
+      send_write(b + 1, 0, '{1});
+    end
+    drain();
+    if (lane_pos[1] > tag_cycle(1, 1) - 80) fail("enable missed the window of frame 1 on lane 1");
+    mode = 0;
+    level_limit = 1;
+    exact_slack = 0;
+    exact_set = 4'b1111;
+    exact_on = 1'b1;
+    start_frame = 1;
+    pending_start = frame_symbol(1);
+    exact_from = frame_symbol(1) + 300;
+    settle = 0;
+    $display("[%0t] %s: branches enabled with lanes at %0d %0d %0d %0d samples past their tags of frame 0",
+             $time, test_name, lane_pos[0] - tag_cycle(0, 0), lane_pos[1] - tag_cycle(0, 1), lane_pos[2] - tag_cycle(0, 2),
+             lane_pos[3] - tag_cycle(0, 3));
+    wait_symbols(400);
+
+    // Halve WEIGHT_INIT of the branches that keep running
+    for (int b = 0; b < 4; b++)
+      if (b != 1) send_write(b + 1, 4, '{exact_weight[b] / 2});
+    drain();
+
+    // Restart branch 1 after its lane's tag of frame 2
+    wait_lane(1, tag_cycle(2, 1) + 100);
+    $display("[%0t] %s: LANE_RESET of branch 1 at symbol %0d, lane 1 %0d samples past its tag of frame 2", $time,
+             test_name, expect_index, lane_pos[1] - tag_cycle(2, 1));
+    send_write(2, 0, '{3});
+    drain();
+    exact_set = 4'b1101;
+    soft_hold_until = $realtime + 400.0;
+    for (int k = frame_symbol(3) - 4; k <= frame_symbol(3) + 12; k++) soft_hold[k] = 1'b1;
+
+    // The hold at frame 2 ends when branch 0 is 960 samples ahead
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_lane(2, tag_cycle(2, 2) + 1100);
+    measure_gap = 1'b0;
+    hold_gap = longest_gap;
+    hold_limit = (960 - HOLD_LEAD[0]) * lane_period[0];
+    $display("[%0t] %s: longest gap %.0f ns at frame 2, %.0f ns for branch 0 to reach 960 samples", $time,
+             test_name, hold_gap, hold_limit);
+    if (hold_gap > hold_limit + 40.0 * core_period)
+      fail("the hold outlasted the branch with the most backlog reaching 960 samples");
+    if (hold_gap < hold_limit - 80 * lane_period[0]) fail("the hold ended before any running branch reached 960 samples");
+
+    // Branch 1 joins at frame 3 with a short hold, and nothing waits at frame 4
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    while (expect_index < frame_symbol(3)) @(posedge out_clk);
+    exact_set = 4'b1111;
+    wait_symbols(frame_symbol(4) - run_start + 200);
+    check_rejoin_gap();
+    $display("[%0t] %s: %0d soft values compared exactly in the hold phase", $time, test_name,
+             exact_checked - checked_before);
+    if (exact_checked - checked_before < 2000) fail("too few exact soft values in the hold phase");
   endtask
 
   task automatic run_enable();

@@ -29,8 +29,13 @@ module slot_control #(
   logic [3:0] lost;
   logic [3:0] waiting;
   logic [3:0] tag_now;
+  logic [3:0] marks;
+  logic [3:0] held_marks;
   logic       slot_sent;
   logic       tag_slot;
+  logic       holding;
+  logic       limit_reached;
+  logic       hold_spent;
   logic       hold;
   logic       any_kept;
   logic       start_ok;
@@ -84,14 +89,38 @@ module slot_control #(
     assign tag_now[b] = slot_sent ? slot_tag[b][1] : slot_tag[b][0];
   end
 
-  assign tag_slot = ontime && ((kept & tag_now) != 4'd0);
+  assign marks = kept & tag_now;
+  assign tag_slot = ontime && (marks != 4'd0);
 
   // Hold the running branches at that slot until every enabled branch that
   // is out of step can join. A branch that slot control dropped is not
   // waited for until it acquires a tag again, because its lane may have
   // stopped.
   assign waiting = branch_enable & ~kept & ~lost;
-  assign hold = tag_slot && ((waiting & ~joiners) != 4'd0);
+
+  // End the hold once any running branch that marked the slot stops marking
+  // it, which it does at 960 samples of backlog. The branches that still
+  // mark it hold less, and waiting for them would let the first one overrun.
+  // Frame marks may differ by a slot between lanes, so no later slot of the
+  // same tag is held again.
+  assign limit_reached = holding && ((held_marks & kept & ~tag_now) != 4'd0);
+  assign hold = tag_slot && !hold_spent && !limit_reached && ((waiting & ~joiners) != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+      held_marks <= '0;
+      hold_spent <= 1'b0;
+    end else begin
+      holding <= hold;
+      held_marks <= marks;
+      if (limit_reached) begin
+        hold_spent <= 1'b1;
+      end else if (!any_kept || (fire && ontime && !tag_slot)) begin
+        hold_spent <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
