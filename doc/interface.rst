@@ -508,10 +508,13 @@ A branch that is enabled while others run (after a restart or a new enable) join
 slot of the running branches' next frame tag, which `slot_tag` of a running branch marks. While such a
 branch waits, the top holds the running branches before that slot until the waiting branch has
 `sts_live` and `slot_ready` high, and it then joins in that slot. A running branch stops marking the tag
-once its write side is 960 samples ahead. The hold then ends without the waiting branch, and the running
-branches go on to their next tag, where the hold starts again. A branch that the top dropped is not
-waited for until it has acquired a tag again, so a lane whose clock has stopped holds nothing. A hold
-shows at the output link as a gap, of up to the differential delay of the waiting lane.
+once its write side is 960 samples ahead. The hold ends without the waiting branch as soon as any running
+branch that marked the slot stops marking it, so the branch with the most backlog ends it and no running
+branch overruns. The running branches then go on to their next tag, where the hold starts again. A branch
+that marks the same tag in a later on-time slot, because its lane's frame mark is up to `LAGS`/2 samples
+off, does not start a second hold. A branch that the top dropped is not waited for until it has acquired
+a tag again, so a lane whose clock has stopped holds nothing. A hold shows at the output link as a gap,
+of up to the differential delay of the waiting lane.
 
 Resets
 ------
@@ -698,4 +701,5 @@ then rejoins at the next tag, as for a tag on the word before.
 
 The same steps hold for `LANE_RESET` and for `CORE_RESET`. A frame tag on that first sample is held and
 the branch rejoins at it, with a stand-in as its first symbol. A tag on the word before is lost, and the
-running branches wait at it until their write sides are 960 samples ahead, then go on to the next tag.
+running branches wait at it until the write side of the one with the most backlog is 960 samples ahead,
+then go on to the next tag.

@@ -844,8 +844,20 @@ tag, because a branch that waits longer than the buffer holds overruns and acqui
 
 The hold must end if the waiting branch never brings its tag. A running branch stops reporting tags once
 its write side is 960 samples ahead of its reader, which is above the largest differential delay and
-below an overrun, and the running branches then go on to their next tag. A branch that slot control
-dropped is not waited for until it acquires a tag again, because its lane clock may have stopped.
+below an overrun. Slot control registers which running branches report the held slot, and it ends the
+hold in the first cycle in which one of them no longer does. The branch with the most backlog therefore
+ends the hold before it can overrun, and the running branches go on to their next tag. A branch that
+slot control dropped is not waited for until it acquires a tag again, because its lane clock may have
+stopped.
+
+Frame marks may differ by up to `LAGS`/2 samples between lanes, so once its correlator has steered, a
+branch can report each tag one on-time slot before or after the others. Slot control therefore takes
+the first on-time slot that any running branch reports as the tag slot, holds there and lets a waiting
+branch join there. After a hold has ended at the limit, it holds no later slot until an on-time slot
+that no running branch reports has fired, so a branch that reports the tag one slot later starts no
+second hold. A running branch that reports the tag only in a later slot than the held one is not seen
+during the hold. If such a branch holds more than 64 samples more than the branches that report the
+held slot, it can still overrun, restart and rejoin at a later tag.
 
 Before the start there is no running branch to hold. When the enable falls between the tags of one frame
 on different lanes, the branches of the earlier lanes acquire the next frame's tag and the later ones this

@@ -156,7 +156,8 @@ Runs
        symbol while the branch restarts and rejoins. The lanes have no differential delay, so the hold
        at the rejoin must leave no gap longer than 100 lane cycles. A branch that never joins holds the
        others for 960 samples at every tag. In between, lane 1's clock stops with about 700 samples
-       written since branch 1's restart (section Restart with a stopped lane).
+       written since branch 1's restart (section Restart with a stopped lane). Last, `rst_n` restarts
+       the chip for a hold with unequal backlog (section Hold with unequal backlog).
    * - `+test=enable`
      - qpsk
      - Branch 3 is disabled and enabled again in mid-traffic with the stream unbroken. Every branch is
@@ -410,6 +411,28 @@ restarts it while its lane is stopped. A reader released early would find the sa
 acquire their tag, join at the next tag and run dry, which stalls the stream for `DROP_TIME`. From 300 lane
 cycles after the stop until 300 after the tag of frame 2, no gap between symbols may exceed 40 lane cycles.
 Lane 1 stays stopped for the rest of the run.
+
+Hold with unequal backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hold must end when the running branch with the most backlog reaches 960 samples, not when the one with
+the least does. The branch_reset run ends with a phase on the exact stimulus in QPSK, in which lane 1 runs
+600 samples ahead of lanes 2 and 3 and lane 0 300 samples ahead. Lane 3 is tagged a symbol late, so once
+its correlator has steered, branch 3 reports each tag one on-time slot after the others. Every branch
+starts at frame 1. `LANE_RESET` of branch 1 follows 100 samples after lane 1's tag of frame 2, so branch 1
+acquires the tag of frame 3, and the others hold at frame 2. The longest gap there must lie within
+80 lane cycles below and 40 core cycles above the 660 lane cycles that branch 0 takes to reach 960
+samples. From then until 200 symbols after frame 4, no gap may exceed 100 lane cycles, so branch 1 must
+join at frame 3 and nothing may wait at frame 4.
+
+Branch 1's `WEIGHT_INIT` is 0.8 of its lane's gain, so the exact soft values (section Exact soft values)
+are 17 with branch 1 taking part and 16 without it. The others' `WEIGHT_INIT` is halved once they run, so
+a running branch that overran and rejoined would change the soft values too. The phase compares 3,435
+soft values exactly and fails below 2,000.
+
+The phase was seen to fail on copies of slot control that hold while any running branch reports the tag,
+that take a slot as the tag slot only when every running branch reports it, and that lack the block on a
+second hold.
 
 First transfer after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1335,7 +1358,12 @@ What is not checked
   there. Lane 0's FIFO overflows at the pins only with `core_clk` stopped, so the chip's overflows
   are provoked only in that way.
 - A tag that reaches the reader's line too late to be reported, which happens in no case. A hold that
-  ends at the 960-sample limit happens only at the tag that the chip_reset run makes branch 3 lose.
+  ends at the 960-sample limit happens only at the tag that the chip_reset run makes branch 3 lose and in
+  the branch_reset run's hold phase.
+- A running branch that reports a tag only in a later on-time slot than the held one and holds more than
+  64 samples more than the branches that report the held slot. Slot control does not see it during the
+  hold, and it can overrun (section Joining running branches of the specification). No run has such a
+  branch.
 - The internal effect of an overrun, of steering and of register writes with no visible outcome. At the
   chip they show only through the decisions and soft values. The partition's bit-exact segments pin
   `FREQ_INIT`, `PHASE_GAIN`, `WEIGHT_GAIN` and `CORR_CTRL` values other than the cases' own.
