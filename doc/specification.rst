@@ -342,10 +342,52 @@ These rules fix what the equations above leave open.
   windows are treated as stand-ins: their outputs are zero and they change no loop, weight or
   correlator state.
 - The integrators shift with rounding toward minus infinity, so acc_t settles where the mean of e_t
-  is about 2^(TKI - 1). The timing point then sits up to 0.14 sample early. The reset gains suit
-  64-QAM near 100 to 160 lane units a level. For QPSK, TKP 3, TKI 9, PKP 13 and PKI 7 worked in
-  simulation, for 16-QAM TKP 5 and TKI 9 with the reset phase gains (PKP 9, PKI 3), and for 64-QAM
-  TKP 5, TKI 10, PKP 10 and PKI 3.
+  is about 2^(TKI - 1). The timing point then sits up to 0.14 sample early.
+
+The loops acquire only from a start near lock. The table gives, for each constellation and its gains,
+the starts from which all of 192 random starts acquired on the reference model in run acquisition-1,
+and the most symbols any of them took until every later decision was exact in one of the four quarter
+turns. Those starts had timing offsets within 0.15 sample, Doppler within 1e-5 cycle a sample after
+`FREQ_INIT`, noise of 5 lane units a part and `WEIGHT_INIT` at 0x0400, and their loop updates reached
+the sixth slot after their symbol, as at full lane rate. h settles at 8 times a lane's level, so the
+levels are those near `WEIGHT_INIT` / 8 = 128. A start phase is counted from the nearest quarter turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - TKP, TKI, PKP, PKI
+     - Level (lane units)
+     - Start phase
+     - Symbols
+   * - QPSK
+     - 3, 9, 13, 7
+     - 101 to 160
+     - any
+     - 10
+   * - 16-QAM
+     - 5, 9, 9, 3
+     - 101 to 160
+     - within 15 degrees
+     - 7
+   * - 64-QAM
+     - 5, 10, 10, 3
+     - 101 to 160
+     - within 20 degrees
+     - 1,411
+   * - 64-QAM
+     - 7, 13, 9, 3 (reset)
+     - 115 to 145
+     - within 8 degrees
+     - 430
+
+Other starts are not supported. With the reset gains QPSK loses its timing, and outside the table
+16-QAM and 64-QAM can lock at a wrong phase or level and stay there: 15 of 192 64-QAM starts with the
+reset gains, levels of 101 to 160 and each branch's phase within 30 degrees never acquired. Write each branch's
+`WEIGHT_INIT` as 8 times its lane's level and the table's gains before `ENABLE`. Where the start phase
+of a 16-QAM or 64-QAM link can lie further off, start it with QPSK symbols on the constellation's inner
+points under `MODE` 0 and the QPSK gains, and write `MODE` and the constellation's gains before the
+transmitter changes over, which acquired from every start phase in the same run.
 
 Combiner and slicer
 ~~~~~~~~~~~~~~~~~~~

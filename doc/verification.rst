@@ -1360,6 +1360,10 @@ What is not checked
 - A tag that reaches the reader's line too late to be reported, which happens in no case. A hold that
   ends at the 960-sample limit happens only at the tag that the chip_reset run makes branch 3 lose and in
   the branch_reset run's hold phase.
+- Acquisition from the starts of the specification's section Loop details on the RTL. The ranges come
+  from the reference model (run acquisition-1). In that model, updates that reach an odd slot after their
+  symbol (3 or 5) lost about half the 64-QAM starts, which the RTL's full-rate runs do not show. That
+  difference was not traced.
 - A running branch that reports a tag only in a later on-time slot than the held one and holds more than
   64 samples more than the branches that report the held slot. Slot control does not see it during the
   hold, and it can overrun (section Joining running branches of the specification). No run has such a

@@ -201,3 +201,6 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0 counted (see the record)
      - 110,626 placed
+
+Two records decided something without a layout: ``review-cases.rst`` (the second review's cases on the
+RTL) and ``acquisition-1.rst`` (the starts from which the loops acquire, on the reference model).
