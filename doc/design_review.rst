@@ -7,10 +7,10 @@ fault with the case that shows it. Every finding up to DR-16 changed the plan as
 no requirement was eased. A second review of the plan, by reading alone, gave DR-17 to DR-21. Each was
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
 failed. DR-22 was not found by a review but by a partition testbench run written after the RTL freeze,
-and DR-26 by a chip input after release 1.0. Both are kept here with the findings because they changed
-the RTL. DR-23 to DR-25 belong to the plan of a later release, which is deferred, and are not listed.
+and DR-26 and DR-27 by chip inputs after release 1.0. They are kept here with the findings because they
+changed the RTL. DR-23 to DR-25 belong to the plan of a later release, which is deferred, and are not listed.
 The status column says whether the test or run that covers a finding has passed, on the routed layouts
-of run signoff-5 (whose partition is identical to that of release 1.0 and run signoff-4) and the
+of run signoff-6 (whose partition is identical to that of release 1.0 and run signoff-4) and the
 benches as committed.
 
 .. list-table::
@@ -217,4 +217,13 @@ benches as committed.
        model and the testbench's exact values take the same interval.
      - Chip lane_stop run (two phases with the sum beyond the top threshold) and the interval check in
        every chip run
+     - passed
+   * - DR-27
+     - Lane 1 leads lane 0 by 300 samples and lanes 2 and 3 by 600, and branch 1 restarts just after its
+       tag. The others hold at their tag until branches 2 and 3 are 960 samples ahead, so branch 0
+       overruns at 1,024, and it and branch 1 then overrun at every later tag.
+     - serious
+     - The hold ends in the first cycle in which a running branch that marked the held slot stops marking
+       it, and no later slot of that tag is held again (commit ``498b4cf``).
+     - Chip branch_reset run, hold phase (hold length, join at the next tag, exact soft values)
      - passed

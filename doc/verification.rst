@@ -1211,10 +1211,11 @@ that recorded no reset and a scan check whose limit is not D's, and feeds the fo
 a partition pin that the partition's SDF has no wire from. It fails unless each of them fails.
 
 ``make timing-sim`` runs every one of the testbench's twelve runs and the scan shift at both corners,
-three at a time with four threads each. On the layouts of run signoff-5 all 26 pass (commit
-``948ce2d``), in 30 minutes on this machine. The largest soft errors equal those without delays, such
-as 13 against a tolerance of 22 in the workload run, 8 against 19 in chip_reset, 11 against 19 in
-lane_stop and 15 against 101 in rejoin. The verdict allowed these violations:
+three at a time with four threads each. On the layouts of run signoff-6 all 26 pass (commit
+``498b4cf``), in 24 minutes on this machine. The largest soft errors equal those without delays, such
+as 13 against a tolerance of 22 in the workload run, 8 against 19 in chip_reset and branch_reset, 11
+against 19 in lane_stop and 15 against 101 in rejoin, and branch_reset's hold phase compares 3,436 soft
+values exactly at the slow corner and 3,437 at the fast one. The verdict allowed these violations:
 
 .. list-table::
    :header-rows: 1
@@ -1224,48 +1225,50 @@ lane_stop and 15 against 101 in rejoin. The verdict allowed these violations:
        registers held in reset
      - Fast corner: the same, and on clock gates
    * - workload
-     - 593, 269, 0, 0
-     - 30, 91, 1, 0, 0
+     - 531, 265, 0, 0
+     - 31, 89, 0, 0, 0
    * - idle
-     - 594, 450, 0, 82
-     - 30, 157, 1, 0, 0
+     - 532, 447, 0, 83
+     - 31, 149, 0, 0, 0
    * - chip_reset
-     - 594, 950, 4, 477
-     - 30, 322, 1, 833, 0
+     - 532, 929, 4, 649
+     - 31, 320, 1, 844, 0
    * - branch_reset
-     - 594, 285, 0, 30
-     - 30, 95, 1, 0, 0
+     - 532, 703, 0, 89
+     - 31, 240, 0, 0, 0
    * - enable
-     - 594, 364, 0, 101
-     - 30, 137, 1, 0, 0
+     - 532, 374, 0, 102
+     - 31, 131, 0, 0, 0
    * - packets
-     - 593, 306, 0, 105
-     - 30, 104, 1, 0, 0
+     - 531, 300, 0, 102
+     - 31, 99, 0, 0, 0
    * - delay
-     - 593, 260, 0, 0
-     - 30, 88, 1, 0, 0
+     - 531, 256, 0, 0
+     - 31, 86, 0, 0, 0
    * - pacing
-     - 594, 356, 0, 0
-     - 30, 123, 1, 0, 0
+     - 532, 331, 0, 0
+     - 31, 120, 0, 0, 0
    * - lane_stop
-     - 594, 518, 0, 57
-     - 30, 178, 1, 0, 0
+     - 532, 504, 0, 52
+     - 31, 177, 0, 0, 0
    * - overrun
-     - 594, 316, 0, 11
-     - 30, 107, 1, 0, 0
+     - 532, 314, 0, 11
+     - 31, 107, 0, 0, 0
    * - single
-     - 594, 108, 0, 29
-     - 30, 36, 1, 0, 0
+     - 532, 103, 0, 29
+     - 31, 37, 0, 0, 0
    * - rejoin
-     - 593, 358, 0, 219
-     - 30, 123, 1, 0, 0
+     - 531, 367, 0, 295
+     - 31, 123, 0, 0, 0
 
 No clock gate fired. Nearly all first-stage violations are on the write counts' synchronizers, and the
-rest on the control FIFO's pointers, the restart handshake and the first stages of reset synchronizers. At the fast corner `rst_n`'s release
-reaches the second stage of `u_branch1`'s lane reset synchronizer at a lane clock edge, 32.1 ns into
-every run, as a recovery violation. In chip_reset at the slow corner, as `rst_n` asserts, the second
-stages of three partitions' datapath reset synchronizers and of the top's core reset synchronizer see
-setup violations within 0.22 ns of the probe showing their outputs fall.
+rest on the control FIFO's pointers, the restart handshake and the first stages of reset synchronizers. In
+chip_reset at the fast corner one of the nine releases of `rst_n` reaches the second stage of
+`u_branch1`'s core reset synchronizer at a core clock edge (14,124.5 ns), as a recovery violation. At the
+slow corner, as `rst_n` asserts or a restart starts, the second stages of two partitions' datapath reset
+synchronizers (three times) and of the top's core reset synchronizer see setup violations within 2 ns of
+their outputs falling, which the verdict allows. On the layouts of signoff-5 the first case came instead on `u_branch1`'s lane
+reset synchronizer, 32.1 ns into every run at the fast corner.
 
 The scan shift runs the scan testbench of the project's scan check (Vestry-MRC project checks, section
 Scan shift) on the same netlists, with SDF written in mode shift, every clock pin at 25 MHz in phase,
@@ -1274,10 +1277,12 @@ needs SCAN PASS, so that every chain shifts its length unchanged, and allows pas
 checks on a scan flop's D pin, which `scan_en` deselects. The kit's scan flop model checks D's setup
 and hold whatever SCE is, and the simulator's report names no pin, so the verdict tells D by the
 check's limit, which must match D's limit in the SDF and no other pin's. All eight chains pass at both
-corners. Past 30 ns, 1,480 checks fired on D at the slow corner and 3,587 at the fast one, all on the
-partitions' control FIFO read registers, which take the lane domain's FIFO words at D while the lane
-chains shift. At the fast corner another 94 on those registers have a limit that SCD's matches too.
-These are allowed on such crossing registers and counted apart, because their data events come 1.05 to
+corners. Past 30 ns, on the layouts of signoff-6, 1,856 checks fired on D at the slow corner and 4,936
+at the fast one, all on the partitions' control FIFO read registers, which take the lane domain's FIFO
+words at D while the lane chains shift. At the fast corner another 177 on those registers have a limit
+that SCD's matches too.
+These are allowed on such crossing registers and counted apart, because, as measured on an earlier
+layout with the same partition, their data events come 1.05 to
 1.09 ns after the tester's edge, when the lane-domain words change, while SCD changes only after the
 core clock has reached the chain's previous flop, 1.18 ns or more after the edge.
 

@@ -201,6 +201,27 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0 counted (see the record)
      - 110,626 placed
+   * - signoff-6
+     - ``498b4cf``
+     - mrc_branch (`LAGS` 4)
+     - clean checkout, ``make signoff`` (layout identical to release-1.0), whole sign-off: SIGNOFF PASS
+     - +0.748 (slow)
+     - 0
+     - +0.165 (fast)
+     - none
+     - 0
+     - 396,388
+   * - signoff-6
+     - ``498b4cf``
+     - mrc_top
+     - clean checkout, ``make signoff`` (hold ends at the fullest branch's limit): FAIL on the record at
+       ``498b4cf``, then OPEN on mutants alone at ``c050fc0``; timed simulation passes
+     - +0.941 (slow)
+     - 0
+     - +0.126 (fast)
+     - none
+     - 0 counted (see the record)
+     - 111,469 placed
 
 Two records decided something without a layout: ``review-cases.rst`` (the second review's cases on the
 RTL) and ``acquisition-1.rst`` (the starts from which the loops acquire, on the reference model).
