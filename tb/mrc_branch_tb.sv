@@ -42,6 +42,7 @@ module mrc_branch_tb;
   wire         ctl_start;
   wire         ctl_overflow;
   wire         slot_ready;
+  wire  [1:0]  slot_tag;
   wire         br_valid;
   wire  [15:0] br_i;
   wire  [15:0] br_q;
@@ -57,7 +58,7 @@ module mrc_branch_tb;
     .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .ctl_valid(ctl_valid), .ctl_ready(ctl_ready), .ctl_word(ctl_word), .ctl_start(ctl_start),
     .ctl_overflow(ctl_overflow),
-    .slot_ready(slot_ready), .slot_go(slot_go), .slot_drop(slot_drop),
+    .slot_ready(slot_ready), .slot_go(slot_go), .slot_drop(slot_drop), .slot_tag(slot_tag),
     .br_valid(br_valid), .br_i(br_i), .br_q(br_q), .br_gain(br_gain),
     .dec_valid(dec_valid), .dec_i(dec_i), .dec_q(dec_q),
     .sts_live(sts_live), .sts_locked(sts_locked),
@@ -958,6 +959,7 @@ module mrc_branch_tb;
   task automatic run_overrun();
     int stopped_at;
     int fell_at;
+    int limit_at;
     int tag;
     int limit;
     bit valid_seen;
@@ -968,9 +970,25 @@ module mrc_branch_tb;
       repeat (4) @(posedge core_clk);
       stopped_at = lane_pos;
       expect_restart = 1'b1;
-      while (sts_live && lane_pos < stopped_at + 1300) @(posedge core_clk);
+
+      // Watch slot_tag report the hold limit from 960 samples of backlog until the overrun
+      limit_at = -1;
+      while (sts_live && lane_pos < stopped_at + 1300) begin
+        @(posedge core_clk);
+        if (slot_tag == 2'b11 && limit_at < 0) limit_at = lane_pos;
+        if (slot_tag != 2'b11 && limit_at >= 0 && sts_live) fail("slot_tag left the hold limit before the overrun");
+      end
       fell_at = lane_pos;
       running <= 1'b0;
+      if (limit_at < 0) begin
+        fail("no hold limit on slot_tag before the overrun");
+      end else begin
+        $display("[%0t] overrun: hold limit on slot_tag %0d lane cycles after the last slot", $time,
+                 limit_at - stopped_at);
+        if (limit_at - stopped_at < 940 || limit_at - stopped_at > 965)
+          fail($sformatf("hold limit on slot_tag %0d lane cycles after the last slot, not 940 to 965",
+                         limit_at - stopped_at));
+      end
       $display("[%0t] overrun: sts_live fell %0d lane cycles after the last slot", $time, fell_at - stopped_at);
       if (fell_at - stopped_at < 1000 || fell_at - stopped_at > 1060)
         fail($sformatf("overrun %0d lane cycles after the last slot, not 1,000 to 1,060", fell_at - stopped_at));

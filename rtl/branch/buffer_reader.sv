@@ -32,8 +32,8 @@ module buffer_reader (
   // with one slot to spare for the top's registers.
   localparam int NEED = 8;
 
-  // Stop reporting frame tags once the write side is this far ahead, so
-  // that a hold at a tag ends before the buffer overruns
+  // Report the hold limit once the write side is this far ahead, so that a
+  // hold at a tag ends before the buffer overruns
   localparam logic [10:0] HOLD_LIMIT = 11'd960;
 
   localparam logic [11:0] STANDIN_CODE = 12'h800;
@@ -254,7 +254,8 @@ module buffer_reader (
 
   // Report whether the next slot, or the slot after it, is the on-time slot
   // of a tag held in the first three positions. The slot after next is seen
-  // through the step that the next one applies.
+  // through the step that the next one applies. The two cases exclude each
+  // other, so both bits set reports the hold limit instead.
   assign ontime_next = slot ? !ontime : ontime;
   assign tag_ahead = tag_next & filled_next[LINE-1:0];
   assign tag_first = ontime_next && (tag_ahead[2:0] != '0);
@@ -275,7 +276,13 @@ module buffer_reader (
       slot_tag <= '0;
     end else begin
       line_tag <= tag_next;
-      slot_tag <= (acquired_next && (lag < HOLD_LIMIT)) ? {tag_second, tag_first} : 2'b00;
+      if (!acquired_next) begin
+        slot_tag <= 2'b00;
+      end else if (lag >= HOLD_LIMIT) begin
+        slot_tag <= 2'b11;
+      end else begin
+        slot_tag <= {tag_second, tag_first};
+      end
     end
   end
 

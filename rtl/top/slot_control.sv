@@ -28,13 +28,13 @@ module slot_control #(
   logic [3:0] live_before;
   logic [3:0] lost;
   logic [3:0] waiting;
+  logic [3:0] full;
   logic [3:0] tag_now;
   logic [3:0] marks;
-  logic [3:0] held_marks;
   logic       slot_sent;
   logic       tag_slot;
-  logic       holding;
   logic       limit_reached;
+  logic       drained;
   logic       hold_spent;
   logic       hold;
   logic       any_kept;
@@ -84,9 +84,10 @@ module slot_control #(
   // Find the on-time slot of the running branches' next frame tag. The tag
   // ports come straight from the branches' output registers, so a slot fired
   // two cycles ago has not reached them yet, and its step is already in the
-  // port's second bit.
+  // port's second bit. Both bits set is a branch's hold limit, not a tag.
   for (genvar b = 0; b < 4; b++) begin : g_tag
-    assign tag_now[b] = slot_sent ? slot_tag[b][1] : slot_tag[b][0];
+    assign full[b] = slot_tag[b] == 2'b11;
+    assign tag_now[b] = !full[b] && (slot_sent ? slot_tag[b][1] : slot_tag[b][0]);
   end
 
   assign marks = kept & tag_now;
@@ -98,27 +99,24 @@ module slot_control #(
   // stopped.
   assign waiting = branch_enable & ~kept & ~lost;
 
-  // End the hold once any running branch that marked the slot stops marking
-  // it, which it does at 960 samples of backlog. The branches that still
-  // mark it hold less, and waiting for them would let the first one overrun.
-  // Frame marks may differ by a slot between lanes, so no later slot of the
-  // same tag is held again.
-  assign limit_reached = holding && ((held_marks & kept & ~tag_now) != 4'd0);
+  // End the hold once any running branch reports its limit of 960 samples
+  // of backlog, whichever slot it marks the tag in.
+  assign limit_reached = (kept & full) != 4'd0;
   assign hold = tag_slot && !hold_spent && !limit_reached && ((waiting & ~joiners) != 4'd0);
+
+  // Hold at no tag after the limit until a running branch's slot_ready falls,
+  // which shows that its backlog has drained. The running branches reach the
+  // next tags still far ahead, so a branch whose lane leads theirs would
+  // overrun while it waited there, and each hold would run to the limit again.
+  assign drained = (kept & ~ready_q) != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      holding <= 1'b0;
-      held_marks <= '0;
       hold_spent <= 1'b0;
-    end else begin
-      holding <= hold;
-      held_marks <= marks;
-      if (limit_reached) begin
-        hold_spent <= 1'b1;
-      end else if (!any_kept || (fire && ontime && !tag_slot)) begin
-        hold_spent <= 1'b0;
-      end
+    end else if (limit_reached) begin
+      hold_spent <= 1'b1;
+    end else if (!any_kept || drained) begin
+      hold_spent <= 1'b0;
     end
   end
 
