@@ -18,6 +18,14 @@ module slot_control #(
 
   localparam int MIN_DROP_TIME = 16;
 
+  // A running branch whose backlog has drained lets slot_ready fall every 5
+  // to 9 cycles at full lane rate. A step that takes two samples makes it
+  // fall once with backlog, and one branch steps at most three times in a row
+  // this close (a correlator steer and a timing wrap), so four close falls
+  // show the drain.
+  localparam int FALL_GAP = 15;
+  localparam int DRAIN_FALLS = 3;
+
   logic [3:0] ready_q;
   logic [3:0] live_q;
   logic [3:0] running;
@@ -35,6 +43,10 @@ module slot_control #(
   logic       tag_slot;
   logic       limit_reached;
   logic       drained;
+  logic [3:0] fell;
+  logic [3:0] fall_chain;
+  logic [3:0][3:0] fall_gap;
+  logic [3:0][1:0] close_falls;
   logic       hold_spent;
   logic       hold;
   logic       any_kept;
@@ -104,11 +116,38 @@ module slot_control #(
   assign limit_reached = (kept & full) != 4'd0;
   assign hold = tag_slot && !hold_spent && !limit_reached && ((waiting & ~joiners) != 4'd0);
 
-  // Hold at no tag after the limit until a running branch's slot_ready falls,
-  // which shows that its backlog has drained. The running branches reach the
-  // next tags still far ahead, so a branch whose lane leads theirs would
-  // overrun while it waited there, and each hold would run to the limit again.
-  assign drained = (kept & ~ready_q) != 4'd0;
+  // Count close falls of each running branch's slot_ready
+  for (genvar b = 0; b < 4; b++) begin : g_fall
+    assign fell[b] = running[b] && !ready_q[b] && (unready_count[b] == 9'd0);
+    assign fall_chain[b] = close_falls[b] == 2'(DRAIN_FALLS);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fall_gap[b] <= 4'(FALL_GAP);
+        close_falls[b] <= '0;
+      end else if (!running[b]) begin
+        fall_gap[b] <= 4'(FALL_GAP);
+        close_falls[b] <= '0;
+      end else if (fell[b]) begin
+        fall_gap[b] <= '0;
+        if (fall_gap[b] == 4'(FALL_GAP)) begin
+          close_falls[b] <= '0;
+        end else if (!fall_chain[b]) begin
+          close_falls[b] <= close_falls[b] + 2'd1;
+        end
+      end else if (fall_gap[b] != 4'(FALL_GAP)) begin
+        fall_gap[b] <= fall_gap[b] + 4'd1;
+      end else begin
+        close_falls[b] <= '0;
+      end
+    end
+  end
+
+  // Hold at no tag after the limit until a running branch's backlog has
+  // drained. The running branches reach the next tags still far ahead, so a
+  // branch whose lane leads theirs would overrun while it waited there, and
+  // each hold would run to the limit again.
+  assign drained = (kept & fall_chain) != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
