@@ -116,6 +116,7 @@ module mrc_tb;
   int   exact_slack = 0;
   int   exact_checked = 0;
   int   exact_errors_shown = 0;
+  int   exact_misses = 0;
   int   prng = 32'h5eed_1234;
 
   // Soft values held inside their decision's interval
@@ -543,6 +544,7 @@ module mrc_tb;
         $display("[%0t] %s: symbol %0d soft (%0d, %0d), exactly (%0d, %0d) for levels (%0d, %0d)", $time, test_name,
                  expect_index, si, sq, exact_i, exact_q, want_i, want_q);
       exact_errors_shown++;
+      exact_misses++;
       fail("soft value differs from round(16 S / G)");
     end
   endfunction
@@ -1232,7 +1234,8 @@ module mrc_tb;
     wait_symbols(expect_index - run_start + 20);
 
     // Start over with lanes of unequal delay, and restart branch 1 after its tag
-    hold_phase();
+    hold_phase(3);
+    hold_phase(0);
   endtask
 
   // Lanes of equal delay rejoin with a short hold at the next tag
@@ -1243,32 +1246,39 @@ module mrc_tb;
   endtask
 
   // Running branches of unequal backlog hold for a branch that missed their tag
-  // rst_n restarts the chip, and lane 1 runs 600 samples ahead of lanes 2 and 3 and lane 0 300 samples ahead, all on the exact
-  // stimulus in QPSK. Lane 3 is tagged a symbol late, so once its correlator has steered it, branch 3
-  // marks each tag one on-time slot after the others. Branch 1 restarts just after its lane's tag of
-  // frame 2 and acquires the tag of frame 3. The others hold at frame 2 until branch 0, which holds 300
-  // samples more than branches 2 and 3, is 960 samples ahead, hold no more at branch 3's slot, and
-  // branch 1 joins at frame 3.
+  // rst_n restarts the chip, and lane 1 runs 600 samples ahead of lanes 2 and 3 and lane 0 300 samples
+  // ahead, all on the exact stimulus in QPSK. The late lane is tagged a symbol late, so once its
+  // correlator has steered it, its branch marks each tag one on-time slot after the others. Branch 1
+  // restarts just after its lane's tag of frame 2 and acquires the tag of frame 3. The others hold at
+  // frame 2 until branch 0, which holds 300 samples more than branches 2 and 3, is 960 samples ahead,
+  // hold no more at the late branch's slot, and branch 1 joins at frame 3. With lane 0 late, branch 0
+  // marks no slot of the hold itself and must still end it.
   // Branch 1's WEIGHT_INIT is 0.8 of its lane's gain, so the exact soft values show whether it takes part.
   // WEIGHT_INIT of the others is halved once they run, so a running branch that overran and rejoined
   // would change them too, and one that never rejoined would be waited for at frame 3 or 4.
   localparam int HOLD_LEAD [4] = '{300, 600, 0, 0};
 
-  task automatic hold_phase();
+  task automatic hold_phase(int late);
     real hold_gap;
     real hold_limit;
     int  checked_before;
+    int  checked_from;
+    int  misses_from;
 
     // Place the lanes and start every branch at frame 1
-    $display("[%0t] %s: rst_n asserted at symbol %0d for the hold phase", $time, test_name, expect_index);
+    $display("[%0t] %s: rst_n asserted at symbol %0d for the hold phase, lane %0d tagged late", $time, test_name,
+             expect_index, late);
     assert_reset();
     for (int lane = 0; lane < 4; lane++) lane_pos[lane] = tag_cycle(0, lane) + 40 + HOLD_LEAD[lane];
     lane_run[1] = 1'b1;
     foreach (soft_hold[k]) soft_hold[k] = 1'b0;
     checked_before = exact_checked;
     release_reset();
+
+    // Wait until lane 0's reset synchronizer takes words, or the first packet is lost
+    repeat (3) @(posedge lane_clk[0]);
     exact_scale = '{4, 4, 4, 4};
-    exact_stimulus(1, 0, 16'h8000, 3, 1'b0);
+    exact_stimulus(1, 0, 16'h8000, late, 1'b0);
     send_write(0, 0, '{0});
     send_write(15, 3, '{15});
     send_write(15, 5, '{16'h8000, 16'h0015});
@@ -1305,6 +1315,8 @@ module mrc_tb;
     send_write(2, 0, '{3});
     drain();
     exact_set = 4'b1101;
+    checked_from = exact_checked;
+    misses_from = exact_misses;
     soft_hold_until = $realtime + 400.0;
     for (int k = frame_symbol(3) - 4; k <= frame_symbol(3) + 12; k++) soft_hold[k] = 1'b1;
 
@@ -1315,8 +1327,8 @@ module mrc_tb;
     measure_gap = 1'b0;
     hold_gap = longest_gap;
     hold_limit = (960 - HOLD_LEAD[0]) * lane_period[0];
-    $display("[%0t] %s: longest gap %.0f ns at frame 2, %.0f ns for branch 0 to reach 960 samples", $time,
-             test_name, hold_gap, hold_limit);
+    $display("[%0t] %s: longest gap %.0f ns (%.0f core cycles) at frame 2, %.0f ns (%.0f core cycles) for branch 0 to reach 960",
+             $time, test_name, hold_gap, hold_gap / core_period, hold_limit, hold_limit / core_period);
     if (hold_gap > hold_limit + 40.0 * core_period)
       fail("the hold outlasted the branch with the most backlog reaching 960 samples");
     if (hold_gap < hold_limit - 80 * lane_period[0]) fail("the hold ended before any running branch reached 960 samples");
@@ -1325,12 +1337,131 @@ module mrc_tb;
     measure_gap = 1'b1;
     longest_gap = 0.0;
     while (expect_index < frame_symbol(3)) @(posedge out_clk);
+    judge_exact("from the restart to frame 3", checked_from, misses_from,
+                "a running branch restarted at the hold of frame 2");
     exact_set = 4'b1111;
+    checked_from = exact_checked;
+    misses_from = exact_misses;
     wait_symbols(frame_symbol(4) - run_start + 200);
     check_rejoin_gap();
+    judge_exact("from frame 3 on", checked_from, misses_from,
+                "branch 1 did not join at frame 3, or a running branch restarted");
     $display("[%0t] %s: %0d soft values compared exactly in the hold phase", $time, test_name,
              exact_checked - checked_before);
     if (exact_checked - checked_before < 2000) fail("too few exact soft values in the hold phase");
+  endtask
+
+  // Report the exact soft values of a span, and fail if any differed
+  function automatic void judge_exact(string span, int checked_from, int misses_from, string failure);
+    $display("[%0t] %s: %0d soft values compared exactly %s, %0d differ", $time, test_name,
+             exact_checked - checked_from, span, exact_misses - misses_from);
+    if (exact_misses != misses_from) fail(failure);
+  endfunction
+
+  // A leading branch rejoins after a hold that ended at the 960-sample limit
+  // rst_n restarts the chip, and lane 1 runs 600 samples ahead of lanes 0, 2 and 3 on the exact
+  // stimulus, with every register at its reset value but WMU, FREQ_INIT and WEIGHT_INIT, MODE 64-QAM
+  // among them.
+  // Branch 1 restarts 160 symbols before the others reach frame 2, after its lane's tag, so it acquires
+  // the tag of frame 3, and the others hold at frame 2 until they are 960 samples ahead. They drain
+  // about 420 samples a frame, so at frame 3 branch 1 would have to hold 600 + 540 samples and
+  // overruns. It acquires the tag of frame 4, which it reaches about 720 samples ahead, and joins
+  // there without a hold.
+  // Keep the symbols on the constellation's inner points. With WMU 15 a weight that starts away from
+  // its lane's gain closes about 1/780 of the distance with each symbol of full 64-QAM, which would leave
+  // no soft value exact, and 1/16,384 on the inner points.
+  localparam int LEADING_LEAD [4] = '{0, 600, 0, 0};
+
+  task automatic leading_rejoin_phase();
+    real hold_gap;
+    int  checked_before;
+    int  checked_from;
+    int  misses_from;
+
+    // Place the lanes and start every branch at frame 1
+    $display("[%0t] %s: rst_n asserted at symbol %0d for the leading rejoin phase", $time, test_name, expect_index);
+    assert_reset();
+    for (int lane = 0; lane < 4; lane++) lane_pos[lane] = tag_cycle(0, lane) + 40 + LEADING_LEAD[lane];
+    foreach (soft_hold[k]) soft_hold[k] = 1'b0;
+    checked_before = exact_checked;
+    release_reset();
+
+    // Wait until lane 0's reset synchronizer takes words, or the first packet is lost
+    repeat (3) @(posedge lane_clk[0]);
+    exact_scale = '{4, 4, 4, 4};
+    exact_stimulus(1, 0, 16'h8000, -1, 1'b0);
+    send_write(15, 3, '{15});
+    send_write(15, 5, '{16'h8000});
+    for (int b = 0; b < 4; b++) begin
+      exact_weight[b] = (b == 1) ? 2047 * exact_scale[b] * 4 / 5 : 2047 * exact_scale[b];
+      send_write(b + 1, 4, '{exact_weight[b]});
+      send_write(b + 1, 0, '{1});
+    end
+    drain();
+    if (lane_pos[1] > tag_cycle(1, 1) - 80) fail("enable missed the window of frame 1 on lane 1");
+    mode = 2;
+    level_limit = 7;
+    exact_slack = 1;
+    exact_set = 4'b1111;
+    exact_on = 1'b1;
+    start_frame = 1;
+    pending_start = frame_symbol(1);
+    exact_from = frame_symbol(1) + 12;
+    settle = 0;
+    $display("[%0t] %s: branches enabled with lanes at %0d %0d %0d %0d samples past their tags of frame 0",
+             $time, test_name, lane_pos[0] - tag_cycle(0, 0), lane_pos[1] - tag_cycle(0, 1),
+             lane_pos[2] - tag_cycle(0, 2), lane_pos[3] - tag_cycle(0, 3));
+    wait_symbols(400);
+
+    // Halve WEIGHT_INIT of the branches that keep running
+    for (int b = 0; b < 4; b++)
+      if (b != 1) send_write(b + 1, 4, '{exact_weight[b] / 2});
+    drain();
+
+    // Restart branch 1 after its lane's tag of frame 2, before the others reach theirs
+    while (expect_index < frame_symbol(2) - 160) @(posedge out_clk);
+    $display("[%0t] %s: LANE_RESET of branch 1 at symbol %0d, lanes 0 and 1 %0d and %0d samples past their tags of frame 2",
+             $time, test_name, expect_index, lane_pos[0] - tag_cycle(2, 0), lane_pos[1] - tag_cycle(2, 1));
+    if (lane_pos[1] <= tag_cycle(2, 1)) fail("lane 1 had not passed its tag of frame 2 at the restart");
+    send_write(2, 0, '{3});
+    drain();
+    exact_set = 4'b1101;
+    checked_from = exact_checked;
+    misses_from = exact_misses;
+    soft_hold_until = $realtime + 400.0;
+    for (int frame = 3; frame <= 4; frame++)
+      for (int k = frame_symbol(frame) - 4; k <= frame_symbol(frame) + 12; k++) soft_hold[k] = 1'b1;
+
+    // The hold at frame 2 ends when the running branches are 960 samples ahead
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    wait_lane(0, tag_cycle(2, 0) + 1100);
+    measure_gap = 1'b0;
+    hold_gap = longest_gap;
+    $display("[%0t] %s: longest gap %.0f ns (%.0f core cycles) at frame 2, %.0f to %.0f ns allowed", $time, test_name,
+             hold_gap, hold_gap / core_period, 850 * lane_period[0], 1000 * lane_period[0]);
+    if (hold_gap < 850 * lane_period[0] || hold_gap > 1000 * lane_period[0])
+      fail("the hold at frame 2 did not end when the running branches were 960 samples ahead");
+
+    // No hold follows, and branch 1 joins at frame 4
+    measure_gap = 1'b1;
+    longest_gap = 0.0;
+    while (expect_index < frame_symbol(4)) @(posedge out_clk);
+    judge_exact("from the restart to frame 4", checked_from, misses_from,
+                "branch 1 joined before frame 4, or a running branch restarted");
+    exact_set = 4'b1111;
+    checked_from = exact_checked;
+    misses_from = exact_misses;
+    wait_symbols(frame_symbol(5) - run_start + 200);
+    measure_gap = 1'b0;
+    $display("[%0t] %s: longest gap %.0f ns (%.0f core cycles) after the hold at frame 2 through frame 5, %.0f ns allowed",
+             $time, test_name, longest_gap, longest_gap / core_period, 100 * lane_period[0]);
+    if (longest_gap > 100 * lane_period[0]) fail("the running branches held again after the hold at frame 2");
+    judge_exact("from frame 4 on", checked_from, misses_from,
+                "branch 1 did not join at frame 4, or a running branch restarted");
+    $display("[%0t] %s: %0d soft values compared exactly in the leading rejoin phase", $time, test_name,
+             exact_checked - checked_before);
+    if (exact_checked - checked_before < 2000) fail("too few exact soft values in the leading rejoin phase");
   endtask
 
   task automatic run_enable();
@@ -1706,6 +1837,9 @@ module mrc_tb;
     start_frame = 3;
     pending_start = frame_symbol(3);
     wait_symbols(400);
+
+    // Start over with lane 1 leading, and restart branch 1 before the others reach its tag
+    leading_rejoin_phase();
   endtask
 
   task automatic run_overrun();
