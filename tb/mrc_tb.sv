@@ -1351,6 +1351,14 @@ module mrc_tb;
     if (exact_checked - checked_before < 2000) fail("too few exact soft values in the hold phase");
   endtask
 
+  // Report the longest gap of a span after a hold at the limit, and fail if the branches held again
+  function automatic void judge_gap(string span);
+    $display("[%0t] %s: longest gap %.0f ns (%.0f core cycles) %s, %.0f ns allowed", $time, test_name, longest_gap,
+             longest_gap / core_period, span, 100 * lane_period[0]);
+    if (longest_gap > 100 * lane_period[0]) fail($sformatf("the running branches held again %s", span));
+    longest_gap = 0.0;
+  endfunction
+
   // Report the exact soft values of a span, and fail if any differed
   function automatic void judge_exact(string span, int checked_from, int misses_from, string failure);
     $display("[%0t] %s: %0d soft values compared exactly %s, %0d differ", $time, test_name,
@@ -1370,16 +1378,24 @@ module mrc_tb;
   // Keep the symbols on the constellation's inner points. With WMU 15 a weight that starts away from
   // its lane's gain closes about 1/780 of the distance with each symbol of full 64-QAM, which would leave
   // no soft value exact, and 1/16,384 on the inner points.
+  // With a drifting lane, that lane's delay grows while the running branches drain the backlog of the
+  // hold at frame 2 (drifting_stimulus), and its branch's timing loop takes a forward step for each
+  // sample. With backlog, a slot that takes such a step can let slot_ready fall once, which must not
+  // pass for the drain: the hold at frame 3 would then run to the limit again, and so would every later
+  // one, with branch 1 never joining. At LAGS 4 the correlator steers only backward, so the timing loop
+  // is the one source of forward steps. The steps take only the drifting lane's extra samples, so the
+  // holds and the join are those above.
   localparam int LEADING_LEAD [4] = '{0, 600, 0, 0};
 
-  task automatic leading_rejoin_phase();
+  task automatic leading_rejoin_phase(int drifting_lane = -1);
     real hold_gap;
     int  checked_before;
     int  checked_from;
     int  misses_from;
 
     // Place the lanes and start every branch at frame 1
-    $display("[%0t] %s: rst_n asserted at symbol %0d for the leading rejoin phase", $time, test_name, expect_index);
+    $display("[%0t] %s: rst_n asserted at symbol %0d for the leading rejoin phase, lane %0d drifting", $time,
+             test_name, expect_index, drifting_lane);
     assert_reset();
     for (int lane = 0; lane < 4; lane++) lane_pos[lane] = tag_cycle(0, lane) + 40 + LEADING_LEAD[lane];
     foreach (soft_hold[k]) soft_hold[k] = 1'b0;
@@ -1389,9 +1405,19 @@ module mrc_tb;
     // Wait until lane 0's reset synchronizer takes words, or the first packet is lost
     repeat (3) @(posedge lane_clk[0]);
     exact_scale = '{4, 4, 4, 4};
+    if (drifting_lane >= 0) exact_scale[drifting_lane] = 1;
     exact_stimulus(1, 0, 16'h8000, -1, 1'b0);
     send_write(15, 3, '{15});
     send_write(15, 5, '{16'h8000});
+
+    // Drifting lane, unturned, with a timing loop fast enough for its drift
+    // A forward step takes two samples in one slot while the NCO turns once a slot, so a turning lane
+    // would leave its branch a step's turn off after each one.
+    if (drifting_lane >= 0) begin
+      drifting_stimulus(drifting_lane, tag_cycle(2, drifting_lane) + DRIFT_FROM);
+      send_write(drifting_lane + 1, 1, '{DRIFT_TIMING_GAIN});
+      send_write(drifting_lane + 1, 5, '{0});
+    end
     for (int b = 0; b < 4; b++) begin
       exact_weight[b] = (b == 1) ? 2047 * exact_scale[b] * 4 / 5 : 2047 * exact_scale[b];
       send_write(b + 1, 4, '{exact_weight[b]});
@@ -1446,6 +1472,8 @@ module mrc_tb;
     // No hold follows, and branch 1 joins at frame 4
     measure_gap = 1'b1;
     longest_gap = 0.0;
+    while (expect_index < frame_symbol(3) + 16) @(posedge out_clk);
+    judge_gap("from the hold at frame 2 through frame 3");
     while (expect_index < frame_symbol(4)) @(posedge out_clk);
     judge_exact("from the restart to frame 4", checked_from, misses_from,
                 "branch 1 joined before frame 4, or a running branch restarted");
@@ -1454,15 +1482,61 @@ module mrc_tb;
     misses_from = exact_misses;
     wait_symbols(frame_symbol(5) - run_start + 200);
     measure_gap = 1'b0;
-    $display("[%0t] %s: longest gap %.0f ns (%.0f core cycles) after the hold at frame 2 through frame 5, %.0f ns allowed",
-             $time, test_name, longest_gap, longest_gap / core_period, 100 * lane_period[0]);
-    if (longest_gap > 100 * lane_period[0]) fail("the running branches held again after the hold at frame 2");
+    judge_gap("from frame 3 through frame 5");
     judge_exact("from frame 4 on", checked_from, misses_from,
                 "branch 1 did not join at frame 4, or a running branch restarted");
     $display("[%0t] %s: %0d soft values compared exactly in the leading rejoin phase", $time, test_name,
              exact_checked - checked_before);
     if (exact_checked - checked_before < 2000) fail("too few exact soft values in the leading rejoin phase");
   endtask
+
+  // Lane whose delay grows
+  // The lane carries the exact stimulus's symbols at its own scale, unturned and joined by straight lines,
+  // so that a sampling point off the symbol gives a timing error of a steady sign. From lane cycle first
+  // its delay grows by a sample every DRIFT_SPACING samples, for DRIFT_STEPS samples, and its tags move
+  // with its symbols.
+  // The hold ends with the running branches at their tag and 960 samples behind. They read 58.75 Msps
+  // against 50 arriving, so they drain in about 5,480 lane cycles and read about 6,440 samples meanwhile:
+  // 13 steps of 500 from just after the tag cover the drain, four or five before the tag of frame 3.
+  // Between whole samples the branch interpolates the lines up to 0.4 of a level off. At scale 1 its
+  // branch adds 511 to S and G against 16,368 of branches 0 and 2, so a soft value moves by at most 0.2
+  // and stays exact, 16 without branch 1 and 16.95 with it. TKP 1 and TKI 7 follow the drift at that
+  // scale within a tenth of a sample.
+  localparam int DRIFT_FROM = 100;
+  localparam int DRIFT_SPACING = 500;
+  localparam int DRIFT_STEPS = 13;
+  localparam logic [15:0] DRIFT_TIMING_GAIN = 16'h0071;
+
+  function automatic real drift_delay(int position, int first);
+    if (position < first) return 0.0;
+    if (position > first + DRIFT_STEPS * DRIFT_SPACING) return DRIFT_STEPS;
+    return real'(position - first) / DRIFT_SPACING;
+  endfunction
+
+  function automatic void drifting_stimulus(int lane, int first);
+    int tag_zero = tag_cycle(0, lane);
+    int scale = exact_scale[lane];
+
+    $display("[%0t] %s: lane %0d delayed by a sample every %0d samples from lane cycle %0d to %0d", $time, test_name,
+             lane, DRIFT_SPACING, first, first + DRIFT_STEPS * DRIFT_SPACING);
+    for (int position = tag_cycle(1, lane) - 64; position < LANE_WORDS; position++) begin
+      real point = (position - drift_delay(position, first) - tag_zero) / 2.0;
+      int  symbol = lead_symbols + int'($floor(point));
+      real fraction = point - $floor(point);
+      int  frame = (position - tag_zero + frame_samples / 2) / frame_samples;
+      int  tag = tag_zero + frame * frame_samples;
+      real in_phase;
+      real quadrature;
+      if (symbol + 1 >= SYMBOLS) break;
+      in_phase = (1.0 - fraction) * code_level(expect_mem[symbol][2:0])
+                 + fraction * code_level(expect_mem[symbol + 1][2:0]);
+      quadrature = (1.0 - fraction) * code_level(expect_mem[symbol][6:4])
+                   + fraction * code_level(expect_mem[symbol + 1][6:4]);
+      lane_mem[lane * LANE_WORDS + position] = {7'b0, position == int'(tag + drift_delay(tag, first)),
+                                                12'(int'(256.0 * scale * quadrature)),
+                                                12'(int'(256.0 * scale * in_phase))};
+    end
+  endfunction
 
   task automatic run_enable();
     release_reset();
@@ -1838,8 +1912,10 @@ module mrc_tb;
     pending_start = frame_symbol(3);
     wait_symbols(400);
 
-    // Start over with lane 1 leading, and restart branch 1 before the others reach its tag
+    // Start over with lane 1 leading, and restart branch 1 before the others reach its tag. Then again
+    // with lane 3's delay growing while the others drain.
     leading_rejoin_phase();
+    leading_rejoin_phase(3);
   endtask
 
   task automatic run_overrun();
