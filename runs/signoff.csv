@@ -20,7 +20,7 @@ mrc_top,bench_symbols_per_kcycle,212.77
 mrc_top,cell_area_um2,111959
 mrc_top,core_area_um2,6.36812e+06
 mrc_top,die_area_um2,1.06998e+07
-mrc_top,excepted_endpoints,1492
+mrc_top,excepted_endpoints,1530
 mrc_top,exceptions,11
 mrc_top,hold_slack_ns,0.150838
 mrc_top,max_delays_ns,48.51
