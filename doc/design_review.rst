@@ -7,8 +7,9 @@ fault with the case that shows it. Every finding up to DR-16 changed the plan as
 no requirement was eased. A second review of the plan, by reading alone, gave DR-17 to DR-21. Each was
 then tried on the RTL with the test named in the table, and the RTL was changed only where the test
 failed. DR-22 was not found by a review but by a partition testbench run written after the RTL freeze,
-and DR-26 and DR-27 by chip inputs after release 1.0. They are kept here with the findings because they
-changed the RTL. DR-23 to DR-25 belong to the plan of a later release, which is deferred, and are not listed.
+and DR-26 and DR-27 by chip inputs after release 1.0. DR-28 was found by a review of the change for
+DR-27, by reading and probe simulation. They are kept here with the findings because they changed the
+RTL. DR-23 to DR-25 belong to the plan of a later release, which is deferred, and are not listed.
 The status column says whether the test or run that covers a finding has passed, on the routed layouts
 of run signoff-6 (whose partition is identical to that of release 1.0 and run signoff-4) and the
 benches as committed.
@@ -221,9 +222,25 @@ benches as committed.
    * - DR-27
      - Lane 1 leads lane 0 by 300 samples and lanes 2 and 3 by 600, and branch 1 restarts just after its
        tag. The others hold at their tag until branches 2 and 3 are 960 samples ahead, so branch 0
-       overruns at 1,024, and it and branch 1 then overrun at every later tag.
+       overruns at 1,024, and it and branch 1 then overrun at every later tag. The same happens when
+       branch 0 marks the tag one on-time slot after the others, and after any hold that ends at the limit
+       a branch whose lane leads the others by more than about 450 samples overruns at each later tag.
      - serious
-     - The hold ends in the first cycle in which a running branch that marked the held slot stops marking
-       it, and no later slot of that tag is held again (commit ``498b4cf``).
-     - Chip branch_reset run, hold phase (hold length, join at the next tag, exact soft values)
+     - A running branch reports the 960-sample limit on `slot_tag` as both bits set, and the hold ends in
+       the first cycle in which any running branch reports it. After such a hold, slot control holds at
+       no tag until the backlog has drained (commits ``0fea96b`` and ``ada6c36``).
+     - Chip branch_reset run, two hold phases with lane 3 and with lane 0 tagged late (hold length, no
+       restart, join at the next tag). Chip rejoin run, leading rejoin phase (lane 1 600 samples ahead,
+       join without a second hold). Partition overrun run (limit on `slot_tag` from 960 samples)
+     - passed
+   * - DR-28
+     - After a hold that ends at the limit, a single fall of a running branch's `slot_ready` was taken as
+       the drain. With backlog it also falls for one cycle when a slot takes a step, so with lane 1
+       600 samples ahead and forward steps on branch 0 every 700 samples, holds resumed at 725 samples of
+       backlog, ran to the limit at every frame, and branch 1 never joined.
+     - serious
+     - The drain is taken from four falls of one branch's `slot_ready`, each within 15 cycles of the
+       last, which a drained branch gives every 5 to 9 cycles and steps alone do not (commit
+       ``ada6c36``).
+     - Chip rejoin run, leading rejoin phase with lane 3's delay growing during the drain
      - passed

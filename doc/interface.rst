@@ -383,8 +383,8 @@ all others at the south-east corner.
      - 2
      - core
      - Bit 0: the next slot is the on-time slot of a frame tag. Bit 1: the slot after the next one is.
-       Both are low while the branch is not live and while the write side is 960 or more samples ahead
-       of the reader.
+       Both are low while the branch is not live. Both are high while the write side is 960 or more
+       samples ahead of the reader (the hold limit), and only then.
    * - `slot_go`
      - in
      - 1
@@ -507,14 +507,19 @@ that frame. This rests on the frame tags being more than 2,048 samples apart.
 A branch that is enabled while others run (after a restart or a new enable) joins only in the on-time
 slot of the running branches' next frame tag, which `slot_tag` of a running branch marks. While such a
 branch waits, the top holds the running branches before that slot until the waiting branch has
-`sts_live` and `slot_ready` high, and it then joins in that slot. A running branch stops marking the tag
-once its write side is 960 samples ahead. The hold ends without the waiting branch as soon as any running
-branch that marked the slot stops marking it, so the branch with the most backlog ends it and no running
-branch overruns. The running branches then go on to their next tag, where the hold starts again. A branch
-that marks the same tag in a later on-time slot, because its lane's frame mark is up to `LAGS`/2 samples
-off, does not start a second hold. A branch that the top dropped is not waited for until it has acquired
-a tag again, so a lane whose clock has stopped holds nothing. A hold shows at the output link as a gap,
-of up to the differential delay of the waiting lane.
+`sts_live` and `slot_ready` high, and it then joins in that slot. A running branch reports the hold limit
+on `slot_tag` once its write side is 960 samples ahead. The hold ends without the waiting branch as soon
+as any running branch reports the limit, also one that marks the tag in a later on-time slot because its
+lane's frame mark is up to `LAGS`/2 samples off, so the branch with the most backlog ends it and no
+running branch overruns. After a hold has ended at the limit, the top holds at no tag until the
+running branches' backlog has drained, which it takes from four falls of one running branch's
+`slot_ready`, each within 15 cycles of the last. Until then the waiting branch joins at a tag only if it
+is already live and ready there. A waiting branch
+whose lane leads may overrun meanwhile, restart and acquire a later tag, and it joins at the first tag at
+which it can. A branch that the top dropped is not waited for until it has acquired a tag again, so a
+lane whose clock has stopped holds nothing. A hold shows at the output link as a gap. A hold that ends
+with the join lasts at most the differential delay of the waiting lane. A hold that ends at the limit
+lasts until the running branch with the most backlog is 960 samples ahead, up to 960 lane cycles.
 
 Resets
 ------
@@ -702,4 +707,4 @@ then rejoins at the next tag, as for a tag on the word before.
 The same steps hold for `LANE_RESET` and for `CORE_RESET`. A frame tag on that first sample is held and
 the branch rejoins at it, with a stand-in as its first symbol. A tag on the word before is lost, and the
 running branches wait at it until the write side of the one with the most backlog is 960 samples ahead,
-then go on to the next tag.
+and the branch then joins at a later tag (section Slots and decisions).

@@ -870,13 +870,15 @@ them at the next on-time slot after its own tag would be paired with the symbols
 that moment, 150 symbols off for a path 300 samples later. Slot control therefore lets a branch join only
 in the on-time slot that reads the running branches' next frame tag, and it holds them before that slot
 until every enabled branch that is not running has `sts_live` and `slot_ready` high. The hold starts
-again at every tag until the branch has joined. It adds to the running branches' buffers at most the
-differential delay of the waiting lane, below 880 samples.
+again at every tag until the branch has joined, except after a hold that ended at the limit (below). A
+hold that ends with the join adds to the running branches' buffers at most the differential delay of the
+waiting lane, below 880 samples.
 
 The reader carries the tag bit of every sample through its line. An on-time slot takes the tag bits of the
 first three samples (x[b-1] to x[b+1]), so each tag is reported for exactly one slot, which is within one
 sample of the symbol that the tag marks. `slot_tag[0]` reports that the next slot is that slot and
-`slot_tag[1]` that the slot after the next one is, seen through the step that the next slot applies. Slot
+`slot_tag[1]` that the slot after the next one is, seen through the step that the next slot applies. Of
+two consecutive slots only one is on time, so the two bits are never set together for a tag. Slot
 control reads `slot_tag` straight from the partition's output register, without a register of its own,
 so that a slot fired two cycles earlier is the only one not yet seen at the port. It then uses bit 1, and
 bit 0 otherwise. The path from the partition's output register through the hold logic into `slot_go` is
@@ -884,22 +886,37 @@ one cycle and stays within the top's share of 5.5 ns (section Budgets). A tag wh
 only after the report is not reported at all. The hold is then missed and the branch joins at a later
 tag, because a branch that waits longer than the buffer holds overruns and acquires the next tag.
 
-The hold must end if the waiting branch never brings its tag. A running branch stops reporting tags once
-its write side is 960 samples ahead of its reader, which is above the largest differential delay and
-below an overrun. Slot control registers which running branches report the held slot, and it ends the
-hold in the first cycle in which one of them no longer does. The branch with the most backlog therefore
-ends the hold before it can overrun, and the running branches go on to their next tag. A branch that
-slot control dropped is not waited for until it acquires a tag again, because its lane clock may have
-stopped.
+The hold must end if the waiting branch never brings its tag. A running branch sets both bits of
+`slot_tag` while its write side is 960 or more samples ahead of its reader, which is above the largest
+differential delay and below an overrun, and it reports no tag then. Slot control ends the hold in the
+first cycle in which any running branch reports this limit, in whichever on-time slot that branch reports
+the tag. The branch with the most backlog therefore ends the hold before it can overrun, and a hold that
+ends at the limit lasts until that branch's write side is 960 samples ahead. A branch that slot control
+dropped is not waited for until it acquires a tag again, because its lane clock may have stopped.
+
+After a hold that ended at the limit, the running branches are still up to 960 samples ahead at their
+next tags, since they drain their backlog at 8.75 Msps at most. A waiting branch whose lane leads theirs
+would wait at such a tag for their backlog plus its lead and could overrun before they arrive, and a hold
+there would run to the limit again, at every tag. Slot control therefore holds at no tag from the limit
+until the backlog has drained. It takes the drain from the `slot_ready` of each running branch, counting
+falls that come within 15 cycles of the one before, and the fourth such fall of one branch ends the
+block. A drained branch at full lane rate lets `slot_ready` fall every 5 to 9 cycles, because it waits
+for each pair of samples. With backlog, `slot_ready` falls for one cycle only when a slot takes a forward
+step, which takes two samples, and not for every such slot. With `LAGS` = 4 the correlator steers only
+backward, so forward steps come from timing wraps alone, one for each sample of drift. Four falls within
+15 cycles of each other would need four wraps within about 11 symbols, a drift far beyond the timing
+loop's integral limit of a sixteenth of a sample a symbol. A lane whose clock stops gives one long fall
+and a drop. Until the block ends, a waiting branch joins only at a tag where it is already live and
+ready. A leading branch that overruns while it waits acquires a later tag and joins at the first one at
+which the running branches' backlog plus its lead is below 1,024 samples. Once the backlog has drained, a
+hold for a branch that acquired the held tag ends with the join, with no running branch more than the
+differential delay ahead, so below the limit. A hold reaches the limit only when the waiting branch has
+acquired a later tag than the held one, or lost its tag.
 
 Frame marks may differ by up to `LAGS`/2 samples between lanes, so once its correlator has steered, a
 branch can report each tag one on-time slot before or after the others. Slot control therefore takes
 the first on-time slot that any running branch reports as the tag slot, holds there and lets a waiting
-branch join there. After a hold has ended at the limit, it holds no later slot until an on-time slot
-that no running branch reports has fired, so a branch that reports the tag one slot later starts no
-second hold. A running branch that reports the tag only in a later slot than the held one is not seen
-during the hold. If such a branch holds more than 64 samples more than the branches that report the
-held slot, it can still overrun, restart and rejoin at a later tag.
+branch join there.
 
 Before the start there is no running branch to hold. When the enable falls between the tags of one frame
 on different lanes, the branches of the earlier lanes acquire the next frame's tag and the later ones this

@@ -157,7 +157,7 @@ Runs
        at the rejoin must leave no gap longer than 100 lane cycles. A branch that never joins holds the
        others for 960 samples at every tag. In between, lane 1's clock stops with about 700 samples
        written since branch 1's restart (section Restart with a stopped lane). Last, `rst_n` restarts
-       the chip for a hold with unequal backlog (section Hold with unequal backlog).
+       the chip twice for a hold with unequal backlog (section Hold with unequal backlog).
    * - `+test=enable`
      - qpsk
      - Branch 3 is disabled and enabled again in mid-traffic with the stream unbroken. Every branch is
@@ -215,8 +215,10 @@ Runs
        start on frame 1, the frame that the case generator predicts. Four packets put their first word on
        an on-time sample of lane 0. `LANE_RESET` of branch 2 follows while the others still hold its
        300 samples of backlog, and the stream must go on with every decision exact when branch 2 rejoins.
-       The longest gap is printed and must stay below 1,024 lane cycles. Last, `rst_n` ends while a packet
-       is on lane 0, only the enable follows, and the stream must restart at frame 3.
+       The longest gap is printed and must stay below 1,024 lane cycles. Then `rst_n` ends while a packet
+       is on lane 0, only the enable follows, and the stream must restart at frame 3. Last, `rst_n`
+       restarts the chip for a leading branch after a hold at the limit (section Hold with unequal
+       backlog).
 
 The packets whose loss or wrongful acceptance would otherwise go unseen are built to show at the pins.
 A packet to a target that names no register carries zeros from address 0. Written to any branch it would
@@ -416,23 +418,54 @@ Hold with unequal backlog
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A hold must end when the running branch with the most backlog reaches 960 samples, not when the one with
-the least does. The branch_reset run ends with a phase on the exact stimulus in QPSK, in which lane 1 runs
-600 samples ahead of lanes 2 and 3 and lane 0 300 samples ahead. Lane 3 is tagged a symbol late, so once
-its correlator has steered, branch 3 reports each tag one on-time slot after the others. Every branch
-starts at frame 1. `LANE_RESET` of branch 1 follows 100 samples after lane 1's tag of frame 2, so branch 1
-acquires the tag of frame 3, and the others hold at frame 2. The longest gap there must lie within
-80 lane cycles below and 40 core cycles above the 660 lane cycles that branch 0 takes to reach 960
-samples. From then until 200 symbols after frame 4, no gap may exceed 100 lane cycles, so branch 1 must
-join at frame 3 and nothing may wait at frame 4.
+the least does, and in whichever on-time slot that branch reports the tag. The branch_reset run ends with
+two phases on the exact stimulus in QPSK, in which lane 1 runs 600 samples ahead of lanes 2 and 3 and
+lane 0 300 samples ahead. In the first, lane 3 is tagged a symbol late, and in the second lane 0, so
+once its correlator has steered, that branch reports each tag one on-time slot after the others. In the
+second phase branch 0, which holds the most backlog, therefore reports no slot of the hold and must end
+it by its limit. Every branch starts at frame 1. `LANE_RESET` of branch 1 follows 100 samples after lane
+1's tag of frame 2, so branch 1 acquires the tag of frame 3, and the others hold at frame 2. The longest
+gap there must lie within 80 lane cycles below and 40 core cycles above the 660 lane cycles (1,551 core
+cycles) that branch 0 takes to reach 960 samples. From then until 200 symbols after frame 4, no gap may
+exceed 100 lane cycles, so branch 1 must join at frame 3 and nothing may wait at frame 4. Each phase
+waits three lane 0 edges after `rst_n` before its first packet, so that no packet falls on the words
+that lane 0's reset synchronizer drops.
 
 Branch 1's `WEIGHT_INIT` is 0.8 of its lane's gain, so the exact soft values (section Exact soft values)
 are 17 with branch 1 taking part and 16 without it. The others' `WEIGHT_INIT` is halved once they run, so
-a running branch that overran and rejoined would change the soft values too. The phase compares 3,435
-soft values exactly and fails below 2,000.
+a running branch that overran and rejoined would change the soft values too. Each phase prints the
+values that differ from the restart to frame 3 and from frame 3 on, fails on any, and fails below 2,000
+compared in all. On the RTL both phases hold for 1,560 core cycles and compare 3,437 and 3,436 values,
+none of which differ.
 
-The phase was seen to fail on copies of slot control that hold while any running branch reports the tag,
-that take a slot as the tag slot only when every running branch reports it, and that lack the block on a
-second hold.
+After a hold that ends at the limit, a waiting branch whose lane leads must still join. The rejoin run
+ends with a phase in which lanes 0, 2 and 3 have one delay and lane 1 leads them by 600 samples, with
+`MODE` at its reset value (64-QAM) and the exact stimulus on the inner points, where a `WEIGHT_INIT` away
+from the lane's gain stays exact. `LANE_RESET` of branch 1 follows 160 symbols before the others reach
+frame 2, after lane 1's tag, so the hold at frame 2 must end at the limit (850 to 1,000 lane cycles).
+The running branches reach frame 3 about 540 samples ahead, so branch 1 overruns while it waits there,
+acquires the tag of frame 4 and must join there without a hold. No gap may exceed 100 lane cycles from
+the end of that hold to 200 symbols after frame 5, and the soft values must be exact with branch 1 left
+out up to frame 4 and with it from frame 4 on. On the RTL the hold lasts 2,262 core cycles, the longest
+later gap is 6 core cycles, and 4,913 values are compared, none of which differ.
+
+The phase then runs again with lane 3's delay growing by a sample every 500 samples, 13 times, from 100
+samples after its tag of frame 2, so that branch 3's timing loop wraps forward while the running
+branches drain. A forward step takes two samples in one slot and can let `slot_ready` fall with
+backlog, which must not end the block on holds. Lane 3 carries the exact symbols unturned, joined by
+straight lines, at a quarter of the others' scale, with a `TIMING_GAIN` of 0x0071 and `FREQ_INIT` at 0,
+so a soft value moves by at most 0.2 of a step and stays exact. The gaps are judged from the end of the
+hold through frame 3 and from frame 3 through frame 5. On the RTL the hold lasts 2,258 core cycles and
+both later gaps are 6 core cycles.
+
+On the slot control and reader of run signoff-6 (commit ``91e0070``) the second branch_reset phase fails
+with a 2,260-cycle hold, a running branch that restarted at frame 2 and all 1,387 values from frame 3 on
+differing, and the rejoin phase fails with 846-cycle holds at every later frame and all 1,387 values from
+frame 4 on differing. A copy of the new slot control that takes any single fall of `slot_ready` as the drain passes
+both, and fails the rejoin phase with the drifting lane: the hold at frame 3 runs to the limit again
+(842 core cycles) and all 1,387 values from frame 4 on differ. The partition's overrun run checks that `slot_tag` reports the limit 940 to 965 lane
+cycles after its slots stop (960 and 961 are seen) and keeps it until `sts_live` falls. The reader of
+run signoff-6 fails it.
 
 First transfer after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1363,16 +1396,17 @@ What is not checked
   there. Lane 0's FIFO overflows at the pins only with `core_clk` stopped, so the chip's overflows
   are provoked only in that way.
 - A tag that reaches the reader's line too late to be reported, which happens in no case. A hold that
-  ends at the 960-sample limit happens only at the tag that the chip_reset run makes branch 3 lose and in
-  the branch_reset run's hold phase.
+  ends at the 960-sample limit happens only at the tag that the chip_reset run makes branch 3 lose, in
+  the branch_reset run's hold phases and in the rejoin run's leading rejoin phase.
 - Acquisition from the starts of the specification's section Loop details on the RTL. The ranges come
   from the reference model (run acquisition-1). In that model, updates that reach an odd slot after their
   symbol (3 or 5) lost about half the 64-QAM starts, which the RTL's full-rate runs do not show. That
   difference was not traced.
-- A running branch that reports a tag only in a later on-time slot than the held one and holds more than
-  64 samples more than the branches that report the held slot. Slot control does not see it during the
-  hold, and it can overrun (section Joining running branches of the specification). No run has such a
-  branch.
+- The rejoin after a hold at the limit with a lead other than 600 samples, and leads from 500 to
+  860 samples, which the same rule covers, were not run.
+- Forward steps during the drain come in the testbench from one drifting lane at a time, a sample every
+  500 samples. The bench does not count the steps at the pins. A probe with internal signals saw 13
+  forward steps and 7 falls of `slot_ready`, the block ending only at a backlog of about 0.
 - The internal effect of an overrun, of steering and of register writes with no visible outcome. At the
   chip they show only through the decisions and soft values. The partition's bit-exact segments pin
   `FREQ_INIT`, `PHASE_GAIN`, `WEIGHT_GAIN` and `CORR_CTRL` values other than the cases' own.
