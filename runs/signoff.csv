@@ -29,5 +29,5 @@ mrc_top,period_ns,8.51
 mrc_top,power_mw,131.95
 mrc_top,setup_slack_ns,1.06716
 mrc_top,synth_cells,6665
-mrc_top,timed_endpoints,4688
+mrc_top,timed_endpoints,4814
 mrc_top,wire_length_um,456850
