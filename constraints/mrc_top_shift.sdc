@@ -52,8 +52,8 @@ set_output_delay -clock core_clk -min 0.0 $outputs
 # rst_n has no clock at the board and stays high for the whole of a shift, so it is released
 # before the first shift edge and never moves between shift edges. Bound its wire to one shift
 # period and drop its hold side, which removes the removal checks on the reset pins too. With the
-# synchronizers bypassed its paths end on the reset pins of 709 chip-level registers and on the
-# rst_n pins of the four partitions (713 endpoints).
+# synchronizers bypassed its paths end on the reset pins of 728 chip-level registers and on the
+# rst_n pins of the four partitions (732 endpoints).
 set_input_delay 0.0 [get_ports rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
