@@ -11,8 +11,7 @@ and DR-26 and DR-27 by chip inputs after release 1.0. DR-28 was found by a revie
 DR-27, by reading and probe simulation. They are kept here with the findings because they changed the
 RTL. DR-23 to DR-25 belong to the plan of a later release, which is deferred, and are not listed.
 The status column says whether the test or run that covers a finding has passed, on the routed layouts
-of run signoff-6 (whose partition is identical to that of release 1.0 and run signoff-4) and the
-benches as committed.
+of run signoff-7 and the benches as committed.
 
 .. list-table::
    :header-rows: 1

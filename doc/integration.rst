@@ -9,16 +9,16 @@ in a package and on a board, to time and simulate it, and to test it. The pins' 
 word, the configuration packets and the registers are described in the Vestry-MRC interface, and the
 derivation of every budget in the Vestry-MRC specification.
 
-Every figure here names the run that made it. The layouts are those of run signoff-6 (commit
-c050fc0, whose design sources are those of 498b4cf), built from a clean checkout by ``make signoff``
-and described in its run record. The
-partition's routed DEF is identical to that of release 1.0 (commit 1f9f0fa), and only the chip's top
-logic differs from release 1.0. The project checks ran on these routed layouts, and their per-lane and
-per-corner values below are read from the reports of that checks run.
+Every figure here names the run that made it. The layouts are those of run signoff-7 (commit
+e6e305d, whose design sources are those of ada6c36), built from a clean checkout by ``make signoff``
+and described in its run record. Both levels were rebuilt. The partition's layout is no longer that
+of release 1.0 (commit 1f9f0fa), because its reader changed and now reports the hold limit on
+`slot_tag`. The project checks ran on these routed layouts, and their per-lane and per-corner values
+below are read from the reports of that checks run.
 
 .. note::
 
-   The chip is **not signed off**. In run signoff-6 the partition ended SIGNOFF PASS. The chip passed
+   The chip is **not signed off**. In run signoff-7 the partition ended SIGNOFF PASS. The chip passed
    every check but one and ended OPEN on its mutants, 25 of 30 caught against a bar of 26, because the
    five survivors change no pin. Section Open items gives the figures.
 
@@ -33,7 +33,7 @@ outputs switch together into 10 pF.
 
 The tables give the order along each edge. The same list with every bond pad's x and y is written by
 ``make handoff`` as ``pins/mrc_top_pins.csv``, read from the routed DEF, and the tables below come from
-that list for run signoff-6. Within a bus the pads are on an 80 um pitch.
+that list for run signoff-7. Within a bus the pads are on an 80 um pitch.
 
 .. list-table:: Pads per edge
    :header-rows: 1
@@ -320,7 +320,7 @@ Each lane clock feeds only its own partition. Every crossing between a lane cloc
 inside a partition, through Gray-coded pointers and two-stage synchronizers, so the board needs no
 phase relation between them. In shift mode every clock pin runs at 25 MHz, all in phase.
 
-The clock trees were measured from the pads on the layouts of run signoff-6 (check-clock-insertion):
+The clock trees were measured from the pads on the layouts of run signoff-7 (check-clock-insertion):
 
 .. list-table::
    :header-rows: 1
@@ -330,20 +330,20 @@ The clock trees were measured from the pads on the layouts of run signoff-6 (che
      - Fast
      - Limit
    * - `core_clk` insertion, pad to every core register
-     - 3.085 ns
-     - 1.278 ns
+     - 3.081 ns
+     - 1.272 ns
      - 5.9 ns
-   * - `core_clk` skew, top and partitions together (9,089 registers)
-     - 0.208 ns
-     - 0.093 ns
+   * - `core_clk` skew, top and partitions together (9,108 registers)
+     - 0.246 ns
+     - 0.096 ns
      - 0.7 ns
    * - Lane clock insertion, worst lane
-     - 2.248 ns
-     - 0.933 ns
+     - 2.225 ns
+     - 0.952 ns
      - 3.5 ns
    * - Lane clock skew, 573 registers a lane, worst lane
-     - 0.292 ns
-     - 0.122 ns
+     - 0.299 ns
+     - 0.120 ns
      - 0.5 ns
 
 Lane inputs
@@ -362,7 +362,7 @@ The per-lane skew is the spread of the 26 data-minus-clock values, each the data
 to the capture register less the capture edge's delay from the clock pad. It is computed once with
 the latest arrivals and once with the earliest. The limit is 0.6 ns at both corners.
 
-.. list-table:: Per-lane skew, spread of the 26 values (run signoff-6, check-lane-skew)
+.. list-table:: Per-lane skew, spread of the 26 values (run signoff-7, check-lane-skew)
    :header-rows: 1
 
    * - Lane
@@ -371,31 +371,31 @@ the latest arrivals and once with the earliest. The limit is 0.6 ns at both corn
      - Fast, latest
      - Fast, earliest
    * - 0
-     - 0.293 ns
-     - 0.249 ns
-     - 0.116 ns
-     - 0.093 ns
-   * - 1
-     - 0.279 ns
-     - 0.258 ns
-     - 0.114 ns
-     - 0.105 ns
-   * - 2
+     - 0.286 ns
      - 0.243 ns
-     - 0.226 ns
-     - 0.102 ns
-     - 0.095 ns
-   * - 3
-     - 0.259 ns
+     - 0.103 ns
+     - 0.081 ns
+   * - 1
+     - 0.251 ns
      - 0.237 ns
-     - 0.107 ns
-     - 0.098 ns
+     - 0.095 ns
+     - 0.089 ns
+   * - 2
+     - 0.235 ns
+     - 0.218 ns
+     - 0.089 ns
+     - 0.083 ns
+   * - 3
+     - 0.248 ns
+     - 0.228 ns
+     - 0.092 ns
+     - 0.085 ns
 
 In the flat timing of the same layouts (check-flat-timing), the worst lane input setup slack against
-the window is 1.50 ns at the slow corner and 1.76 ns at the fast corner, both on `lane_frame0`. The
-lane clocks' worst hold endpoints lie inside the partitions, SRAM write data at the slow corner
-(0.45 ns) and the scan data input of a capture register at the fast corner (0.17 ns), so the hold
-margin of the inputs at the pins was not reported on its own.
+the window is 1.46 ns at the slow corner and 1.78 ns at the fast corner, both on `lane_frame0`. The
+lane clocks' worst hold endpoints lie inside the partitions, on the scan data input of the writer's
+Gray-coded count at both corners (0.48 ns slow, 0.17 ns fast), so the hold margin of the inputs at the
+pins was not reported on its own.
 
 The front end must also keep the rules of the Vestry-MRC specification, section Rules the front end
 must follow: the same average rate on every lane, frame tags more than 2,048 samples apart, and a
@@ -408,7 +408,7 @@ Output link
 10 pF, so you sample them on the rising edge of `out_clk`. Each symbol is two bytes, soft I then soft
 Q (the Vestry-MRC interface, section Output link).
 
-.. list-table:: Output timing at the pins into 10 pF (run signoff-6)
+.. list-table:: Output timing at the pins into 10 pF (run signoff-7, the chip's sign-off timing)
    :header-rows: 1
 
    * - Corner
@@ -416,13 +416,13 @@ Q (the Vestry-MRC interface, section Output link).
      - Setup slack
      - Hold slack
    * - Slow
-     - 0.75 ns before to 1.19 ns after
-     - +1.308 ns
-     - +1.752 ns
+     - 0.68 ns before to 1.16 ns after
+     - +1.343 ns
+     - +1.822 ns
    * - Fast
-     - 0.32 ns before to 1.06 ns after
-     - +1.441 ns
-     - +2.178 ns
+     - 0.30 ns before to 1.05 ns after
+     - +1.455 ns
+     - +2.199 ns
 
 The 10 pF board load lies above the output pad's capacitance limit of 2.6 pF in the kit's Liberty,
 but inside its delay tables, which reach 30 pF. The sign-off records this as an accepted exception.
@@ -481,7 +481,7 @@ to 7 each start with a segment of top core registers, pass a lockup latch and co
 core chain of one partition. Lengths are counted in shift cycles, which equal the scan flops of the
 chain, because no lockup latch holds a bit of its own.
 
-.. list-table:: Scan chains (run signoff-6, check-scan)
+.. list-table:: Scan chains (run signoff-7, check-scan)
    :header-rows: 1
 
    * - Chain
@@ -497,22 +497,22 @@ chain, because no lockup latch holds a bit of its own.
    * - 4
      - `scan_in[4]`, `scan_out[4]`
      - `core_clk`
-     - 2,299 (204 top and 2,095 of `u_branch0`)
+     - 2,319 (224 top and 2,095 of `u_branch0`)
      - one at the join
    * - 5
      - `scan_in[5]`, `scan_out[5]`
      - `core_clk`
-     - 2,298 (203 top and 2,095 of `u_branch1`)
+     - 2,318 (223 top and 2,095 of `u_branch1`)
      - one at the join
    * - 6
      - `scan_in[6]`, `scan_out[6]`
      - `core_clk`
-     - 2,246 (151 top and 2,095 of `u_branch2`)
+     - 2,236 (141 top and 2,095 of `u_branch2`)
      - one at the join
    * - 7
      - `scan_in[7]`, `scan_out[7]`
      - `core_clk`
-     - 2,246 (151 top and 2,095 of `u_branch3`)
+     - 2,235 (140 top and 2,095 of `u_branch3`)
      - one at the join
 
 Each lockup latch is a `sg13g2_dllrq_1`, open while its clock is low. At the join of chains 4 to 7 it
@@ -548,24 +548,24 @@ Power
 
 Each partition is supplied through its TopMetal1 straps from the top's TopMetal2 grid and core ring.
 
-.. list-table:: Power and static IR drop (run signoff-6)
+.. list-table:: Power and static IR drop (run signoff-7, the sign-off's power and IR checks, check-io-ir)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Chip power, workload run, typical corner
-     - 131.86 mW: 99.52 mW in the four partitions, 25.78 mW in the pads, 6.56 mW in the top's own
+     - 132.62 mW: 100.07 mW in the four partitions, 25.78 mW in the pads, 6.77 mW in the top's own
        cells
      -
    * - Partition power, the basic run's full-rate traffic, typical corner
-     - 24.88 mW
+     - 25.02 mW
      -
    * - Chip static IR drop from the seven supply pads of each rail
-     - 0.449% on `VDD` (5.39 mV), 0.363% on `VSS` (4.35 mV)
+     - 0.4515% on `VDD` (5.42 mV), 0.359% on `VSS` (4.31 mV)
      - 2%
    * - Partition static IR drop from its pins
-     - 0.064% on `VDD` (0.763 mV), 0.053% on `VSS` (0.630 mV)
+     - 0.068% on `VDD` (0.811 mV), 0.054% on `VSS` (0.650 mV)
      - 1%
    * - I/O rails' static drop along the pad ring, from the seven supply pads of each rail
      - 0.019% on `IOVDD` (0.618 mV), 0.020% on `IOVSS` (0.659 mV)
@@ -586,7 +586,7 @@ standard-cell power, pads and SRAMs left out, must stay below 15% of the same po
 tracking. The figures come from the chip testbench's idle and workload runs, simulated on the routed
 netlists of both levels, with every net's activity in each window taken from that simulation.
 
-.. list-table:: Idle power against four-branch load, standard cells (run signoff-6, check-idle-power)
+.. list-table:: Idle power against four-branch load, standard cells (run signoff-7, check-idle-power)
    :header-rows: 1
 
    * - Corner
@@ -596,13 +596,13 @@ netlists of both levels, with every net's activity in each window taken from tha
      - Limit
    * - Slow
      - 7.210 mW
-     - 69.677 mW
+     - 70.208 mW
      - 10.3%
      - 15%
    * - Fast
-     - 11.037 mW
-     - 104.778 mW
-     - 10.5%
+     - 11.003 mW
+     - 105.579 mW
+     - 10.4%
      - 15%
 
 The load window is 30 to 40 us of the workload run, and the idle window is the one that the idle run
@@ -707,11 +707,12 @@ inputs (missing parasitics, a view without the tree, the wrong database, an edit
 partition's DEF as the chip's, and netlists with power pins with a swapped or open supply pin or a
 signal pin moved onto VDD) and fails unless each of them stops it.
 
-On the layouts of signoff-6 the target wrote 25 views and the manifest in 10 seconds without
+On the layouts of signoff-7 the target wrote 25 views and the manifest in about 10 seconds without
 ``HANDOFF_ALLOW_CHANGED_SOURCES``, because the sources matched those that the sign-off command had
-recorded. The manifest gives the partition's sign-off as PASS and the chip's as OPEN, as the runs
-ended. The timed simulation's scan shift ran through every chain with the lengths above on netlists
-equal to the hand-off's.
+recorded. It read the partition's run and the chip's second whole run (``HANDOFF_SIGNOFF`` naming a
+folder with those two), so the manifest gives the partition's sign-off as PASS and the chip's as OPEN.
+The timed simulation's scan shift ran through every chain with the lengths above on the hand-off's
+netlists.
 
 What was checked
 ----------------
@@ -724,32 +725,32 @@ What was checked
      - Run
    * - Sign-off of the partition
      - SIGNOFF PASS, every check passed, DRC and LVS included
-     - signoff-6
+     - signoff-7
    * - Sign-off of the chip
      - SIGNOFF OPEN on mutants alone, every other check passed, DRC with the kit's extra rules, IR drop
        and the level check included
-     - signoff-6
+     - signoff-7, run again on the same layouts after its record was renewed
    * - Timing, modes func and shift, three corners, extracted
-     - met at both levels. Chip setup +0.941 ns slow, hold +0.126 ns fast. Partition setup +0.748 ns
-       slow, hold +0.165 ns fast, and +0.184 ns over its 108 timed SRAM inputs after the hold repair
-       that follows routing (309 buffers added). Setup in mode shift reads 0 at the lane chain's
+     - met at both levels. Chip setup +1.054 ns slow, hold +0.128 ns fast. Partition setup +0.791 ns
+       slow, hold +0.165 ns fast, and +0.190 ns over its 108 timed SRAM inputs after the hold repair
+       that follows routing (349 buffers added). Setup in mode shift reads 0 at the lane chain's
        lockup latch, which borrows
-     - signoff-6 (the SRAM input figure from signoff-4, whose partition layout is identical)
+     - signoff-7 (the SRAM input figure from the hold repair's own extraction of the routed partition)
    * - DRC of the filled chip
      - no counted marker on any deck of the kit, density and extra rules included
-     - signoff-6
+     - signoff-7
    * - LVS of the chip
-     - 221,782 instances, 7,910 nets and 90 ports compared, no fault
-     - signoff-6
+     - 221,542 instances, 8,035 nets and 90 ports compared, no fault
+     - signoff-7
    * - Project checks: flat timing, clock insertion, per-lane skew, idle power, floorplan, known
        outputs after reset, scan shift, clock gates, I/O rails' drop
-     - all nine passed. The floorplan check found the routed partition at 52.1% utilization of its
+     - all nine passed. The floorplan check found the routed partition at 52.2% utilization of its
        944.64 x 1,417.50 um core (aspect 1.50) in a 952.32 x 1,425.06 um die
-     - signoff-6
+     - signoff-7
    * - Gate-level simulation
      - every sign-off testbench run passes on the synthesized and on the routed netlists of both
        levels, without cell delays, from three random initial states and from all ones
-     - signoff-6
+     - signoff-7
    * - Simulation with back-annotated delays
      - all twelve testbench runs and the scan shift through the eight chains pass on the routed
        netlists of the chip and its partitions with SDF at the slow corner (maximum delays) and at the
@@ -759,12 +760,12 @@ What was checked
        shift on scan flops' D pins, which `scan_en` deselects. The two restart trials of the
        chip_reset run print their gaps without a verdict there, because the first stored sample is
        known only without delays
-     - ``make timing-sim`` on the layouts of signoff-6 (commit ``498b4cf``)
+     - ``make timing-sim`` on the layouts of signoff-7 (commit ``027b1f7``)
    * - Netlists with power pins
      - each equals its netlist without power pins instance by instance and pin by pin, and every
        supply pin that the LEFs give each master is on VDD or VSS (IOVDD or IOVSS in the pad ring):
-       27,201 instances and 54,404 supply pins in the partition, 8,058 and 16,344 in the chip
-     - ``make handoff`` on the layouts of signoff-6
+       27,308 instances and 54,618 supply pins in the partition, 8,186 and 16,600 in the chip
+     - ``make handoff`` on the layouts of signoff-7
 
 The following were not checked:
 
@@ -792,10 +793,10 @@ Open items
    * - Item
      - State
    * - Mutants of the partition
-     - Closed. 27 of 30 and 15 of 20 caught by the partition's own bench in signoff-6, against bars
+     - Closed. 27 of 30 and 15 of 20 caught by the partition's own bench in signoff-7, against bars
        of 26 of 30 and 14 of 20.
    * - Mutants of the chip
-     - Open. 25 of 30 and 15 of 20 caught in signoff-6, the same as in release 1.0 and after the sixth
+     - Open. 25 of 30 and 15 of 20 caught in signoff-7, the same as in release 1.0 and after the sixth
        round of chip tests. The five survivors change no pin in any sequence that the documents allow. A seventh
        round found every pin of the twelve runs unchanged under four of them, and proves that two
        change no output of their units.

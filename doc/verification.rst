@@ -1207,9 +1207,9 @@ checks. The delays come from SDF that the router writes from each routed databas
 command's parasitics of the corner: the slow corner's maximum delays in one run and the fast corner's
 minimum delays in another. Each partition instance takes the partition's SDF at its own scope, and
 the chip's SDF the rest. The simulator can't apply the chip's wires into a partition instance's pins
-(220 of them, up to 84 ps at the slow corner), so ``scripts/fold_port_wires.py`` adds each one's delay
-to the partition's own wires from that port, in a copy of the partition's SDF for that instance, and
-fails if one finds no such wire. Run ``make handoff`` first.
+(220 of them, up to 98 ps at the slow corner on the layouts of signoff-7), so
+``scripts/fold_port_wires.py`` adds each one's delay to the partition's own wires from that port, in a
+copy of the partition's SDF for that instance, and fails if one finds no such wire. Run ``make handoff`` first.
 
 The testbench's ``+timed`` switch changes what it holds the pins to. Without it, which is how the
 sign-off command runs it, every `out_clk` edge must fall on a rising `core_clk` edge and the high time
@@ -1244,11 +1244,15 @@ that recorded no reset and a scan check whose limit is not D's, and feeds the fo
 a partition pin that the partition's SDF has no wire from. It fails unless each of them fails.
 
 ``make timing-sim`` runs every one of the testbench's twelve runs and the scan shift at both corners,
-three at a time with four threads each. On the layouts of run signoff-6 all 26 pass (commit
-``498b4cf``), in 24 minutes on this machine. The largest soft errors equal those without delays, such
-as 13 against a tolerance of 22 in the workload run, 8 against 19 in chip_reset and branch_reset, 11
-against 19 in lane_stop and 15 against 101 in rejoin, and branch_reset's hold phase compares 3,436 soft
-values exactly at the slow corner and 3,437 at the fast one. The verdict allowed these violations:
+three at a time with four threads each. On the layouts of run signoff-7 all 26 pass (commit ``027b1f7``).
+That run took 39 minutes two at a time, while the chip's second sign-off ran on the same machine, so its
+time does not compare with earlier runs. The largest soft errors equal those without delays, such as 13
+against a tolerance of 22 in the workload run, 8 against 19 in chip_reset and branch_reset, 11 against 19
+in lane_stop and 15 against 101 in rejoin. The two hold phases of the branch_reset run compare 3,436 and
+3,437 soft values exactly at the slow corner and 3,437 each at the fast one, and the two leading rejoin
+phases of the rejoin run 4,913 each at both corners, none of which differ. At both corners the holds last
+1,556 and 1,560 core cycles in branch_reset and 2,262 in each phase of rejoin. The verdict allowed these
+violations:
 
 .. list-table::
    :header-rows: 1
@@ -1258,50 +1262,54 @@ values exactly at the slow corner and 3,437 at the fast one. The verdict allowed
        registers held in reset
      - Fast corner: the same, and on clock gates
    * - workload
-     - 531, 265, 0, 0
-     - 31, 89, 0, 0, 0
+     - 869, 264, 0, 0
+     - 21, 89, 0, 0, 0
    * - idle
-     - 532, 447, 0, 83
-     - 31, 149, 0, 0, 0
+     - 869, 446, 0, 30
+     - 21, 156, 0, 0, 0
    * - chip_reset
-     - 532, 929, 4, 649
-     - 31, 320, 1, 844, 0
+     - 869, 940, 11, 412
+     - 21, 312, 0, 655, 0
    * - branch_reset
-     - 532, 703, 0, 89
-     - 31, 240, 0, 0, 0
+     - 869, 1,130, 2, 98
+     - 21, 387, 0, 42, 0
    * - enable
-     - 532, 374, 0, 102
-     - 31, 131, 0, 0, 0
+     - 869, 357, 0, 45
+     - 21, 129, 0, 0, 0
    * - packets
-     - 531, 300, 0, 102
-     - 31, 99, 0, 0, 0
+     - 869, 289, 0, 60
+     - 21, 101, 0, 0, 0
    * - delay
-     - 531, 256, 0, 0
-     - 31, 86, 0, 0, 0
+     - 869, 256, 0, 0
+     - 21, 86, 0, 0, 0
    * - pacing
-     - 532, 331, 0, 0
-     - 31, 120, 0, 0, 0
+     - 869, 362, 0, 0
+     - 21, 122, 0, 0, 0
    * - lane_stop
-     - 532, 504, 0, 52
-     - 31, 177, 0, 0, 0
+     - 869, 509, 0, 36
+     - 21, 172, 0, 0, 0
    * - overrun
-     - 532, 314, 0, 11
-     - 31, 107, 0, 0, 0
+     - 869, 313, 0, 6
+     - 21, 102, 0, 0, 0
    * - single
-     - 532, 103, 0, 29
-     - 31, 37, 0, 0, 0
+     - 869, 97, 0, 13
+     - 21, 32, 0, 0, 0
    * - rejoin
-     - 531, 367, 0, 295
-     - 31, 123, 0, 0, 0
+     - 869, 1,417, 3, 751
+     - 21, 477, 0, 124, 0
 
 No clock gate fired. Nearly all first-stage violations are on the write counts' synchronizers, and the
 rest on the control FIFO's pointers, the restart handshake and the first stages of reset synchronizers. In
-chip_reset at the fast corner one of the nine releases of `rst_n` reaches the second stage of
-`u_branch1`'s core reset synchronizer at a core clock edge (14,124.5 ns), as a recovery violation. At the
-slow corner, as `rst_n` asserts or a restart starts, the second stages of two partitions' datapath reset
-synchronizers (three times) and of the top's core reset synchronizer see setup violations within 2 ns of
-their outputs falling, which the verdict allows. On the layouts of signoff-5 the first case came instead on `u_branch1`'s lane
-reset synchronizer, 32.1 ns into every run at the fast corner.
+chip_reset at the fast corner one of the nine releases of `rst_n` reaches the first stages of the top's
+core and output reset synchronizers at a core clock edge (34,710.2 ns), as recovery violations, which
+count with the first stages. No release reaches a second stage at either corner. At the slow corner, as
+`rst_n` asserts or a restart starts, the second stages of `u_branch3`'s write-side reset synchronizer
+(seven times in chip_reset, twice in branch_reset and three times in rejoin), and in chip_reset those of
+`u_branch1`'s datapath reset synchronizer and the top's core and output reset synchronizers, see setup
+violations within 2 ns of their outputs falling, which the verdict allows. On the layouts of signoff-6
+a release reached instead the second stage of `u_branch1`'s core reset synchronizer (14,124.5 ns in
+chip_reset), and on those of signoff-5 that of `u_branch1`'s lane reset synchronizer, 32.1 ns into
+every run at the fast corner.
 
 The scan shift runs the scan testbench of the project's scan check (Vestry-MRC project checks, section
 Scan shift) on the same netlists, with SDF written in mode shift, every clock pin at 25 MHz in phase,
@@ -1310,12 +1318,12 @@ needs SCAN PASS, so that every chain shifts its length unchanged, and allows pas
 checks on a scan flop's D pin, which `scan_en` deselects. The kit's scan flop model checks D's setup
 and hold whatever SCE is, and the simulator's report names no pin, so the verdict tells D by the
 check's limit, which must match D's limit in the SDF and no other pin's. All eight chains pass at both
-corners. Past 30 ns, on the layouts of signoff-6, 1,856 checks fired on D at the slow corner and 4,936
+corners. Past 30 ns, on the layouts of signoff-7, 3,204 checks fired on D at the slow corner and 4,014
 at the fast one, all on the partitions' control FIFO read registers, which take the lane domain's FIFO
-words at D while the lane chains shift. At the fast corner another 177 on those registers have a limit
+words at D while the lane chains shift. At each corner another 79 on those registers have a limit
 that SCD's matches too.
 These are allowed on such crossing registers and counted apart, because, as measured on an earlier
-layout with the same partition, their data events come 1.05 to
+layout with release 1.0's partition, their data events come 1.05 to
 1.09 ns after the tester's edge, when the lane-domain words change, while SCD changes only after the
 core clock has reached the chain's previous flop, 1.18 ns or more after the edge.
 
@@ -1338,8 +1346,8 @@ three causes:
   corner and 100,523.6 ns at the fast one) and the first stored sample by one word. The interface guide
   now says that its restart steps count edges at the registers (Vestry-MRC interface, section First
   transfer after reset at the pins). With ``+timed`` the two trials print their gaps without a
-  verdict, and they still give 19,267 ns and 7,199 ns. Without delays, where the testbench's edge order
-  is exact, they still decide.
+  verdict, and on the layouts of signoff-7 they give 19,233 ns and 34 ns at both corners. Without
+  delays, where the testbench's edge order is exact, they still decide.
 
 Glitch power was estimated once, outside ``make timing-sim``, on release 1.0's layouts. The activity of
 the idle-power check's idle window (0.58 to 10.79 us of the idle run) and of a 1 us load window (30 to
@@ -1494,6 +1502,10 @@ change with these tests.
      - 25 of 30
      - 15 of 20
      - sign-off mutants, default draw, commit 0fe9d8d
+   * - Chip, default draw, after the hold-limit changes
+     - 25 of 30
+     - 15 of 20
+     - whole sign-off, run signoff-7, commit e6e305d
    * - Chip, `--seed 2`, before
      - 20 of 30
      - 13 of 20
@@ -1558,6 +1570,10 @@ change with these tests.
      - 29 of 30
      - 19 of 20
      - sign-off mutants, `--seed 2`, commit 5d40a90 (28 and 18 by the partition's own bench alone)
+   * - Partition, default draw, after the hold-limit changes
+     - 27 of 30
+     - 17 of 20
+     - whole sign-off, run signoff-7, commit e6e305d (27 and 15 by the partition's own bench alone)
 
 The chip meets both bars on `--seed 2`. On its default draw it meets the bar for control logic and misses
 the one for all modules by one. The partition's check that the weight is published whole (section Weight

@@ -222,6 +222,29 @@ corner, in ns, before clock trees unless the stage says otherwise. Area is the s
      - none
      - 0 counted (see the record)
      - 111,469 placed
+   * - signoff-7
+     - ``ada6c36``
+     - mrc_branch (`LAGS` 4)
+     - clean checkout of ``e6e305d``, ``make signoff`` (reader reports the hold limit), whole sign-off:
+       SIGNOFF PASS
+     - +0.791 (slow)
+     - 0
+     - +0.165 (fast)
+     - none
+     - 0
+     - 397,950
+   * - signoff-7
+     - ``ada6c36``
+     - mrc_top
+     - clean checkout of ``e6e305d``, ``make signoff`` (hold ends at any running branch's limit, no hold
+       until the drain): FAIL on the record at ``e6e305d``, then OPEN on mutants alone at ``027b1f7`` on
+       the same build; timed simulation passes
+     - +1.054 (slow)
+     - 0
+     - +0.128 (fast)
+     - none
+     - 0 counted (see the record)
+     - 112,950 placed
 
 Two records decided something without a layout: ``review-cases.rst`` (the second review's cases on the
 RTL) and ``acquisition-1.rst`` (the starts from which the loops acquire, on the reference model).
