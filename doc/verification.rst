@@ -1412,6 +1412,9 @@ What is not checked
   difference was not traced.
 - The rejoin after a hold at the limit with a lead other than 600 samples, and leads from 500 to
   860 samples, which the same rule covers, were not run.
+- The drain rule rests on the timing loop's integral limit of a sixteenth of a sample a symbol. Four
+  forward wraps within about 11 symbols from a transient of the proportional term, which would end the
+  block early, were neither run nor ruled out by a proof.
 - Forward steps during the drain come in the testbench from one drifting lane at a time, a sample every
   500 samples. The bench does not count the steps at the pins. A probe with internal signals saw 13
   forward steps and 7 falls of `slot_ready`, the block ending only at a backlog of about 0.
